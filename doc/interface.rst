@@ -1,0 +1,496 @@
+Jararaca-XBAR interface
+=======================
+
+Jararaca-XBAR switches 16 Fibre Channel ports. Ports 0 to 11 are front-panel
+64GFC MACs (prefix ``mac_``) and ports 12 to 15 are links to the chip's
+inter-group fabric (prefix ``fab_``). Both kinds have exactly the same
+signals and behaviour. This note gives what is seen at the ports and the
+registers. The plan (Jararaca-XBAR specification) gives the structure behind
+them.
+
+All times are in cycles of clk_core unless a clock is named. ``NUM_VC`` is
+the number of virtual channels per port (1 to 4, set in ``rtl/xbar_params.vh``).
+
+Ports
+-----
+
+Top-level vectors are packed over the ports with port 0 in the low bits.
+Fabric link n (port 12+n) uses bit n of the ``fab_`` vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - clk_core
+     - 1
+     - in
+     -
+     - core clock, 934.5 ps (900.9 ps in the second revision)
+   * - clk_reg
+     - 1
+     - in
+     -
+     - register port clock, 4.0 ns, asynchronous to clk_core
+   * - rst_core_n
+     - 1
+     - in
+     - async
+     - core reset, asserted low
+   * - rst_reg_n
+     - 1
+     - in
+     - async
+     - register port reset, asserted low
+   * - mac_rx_valid, mac_rx_ready
+     - 12, 12
+     - in, out
+     - clk_core
+     - receive word handshake
+   * - mac_rx_data
+     - 768
+     - in
+     - clk_core
+     - receive word, 64 bits a port
+   * - mac_rx_last, mac_rx_half, mac_rx_error
+     - 12 each
+     - in
+     - clk_core
+     - last word of frame, last word holds 4 bytes, frame is bad
+   * - mac_rx_vc
+     - 24
+     - in
+     - clk_core
+     - VC of the received frame, 2 bits a port
+   * - mac_tx_valid, mac_tx_ready
+     - 12, 12
+     - out, in
+     - clk_core
+     - transmit word handshake
+   * - mac_tx_data
+     - 768
+     - out
+     - clk_core
+     - transmit word
+   * - mac_tx_last, mac_tx_half
+     - 12 each
+     - out
+     - clk_core
+     - last word of frame, last word holds 4 bytes
+   * - mac_tx_vc
+     - 24
+     - out
+     - clk_core
+     - VC on which the frame is sent
+   * - mac_rdy_out_valid, mac_rdy_out_ready
+     - 12, 12
+     - out, in
+     - clk_core
+     - request to send one R_RDY or VC_RDY
+   * - mac_rdy_out_vc
+     - 24
+     - out
+     - clk_core
+     - VC of that R_RDY or VC_RDY
+   * - mac_rdy_in_valid, mac_rdy_in_ready
+     - 12, 12
+     - in, out
+     - clk_core
+     - one R_RDY or VC_RDY was received
+   * - mac_rdy_in_vc
+     - 24
+     - in
+     - clk_core
+     - VC of the received R_RDY or VC_RDY
+   * - fab_*
+     - as mac_, for 4 ports
+     -
+     - clk_core
+     - fabric links 12 to 15
+   * - reg_req, reg_ack
+     - 1, 1
+     - in, out
+     - clk_reg
+     - four-phase register handshake
+   * - reg_write
+     - 1
+     - in
+     - clk_reg
+     - 1 for a write
+   * - reg_addr
+     - 16
+     - in
+     - clk_reg
+     - register address
+   * - reg_wdata, reg_rdata
+     - 32, 32
+     - in, out
+     - clk_reg
+     - write and read data
+   * - reg_error
+     - 1
+     - out
+     - clk_reg
+     - the access failed, valid with reg_ack
+   * - scan_en, test_mode
+     - 1, 1
+     - in
+     -
+     - scan shift enable, test mode (both 0 in functional mode)
+   * - scan_in, scan_out
+     - 47, 47
+     - in, out
+     -
+     - scan chains
+
+Every clk_core port is registered inside the core. Inputs are sampled on the
+rising edge of clk_core and outputs change only after it. The MAC budget is
+40% of the period outside the core and the fabric budget 50%.
+
+Frame streams
+-------------
+
+A frame is carried as 64-bit words in stream order. Byte 0 of the frame is
+``data[63:56]`` of its first word, byte 7 is ``data[7:0]``. The frame is the
+SOF delimiter (bytes 0 to 3), the frame header (24 bytes), the payload (0 to
+2112 bytes, a multiple of 4), the CRC (4 bytes) and the EOF delimiter (4
+bytes). A frame is therefore 36 to 2148 bytes, 5 to 269 words. The last word
+has ``last`` set, and ``half`` set when only its upper 4 bytes belong to the
+frame. ``vc`` is valid on every word of the frame and constant within it.
+
+A word moves when ``valid`` and ``ready`` are both high on a rising edge.
+``valid`` may fall between words of a frame on either stream, and the MAC
+must accept gaps in ``tx_valid`` within a frame.
+
+The destination ID (D_ID) is bytes 5 to 7, so its domain byte, which indexes
+the route table, is ``data[23:16]`` of the first word.
+
+The CRC covers the header and the payload. It is the CRC-32 of IEEE 802.3,
+computed as zlib's ``crc32`` over those bytes, and stored in the CRC field
+least significant byte first. A receiver checks it by running the same
+function over the header, payload and CRC field, which then gives
+``0x2144DF1C``. The SOF and EOF words are not covered and are passed through
+unchanged, so the transmitting MAC sends the delimiters that were received.
+
+Receive
+-------
+
+``rx_ready`` is high while the port is enabled and not initializing. It never
+falls inside a frame, and the core accepts one word in every cycle, so a MAC
+at any rate is never throttled. When the port is disabled, ``rx_ready``
+falls after the last word of the frame in progress.
+
+Each frame is checked and either stored or dropped. Checks in priority order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - when
+     - counter
+     - R_RDY returned
+   * - credit violation
+     - ``rx_vc`` is ``NUM_VC`` or above, or the frames of ``rx_vc`` held in the
+       port's buffer already equal that VC's receive credit
+     - RX_DROP_CREDIT
+     - no
+   * - invalid route
+     - the route entry of the domain byte is not valid, or its VC is ``NUM_VC``
+       or above
+     - RX_DROP_ROUTE
+     - yes
+   * - output disabled
+     - the entry's output port is disabled when word 0 arrives
+     - RX_DROP_DISABLED
+     - yes
+   * - overlong
+     - more than 269 words, or 269 words without ``half``
+     - RX_DROP_LONG
+     - yes
+   * - MAC error or bad CRC
+     - ``rx_error`` on any word, a CRC check that fails, or fewer than 36
+       bytes
+     - RX_DROP_CRC
+     - yes
+   * - no buffer
+     - the port's 256 cells run out before the frame ends
+     - RX_DROP_NOBUF
+     - yes
+
+A frame is counted under the first cause that applies. The credit check,
+the route lookup and the disabled check are made at word 0. A dropped frame
+is still accepted word by word to its last word. A stored frame is counted in
+RX_FRAMES and appended to the queue of its output port and of the VC given by
+the route entry. Frames of one queue leave in the order in which they
+arrived. Frames of different queues of one input port have no defined order.
+
+Receive credit. The buffer holds at most RX_CREDIT[v] frames of VC ``v``,
+counted from word 0 of a stored frame until its last cell has been read out
+of the buffer (sent or discarded). Software must keep the sum of RX_CREDIT
+over the VCs at 7 or below, so that every credited frame of the largest size
+(34 cells) fits the 256 cells. A larger sum is accepted, and then frames can
+be dropped for no buffer.
+
+R_RDY and VC_RDY requests. Each time a stored frame leaves the buffer and
+each time a frame is dropped for a cause marked "yes" above, the port
+requests one R_RDY or VC_RDY on the frame's ``rx_vc`` by ``rdy_out_valid``
+with ``rdy_out_vc``. Requests wait in a count per VC and are offered one at a
+time. The order among VCs is free. ``rdy_out_valid`` is low while the port is
+disabled and idle, in link reset or in reset.
+
+Transmit
+--------
+
+Frames leave each output in the order in which their first cells were sent
+by the crossbar, and the frames of one output never interleave. ``tx_vc`` is
+the VC of the route entry that queued the frame. Each word is offered by
+``tx_valid`` and held until ``tx_ready``. Transmission starts as soon as the
+first cell of a frame has arrived (cut-through).
+
+Frame credit. For each output port and VC the core holds a limit TX_CREDIT
+(the link partner's buffer-to-buffer credit) and a count of frames
+outstanding. The count rises when a frame is started and falls by one for
+each R_RDY or VC_RDY accepted on ``rdy_in``. A frame is started only while
+the count is below the limit. An R_RDY at a count of zero, or for a VC of
+``NUM_VC`` or above, is dropped and counted in TX_CREDIT_ERR.
+``rdy_in_ready`` is high while the port is enabled or draining, and low in
+reset and link reset.
+
+Same-cycle order for one output and VC. A frame start, a returned R_RDY and
+a limit write in one cycle act in this order: the R_RDY lowers the count,
+the start raises it, and the new limit applies from the next request
+capture. The count therefore never goes below zero and never misses an
+update, and a start never exceeds the limit in force when its request was
+captured. A limit lowered below the count stops new frames until the count
+falls below the new limit.
+
+Port enable, disable and link reset
+-----------------------------------
+
+Every port is disabled after a core reset, with its receive and transmit
+credits at zero. Software writes the login values into RX_CREDIT and
+TX_CREDIT and then sets PORT_CTRL.enable.
+
+Disabling a port (enable written 0) is a drain. Receive stops after the
+frame in progress. The port is taken out of new matches as an input. As an
+output it finishes the frame in progress, and every frame still queued for
+it in any input is then discarded, cell by cell, which frees its buffer and
+returns its R_RDY to the port that received it. Frames arriving for a
+disabled output are dropped (RX_DROP_DISABLED). The port reports idle
+(PORT_STATUS.idle) when its receive is idle, its buffer is empty, it has no
+frame in progress as input or output, its egress is empty with every cell
+credit returned and no R_RDY request is pending. Its clock gates close when
+it is idle and disabled.
+
+A disabled port keeps the frames that it has received for other outputs,
+and the credits of both directions. A link reset clears them: writing
+PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
+without R_RDY, clears its pending R_RDY requests, empties its egress, sets its
+frames outstanding to zero on every VC and rebuilds its free list. A frame
+that another input is sending to the port is discarded from that input with
+its R_RDY. A frame that the port is sending to another output is finished
+first. PORT_CTRL.link_reset reads 1 until the link reset is done (at most
+300 cycles after the port's held frames are finished). Software then
+writes the new login's limits and enables the port. A link reset written with
+enable 1 is ignored and answered with reg_error.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and asserted low. A core
+reset is a link reset of every port, and resets every register of the core
+side to its reset value. After the core reset ends the core initializes for
+256 cycles (free lists built, route table cleared to invalid). During reset
+and initialization ``rx_ready``, ``tx_valid``, ``rdy_out_valid`` and
+``rdy_in_ready`` are low. The MACs must see the core reset and abort a frame
+in transmission.
+
+A register reset alone returns the register port to idle, with ``reg_ack``
+low. A core reset alone ends an access in progress with ``reg_ack`` and
+``reg_error`` once the core side is idle again. A new access waits (no
+``reg_ack``) while the core is in reset or initializing, and is then carried
+out.
+
+The minimum reset lengths are given in the specification (section Resets).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_reg. The host sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and
+holds them until it sees ``reg_ack``. The core raises ``reg_ack`` with
+``reg_rdata`` and ``reg_error`` valid, and holds them until ``reg_req``
+falls. The core then lowers ``reg_ack``, and the host raises ``reg_req``
+again only after ``reg_ack`` is low. An access takes at most 40 clk_reg
+cycles when the core is not initializing. ``reg_error`` is set for an
+address that maps to no register, a write to a read-only register, and an
+access caught by a core reset. A failed write changes nothing, and a failed
+read returns 0.
+
+Addresses count 32-bit registers. ``reg_addr[15:12]`` selects the unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg_addr[15:12]
+     - unit
+   * - 0 to 3
+     - slice 0 to 3 (ports 4k to 4k+3)
+   * - 4
+     - scheduler
+   * - 5
+     - top
+   * - 6 to 15
+     - none (reg_error)
+
+Slice registers, at ``reg_addr[11:0]``; p is the port within the slice (0 to
+3). Bits not named read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000 + d
+     - ROUTE[d]
+     - rw
+     - 0
+     - entry for domain byte d: [3:0] output port, [5:4] VC, [31] valid
+   * - 0x100 + 0x40p
+     - PORT_CTRL
+     - rw
+     - 0
+     - [0] enable, [1] link_reset (reads 1 while in progress)
+   * - 0x101 + 0x40p
+     - PORT_STATUS
+     - r
+     -
+     - [0] idle, [1] clock gates closed, [2] initializing
+   * - 0x104 + 0x40p + v
+     - RX_CREDIT[v]
+     - rw
+     - 0
+     - [7:0] receive credit of VC v, in frames
+   * - 0x110 + 0x40p
+     - RX_FRAMES
+     - r
+     - 0
+     - [15:0] frames stored
+   * - 0x111 + 0x40p
+     - RX_DROP_CRC
+     - r
+     - 0
+     - [15:0] frames dropped for a MAC error, a bad CRC or a short frame
+   * - 0x112 + 0x40p
+     - RX_DROP_ROUTE
+     - r
+     - 0
+     - [15:0] frames dropped for an invalid route
+   * - 0x113 + 0x40p
+     - RX_DROP_LONG
+     - r
+     - 0
+     - [15:0] overlong frames
+   * - 0x114 + 0x40p
+     - RX_DROP_NOBUF
+     - r
+     - 0
+     - [15:0] frames dropped for no buffer
+   * - 0x115 + 0x40p
+     - RX_DROP_CREDIT
+     - r
+     - 0
+     - [15:0] receive credit violations
+   * - 0x116 + 0x40p
+     - RX_DROP_DISABLED
+     - r
+     - 0
+     - [15:0] frames dropped for a disabled output
+   * - 0x117 + 0x40p
+     - RX_DISCARDED
+     - r
+     - 0
+     - [15:0] stored frames discarded for a disabled output or a link reset
+   * - 0x118 + 0x40p
+     - TX_FRAMES
+     - r
+     - 0
+     - [15:0] frames whose last word was sent
+   * - 0x119 + 0x40p
+     - EMPTY_GRANTS
+     - r
+     - 0
+     - [15:0] grants that found no cell
+
+Counters wrap at 16 bits and are cleared by a core reset and by the port's
+link reset. The route table is one memory shared by the four ports' lookups
+and the register port. A lookup and a register access to it in one cycle
+are both served, and their order is free: a lookup in the cycle of an entry
+write sees either the old or the new entry. Reads of the route table during
+the 256 cycles of initialization wait.
+
+Scheduler registers, at ``reg_addr[11:0]``; j is the output port (0 to 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000 + 4j + v
+     - TX_CREDIT[j][v]
+     - rw
+     - 0
+     - [7:0] frame credit limit of output j, VC v
+   * - 0x040 + 4j + v
+     - TX_OUTSTANDING[j][v]
+     - r
+     - 0
+     - [7:0] frames outstanding
+   * - 0x080 + j
+     - TX_CREDIT_ERR[j]
+     - r
+     - 0
+     - [15:0] R_RDYs dropped at a zero count or for a VC of NUM_VC or above
+   * - 0x090 + j
+     - WITHHELD[j]
+     - r
+     - 0
+     - [15:0] grants withheld for cell credit
+
+Registers of VCs at or above ``NUM_VC`` read 0 and ignore writes without
+reg_error.
+
+Top registers, at ``reg_addr[11:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ID
+     - r
+     - 0x4A580000 + NUM_VC
+     - identification
+   * - 0x001
+     - STATUS
+     - r
+     -
+     - [0] core initialized
+   * - 0x002
+     - SCRATCH
+     - rw
+     - 0
+     - [31:0] free for software

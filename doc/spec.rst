@@ -1,0 +1,431 @@
+Jararaca-XBAR specification
+===========================
+
+Jararaca-XBAR is the switch core of one Fibre Channel port group in ASAP7.
+It takes frames from 16 ports, checks their CRC, routes them on the
+destination ID, stores them as 64-byte cells in a buffer per input port and
+moves them through a 16x16 crossbar under a packet-mode iSLIP scheduler.
+Every output moves one cell every 8 cycles. At 1.07 GHz (934.5 ps) that is
+68.5 Gb/s against 51.2 Gb/s of payload on a 64GFC link. The second revision
+runs at 1.11 GHz (900.9 ps), reached by timing ECO alone.
+
+What is seen at the ports and registers is in the Jararaca-XBAR interface
+note. This document is the plan behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - hardened
+   * - port slice
+     - ``xbar_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 70,000
+     - yes, one block placed four times
+   * - scheduler
+     - ``xbar_sched``
+     - ``u_sched``
+     - 22,000
+     - yes
+   * - top
+     - ``xbar_top``
+     -
+     - 28,000 of its own
+     - top level
+
+Slice k serves ports 4k to 4k+3 and slice 3 serves the fabric links. A
+hardened block is instantiated without parameter overrides. ``NUM_VC`` is a
+``localparam`` in ``rtl/xbar_params.vh``, which every level includes.
+
+Partition ports
+---------------
+
+Inside a slice, port p (0 to 3) is bit p of every per-port vector and bits
+``[72p+71:72p]`` of a cell bus. In the scheduler, input or output i = 4k+p
+is bit i. A request vector is indexed ``(i*16 + j)*NUM_VC + v`` for input i,
+output j and VC v (``(p*16 + j)*NUM_VC + v`` in a slice).
+
+Slice (``xbar_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - clk_core, rst_n
+     - 1, 1
+     - in
+     - clock, synchronous reset from the top's tree (asserted low)
+   * - rx_valid, rx_ready, rx_data, rx_last, rx_half, rx_error, rx_vc
+     - 4, 4, 256, 4, 4, 4, 8
+     - in, out, in, in, in, in, in
+     - receive streams of the four ports
+   * - tx_valid, tx_ready, tx_data, tx_last, tx_half, tx_vc
+     - 4, 4, 256, 4, 4, 8
+     - out, in, out, out, out, out
+     - transmit streams
+   * - rdy_out_valid, rdy_out_vc, rdy_out_ready
+     - 4, 8, 4
+     - out, out, in
+     - R_RDY requests to the MACs
+   * - rdy_in_valid, rdy_in_vc, rdy_in_ready
+     - 4, 8, 4
+     - in, in, out
+     - R_RDYs received by the MACs
+   * - xo_cell
+     - 288
+     - out
+     - cell words to the crossbar, 72 bits a port
+   * - xi_cell
+     - 288
+     - in
+     - cell words from the crossbar
+   * - sch_req_wait
+     - 64 NUM_VC
+     - out
+     - queue holds a frame that is not started
+   * - sch_req_two
+     - 64 NUM_VC
+     - out
+     - queue holds two or more frames that are not started
+   * - sch_req_one
+     - 64 NUM_VC
+     - out
+     - the queue's head frame is one cell long
+   * - sch_req_last
+     - 4
+     - out
+     - the next cell of the port's frame in progress is its last
+   * - sch_gnt_valid, sch_gnt_out, sch_gnt_vc, sch_gnt_discard
+     - 4, 16, 8, 4
+     - in
+     - grant: output (4 bits a port), VC (2 bits), discard
+   * - sch_gnt_empty
+     - 4
+     - out
+     - the grant found no cell
+   * - sch_cell_free, sch_cell_vc
+     - 4, 8
+     - out
+     - egress has read the last word of a cell: cell credit returned
+   * - sch_read_start, sch_start_vc
+     - 4, 8
+     - out
+     - egress has started reading a cell
+   * - sch_frame_free, sch_frame_vc
+     - 4, 8
+     - out
+     - an R_RDY was accepted on rdy_in
+   * - sch_port_en, sch_port_rst
+     - 4, 4
+     - out
+     - PORT_CTRL.enable, link reset in progress
+   * - sch_port_idle
+     - 4
+     - in
+     - the scheduler holds no frame of the port and no cell is in flight
+   * - sch_out_en
+     - 16
+     - in
+     - every output's enable, as the scheduler holds it
+   * - rb_req, rb_write, rb_addr, rb_wdata
+     - 1, 1, 12, 32
+     - in
+     - register bus request
+   * - rb_ack, rb_rdata, rb_error
+     - 1, 32, 1
+     - out
+     - register bus answer
+   * - scan_en, test_mode, scan_in, scan_out
+     - 1, 1, 10, 10
+     - in, in, in, out
+     - scan
+
+Scheduler (``xbar_sched``): ``clk_core``, ``rst_n``; ``req_wait``,
+``req_two``, ``req_one`` (256 NUM_VC each) and ``req_last`` (16) in;
+``gnt_valid`` (16), ``gnt_out`` (64), ``gnt_vc`` (32), ``gnt_discard`` (16)
+out, ``gnt_empty`` (16) in; ``crd_cell_free`` (16), ``crd_cell_vc`` (32),
+``crd_read_start`` (16), ``crd_start_vc`` (32), ``crd_frame_free`` (16),
+``crd_frame_vc`` (32), ``crd_port_en`` (16), ``crd_port_rst`` (16) in;
+``crd_port_idle`` (16) and ``crd_out_en`` (16) out; ``xsel_valid`` (16) and
+``xsel_in`` (64, 4 bits an output) out; the register bus ``rb_*`` as the
+slice's; ``scan_en``, ``test_mode``, ``scan_in`` (2), ``scan_out`` (2).
+
+The top joins slice k's ``sch_*`` vectors to bits 4k to 4k+3 of the
+scheduler's (and of ``req_*`` to its slice of 64 NUM_VC bits), and joins
+``xo_cell`` of every slice to the crossbar inputs and its outputs to
+``xi_cell``. ``sch_out_en`` of every slice is the scheduler's
+``crd_out_en``. Every partition output is driven by a register, and every
+partition input goes to a register or to logic of less than a quarter of the
+period ahead of one.
+
+Register bus. ``rb_req`` is a one-cycle pulse with ``rb_write``,
+``rb_addr`` (``reg_addr[11:0]``) and ``rb_wdata``. The unit answers with a
+one-cycle ``rb_ack`` pulse carrying ``rb_rdata`` and ``rb_error``, one or
+more cycles later. The top issues one access at a time. A slice answers no
+access until its initialization after the core reset is done.
+
+Cell word
+---------
+
+A cell is 8 words of a frame, moved one word a cycle. A frame of n words
+has ``ceil(n/8)`` cells, and the largest frame (269 words) has 34. On
+``xo_cell`` and ``xi_cell`` a word is 72 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:0]
+     - data
+   * - [64]
+     - valid
+   * - [65]
+     - sof: first word of the frame
+   * - [66]
+     - eof: last word of the frame
+   * - [67]
+     - half: the last word holds 4 bytes
+   * - [68]
+     - cell_last: last valid word of the cell
+   * - [70:69]
+     - VC of the output queue (``tx_vc``)
+   * - [71]
+     - spare, 0
+
+Slot and pipeline
+-----------------
+
+Every partition counts the 8 cycles of a slot from the end of ``rst_n``,
+which reaches every partition in the same cycle. Cycle 0 of a slot is the
+cycle in which the scheduler's grant registers hold a new grant. The
+scheduler captures the request bits into registers at the same edge. Its
+three grant and accept iterations use cycles 1 to 6 and the cell credit is
+checked in cycle 7, so the grant of a match formed from the capture at cycle
+0 is issued at cycle 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (grant of slot n at cycle 0)
+     - cycle
+   * - grant registered in the slice
+     - 1
+   * - queue head selected, bank address registered
+     - 2
+   * - bank 0 read, output registered
+     - 3, 4
+   * - slice cell-out register (``xo_cell``, word 0 to 7)
+     - 5 to 12
+   * - scheduler ``xsel_*`` for the output
+     - 5 to 12
+   * - crossbar input, premux or delay, output registers (word 0)
+     - 6, 7, 8
+   * - slice egress input register, FIFO write of word 0
+     - 9, 10
+   * - word 0 on tx (tx_ready high)
+     - 12
+   * - word 7 read, cell space free
+     - 19
+   * - credit out of the slice, into the scheduler, counter updated
+     - 20, 21, 22
+   * - request capture for slot n+4 (new frame)
+     - 24
+   * - grant issue for slot n+4 (cell credit checked here)
+     - 32
+
+With ``tx_ready`` always high the loop has 10 cycles to spare. Any stage
+added later comes out of that spare, and the testbench measures the loop at
+the ports (``credit_loop_cycles``, at most 32).
+
+Request bits. The slice drives ``sch_req_*`` from registers. The values
+captured at cycle 0 of a slot must reflect every grant issued up to cycle 0
+of the previous slot, and the grant issued in the capture cycle itself is
+not yet reflected. The slice therefore has from cycle 1 to cycle 7 to
+update a queue's bits after a grant. For each queue (p, j, v):
+
+* ``wait``: at least one frame is queued that has not been started;
+* ``two``: at least two such frames;
+* ``one``: the oldest such frame is one cell long;
+
+and for each port p, ``last``: the next cell of the frame in progress on that
+input (the oldest cell that has not been granted) is its last cell.
+
+A frame counts as queued once its last word and a good CRC are in, and as
+started once its first cell has been granted.
+
+Scheduler rules
+---------------
+
+* Request (i, j) is the OR over v of "queue (i, j, v) requests and output j
+  can take a new frame on v". Queue (i, j, v) requests when ``wait`` is set,
+  except in the slot after a frame was started on it (its first grant issued
+  in the capture cycle), when it requests only if ``two`` is set.
+* Output j can take a new frame on v at a capture when frames outstanding,
+  plus one if a new-frame grant on (j, v) issues in that same cycle, are
+  below TX_CREDIT[j][v], and it has cell credit: the cell credit count, less
+  one for a grant on (j, v) issuing in that cycle, is above zero, or the
+  egress has started reading a cell of v whose credit has not come back.
+* Three iterations of grant and accept, each phase in its own cycle, with 16
+  grant and 16 accept round-robin arbiters. Pointers move only on matches
+  accepted in the first iteration. The accept picks the VC by round robin
+  among the eligible VCs of the accepted output.
+* A match is held from the first cell of a frame to its last and takes no
+  part in the iterations. Whether the cell issued at a capture is the last
+  of its frame is read at that same capture: ``one`` of the queue for a
+  frame's first cell, ``last`` of the input for later cells. A match whose
+  issued cell is the last is released for the iterations that follow.
+* At issue, each matched (held or new) cell needs one cell credit of (j, v).
+  A grant without credit is withheld for one slot, the match kept and
+  counted in WITHHELD[j]. Issue lowers the cell credit and, for a first
+  cell, raises frames outstanding.
+* ``gnt_empty`` from the slice (a grant that found no cell, 3 cycles after
+  issue) returns the cell credit and, for a first cell, the frame credit of
+  that grant, and releases the match.
+* Port control. A port with ``crd_port_en`` low takes part in no new match
+  as input. As output, its frame in progress finishes, and later matches to
+  it are discard grants (``gnt_discard``), which need no credit, move no
+  crossbar select and consume no frame credit. While ``crd_port_rst`` is
+  high, every grant to the port as output is a discard grant, including one
+  of a frame in progress, its frames outstanding are held at zero and its
+  cell credits at 4, and its received R_RDYs are ignored.
+  ``crd_port_idle[i]`` is high when no match holds port i as input or
+  output and no grant for it as input or output was issued in the last 24
+  cycles. ``crd_out_en`` is ``crd_port_en`` registered.
+* Credits. Cell credits are 4 per output and VC after reset, returned by
+  ``crd_cell_free``. Frames outstanding fall at ``crd_frame_free`` for a VC
+  below NUM_VC with a count above zero, and the R_RDY is otherwise counted in
+  TX_CREDIT_ERR.
+* ``xsel_valid[j]`` and ``xsel_in[j]`` (the input port) are driven from
+  registers in cycles 5 to 12 after a grant to output j that is not a
+  discard grant, and are low otherwise.
+
+Slice rules
+-----------
+
+Receive, per port. CRC-32 over the whole frame, D_ID from word 0, route
+lookup in the shared 256x32 table, checks as the interface note lists. Words
+are packed into cells as they arrive. Cells are linked as they arrive, and
+the whole frame is appended to its virtual output queue only after its last
+word and a good CRC (store and forward). A dropped frame returns its chain
+to the free list in one step.
+
+Buffer, per port. Four 256x128 banks hold 256 cells. A cell lives at one
+address across the four banks, and bank b holds words 2b and 2b+1. Each bank
+is single-port, and access follows a fixed 8-cycle schedule: bank b is read
+in one cycle of the slot and written in the next (read of bank 0 in cycle 3
+after a grant). Receive stages two half-lines to wait for its write cycle.
+
+Link memory, per port (256x32). Each entry holds the next pointer together
+with the descriptor of the cell that it points to (sof, eof, words, half and
+the frame's ``rx_vc``), and each queue keeps its head descriptor in flops. An
+L-cell frame therefore costs L writes. The memory serves four accesses per
+slot in fixed cycles (free pop, receive write, dequeue read, free push). One
+pending-write register holds a frame's last write for the next slot, with a
+bypass when the old tail is dequeued in that slot. The free list is threaded
+through the same memory.
+
+Queues, per port. 16 x NUM_VC virtual output queues in flops (head, tail,
+head descriptor, frames queued, frames not started). A grant dequeues the
+head cell of queue (gnt_out, gnt_vc). With ``gnt_discard`` the cell is freed
+and not sent (``xo_cell`` words invalid). When the last cell of a frame
+leaves the buffer, its ``rx_vc``'s frame count falls and an R_RDY request is
+made on that VC (none during a link reset).
+
+Egress, per port. One 128x64 two-port FIFO of 16 cells, 4 of 32 words for
+each VC (VC v uses cells 4v to 4v+3). Cells are written as they arrive and
+sent on cut-through, in arrival order. The egress raises ``sch_read_start``
+when it reads word 0 of a cell and ``sch_cell_free`` when it has read the
+cell's last valid word.
+
+Port control, per port. PORT_CTRL, the drain, the idle condition and the
+link reset are as the interface note says. The port's receive and egress
+logic runs behind its own clock gate (kit ICG, test enable on test_mode),
+open in reset, during a link reset and whenever the port is enabled or not
+idle. Received R_RDYs are counted outside the gate, and the port's outputs are
+qualified by the ungated enable.
+
+Link reset sequence, per port: ``sch_port_rst`` rises, receive finishes its
+frame, pending R_RDY requests are cleared and new ones suppressed. Once
+``sch_port_idle`` is high and no cell for the port is in the egress
+pipeline, the port clears its queues, frame counts and egress FIFO and
+rebuilds its free list (256 cycles), and then lowers ``sch_port_rst``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - per slice
+     - total
+     - wrapper
+   * - fakeram_256x128
+     - cell buffer banks
+     - 16
+     - 64
+     - ``xbar_sram_256x128``
+   * - fakeram7_256x32
+     - link memory (one per port), route table (one)
+     - 5
+     - 20
+     - ``xbar_sram_256x32``
+   * - fakeregfile_128x64
+     - egress FIFO (two-port)
+     - 4
+     - 16
+     - ``xbar_sram_128x64_2p``
+
+The macros' Liberty is typical-only, so every timing and power figure that
+rests on it is an estimate and carries the 10% derate. The kit's fakeram
+model ORs a write into the old word, and the regfile's model has the wrong
+ports, so the project has its own models in ``rtl/models``. Every wrapper
+holds its memory's enables off while ``test_mode`` is high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - clk_core
+     - 934.5 ps (900.9 ps after ECO)
+     - everything but the register port's side of the bridge
+   * - clk_reg
+     - 4.0 ns, asynchronous to clk_core
+     - register port and its half of the bridge (top only)
+
+rst_core_n and rst_reg_n are each synchronized in their own domain at the
+top. The clk_core reset then passes a registered tree, so each partition
+sees a synchronous ``rst_n``, released in the same cycle everywhere. The
+design uses synchronous resets everywhere else, because ASAP7 has no scan
+flop with an asynchronous reset. Each reset is also synchronized into the
+other domain, as a listed reset crossing, so that either reset alone returns
+both halves of the register bridge to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - clk_core 934.5 ps, clk_reg 4.0 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - both at 10 ns
+     - scan_en = 1, test_mode = 1

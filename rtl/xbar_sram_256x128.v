@@ -1,0 +1,25 @@
+// Cell buffer bank, 256 lines of 128 bits, one access a cycle.
+module xbar_sram_256x128 (
+  input  wire         clk,
+  input  wire         test_mode,
+  input  wire         ce,
+  input  wire         we,
+  input  wire [7:0]   addr,
+  input  wire [127:0] wdata,
+  output wire [127:0] rdata
+);
+
+  // enables held off in shift mode
+  wire ce_func = ce & ~test_mode;
+  wire we_func = we & ~test_mode;
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (ce_func),
+    .we_in   (we_func),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
