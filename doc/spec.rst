@@ -429,3 +429,139 @@ both halves of the register bridge to idle.
    * - shift
      - both at 10 ns
      - scan_en = 1, test_mode = 1
+
+Credit loop budget
+------------------
+
+The loop runs from a grant through the slice's bank read, the crossbar and
+the egress FIFO, back to the scheduler's cell credit. Four cells of one VC
+must keep an output busy, so the credit of a cell must be back before the
+grant of the fourth cell after it, 32 cycles later. The table of section
+Slot and pipeline gives 22 cycles to the counter update and 24 to the next
+capture, which leaves 10 cycles to spare with ``tx_ready`` high.
+
+After a transmit stall the credits come back out of step with the slot.
+Cell credit is checked at grant issue, and an egress read that has started
+already counts at capture, so the capture that follows a credit can form the
+match and the issue 8 cycles later can use it. Word 0 of the fifth cell then
+leaves at most 29 cycles after ``tx_ready`` rises, in every phase. The
+testbench measures the loop at the ports and prints
+``FIGURE credit_loop_cycles``.
+
+Buffer sizing. A port's buffer holds 256 cells. The largest frame takes 34
+cells, so 7 credited frames of that size (238 cells) fit with 18 cells left
+for the frame being received beyond its credit check and for cells still on
+their way to the free list. This is why the sum of the receive credits over
+the VCs is at most 7.
+
+Link memory. At one word a cycle the smallest frame (5 words) arrives every
+5 cycles, 1.6 frames a slot, and needs one entry write per cell. The receive
+write slot gives one write a slot, and the pending-write register takes a
+frame's last write into the next slot. Frames of at least 8 words, which are
+every frame at the 64GFC line rate of 57.8 Gb/s with its inter-frame gap
+(0.7 frames a slot at the smallest size), never need more than one write a
+slot.
+
+Throughput. Every output moves one cell every 8 cycles, 68.5 Gb/s. The
+largest frame (2112 bytes of payload in 34 cells) gives 66.5 Gb/s of payload
+at the crossbar, against 51.2 Gb/s required and 56 Gb/s offered by a
+64GFC link.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.5:1, first sized at about 605 x 400 um
+with slices of about 247 x 185 um, and re-derived from the first synthesis
+at 62% utilization in the slices and 60% in the scheduler (cell area over
+core area less macros). The four slices sit in the quadrants, each with its
+MAC edge on the die edge (ports 0 to 7 south, 8 to 15 north) and its
+crossbar edge facing a column in the middle of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - quadrant
+     - orientation
+   * - ``u_slice0``
+     - south-west
+     - R0
+   * - ``u_slice1``
+     - south-east
+     - MY
+   * - ``u_slice2``
+     - north-west
+     - MX
+   * - ``u_slice3``
+     - north-east
+     - R180
+
+The column is about 100 um wide and the die's full height. It holds the
+scheduler at the die centre (at most 55 um wide), the south crossbar half
+below it, the north half above it, the register bridge and the reset
+synchronizers. The slices' crossbar, scheduler and register pins are on
+their inner edges, level with the crossbar half that they meet.
+
+The 1,152 trunks between the crossbar halves run vertically through two
+routing bands of about 20 um beside the scheduler, kept free of cells. An
+80 um column would not do, because its 1,250 M7 tracks leave 833 once the
+chip has every third, fewer than the 1,152 trunks that cross the
+scheduler's row. The bands give M3, M5 and the free M7 tracks, 59 tracks per
+um, so 40 um carry the trunks at about half use. M7 over the scheduler
+carries no trunks and is kept for its supply landings. The track plan
+assigns each trunk a track on M3, M5 or M7 in its band by the left-edge
+method ("Left-edge algorithm", Hashimoto and Stevens), fails when the
+scheduler's row would pass the set use of the band's tracks, and places
+each trunk's end registers under its track.
+
+Plain channels are at most 12 um wide: one between the south and north
+slices (clk_core, the register port and scan from the west edge to the
+column), one along the west edge for the register port, clock, reset and
+scan pins, and one along the south and north edges for the MAC port buffers.
+Inside a slice each port has a column from the MAC edge inward, with its
+four banks as two stacks of two facing a logic channel (pins toward the
+logic) and its link memory and egress FIFO in that channel. The route table,
+the register interface and the crossbar and scheduler interface registers
+sit in a strip along the slice's inner edge.
+
+Layers. The partitions route on M1 to M6. The top routes up to M7 but never
+on every third M7 track, which the chip owns over the whole die. The top
+floorplan blocks those tracks. M8 and M9 carry power only.
+
+Power. Each partition has M1/M2 rails and M5/M6 straps, and its M6 straps
+are its supply pins. The top has an M8/M9 mesh, with M8 straps above the
+partitions' M6 pins and M8-to-M6 via stacks whose M7 landings stay off the
+chip's tracks. Feed points sit on the M9 straps at the chip's supply pitch,
+50 um for each rail. The 2% static IR drop per rail is shared out as 1.2% at
+the top and 0.8% inside each partition, because the drops add.
+
+Clock tree. clk_core enters on the west edge, runs in the middle channel to
+the die centre and fans out from there to the scheduler, the column's
+registers and the four slices, whose clock pins sit at their inner corners
+nearest the centre. Each partition's own tree is built in its flow, and the
+top balances against the insertion delay of the partitions' timing views.
+
+Scan
+----
+
+Full scan, with the reset and crossing synchronizer stages left off the
+chains. Chains never mix clocks and hold at most 2,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan_in bits at the top
+   * - slice (each)
+     - 10 on clk_core
+     - 10k to 10k+9
+   * - scheduler
+     - 2 on clk_core
+     - 40, 41
+   * - top
+     - 4 on clk_core (crossbar), 1 on clk_reg
+     - 42 to 45, 46
+
+Scan ports are declared in every level's RTL with their outputs tied low,
+and the flow stitches the chains after the first global placement.

@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of failure: ordinary
+operation (O), limits, errors and mode changes (L) and budgets (B). A second
+round of cases (R) was worked from the plan and the requirements later, and
+the changed plan was then reviewed again by a reviewer who had only the
+requirements and the changed plan (C). Every finding was checked against the
+plan, and the plan was changed where it held.
+
+The last column names the testbench run (``+test=NAME`` of ``xbar_top_tb``)
+or the flow run that covers the case.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A one-cell frame's grant leaves in the capture cycle of the next slot,
+       so the match is held a slot too long and one-cell frames run at one
+       cell per 16 cycles.
+     - serious
+     - The slice sends "head frame is one cell" per queue, a match formed on
+       it is not held, and link entries carry the next cell's descriptor.
+     - frames
+   * - O2
+     - Request bits a slot stale grant a queue that the previous grant
+       emptied, and the frame and cell credits of that grant never return.
+     - serious
+     - The request bit means a frame not yet started, the slice also sends
+       "two or more waiting", and a grant that finds no cell returns both
+       credits and is counted.
+     - frames
+   * - O3
+     - After a transmit stall a new frame waits for the next capture and its
+       word 0 leaves 30 to 37 cycles after ``tx_ready`` rises.
+     - serious
+     - Cell credit is checked at grant issue, an egress read that has
+       started counts at capture, and a grant still without credit is
+       withheld with the match kept. Worst case 29 cycles.
+     - credit_loop
+   * - O4
+     - An L-cell frame needs L+1 link-memory writes, 1.4 writes a slot
+       against one write cycle at the smallest frames.
+     - serious
+     - An entry holds the next pointer and the descriptor of the cell it
+       points to, queues keep the head descriptor in flops, and one
+       pending-write register with a bypass takes the frame's end.
+     - frames
+   * - L1
+     - Disabling a port by its clock gate freezes it mid-frame with
+       ``rx_ready`` and ``tx_valid`` high, and its credits never return.
+     - serious
+     - Disable is a drain, the gate closes only when the port is idle,
+       outputs are qualified by the ungated enable, R_RDYs are counted
+       outside the gate and the gate is open in reset.
+     - ports
+   * - L2
+     - The route table is unknown when receive opens, so a random entry
+       routes the first frame, and four-state simulation spreads X.
+     - serious
+     - The table is cleared during the 256-cycle free-list build, and frames
+       ahead of their route are counted invalid-route drops.
+     - reset_core, four-state simulation
+   * - L3
+     - A frame credit kept as a count that software loads overruns the
+       partner when old R_RDYs return, and a write in the cycle of an R_RDY
+       loses an update.
+     - serious
+     - The register is a limit, the scheduler counts frames outstanding, a
+       surplus R_RDY is dropped and counted, and the same-cycle order is
+       specified.
+     - credits
+   * - L4
+     - A core reset alone leaves the link partner out of step (lost R_RDYs,
+       stale R_RDYs after the new limits, ``rdy_in`` taken in reset, a cut
+       frame spliced to the next).
+     - serious
+     - A core reset is a link reset of every port, ports come up disabled,
+       ``rdy_in_ready`` was added, and the MACs must see the core reset.
+     - reset_core
+   * - L6
+     - A core reset can cut the bridge's ``reg_ack`` to a pulse that clk_reg
+       samples a quarter of the time.
+     - minor
+     - Each reset is also synchronized into the other domain, an access
+       caught by a core reset ends with ``reg_error``, and rst_core_n has a
+       minimum length.
+     - reset_reg, reset_bridge
+   * - L7
+     - A VC at or above ``NUM_VC`` indexes a queue or a counter that does
+       not exist.
+     - minor
+     - Such a route is invalid and such an R_RDY is a counted credit
+       violation.
+     - errors (reachable only with NUM_VC below 4)
+   * - L8
+     - Receive credits not enforced per VC let one VC fill the buffer, and a
+       legal frame of another VC is dropped for no buffer.
+     - minor
+     - Frames in the buffer are counted per VC, and a frame over its VC's
+       credit is dropped at word 0.
+     - errors
+   * - B1
+     - The 1,152 trunks do not fit on the free M7 tracks of an 80 um column
+       (833 tracks).
+     - serious
+     - A 100 um column, the scheduler at most 55 um wide, and the trunks in
+       two cell-free bands beside it on M3, M5 and M7 under a track plan
+       that fails above a set use.
+     - track plan run, top global route
+   * - B2
+     - With trunks on every free M7 track over the scheduler its M6 straps
+       are fed only at their ends, about 12 mV against 5 mV allowed.
+     - serious
+     - M7 over the scheduler is kept for its supply landings.
+     - IR drop of the scheduler and the top
+   * - B3
+     - The top's 4,608 crossbar flops exceed two chains of 2,000 (also found
+       as L5).
+     - minor
+     - 4 clk_core chains and 1 clk_reg chain at the top, 47 in all.
+     - CI scan check, scan flush simulation
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The streams carried no VC, so the R_RDY of a frame dropped for an
+       invalid route or a bad CRC, or of a frame whose sender's table gives
+       another VC, returned on the wrong VC and stopped that VC for good.
+     - serious
+     - ``rx_vc`` and ``tx_vc`` on the streams. ``rx_vc`` is stored with the
+       frame for receive credit and the R_RDY, and the route entry's VC only
+       selects the queue and ``tx_vc``.
+     - errors
+   * - R2
+     - Frames queued for a disabled output were never granted, so their
+       cells and R_RDYs were held and their input's partner ran out of
+       credit on every output.
+     - serious
+     - Frames arriving for a disabled output are dropped with their R_RDY,
+       and frames already queued for it are discarded by discard grants.
+     - ports
+   * - R3
+     - One link could not be reinitialized without a core reset, because
+       frames outstanding kept their old count and the buffered frames still
+       held receive credit of the old login.
+     - serious
+     - A link reset per port discards the buffered frames, clears pending
+       R_RDYs, empties the egress and restarts frames outstanding at zero.
+       The idle condition includes an empty buffer.
+     - ports
+   * - R4
+     - SOF and EOF types were lost between receive and transmit, so frames
+       left with the wrong class or sequence delimiters.
+     - serious
+     - The SOF and EOF words travel in both streams and in the buffer,
+       outside the CRC. The largest frame is 2148 bytes, 269 words, 34 cells.
+     - errors
+   * - R5
+     - The one-cell bit read at the capture that formed a match could
+       describe the previous frame of the queue, so a two-cell frame was
+       taken for one cell, not held, and its second cell was stranded.
+     - serious
+     - Whether a match is held is read at the capture at which its cell
+       issues, when the slice has updated the bit for the new head frame.
+     - frames
+   * - R6
+     - Two one-cell frames for one output and VC with a frame limit of 1
+       could both start, because the first grant's rise of the outstanding
+       count was not seen by the capture in its own cycle.
+     - serious
+     - At capture, a new-frame grant issuing in the same cycle counts in the
+       frames outstanding.
+     - credits
