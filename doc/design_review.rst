@@ -192,3 +192,107 @@ Second round
      - At capture, a new-frame grant issuing in the same cycle counts in the
        frames outstanding.
      - credits
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Seven 9-word frames back to back at one word a cycle start 14 cells in
+       63 cycles, but each bank had one write cycle a slot and the link
+       memory one receive write and one pop, so words were lost with
+       ``rx_ready`` held high.
+     - serious
+     - A bank is written in any cycle but its read cycle from one staged
+       half-line, and the link memory serves receive writes, pops and chain
+       returns on demand in the six cycles that the dequeue read and the
+       free push leave. Receive stores up to 1.78 cells a slot.
+     - frames
+   * - C2
+     - A frame appended to a queue whose one-cell tail is dequeued in the
+       same slot left a pending write to that cell after its free push, so a
+       live cell joined the free list.
+     - serious
+     - An append to a queue whose tail is being dequeued makes the frame
+       the queue's head and drops the pending write.
+     - frames, errors
+   * - C3
+     - The scheduler holds about 6,000 flops at NUM_VC = 4, more than two
+       chains of 2,000.
+     - serious
+     - Four scheduler chains, 49 in the core.
+     - CI scan check
+   * - C4
+     - A core reset alone also reset the register half through its
+       cross-synchronized copy, so a held ``reg_req`` either ran the access
+       again without error or hung.
+     - serious
+     - A cross-synchronized reset never resets the other half. The register
+       half ends the access with ``reg_error`` once the core half is idle.
+     - reset_core, reset_bridge
+   * - C5
+     - A register reset alone idled the core half while a slice still owed
+       an answer, which later completed another access.
+     - serious
+     - The core half finishes the unit access in progress and discards its
+       answer before it takes a new one.
+     - reset_reg, reset_bridge
+   * - C6
+     - A port enabled again during the discard of a frame for it sent the
+       frame's last cells as a fragment.
+     - serious
+     - Discard is a property of a match, kept to the frame's last cell.
+     - ports
+   * - C7
+     - A link reset cut a frame on ``tx`` with no last word and no rule for
+       the MAC.
+     - minor
+     - ``tx_valid`` falls at the start of a link reset and the MAC must abort
+       the frame, as for a core reset.
+     - ports
+   * - C8
+     - The 68.5 Gb/s budget holds only for full cells. 9-word frames run an
+       output at 96% of the 64GFC line rate.
+     - minor
+     - None in the design. The specification states the loss and its case,
+       the payload goal is for the largest frames, and the link partner is
+       held back by its buffer-to-buffer credit.
+     - workload
+   * - C9
+     - Frames for a disabled output with a frame limit of zero never
+       requested, so they were never discarded. A receive credit lowered
+       below the frames held let the next frame in.
+     - minor
+     - An output that is disabled or in link reset takes frames as discards
+       whatever its credits. The credit check is "at or above".
+     - ports, errors
+   * - C10
+     - The minimum reset lengths and the delay to the ports going low were
+       not given.
+     - minor
+     - Section Resets of the specification derives them.
+     - reset_core, reset_reg, reset_bridge
+   * - C11
+     - A write of enable during a link reset could open receive on a half-built
+       free list, and the limits' fate at a link reset was not stated.
+     - minor
+     - Writes to PORT_CTRL during a link reset are refused with
+       ``reg_error``, and a link reset leaves the limits as they are.
+     - ports
+   * - C12
+     - A disabled input that held frames for busy outputs could never go
+       idle, and ``rdy_in_ready`` falling at idle refused R_RDYs that the
+       partner still owed.
+     - minor
+     - A disabled input keeps taking part in matches until its buffer is
+       empty, and ``rdy_in_ready`` is high whenever the port is out of reset
+       and link reset.
+     - ports

@@ -141,7 +141,7 @@ Fabric link n (port 12+n) uses bit n of the ``fab_`` vectors.
      -
      - scan shift enable, test mode (both 0 in functional mode)
    * - scan_in, scan_out
-     - 47, 47
+     - 49, 49
      - in, out
      -
      - scan chains
@@ -194,7 +194,7 @@ Each frame is checked and either stored or dropped. Checks in priority order:
      - R_RDY returned
    * - credit violation
      - ``rx_vc`` is ``NUM_VC`` or above, or the frames of ``rx_vc`` held in the
-       port's buffer already equal that VC's receive credit
+       port's buffer are at or above that VC's receive credit
      - RX_DROP_CREDIT
      - no
    * - invalid route
@@ -256,8 +256,9 @@ outstanding. The count rises when a frame is started and falls by one for
 each R_RDY or VC_RDY accepted on ``rdy_in``. A frame is started only while
 the count is below the limit. An R_RDY at a count of zero, or for a VC of
 ``NUM_VC`` or above, is dropped and counted in TX_CREDIT_ERR.
-``rdy_in_ready`` is high while the port is enabled or draining, and low in
-reset and link reset.
+``rdy_in_ready`` is high whenever the core is out of reset and
+initialization and the port is not in link reset, whether the port is
+enabled or not, so R_RDYs that the partner still owes are always taken.
 
 Same-cycle order for one output and VC. A frame start, a returned R_RDY and
 a limit write in one cycle act in this order: the R_RDY lowers the count,
@@ -275,27 +276,35 @@ credits at zero. Software writes the login values into RX_CREDIT and
 TX_CREDIT and then sets PORT_CTRL.enable.
 
 Disabling a port (enable written 0) is a drain. Receive stops after the
-frame in progress. The port is taken out of new matches as an input. As an
-output it finishes the frame in progress, and every frame still queued for
-it in any input is then discarded, cell by cell, which frees its buffer and
-returns its R_RDY to the port that received it. Frames arriving for a
-disabled output are dropped (RX_DROP_DISABLED). The port reports idle
+frame in progress. As an input the port goes on taking part in matches until
+the frames in its buffer have left. As an output it finishes the frame in
+progress, and every frame queued for it in any input is then discarded, cell
+by cell, which frees its buffer and returns its R_RDY to the port that
+received it. Frames arriving for a disabled output are dropped
+(RX_DROP_DISABLED). A frame that was being discarded when the port is
+enabled again is discarded to its end, and a frame that was being sent when
+the port was disabled is sent to its end. The port reports idle
 (PORT_STATUS.idle) when its receive is idle, its buffer is empty, it has no
 frame in progress as input or output, its egress is empty with every cell
-credit returned and no R_RDY request is pending. Its clock gates close when
-it is idle and disabled.
+credit returned and no R_RDY request is pending. Frames outstanding on its
+link are not part of the idle condition. Its clock gates close when it is
+idle and disabled.
 
-A disabled port keeps the frames that it has received for other outputs,
-and the credits of both directions. A link reset clears them: writing
+A frame that the port holds for an output that never drains (a dead link)
+keeps the port from going idle. A link reset clears it: writing
 PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
-without R_RDY, clears its pending R_RDY requests, empties its egress, sets its
-frames outstanding to zero on every VC and rebuilds its free list. A frame
-that another input is sending to the port is discarded from that input with
-its R_RDY. A frame that the port is sending to another output is finished
-first. PORT_CTRL.link_reset reads 1 until the link reset is done (at most
-300 cycles after the port's held frames are finished). Software then
-writes the new login's limits and enables the port. A link reset written with
-enable 1 is ignored and answered with reg_error.
+without R_RDY, clears its pending R_RDY requests, empties its egress, sets
+its frames outstanding to zero on every VC and rebuilds its free list. It
+leaves RX_CREDIT and TX_CREDIT as they are. ``tx_valid`` is low from the
+start of the link reset, so a frame cut in transmission has no last word,
+and the MAC must abort it, as for a core reset. A frame that another input
+is sending to the port is discarded from that input with its R_RDY. A frame
+that the port is sending to another output is finished first.
+PORT_CTRL.link_reset reads 1 until the link reset is done (at most 300
+cycles after the port's held frames are finished). A write to PORT_CTRL
+while link_reset reads 1, and a link reset written with enable 1, are
+ignored and answered with reg_error. Software then writes the new login's
+limits and enables the port.
 
 Resets
 ------
@@ -308,11 +317,14 @@ and initialization ``rx_ready``, ``tx_valid``, ``rdy_out_valid`` and
 ``rdy_in_ready`` are low. The MACs must see the core reset and abort a frame
 in transmission.
 
-A register reset alone returns the register port to idle, with ``reg_ack``
-low. A core reset alone ends an access in progress with ``reg_ack`` and
-``reg_error`` once the core side is idle again. A new access waits (no
-``reg_ack``) while the core is in reset or initializing, and is then carried
-out.
+A register reset alone returns the register side of the bridge to idle
+with ``reg_ack`` low. An access in progress on the core side is then
+completed there and its answer discarded, and the next access starts only
+after that. A core reset alone does not reset the register side. An access
+in progress is ended with ``reg_ack`` and ``reg_error`` once the core reset
+is over and the core side is idle again, and it changes nothing. A new
+access waits (no ``reg_ack``) while the core is in reset or initializing,
+and is then carried out.
 
 The minimum reset lengths are given in the specification (section Resets).
 

@@ -157,7 +157,7 @@ out, ``gnt_empty`` (16) in; ``crd_cell_free`` (16), ``crd_cell_vc`` (32),
 ``crd_frame_vc`` (32), ``crd_port_en`` (16), ``crd_port_rst`` (16) in;
 ``crd_port_idle`` (16) and ``crd_out_en`` (16) out; ``xsel_valid`` (16) and
 ``xsel_in`` (64, 4 bits an output) out; the register bus ``rb_*`` as the
-slice's; ``scan_en``, ``test_mode``, ``scan_in`` (2), ``scan_out`` (2).
+slice's; ``scan_en``, ``test_mode``, ``scan_in`` (4), ``scan_out`` (4).
 
 The top joins slice k's ``sch_*`` vectors to bits 4k to 4k+3 of the
 scheduler's (and of ``req_*`` to its slice of 64 NUM_VC bits), and joins
@@ -269,7 +269,9 @@ Scheduler rules
 * Request (i, j) is the OR over v of "queue (i, j, v) requests and output j
   can take a new frame on v". Queue (i, j, v) requests when ``wait`` is set,
   except in the slot after a frame was started on it (its first grant issued
-  in the capture cycle), when it requests only if ``two`` is set.
+  in the capture cycle), when it requests only if ``two`` is set. An output
+  that is disabled or in link reset can always take a new frame, as a
+  discard, whatever its credits.
 * Output j can take a new frame on v at a capture when frames outstanding,
   plus one if a new-frame grant on (j, v) issues in that same cycle, are
   below TX_CREDIT[j][v], and it has cell credit: the cell credit count, less
@@ -291,16 +293,21 @@ Scheduler rules
 * ``gnt_empty`` from the slice (a grant that found no cell, 3 cycles after
   issue) returns the cell credit and, for a first cell, the frame credit of
   that grant, and releases the match.
-* Port control. A port with ``crd_port_en`` low takes part in no new match
-  as input. As output, its frame in progress finishes, and later matches to
-  it are discard grants (``gnt_discard``), which need no credit, move no
-  crossbar select and consume no frame credit. While ``crd_port_rst`` is
-  high, every grant to the port as output is a discard grant, including one
-  of a frame in progress, its frames outstanding are held at zero and its
-  cell credits at 4, and its received R_RDYs are ignored.
-  ``crd_port_idle[i]`` is high when no match holds port i as input or
-  output and no grant for it as input or output was issued in the last 24
-  cycles. ``crd_out_en`` is ``crd_port_en`` registered.
+* Port control. A disabled input (``crd_port_en`` low) goes on taking part
+  in matches, so that its buffer drains. An input in link reset
+  (``crd_port_rst`` high) takes part in no new match, and its frame in
+  progress to another output finishes normally. Discard is a property of a
+  match, set when the match is formed for an output that is disabled or in
+  link reset, or when ``crd_port_rst`` of its output rises during the
+  frame, and kept to the frame's last cell whatever the output does next.
+  Every grant of a discard match is a discard grant (``gnt_discard``),
+  which needs no credit, consumes none and moves no crossbar select. A
+  frame that was sent normally when its output was disabled goes on
+  normally to its end. While ``crd_port_rst`` is high the port's frames
+  outstanding are held at zero and its cell credits at 4, and its received
+  R_RDYs are ignored. ``crd_port_idle[i]`` is high when no match holds port
+  i as input or output and no grant for it as input or output was issued in
+  the last 24 cycles. ``crd_out_en`` is ``crd_port_en`` registered.
 * Credits. Cell credits are 4 per output and VC after reset, returned by
   ``crd_cell_free``. Frames outstanding fall at ``crd_frame_free`` for a VC
   below NUM_VC with a count above zero, and the R_RDY is otherwise counted in
@@ -321,18 +328,26 @@ to the free list in one step.
 
 Buffer, per port. Four 256x128 banks hold 256 cells. A cell lives at one
 address across the four banks, and bank b holds words 2b and 2b+1. Each bank
-is single-port, and access follows a fixed 8-cycle schedule: bank b is read
-in one cycle of the slot and written in the next (read of bank 0 in cycle 3
-after a grant). Receive stages two half-lines to wait for its write cycle.
+is single-port. Bank b is read in one fixed cycle of the slot (bank 0 in
+cycle 3 after a grant, bank b two cycles later than bank b-1), and it can be
+written in any of the other seven. Receive stages one half-line (two words)
+for each bank and writes it in the cycle after it is complete, or one cycle
+later when that is the bank's read cycle. Receive must store up to 1.78
+cells a slot (9-word frames at one word a cycle), so a fixed write cycle a
+slot for each bank would not do.
 
 Link memory, per port (256x32). Each entry holds the next pointer together
 with the descriptor of the cell that it points to (sof, eof, words, half and
 the frame's ``rx_vc``), and each queue keeps its head descriptor in flops. An
-L-cell frame therefore costs L writes. The memory serves four accesses per
-slot in fixed cycles (free pop, receive write, dequeue read, free push). One
-pending-write register holds a frame's last write for the next slot, with a
-bypass when the old tail is dequeued in that slot. The free list is threaded
-through the same memory.
+L-cell frame therefore costs L writes. The free list is threaded through the
+same memory. The dequeue read and the free push have fixed cycles in the
+slot. The other six cycles serve, on demand and in this order, the return of
+a dropped chain, receive writes and free pops, so that two cell starts and
+one chain return fit in every slot. A small queue of popped free cells in
+flops hides the pop latency from receive. The append of a frame to a queue
+whose tail cell is being dequeued must not write that cell's entry after
+its free push: the append then makes the frame the queue's head, and a
+pending write to the dequeued cell is dropped.
 
 Queues, per port. 16 x NUM_VC virtual output queues in flops (head, tail,
 head descriptor, frames queued, frames not started). A grant dequeues the
@@ -354,8 +369,9 @@ open in reset, during a link reset and whenever the port is enabled or not
 idle. Received R_RDYs are counted outside the gate, and the port's outputs are
 qualified by the ungated enable.
 
-Link reset sequence, per port: ``sch_port_rst`` rises, receive finishes its
-frame, pending R_RDY requests are cleared and new ones suppressed. Once
+Link reset sequence, per port: ``sch_port_rst`` rises, ``tx_valid`` falls,
+receive finishes its frame, pending R_RDY requests are cleared and new ones
+suppressed. Once
 ``sch_port_idle`` is high and no cell for the port is in the egress
 pipeline, the port clears its queues, frame counts and egress FIFO and
 rebuilds its free list (256 cycles), and then lowers ``sch_port_rst``.
@@ -414,8 +430,13 @@ top. The clk_core reset then passes a registered tree, so each partition
 sees a synchronous ``rst_n``, released in the same cycle everywhere. The
 design uses synchronous resets everywhere else, because ASAP7 has no scan
 flop with an asynchronous reset. Each reset is also synchronized into the
-other domain, as a listed reset crossing, so that either reset alone returns
-both halves of the register bridge to idle.
+other domain, as a listed reset crossing, so that each half of the register
+bridge learns of the other's reset without being reset by it. A register
+reset makes the core half drop its link to the register side, finish a unit
+access in progress and discard the answer. A core reset makes the register
+half end an access in progress with reg_error once the core half is idle.
+The core half answers no new access while the core is in reset or
+initializing.
 
 .. list-table::
    :header-rows: 1
@@ -454,18 +475,23 @@ for the frame being received beyond its credit check and for cells still on
 their way to the free list. This is why the sum of the receive credits over
 the VCs is at most 7.
 
-Link memory. At one word a cycle the smallest frame (5 words) arrives every
-5 cycles, 1.6 frames a slot, and needs one entry write per cell. The receive
-write slot gives one write a slot, and the pending-write register takes a
-frame's last write into the next slot. Frames of at least 8 words, which are
-every frame at the 64GFC line rate of 57.8 Gb/s with its inter-frame gap
-(0.7 frames a slot at the smallest size), never need more than one write a
-slot.
+Link memory. At one word a cycle the worst frame for the receive side is
+the 9-word frame, two cells in 9 cycles or 1.78 cell starts a slot, and the
+smallest (5 words) gives 1.6. Each cell start needs one entry write and one
+free pop, and a dropped frame one chain return. With the dequeue read and
+the free push in fixed cycles, six cycles a slot are left for at most 1.78
+writes, 1.78 pops and one return.
 
 Throughput. Every output moves one cell every 8 cycles, 68.5 Gb/s. The
 largest frame (2112 bytes of payload in 34 cells) gives 66.5 Gb/s of payload
-at the crossbar, against 51.2 Gb/s required and 56 Gb/s offered by a
-64GFC link.
+at the crossbar, against 51.2 Gb/s required and 56 Gb/s offered by a 64GFC
+link, and the sustained workload uses frames of the largest size. Frames
+that fill their last cell badly run below the line rate at the output. The
+worst is the 9-word (68-byte) frame, two cells for 8.5 words, which a 64GFC
+link sends every 14.4 ns against 15.0 ns for two slots, so such an output
+runs at 96% of the line rate and the link partner is held back by its
+buffer-to-buffer credit. Receive never throttles, because it stores up to
+1.78 cells a slot.
 
 Floorplan
 ---------
@@ -545,7 +571,9 @@ Scan
 ----
 
 Full scan, with the reset and crossing synchronizer stages left off the
-chains. Chains never mix clocks and hold at most 2,000 flops.
+chains. Chains never mix clocks and hold at most 2,000 flops. The scheduler
+has about 6,000 flops at NUM_VC = 4 (3,072 request capture registers alone),
+so it has four chains, and the core has 49 in all.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +585,11 @@ chains. Chains never mix clocks and hold at most 2,000 flops.
      - 10 on clk_core
      - 10k to 10k+9
    * - scheduler
-     - 2 on clk_core
-     - 40, 41
+     - 4 on clk_core
+     - 40 to 43
    * - top
      - 4 on clk_core (crossbar), 1 on clk_reg
-     - 42 to 45, 46
+     - 44 to 47, 48
 
 Scan ports are declared in every level's RTL with their outputs tied low,
 and the flow stitches the chains after the first global placement.
