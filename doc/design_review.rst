@@ -296,3 +296,74 @@ Review of the changed plan
        empty, and ``rdy_in_ready`` is high whenever the port is out of reset
        and link reset.
      - ports
+
+Second review of the changed plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A 9-word frame ends on word 0 of a cell, its bank 0 write is deferred
+       by the read cycle, and the next frame's word 0 lands in the same
+       staged half-line in the next cycle.
+     - serious
+     - Bank 0 holds a second staged word for that case. Frames of 9, 10, 17
+       and 18 words back to back are tested at every slot phase.
+     - frames
+   * - D2
+     - A free push or chain return in the cycle of an in-flight pop links to
+       a free head that the pop has already taken, and cells leak.
+     - serious
+     - No pop is in flight in the cycle of a free push or a chain return.
+     - frames, workload
+   * - D3
+     - Without minimum reset lengths a 3 ns core reset is missed by the
+       clk_reg side, and a held write is carried out with no error.
+     - serious
+     - Section Resets derives each minimum length and states which
+       crossings assert asynchronously.
+     - reset_bridge
+   * - D4
+     - A link reset during a long frame on receive rebuilt the free list
+       while receive still held popped cells.
+     - serious
+     - The clear waits for receive idle, and the 300-cycle bound counts from
+       the later of that and the held frames.
+     - ports
+   * - D5
+     - A frame appended in the cycle of a grant to its queue's one-cell tail
+       left the old-tail link queued while the dequeue read the stale entry.
+     - serious
+     - A dequeue read of a cell whose entry write is still waiting takes the
+       waiting entry and drops the write.
+     - frames
+   * - D6
+     - A match withheld before its first cell and then sent after its output
+       was disabled transmitted a frame that the drain should discard.
+     - minor
+     - Discard is decided when the first cell issues.
+     - ports
+   * - D7
+     - An R_RDY held by the MAC across a link reset had no defined count.
+     - minor
+     - ``rdy_in_ready`` stays high in a link reset, and R_RDYs taken then
+       are ignored.
+     - ports
+   * - D8
+     - Same-cycle meetings of RX_CREDIT writes, enable changes and the end of
+       a link reset with traffic had no stated outcome.
+     - minor
+     - The interface note gives the outcomes and the 8-cycle window.
+     - errors, ports
+   * - D9
+     - The stall case of the credit loop is 30 cycles by the table, not 29.
+     - minor
+     - The specification states 30 and derives it.
+     - credit_loop

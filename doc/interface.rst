@@ -222,10 +222,18 @@ Each frame is checked and either stored or dropped. Checks in priority order:
 
 A frame is counted under the first cause that applies. The credit check,
 the route lookup and the disabled check are made at word 0. A dropped frame
-is still accepted word by word to its last word. A stored frame is counted in
-RX_FRAMES and appended to the queue of its output port and of the VC given by
+is still accepted word by word to its last word. A stored frame is counted
+in RX_FRAMES and appended to the queue of its output port and of the VC
+given by
 the route entry. Frames of one queue leave in the order in which they
 arrived. Frames of different queues of one input port have no defined order.
+
+Meetings in one cycle. A write of RX_CREDIT[v] in the cycle of a word-0
+credit check on v may apply the old or the new limit. A change of an
+output's enable reaches the word-0 checks of every port up to 8 cycles
+later, so a frame that arrives in that window for an output being disabled
+is either dropped (RX_DROP_DISABLED) or stored and then discarded
+(RX_DISCARDED), and returns its R_RDY either way.
 
 Receive credit. The buffer holds at most RX_CREDIT[v] frames of VC ``v``,
 counted from word 0 of a stored frame until its last cell has been read out
@@ -257,8 +265,9 @@ each R_RDY or VC_RDY accepted on ``rdy_in``. A frame is started only while
 the count is below the limit. An R_RDY at a count of zero, or for a VC of
 ``NUM_VC`` or above, is dropped and counted in TX_CREDIT_ERR.
 ``rdy_in_ready`` is high whenever the core is out of reset and
-initialization and the port is not in link reset, whether the port is
-enabled or not, so R_RDYs that the partner still owes are always taken.
+initialization, whether the port is enabled or not, so R_RDYs that the
+partner still owes are always taken. R_RDYs taken during the port's link
+reset are ignored and counted nowhere.
 
 Same-cycle order for one output and VC. A frame start, a returned R_RDY and
 a limit write in one cycle act in this order: the R_RDY lowers the count,
@@ -281,9 +290,10 @@ the frames in its buffer have left. As an output it finishes the frame in
 progress, and every frame queued for it in any input is then discarded, cell
 by cell, which frees its buffer and returns its R_RDY to the port that
 received it. Frames arriving for a disabled output are dropped
-(RX_DROP_DISABLED). A frame that was being discarded when the port is
-enabled again is discarded to its end, and a frame that was being sent when
-the port was disabled is sent to its end. The port reports idle
+(RX_DROP_DISABLED). Whether a queued frame is sent or discarded is decided
+when its first cell leaves the buffer: it is discarded when its output is
+then disabled or in link reset, and it keeps that fate to its last cell
+whatever the output does next. The port reports idle
 (PORT_STATUS.idle) when its receive is idle, its buffer is empty, it has no
 frame in progress as input or output, its egress is empty with every cell
 credit returned and no R_RDY request is pending. Frames outstanding on its
@@ -301,9 +311,12 @@ and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame
 that the port is sending to another output is finished first.
 PORT_CTRL.link_reset reads 1 until the link reset is done (at most 300
-cycles after the port's held frames are finished). A write to PORT_CTRL
+cycles after the later of the end of the port's held frames and the last
+word of the frame it was receiving). A write to PORT_CTRL
 while link_reset reads 1, and a link reset written with enable 1, are
-ignored and answered with reg_error. Software then writes the new login's
+ignored and answered with reg_error. A write that meets the end of a link
+reset in one cycle is either refused or carried out, and reg_error says
+which. Software then writes the new login's
 limits and enables the port.
 
 Resets

@@ -297,17 +297,19 @@ Scheduler rules
   in matches, so that its buffer drains. An input in link reset
   (``crd_port_rst`` high) takes part in no new match, and its frame in
   progress to another output finishes normally. Discard is a property of a
-  match, set when the match is formed for an output that is disabled or in
-  link reset, or when ``crd_port_rst`` of its output rises during the
-  frame, and kept to the frame's last cell whatever the output does next.
-  Every grant of a discard match is a discard grant (``gnt_discard``),
-  which needs no credit, consumes none and moves no crossbar select. A
-  frame that was sent normally when its output was disabled goes on
-  normally to its end. While ``crd_port_rst`` is high the port's frames
-  outstanding are held at zero and its cell credits at 4, and its received
-  R_RDYs are ignored. ``crd_port_idle[i]`` is high when no match holds port
-  i as input or output and no grant for it as input or output was issued in
-  the last 24 cycles. ``crd_out_en`` is ``crd_port_en`` registered.
+  match. It is decided when the match's first cell issues (a match withheld
+  before its first cell is not yet decided): the match is a discard when its
+  output is then disabled or in link reset. It also becomes a discard when
+  ``crd_port_rst`` of its output rises during the frame. It is then kept to
+  the frame's last cell whatever the output does next. Every grant of a
+  discard match is a discard grant (``gnt_discard``), which needs no credit,
+  consumes none and moves no crossbar select. A frame whose first cell was
+  sent normally goes on normally to its end when its output is disabled.
+  While ``crd_port_rst`` is high the port's frames outstanding are held at
+  zero and its cell credits at 4, and its received R_RDYs are ignored.
+  ``crd_port_idle[i]`` is high when no match holds port i as input or output
+  and no grant for it as input or output was issued in the last 24 cycles.
+  ``crd_out_en`` is ``crd_port_en`` registered.
 * Credits. Cell credits are 4 per output and VC after reset, returned by
   ``crd_cell_free``. Frames outstanding fall at ``crd_frame_free`` for a VC
   below NUM_VC with a count above zero, and the R_RDY is otherwise counted in
@@ -334,7 +336,11 @@ written in any of the other seven. Receive stages one half-line (two words)
 for each bank and writes it in the cycle after it is complete, or one cycle
 later when that is the bank's read cycle. Receive must store up to 1.78
 cells a slot (9-word frames at one word a cycle), so a fixed write cycle a
-slot for each bank would not do.
+slot for each bank would not do. A half-line whose write is deferred by the
+read cycle must not be overwritten by the next word for its bank, which can
+arrive in the very next cycle when a frame of 9, 10, 17 or 18 words is
+followed at once by word 0 of the next frame, so bank 0 holds a second
+staged word for that case.
 
 Link memory, per port (256x32). Each entry holds the next pointer together
 with the descriptor of the cell that it points to (sof, eof, words, half and
@@ -344,10 +350,13 @@ same memory. The dequeue read and the free push have fixed cycles in the
 slot. The other six cycles serve, on demand and in this order, the return of
 a dropped chain, receive writes and free pops, so that two cell starts and
 one chain return fit in every slot. A small queue of popped free cells in
-flops hides the pop latency from receive. The append of a frame to a queue
-whose tail cell is being dequeued must not write that cell's entry after
-its free push: the append then makes the frame the queue's head, and a
-pending write to the dequeued cell is dropped.
+flops hides the pop latency from receive. No pop is in flight in the cycle
+of a free push or a chain return, so the free head that they link to is
+always current. A dequeue read of a cell whose entry write is still waiting
+(the link from an old tail to an appended frame) takes the waiting entry
+and drops the write, whenever the append happened, and the frame becomes
+the queue's head. The free push of a dequeued cell therefore never meets a
+later write to that cell.
 
 Queues, per port. 16 x NUM_VC virtual output queues in flops (head, tail,
 head descriptor, frames queued, frames not started). A grant dequeues the
@@ -465,7 +474,11 @@ After a transmit stall the credits come back out of step with the slot.
 Cell credit is checked at grant issue, and an egress read that has started
 already counts at capture, so the capture that follows a credit can form the
 match and the issue 8 cycles later can use it. Word 0 of the fifth cell then
-leaves at most 29 cycles after ``tx_ready`` rises, in every phase. The
+leaves at most 30 cycles after ``tx_ready`` rises, in every phase: word 7
+of the cell that was waiting leaves 7 cycles after ``tx_ready`` rises, its
+credit is in the counter 3 cycles later, and in the worst phase the credit
+check follows 7 cycles after that and the new cell's word 0 is on tx 12
+cycles after issue. The
 testbench measures the loop at the ports and prints
 ``FIGURE credit_loop_cycles``.
 
