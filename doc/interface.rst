@@ -224,8 +224,7 @@ A frame is counted under the first cause that applies. The credit check,
 the route lookup and the disabled check are made at word 0. A dropped frame
 is still accepted word by word to its last word. A stored frame is counted
 in RX_FRAMES and appended to the queue of its output port and of the VC
-given by
-the route entry. Frames of one queue leave in the order in which they
+given by the route entry. Frames of one queue leave in the order in which they
 arrived. Frames of different queues of one input port have no defined order.
 
 Meetings in one cycle. A write of RX_CREDIT[v] in the cycle of a word-0
