@@ -1,0 +1,495 @@
+# Floorplan and scan targets of one level, held against its placed DEF and
+# its flow settings. Run in OpenROAD from the project's root:
+#   LEVEL=xbar_top DEF_FILE=build/xbar_top/3_place.def openroad -exit scripts/check_floorplan.tcl
+# CONFIG_FILE (default flow/LEVEL/config.mk) gives the settings, and the
+# LEFs are those that the settings name. Every rule prints PASS or FAIL, and
+# the run exits 1 on any failure or on anything that it cannot read.
+
+# TARGETS
+# Utilization is cell area (taps and fill aside) over the core less macros
+# and hard blockages. It is sized at first synthesis, and the scan flops
+# (+9%) and placement repair (+3 to +5%) add to it, so a placed level passes
+# from 3 points below its target to 10 above.
+set targets {
+  xbar_slice {utilization 0.62 max_layer M6 supply_layer M6}
+  xbar_sched {utilization 0.60 max_layer M6 supply_layer M6}
+  xbar_top   {utilization {} max_layer M7 supply_layer {}}
+}
+set utilization_below 0.03
+set utilization_above 0.10
+set max_chain 2000
+
+set failures 0
+proc verdict {ok rule detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $rule: $detail"
+  } else {
+    puts "FAIL $rule: $detail"
+    incr failures
+  }
+}
+
+proc give_up {detail} {
+  puts "FAIL check: $detail"
+  exit 1
+}
+
+foreach name {LEVEL DEF_FILE} {
+  if {![info exists ::env($name)]} {
+    give_up "$name is not set"
+  }
+}
+set level $::env(LEVEL)
+if {![dict exists $targets $level]} {
+  give_up "no targets for level $level"
+}
+set target [dict get $targets $level]
+set config_file [expr {[info exists ::env(CONFIG_FILE)] ? $::env(CONFIG_FILE) : "flow/$level/config.mk"}]
+
+# SETTINGS
+# Plain assignments of the level's config.mk, with $(NAME) and $(abspath X)
+# expanded from earlier lines, the environment and the platform's folder.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set settings [dict create PLATFORM_DIR $flow_home/platforms/asap7 FLOW_DIR [file normalize flow/$level] \
+  COMMON_DIR [file normalize flow/common]]
+proc expand {text} {
+  global settings
+  while {[regexp {\$\(abspath ([^()]*)\)} $text whole path]} {
+    set text [string map [list $whole [file normalize $path]] $text]
+  }
+  while {[regexp {\$\(([A-Z_a-z0-9]+)\)} $text whole name]} {
+    if {[dict exists $settings $name]} {
+      set value [dict get $settings $name]
+    } elseif {[info exists ::env($name)]} {
+      set value $::env($name)
+    } else {
+      give_up "setting refers to \$($name), which is not defined"
+    }
+    set text [string map [list $whole $value] $text]
+  }
+  return $text
+}
+if {[catch {open $config_file} config]} {
+  give_up "cannot read $config_file"
+}
+set pending ""
+while {[gets $config line] >= 0} {
+  if {[string index $line end] eq "\\"} {
+    append pending [string range $line 0 end-1] " "
+    continue
+  }
+  set line "$pending$line"
+  set pending ""
+  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*(\?|\+)?=\s*(.*?)\s*$} $line -> name kind value]} {
+    set value [expand $value]
+    if {$kind eq "?" && [dict exists $settings $name]} {
+      continue
+    }
+    if {$kind eq "+" && [dict exists $settings $name]} {
+      set value "[dict get $settings $name] $value"
+    }
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {MAX_ROUTING_LAYER DIE_AREA CORE_AREA} {
+  if {![dict exists $settings $name]} {
+    give_up "$config_file sets no $name"
+  }
+}
+
+# DESIGN
+set platform [dict get $settings PLATFORM_DIR]
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+set flavours [expr {[dict exists $settings ASAP7_USE_VT] ? [dict get $settings ASAP7_USE_VT] : "RVT"}]
+foreach flavour $flavours {
+  lappend lefs $platform/lef/asap7sc7p5t_28_[string index $flavour 0][expr {$flavour eq "SLVT" ? "L" : ""}]_1x_220121a.lef
+}
+if {[dict exists $settings ADDITIONAL_LEFS]} {
+  lappend lefs {*}[dict get $settings ADDITIONAL_LEFS]
+}
+foreach lef $lefs {
+  if {![file readable $lef]} {
+    give_up "cannot read LEF $lef"
+  }
+  read_lef $lef
+}
+if {![file readable $::env(DEF_FILE)]} {
+  give_up "cannot read DEF $::env(DEF_FILE)"
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# ROUTING LAYERS
+set max_layer [dict get $target max_layer]
+verdict [expr {[dict get $settings MAX_ROUTING_LAYER] eq $max_layer}] layers \
+  "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], target $max_layer"
+set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+verdict [expr {![llength $high_pins]}] pin_layers "[llength $high_pins] signal pins above $max_layer [lrange $high_pins 0 2]"
+set supply_layer [dict get $target supply_layer]
+if {$supply_layer ne ""} {
+  foreach net_name {VDD VSS} {
+    set layers {}
+    set bterm [$block findBTerm $net_name]
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    set layers [lsort -unique $layers]
+    verdict [expr {$layers eq $supply_layer}] supply_pins "$net_name pins on {$layers}, target $supply_layer"
+  }
+}
+
+# UTILIZATION
+set cell_area 0
+set macro_area 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set blocked [expr {$blocked + double([$box getDX]) * [$box getDY]}]
+  }
+}
+set free [expr {double([$core dx]) * [$core dy] - $macro_area - $blocked}]
+set utilization [expr {$cell_area / $free}]
+set goal [dict get $target utilization]
+if {$goal ne ""} {
+  verdict [expr {$utilization >= $goal - $utilization_below && $utilization <= $goal + $utilization_above}] utilization \
+    [format "%.1f%% of %.0f um2, target %.0f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {$free / $dbu / $dbu}] \
+      [expr {100 * $goal}] [expr {100 * ($goal - $utilization_below)}] [expr {100 * ($goal + $utilization_above)}]]
+} else {
+  puts [format "INFO utilization: %.1f%% of %.0f um2, no target at this level" [expr {100 * $utilization}] [expr {$free / $dbu / $dbu}]]
+}
+
+# PIN SIDES
+proc side_of {bterm} {
+  global die
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} {
+        lappend sides west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        lappend sides east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        lappend sides south
+      } elseif {[$box yMax] >= [$die yMax]} {
+        lappend sides north
+      } else {
+        lappend sides inside
+      }
+    }
+  }
+  return [lsort -unique $sides]
+}
+
+set widths {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> base bit]} {
+    dict incr widths $base
+  }
+}
+
+# The side (and for the scheduler the half of the edge) that each pin must
+# take, or an empty string for a pin that no rule names.
+proc wanted_side {name} {
+  global level widths
+  set base $name
+  set bit 0
+  set width 1
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    set width [dict get $widths $base]
+  }
+  switch $level {
+    xbar_top {
+      if {[regexp {^mac_} $base]} {
+        return [expr {$bit * 12 / $width < 8 ? "south" : "north"}]
+      }
+      if {[regexp {^fab_} $base]} {
+        return north
+      }
+      return west
+    }
+    xbar_sched {
+      if {[regexp {^xsel_} $base]} {
+        return [expr {$bit * 16 / $width < 8 ? "south" : "north"}]
+      }
+      if {[regexp {^(req_|gnt_|crd_)} $base]} {
+        set slice [expr {$bit * 4 / $width}]
+        return [list [expr {$slice % 2 ? "east" : "west"}] [expr {$slice < 2 ? "low" : "high"}]]
+      }
+      return west
+    }
+    xbar_slice {
+      if {[regexp {^(rx_|tx_|rdy_)} $base]} {
+        return south
+      }
+      if {$base eq "clk_core"} {
+        return {east high}
+      }
+      return east
+    }
+  }
+  return ""
+}
+
+set wrong {}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [wanted_side $name] side half
+  set found [side_of $bterm]
+  set ok [expr {$found eq $side}]
+  if {$ok && $half ne ""} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$level eq "xbar_slice"} {
+      set ok [expr {$y > [$die yMax] - 10.0 * $dbu}]
+    } else {
+      set ok [expr {$half eq "low" ? $y < $middle : $y > $middle}]
+    }
+  }
+  if {!$ok} {
+    lappend wrong "$name on {$found}, wanted $side $half"
+  }
+}
+verdict [expr {![llength $wrong]}] pin_sides "[llength $wrong] pins off their side [lrange $wrong 0 2]"
+
+# MACROS
+set loose {}
+foreach inst $macros {
+  if {![$inst isFixed]} {
+    lappend loose [$inst getName]
+  }
+}
+verdict [expr {![llength $loose]}] macros_fixed "[llength $macros] macros, [llength $loose] not fixed [lrange $loose 0 2]"
+if {$level eq "xbar_top"} {
+  set orientations {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180 u_sched R0}
+  dict for {name orientation} $orientations {
+    set inst [$block findInst $name]
+    set found [expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}]
+    verdict [expr {$found eq $orientation}] orientation "$name $found, target $orientation"
+  }
+}
+
+# TOP FLOORPLAN
+# Bands of at least 20 um beside the scheduler, free of cells, a scheduler of
+# at most 55.08 um, a column of about 100 um and plain channels of 12 um at
+# most.
+if {$level eq "xbar_top"} {
+  set sched [[$block findInst u_sched] getBBox]
+  verdict [expr {[um [$sched getDX]] <= 55.08}] sched_width [format "%.2f um, at most 55.08" [um [$sched getDX]]]
+  set bands {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box yMin] > [$sched yMin] || [$box yMax] < [$sched yMax]} {
+      continue
+    }
+    if {[$box xMax] == [$sched xMin] || [$box xMin] == [$sched xMax]} {
+      lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  verdict [expr {[llength $bands] == 2}] bands "[llength $bands] hard blockages against the scheduler's sides, wanted 2"
+  foreach band $bands {
+    lassign $band left bottom right top
+    verdict [expr {[um [expr {$right - $left}]] >= 19.99}] band_width [format "band at x %.2f um is %.2f um wide, at least 20" [um $left] [um [expr {$right - $left}]]]
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+        lappend inside [$inst getName]
+      }
+    }
+    verdict [expr {![llength $inside]}] band_cells [format "%d cells in the band at x %.2f um %s" [llength $inside] [um $left] [lrange $inside 0 2]]
+  }
+  set slice [dict create]
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    dict set slice $name [[$block findInst $name] getBBox]
+  }
+  set channels [dict create \
+    west [um [[dict get $slice u_slice0] xMin]] \
+    south [um [[dict get $slice u_slice0] yMin]] \
+    middle [um [expr {[[dict get $slice u_slice2] yMin] - [[dict get $slice u_slice0] yMax]}]] \
+    north [um [expr {[$die yMax] - [[dict get $slice u_slice2] yMax]}]]]
+  dict for {name width} $channels {
+    verdict [expr {$width <= 12.0}] channel [format "%s channel %.2f um, at most 12" $name $width]
+  }
+  set column [um [expr {[[dict get $slice u_slice1] xMin] - [[dict get $slice u_slice0] xMax]}]]
+  verdict [expr {$column >= 95.0 && $column <= 105.0}] column [format "%.2f um, about 100" $column]
+
+  # CHIP M7 TRACKS
+  # Every third M7 track, at x = 0.016 + 0.192 k um, is the chip's: the top
+  # must block each with an obstruction and put no shape of its own there.
+  set m7 [$tech findLayer M7]
+  set pitch [expr {round(0.192 * $dbu)}]
+  set first [expr {round(0.016 * $dbu)}]
+  set strip [expr {round(0.016 * $dbu)}]
+  set tracks [expr {([$die xMax] - $first + $pitch - 1) / $pitch}]
+  set blocked_tracks {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      set index [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($index - $first) % $pitch == 0} {
+        dict set blocked_tracks [expr {($index - $first) / $pitch}] 1
+      }
+    }
+  }
+  verdict [expr {[dict size $blocked_tracks] == $tracks}] chip_track_blockages "[dict size $blocked_tracks] of $tracks chip tracks blocked over the die's height"
+  proc on_chip_span {low high} {
+    global first pitch strip
+    set k [expr {int(floor(double($low - $first - $strip) / $pitch)) + 1}]
+    return [expr {$first + $k * $pitch - $strip < $high}]
+  }
+  proc on_chip_track {box} {
+    return [on_chip_span [$box xMin] [$box xMax]]
+  }
+  set hits {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] via_x via_y
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M7" && [on_chip_span [expr {$via_x + [$via_box xMin]}] [expr {$via_x + [$via_box xMax]}]]} {
+              lappend hits "[$net getName] via at [um $via_x]"
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M7" && [on_chip_track $box]} {
+          lappend hits "[$net getName] strap at [um [$box xMin]]"
+        }
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend hits "[$net getName] has signal wiring, which this check cannot read yet"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7" && [on_chip_track $box]} {
+          lappend hits "pin [$bterm getName]"
+        }
+      }
+    }
+  }
+  verdict [expr {![llength $hits]}] chip_tracks "[llength $hits] top shapes on the chip's M7 tracks [lrange $hits 0 2]"
+}
+
+# SCAN CHAINS
+# A chain starts at a scan_in port and runs from each flop's output to the
+# next flop's SI, through buffers and inverters. Before stitching every SI
+# is open, and the length rule has nothing to judge yet: that is printed.
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend scan_flops $inst
+  if {[$si getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+proc next_flops {net} {
+  set found {}
+  set front [list $net]
+  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    set next {}
+    foreach item $front {
+      foreach iterm [$item getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+if {$stitched == 0} {
+  puts "INFO scan_chains: [llength $scan_flops] scan flops, chains not stitched yet, so the $max_chain-flop rule has nothing to judge"
+} else {
+  set lengths {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set length 0
+    set seen {}
+    set front [next_flops [$bterm getNet]]
+    while {[llength $front] == 1 && ![dict exists $seen [lindex $front 0]]} {
+      set flop [lindex $front 0]
+      dict set seen $flop 1
+      incr length
+      set output [expr {[$flop findITerm QN] ne "NULL" ? [$flop findITerm QN] : [$flop findITerm Q]}]
+      set front [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? {} : [next_flops [$output getNet]]}]
+    }
+    dict set lengths [$bterm getName] $length
+  }
+  set longest [expr {[dict size $lengths] ? [tcl::mathfunc::max {*}[dict values $lengths]] : 0}]
+  set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+  verdict [expr {$longest <= $max_chain}] chain_length "[dict size $lengths] chains, longest $longest flops, at most $max_chain"
+  verdict [expr {$total == [llength $scan_flops]}] chain_cover "$total of [llength $scan_flops] scan flops on a chain"
+}
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+exit [expr {$failures ? 1 : 0}]

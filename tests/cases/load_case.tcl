@@ -1,0 +1,8 @@
+# Loads the placed or floorplanned DEF that a bad case starts from.
+foreach lef $::env(CASE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CASE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sched [[$block findInst u_sched] getBBox]
