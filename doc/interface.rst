@@ -197,6 +197,10 @@ Each frame is checked and either stored or dropped. Checks in priority order:
        port's buffer are at or above that VC's receive credit
      - RX_DROP_CREDIT
      - no
+   * - short frame
+     - fewer than 36 bytes
+     - RX_DROP_CRC
+     - yes
    * - invalid route
      - the route entry of the domain byte is not valid, or its VC is ``NUM_VC``
        or above
@@ -211,8 +215,7 @@ Each frame is checked and either stored or dropped. Checks in priority order:
      - RX_DROP_LONG
      - yes
    * - MAC error or bad CRC
-     - ``rx_error`` on any word, a CRC check that fails, or fewer than 36
-       bytes
+     - ``rx_error`` on any word, or a CRC check that fails
      - RX_DROP_CRC
      - yes
    * - no buffer
@@ -220,8 +223,11 @@ Each frame is checked and either stored or dropped. Checks in priority order:
      - RX_DROP_NOBUF
      - yes
 
-A frame is counted under the first cause that applies. The credit check,
-the route lookup and the disabled check are made at word 0. A dropped frame
+A frame is counted under the first cause that applies. The credit check
+and the disabled check are made at word 0. The route entry is read once the
+frame has reached its fifth word, with the domain byte of word 0, so a
+short frame never needs one. A route write between word 0 and that read may
+or may not apply to the frame. A dropped frame
 is still accepted word by word to its last word. A stored frame is counted
 in RX_FRAMES and appended to the queue of its output port and of the VC
 given by the route entry. Frames of one queue leave in the order in which they
@@ -304,7 +310,7 @@ keeps the port from going idle. A link reset clears it: writing
 PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
 without R_RDY, clears its pending R_RDY requests, empties its egress, sets
 its frames outstanding to zero on every VC and rebuilds its free list. It
-leaves RX_CREDIT and TX_CREDIT as they are. ``tx_valid`` is low from the
+leaves RX_CREDIT and TX_CREDIT as they are and clears the port's counters. ``tx_valid`` is low from the
 start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame

@@ -206,7 +206,8 @@ Slot and pipeline
 -----------------
 
 Every partition counts the 8 cycles of a slot from the end of ``rst_n``,
-which reaches every partition in the same cycle. Cycle 0 of a slot is the
+which reaches every partition in the same cycle. The first cycle with
+``rst_n`` high is cycle 0 of a slot. Cycle 0 of a slot is the
 cycle in which the scheduler's grant registers hold a new grant. The
 scheduler captures the request bits into registers at the same edge. Its
 three grant and accept iterations use cycles 1 to 6 and the cell credit is
@@ -446,6 +447,43 @@ access in progress and discard the answer. A core reset makes the register
 half end an access in progress with reg_error once the core half is idle.
 The core half answers no new access while the core is in reset or
 initializing.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and asserted low. Each is
+synchronized in its own domain by a reset synchronizer (asynchronous assert,
+release on the second edge). The clk_core reset then passes a tree of three
+register levels, whose eight leaves (four slices, the scheduler, two
+crossbar halves and the top's own logic) release in the same cycle. The
+bridge's leaf is synchronized into clk_reg by a two-flop synchronizer, and
+the clk_reg synchronized reset into clk_core the same way. These two are the
+listed reset crossings.
+
+Minimum lengths, with both clocks running:
+
+* rst_core_n. The clk_reg side must see the bridge's leaf low, and the leaf
+  stays low for the pulse width plus one clk_core cycle of the tree. A
+  two-flop synchronizer on clk_reg needs the level for a whole clk_reg period
+  plus setup and hold, so the pulse must be longer than 4.0 ns less one
+  clk_core cycle plus margin. We take three clk_reg periods plus the tree's
+  depth and two synchronizer cycles (five clk_core cycles): 17 ns.
+* rst_reg_n. The clk_core side sees any pulse, because its synchronizer
+  asserts asynchronously, but the core half must hold the abandoned access
+  until the register half has dropped its request. That needs about 1.5
+  clk_reg periods. We use the same 17 ns for both resets.
+
+The ports are low from the second clk_core edge after rst_core_n falls
+(synchronizer) plus three cycles (tree) plus one (the port's output
+register), so up to 6 cycles of clk_core after the pin falls. A testbench
+must not expect ``rx_ready``, ``tx_valid``, ``rdy_out_valid`` or
+``rdy_in_ready`` low before then. After the tree releases ``rst_n`` the slices
+initialize for 256 cycles, and the core half of the bridge starts no access
+until then.
+
+
+Modes
+-----
 
 .. list-table::
    :header-rows: 1
