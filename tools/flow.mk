@@ -1,0 +1,138 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+BUILD := build/$(LEVEL)
+FLOW_DIR := $(abspath flow/$(LEVEL))
+COMMON_DIR := $(abspath flow/common)
+RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
+
+include flow/$(LEVEL)/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+# The platform appends to lists that a recursive make gets from its parent.
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+LIB_FILES := $(call unique,$(LIB_FILES))
+
+# DFFHQx4, the falling-edge and set-reset flops and the latches have no
+# scan twin, so flops map to DFFHQN and become SDFH later.
+DONT_USE_CELLS += DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+export FLOW_HOME PLATFORM_DIR DONT_USE_CELLS SYNTH_EFFORT
+export NUM_CORES := $(THREADS)
+export SYNTH_DIR := $(abspath $(BUILD)/synth)
+export SYNTH_LIB_FILES := $(LIB_FILES)
+
+# Content of each stage's inputs; a stage runs again only when this changes.
+digest = $(shell (cat $(sort $(wildcard $(1))) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
+
+CONFIG_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
+SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
+RTL_FILES := $(VERILOG_FILES) $(wildcard rtl/*.v rtl/*.vh)
+LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl)
+
+SYNTH_SUM := $(call digest,$(CONFIG_FILES) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+FLOORPLAN_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/synth/synth.v,$(DONT_USE_CELLS))
+SCAN_SUM := $(call digest,$(CONFIG_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_floorplan.odb,)
+PLACE_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_5_scan.odb,$(DONT_USE_CELLS))
+
+# The stock flow runs in an empty environment, so that only its own
+# variables and the ones named here reach it.
+ORFS := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+	FLOW_DIR=$(FLOW_DIR) COMMON_DIR=$(COMMON_DIR) \
+	WORK_HOME=$(abspath $(BUILD)) \
+	OPENROAD_EXE=$$(command -v $(LAYPNR)) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/synth.v) \
+	SKIP_REPORT_METRICS=1
+
+# One layout session of our own: read a database, run a script, write results.
+define session
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) COMMON_DIR=$(COMMON_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  LIB_FILES='$(LIB_FILES)' DESIGN_NAME=$(DESIGN_NAME) \
+	  $(3) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
+endef
+
+.PHONY: synth floorplan scan place stage-synth stage-floorplan stage-scan stage-place clean
+
+# STAGES
+synth:
+	@$(MAKE) --no-print-directory stage-synth LEVEL=$(LEVEL)
+
+floorplan: synth
+	@$(MAKE) --no-print-directory stage-floorplan LEVEL=$(LEVEL)
+
+scan: floorplan
+	@$(MAKE) --no-print-directory stage-scan LEVEL=$(LEVEL)
+
+place: scan
+	@$(MAKE) --no-print-directory stage-place LEVEL=$(LEVEL)
+
+stage-synth: $(BUILD)/.synth-$(SYNTH_SUM)
+stage-floorplan: $(BUILD)/.floorplan-$(FLOORPLAN_SUM)
+stage-scan: $(BUILD)/.scan-$(SCAN_SUM)
+stage-place: $(BUILD)/.place-$(PLACE_SUM)
+
+# SYNTHESIS
+$(BUILD)/.synth-$(SYNTH_SUM):
+	@echo "$(LEVEL): synthesis"
+	@rm -f $(BUILD)/.synth-*
+	@mkdir -p $(BUILD)/synth
+	/usr/bin/time -v -o $(BUILD)/synth/synth.time \
+	  $(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1
+	@grep -E "^Note: \[FLOW-04[0-9]\]" $(BUILD)/synth/synth.log || true
+	@cat $(BUILD)/synth/synth_counts.txt
+	@touch $@
+
+# FLOORPLAN
+# The stock flow reads the netlist as it stands, and the SDC by a source
+# line so that the shared constraints are found beside it.
+$(BUILD)/.floorplan-$(FLOORPLAN_SUM):
+	@echo "$(LEVEL): floorplan"
+	@rm -f $(BUILD)/.floorplan-*
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
+	cp $(BUILD)/synth/synth.v $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SDC_FILE))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/2_floorplan.odb
+	$(call session,$(COMMON_DIR)/write_def.tcl,$(BUILD)/2_floorplan.def.log,DB_FILE=$(BUILD)/2_floorplan.odb DEF_FILE=$(BUILD)/2_floorplan.def)
+	@touch $@
+
+# SCAN FLOP SWAP
+$(BUILD)/.scan-$(SCAN_SUM):
+	@echo "$(LEVEL): scan flop swap"
+	@rm -f $(BUILD)/.scan-*
+	$(call session,$(COMMON_DIR)/scan_swap.tcl,$(BUILD)/2_5_scan.log,DB_FILE=$(BUILD)/2_floorplan.odb OUT_DB=$(BUILD)/2_5_scan.odb DEF_FILE=$(BUILD)/2_5_scan.def)
+	@grep -E "^scan:" $(BUILD)/2_5_scan.log
+	@touch $@
+
+# PLACEMENT
+# Pins and macros are fixed by the floorplan, so the flow's steps without
+# pins (3_1, 3_2) are skipped and global placement starts from the swap.
+# Setup repair follows legalization (3_6), as the placed stage is judged
+# on its timing.
+$(BUILD)/.place-$(PLACE_SUM):
+	@echo "$(LEVEL): placement"
+	@rm -f $(BUILD)/.place-*
+	rm -f $(RESULTS)/3_*
+	cp $(BUILD)/2_5_scan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/3_place.odb
+	$(call session,$(COMMON_DIR)/write_def.tcl,$(BUILD)/3_place.def.log,DB_FILE=$(BUILD)/3_place.odb DEF_FILE=$(BUILD)/3_place.def)
+	$(call session,$(COMMON_DIR)/report_timing.tcl,$(BUILD)/3_place.timing.log,DB_FILE=$(BUILD)/3_place.odb SDC_FILE=$(abspath $(SDC_FILE)) REPORT_FILE=$(abspath $(BUILD)/3_place.timing.rpt))
+	@grep -E "^(wns|tns|worst)" $(BUILD)/3_place.timing.rpt || true
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/synth $(BUILD)/.[a-z]*-* $(BUILD)/*.odb $(BUILD)/*.def
