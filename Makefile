@@ -1,0 +1,5 @@
+LEVEL ?= xbar_slice
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk

@@ -1,0 +1,43 @@
+export DESIGN_NAME = xbar_slice
+export DESIGN_NICKNAME = xbar_slice
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+# SOURCES
+export VERILOG_FILES ?= rtl/xbar_slice.v
+export SDC_FILE = constraints/xbar_slice.func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# 12,671 um2 of cells at first synthesis, at 62% of the core less the
+# 25,352 um2 of macros.
+export DIE_AREA = 0 0 248.832 185.76
+export CORE_AREA = 0.432 0.540 248.400 185.220
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+# Logic channel between a port's two bank stacks, in um, and the pattern
+# that finds a macro's port in its top-level instance name.
+export SLICE_CHANNEL = 20.0
+export SLICE_PORT_PATTERN = ^[^.]*?([0-9]+)
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
