@@ -173,6 +173,92 @@ one-cycle ``rb_ack`` pulse carrying ``rb_rdata`` and ``rb_error``, one or
 more cycles later. The top issues one access at a time. A slice answers no
 access until its initialization after the core reset is done.
 
+Partition budgets
+-----------------
+
+The top's port budgets are the specification's: MAC streams 40% of the
+period outside the core, fabric links 50%, the register port 2.0 ns of
+clk_reg, scan 40% in shift. A slice serves MAC ports and fabric links
+alike, so its stream ports take the fabric's 50% plus 5% for the top's port
+buffer and the wire to the die edge.
+
+Between partitions every output comes from a register and every input goes
+into a register or through less than a quarter period of logic. We give a
+partition output 40% of the period inside (60% outside) and an input 30%
+inside (70% outside), which leaves 30% (280 ps) for the wire across the
+column, about 200 um at the top's repeater spacing. The crossbar words
+leave and enter the slice at registers at both ends, and get 60% outside in
+both directions. ``rst_n`` enters every partition at a register, so it is
+timed as an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - outside share of the period
+   * - slice
+     - ``rx_*``, ``tx_*``, ``rdy_*``
+     - 55%
+   * - slice
+     - ``xo_cell``, ``xi_cell``
+     - 60%
+   * - slice, scheduler
+     - partition outputs (``sch_*``, ``gnt_*``, ``crd_port_idle``,
+       ``crd_out_en``, ``xsel_*``, ``rb_ack``, ``rb_rdata``, ``rb_error``)
+     - 60%
+   * - slice, scheduler
+     - partition inputs (``sch_*``, ``req_*``, ``crd_*``, ``gnt_empty``,
+       ``rb_req``, ``rb_write``, ``rb_addr``, ``rb_wdata``, ``rst_n``)
+     - 70%
+   * - every level
+     - ``scan_in``, ``scan_out`` in shift mode
+     - 50%
+
+Sizing
+------
+
+``NUM_VC`` moves the size most, because it multiplies the queues of every
+input and the scheduler's request lines. We synthesized the slice and the
+scheduler at every value at the first synthesis (the top's own logic does
+not depend on it, 19,094 cells) and took the value whose total comes
+nearest the planned 330,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_VC
+     - slice
+     - scheduler
+     - top
+     - total (4 slices)
+   * - 1
+     - 48,657
+     - 23,948
+     - 19,094
+     - 237,670
+   * - 2
+     - 63,316
+     - 29,907
+     - 19,094
+     - 282,265
+   * - 3
+     - 78,539
+     - 37,970
+     - 19,094
+     - 371,220
+   * - 4
+     - 92,332
+     - 41,600
+     - 19,094
+     - 430,022
+
+``NUM_VC`` is 3: its total is 41,220 cells above the plan, against 47,735
+below at 2. The scheduler is well above its planned 22,000 cells at every
+value above 1, because it captures three request bits of every queue
+(768 NUM_VC flops) and keeps a credit state for every output and VC. The
+counts are those of the synthesis runs recorded in the run table.
+
 Cell word
 ---------
 

@@ -1,0 +1,42 @@
+include = "signoff/xbar_sched.limits.toml"
+design = "designs/xbar_sched.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_sched.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_sched.shift.sdc"]
+
+# PORT BUDGETS
+# Shares of the period outside the partition, derived in the specification
+# (section Partition budgets) from the top's budgets and the floorplan.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["req_*", "gnt_*", "crd_*", "xsel_*", "rb_*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 70]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"

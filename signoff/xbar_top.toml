@@ -1,0 +1,28 @@
+include = "signoff/xbar_top.limits.toml"
+design = "designs/xbar_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
