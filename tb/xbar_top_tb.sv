@@ -1,0 +1,1765 @@
+`timescale 1ns/1ps
+`include "xbar_model.sv"
+
+module xbar_top_tb;
+  import xbar_model_pkg::*;
+  `include "xbar_params.vh"
+
+  localparam int P = 16;
+
+  // run modes of the frame generators
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_MIN = 2;
+  localparam int GEN_SMALL = 3;
+  localparam int GEN_MIXED = 4;
+
+  // modes of tx_ready
+  localparam int TX_LOW = 0;
+  localparam int TX_HIGH = 1;
+  localparam int TX_RANDOM = 2;
+
+  // register map
+  localparam bit [15:0] TOP_ID = 16'h5000;
+  localparam bit [15:0] TOP_STATUS = 16'h5001;
+  localparam bit [15:0] TOP_SCRATCH = 16'h5002;
+
+  // minimum reset lengths taken for the reset runs
+  localparam real CORE_RESET_MIN_NS = 8.0;
+  localparam real REG_RESET_MIN_NS = 8.0;
+
+  localparam int INIT_CYCLES = 256;
+  localparam int REG_ACCESS_MAX = 40;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk_core;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+
+  // PORT SIGNALS, PORT 0 IN THE LOW BITS
+  logic [P-1:0] rx_valid;
+  logic [P-1:0] rx_ready;
+  logic [64*P-1:0] rx_data;
+  logic [P-1:0] rx_last;
+  logic [P-1:0] rx_half;
+  logic [P-1:0] rx_error;
+  logic [2*P-1:0] rx_vc;
+  logic [P-1:0] tx_valid;
+  logic [P-1:0] tx_ready;
+  logic [64*P-1:0] tx_data;
+  logic [P-1:0] tx_last;
+  logic [P-1:0] tx_half;
+  logic [2*P-1:0] tx_vc;
+  logic [P-1:0] rdy_out_valid;
+  logic [P-1:0] rdy_out_ready;
+  logic [2*P-1:0] rdy_out_vc;
+  logic [P-1:0] rdy_in_valid;
+  logic [P-1:0] rdy_in_ready;
+  logic [2*P-1:0] rdy_in_vc;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic reg_error;
+  logic scan_en;
+  logic test_mode;
+  logic [46:0] scan_in;
+  logic [46:0] scan_out;
+
+  xbar_top dut (
+    .clk_core          (clk_core),
+    .clk_reg           (clk_reg),
+    .rst_core_n        (rst_core_n),
+    .rst_reg_n         (rst_reg_n),
+    .mac_rx_valid      (rx_valid[11:0]),
+    .mac_rx_ready      (rx_ready[11:0]),
+    .mac_rx_data       (rx_data[767:0]),
+    .mac_rx_last       (rx_last[11:0]),
+    .mac_rx_half       (rx_half[11:0]),
+    .mac_rx_error      (rx_error[11:0]),
+    .mac_rx_vc         (rx_vc[23:0]),
+    .mac_tx_valid      (tx_valid[11:0]),
+    .mac_tx_ready      (tx_ready[11:0]),
+    .mac_tx_data       (tx_data[767:0]),
+    .mac_tx_last       (tx_last[11:0]),
+    .mac_tx_half       (tx_half[11:0]),
+    .mac_tx_vc         (tx_vc[23:0]),
+    .mac_rdy_out_valid (rdy_out_valid[11:0]),
+    .mac_rdy_out_ready (rdy_out_ready[11:0]),
+    .mac_rdy_out_vc    (rdy_out_vc[23:0]),
+    .mac_rdy_in_valid  (rdy_in_valid[11:0]),
+    .mac_rdy_in_ready  (rdy_in_ready[11:0]),
+    .mac_rdy_in_vc     (rdy_in_vc[23:0]),
+    .fab_rx_valid      (rx_valid[15:12]),
+    .fab_rx_ready      (rx_ready[15:12]),
+    .fab_rx_data       (rx_data[1023:768]),
+    .fab_rx_last       (rx_last[15:12]),
+    .fab_rx_half       (rx_half[15:12]),
+    .fab_rx_error      (rx_error[15:12]),
+    .fab_rx_vc         (rx_vc[31:24]),
+    .fab_tx_valid      (tx_valid[15:12]),
+    .fab_tx_ready      (tx_ready[15:12]),
+    .fab_tx_data       (tx_data[1023:768]),
+    .fab_tx_last       (tx_last[15:12]),
+    .fab_tx_half       (tx_half[15:12]),
+    .fab_tx_vc         (tx_vc[31:24]),
+    .fab_rdy_out_valid (rdy_out_valid[15:12]),
+    .fab_rdy_out_ready (rdy_out_ready[15:12]),
+    .fab_rdy_out_vc    (rdy_out_vc[31:24]),
+    .fab_rdy_in_valid  (rdy_in_valid[15:12]),
+    .fab_rdy_in_ready  (rdy_in_ready[15:12]),
+    .fab_rdy_in_vc     (rdy_in_vc[31:24]),
+    .reg_req           (reg_req),
+    .reg_ack           (reg_ack),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_rdata         (reg_rdata),
+    .reg_error         (reg_error),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // BENCH STATE
+  xbar_model model;
+  string test_name;
+  longint cycle;
+  longint reg_cycle;
+  longint core_assert_cycle;
+  longint core_release_cycle;
+  longint core_ready_cycle;
+  bit core_in_reset;
+  bit reg_in_reset;
+  bit judging;
+  bit reg_abort;
+  int unsigned next_id;
+  int unsigned rng_state;
+
+  // receive MACs
+  xbar_frame rx_q[P][$];
+  xbar_frame rx_cur[P];
+  int rx_word[P];
+  int rx_rate[P];                     // words per 1024 cycles
+  int rx_pace[P];
+  int rx_gap[P];
+  int rx_gap_left[P];
+  bit rx_mac_on[P];
+  int rx_frames_sent[P];
+  longint rx_end_cycle[P];
+  longint enable_stable_cycle[P];
+
+  // frame generators
+  int gen_mode[P];
+  int gen_count[P];
+  bit [P-1:0] gen_dests[P];
+  int gen_last_dest[P];
+  int gen_domain_base;
+
+  // transmit MACs
+  bit [63:0] tx_words[P][$];
+  int tx_frame_vc[P];
+  int tx_ready_mode[P];
+  int tx_stall_percent[P];
+  xbar_frame tx_frame_ref[P];
+  int tx_frames_seen[P];
+  longint tx_payload[P];
+  longint win_start;
+  longint win_end;
+  bit tx_record[P];
+  longint tx_cell_cycle[P][$];
+  longint tx_word_cycle[P][$];
+
+  // R_RDY returned by the transmit partners
+  typedef struct {
+    longint at;
+    int vc;
+    bit surplus;
+  } rdy_item_t;
+  rdy_item_t rdy_due[P][$];
+  int rdy_delay[P];
+  bit rdy_hold[P];
+  int rdy_out_stall_percent[P];
+
+  // figures
+  real payload_gbps;
+  int credit_loop_cycles;
+
+  // RANDOM NUMBERS
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic void fail(string msg);
+    model.fail(msg);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk_core = 1'b0;
+    #(0.1ns);
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #(0.3ns);
+    forever begin
+      #(2.0ns);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  always @(posedge clk_reg)
+    reg_cycle <= reg_cycle + 1;
+
+  // CORE SIDE, ONE STEP A CYCLE
+  // Inputs change on the falling edge, and outputs are read there, where they hold the
+  // values that the next rising edge sees.
+  always @(negedge clk_core) begin
+    cycle = cycle + 1;
+    model.cycle = cycle;
+    if (cycle >= core_assert_cycle + 8)
+      judging = 1;
+    if (judging)
+      check_quiet_outputs();
+    if (judging && !core_in_reset) begin
+      for (int p = 0; p < P; p++) begin
+        step_rx(p);
+        step_tx(p);
+        step_rdy_out(p);
+        step_rdy_in(p);
+      end
+    end
+  end
+
+  // During reset and initialization every handshake output is low.
+  function automatic void check_quiet_outputs();
+    bit quiet;
+    quiet = (core_in_reset && cycle >= core_assert_cycle + 8) ||
+            (!core_in_reset && cycle < core_release_cycle + INIT_CYCLES);
+    if (!quiet)
+      return;
+    if (rx_ready != 0 || tx_valid != 0 || rdy_out_valid != 0 || rdy_in_ready != 0)
+      fail($sformatf("handshake outputs not low in reset or initialization: rx_ready %h tx_valid %h rdy_out_valid %h rdy_in_ready %h",
+                     rx_ready, tx_valid, rdy_out_valid, rdy_in_ready));
+  endfunction
+
+  function automatic bit port_steady(int p);
+    return !core_in_reset && cycle >= core_release_cycle + INIT_CYCLES + 40 && !model.enable_settling[p] &&
+           !model.link_reset[p] && cycle > enable_stable_cycle[p] + 8;
+  endfunction
+
+  // RECEIVE MAC
+  function automatic void step_rx(int p);
+    bit ready;
+    bit send;
+    xbar_frame f;
+    ready = rx_ready[p];
+
+    // rx_ready stays high inside a frame and while the port is enabled
+    if (!core_in_reset && rx_cur[p] != null && rx_word[p] > 0 && !ready)
+      fail($sformatf("rx_ready of port %0d fell inside a frame", p));
+    if (port_steady(p) && model.port_en[p] && !ready)
+      fail($sformatf("rx_ready of enabled port %0d is low", p));
+    if (port_steady(p) && !model.port_en[p] && rx_cur[p] == null && cycle > rx_end_cycle[p] + 4 && ready)
+      fail($sformatf("rx_ready of disabled port %0d is high", p));
+
+    if (rx_cur[p] == null) begin
+      rx_valid[p] = 1'b0;
+      rx_last[p] = 1'b0;
+      if (rx_gap_left[p] > 0) begin
+        rx_gap_left[p]--;
+      end else if (rx_mac_on[p] && ready) begin
+        if (rx_q[p].size() == 0 && gen_mode[p] != GEN_OFF)
+          gen_next(p);
+        if (rx_q[p].size() > 0 && (rx_q[p][0].force_send || model.partner_may_send(p, rx_q[p][0].rx_vc))) begin
+          rx_cur[p] = rx_q[p].pop_front();
+          rx_word[p] = 0;
+          rx_pace[p] = 1024;
+        end
+      end
+    end
+    if (rx_cur[p] == null)
+      return;
+
+    f = rx_cur[p];
+    if (rx_valid[p] && !ready) begin
+      send = 1;
+    end else begin
+      if (rx_word[p] > 0)
+        rx_pace[p] += rx_rate[p];
+      send = rx_pace[p] >= 1024;
+      if (send)
+        rx_pace[p] -= 1024;
+    end
+    if (!send) begin
+      rx_valid[p] = 1'b0;
+      return;
+    end
+    rx_valid[p] = 1'b1;
+    rx_data[64 * p +: 64] = f.words[rx_word[p]];
+    rx_last[p] = rx_word[p] == f.n_words - 1;
+    rx_half[p] = rx_last[p] && f.half;
+    rx_error[p] = rx_word[p] == f.error_word;
+    rx_vc[2 * p +: 2] = f.rx_vc[1:0];
+    if (!ready)
+      return;
+
+    // the word moves at the next rising edge
+    if (rx_word[p] == 0)
+      model.rx_start(p, f);
+    rx_word[p]++;
+    if (rx_word[p] == f.n_words) begin
+      rx_cur[p] = null;
+      rx_gap_left[p] = rx_gap[p];
+      rx_frames_sent[p]++;
+      rx_end_cycle[p] = cycle;
+    end
+  endfunction
+
+  // TRANSMIT MAC
+  function automatic void step_tx(int p);
+    bit ready;
+    bit [63:0] word;
+    int vc;
+    int word_index;
+    case (tx_ready_mode[p])
+      TX_LOW: ready = 0;
+      TX_HIGH: ready = 1;
+      default: ready = (random_word() % 100) >= tx_stall_percent[p];
+    endcase
+    tx_ready[p] = ready;
+    if (!(tx_valid[p] && ready))
+      return;
+
+    word = tx_data[64 * p +: 64];
+    vc = tx_vc[2 * p +: 2];
+    if (tx_words[p].size() == 0) begin
+      tx_frame_vc[p] = vc;
+      model.tx_start(p, vc);
+    end else if (vc != tx_frame_vc[p]) begin
+      fail($sformatf("tx_vc of port %0d changed inside a frame", p));
+    end
+    if (tx_half[p] && !tx_last[p])
+      fail($sformatf("tx_half of port %0d without tx_last", p));
+    tx_words[p].push_back(word);
+    word_index = tx_words[p].size() - 1;
+    if (word_index == 2 && model.frames.exists(word[31:0]))
+      tx_frame_ref[p] = model.frames[word[31:0]];
+    if (tx_frame_ref[p] != null && cycle >= win_start && cycle < win_end)
+      tx_payload[p] += tx_frame_ref[p].payload_in_word(word_index);
+    if (tx_record[p]) begin
+      tx_word_cycle[p].push_back(cycle);
+      if (word_index % 8 == 0)
+        tx_cell_cycle[p].push_back(cycle);
+    end
+    if (tx_last[p]) begin
+      void'(model.tx_frame(p, vc, tx_words[p], tx_half[p]));
+      rdy_due[p].push_back('{cycle + rdy_delay[p], vc, 1'b0});
+      tx_words[p].delete();
+      tx_frame_ref[p] = null;
+      tx_frames_seen[p]++;
+    end else if (tx_words[p].size() > MAX_WORDS + 8) begin
+      fail($sformatf("port %0d sent a frame without tx_last", p));
+      tx_words[p].delete();
+    end
+  endfunction
+
+  // R_RDY requests taken by the receive partner
+  function automatic void step_rdy_out(int p);
+    bit ready;
+    ready = (random_word() % 100) >= rdy_out_stall_percent[p];
+    rdy_out_ready[p] = ready;
+    if (rdy_out_valid[p] && ready)
+      model.rdy_out(p, rdy_out_vc[2 * p +: 2]);
+  endfunction
+
+  // R_RDY returned by the transmit partner
+  function automatic void step_rdy_in(int p);
+    if (rdy_due[p].size() == 0 || rdy_hold[p] || rdy_due[p][0].at > cycle) begin
+      rdy_in_valid[p] = 1'b0;
+      return;
+    end
+    rdy_in_valid[p] = 1'b1;
+    rdy_in_vc[2 * p +: 2] = rdy_due[p][0].vc[1:0];
+    if (rdy_in_ready[p]) begin
+      model.rdy_in(p, rdy_due[p][0].vc, rdy_due[p][0].surplus);
+      void'(rdy_due[p].pop_front());
+    end
+  endfunction
+
+  // FRAMES
+  function automatic bit [31:0] sof_word(int unsigned id);
+    case (id % 4)
+      0: return 32'hBCB55656;
+      1: return 32'hBCB53636;
+      2: return 32'hBCB55858;
+      default: return 32'hBCB51616;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] eof_word(int unsigned id);
+    case ((id / 4) % 3)
+      0: return 32'hBC95D5D5;
+      1: return 32'hBC957575;
+      default: return 32'hBCB5F5F5;
+    endcase
+  endfunction
+
+  function automatic xbar_frame new_frame(int p, int domain, int payload, int vc);
+    xbar_frame f;
+    next_id++;
+    f = make_frame(next_id, p, domain, payload, vc, sof_word(next_id), eof_word(next_id));
+    return f;
+  endfunction
+
+  function automatic xbar_frame send(int p, int domain, int payload, int vc);
+    xbar_frame f;
+    f = new_frame(p, domain, payload, vc);
+    rx_q[p].push_back(f);
+    return f;
+  endfunction
+
+  function automatic void gen_next(int p);
+    int n;
+    int dest;
+    int payload;
+    n = gen_count[p];
+    gen_count[p]++;
+    dest = gen_last_dest[p];
+    for (int k = 0; k < P; k++) begin
+      dest = (dest + 1) % P;
+      if (gen_dests[p][dest])
+        break;
+    end
+    gen_last_dest[p] = dest;
+    case (gen_mode[p])
+      GEN_WORKLOAD: payload = (n % 5 == 4) ? 4 * ((n * 37 + p * 11) % 529) : 2112;
+      GEN_MIN: payload = 0;
+      GEN_SMALL: payload = 4 * (random_word() % 40);
+      default: payload = 4 * (random_word() % 529);
+    endcase
+    void'(send(p, gen_domain_base + dest, payload, n % NUM_VC));
+  endfunction
+
+  function automatic bit [P-1:0] others(int p);
+    bit [P-1:0] m;
+    m = {P{1'b1}};
+    m[p] = 1'b0;
+    return m;
+  endfunction
+
+  // REGISTER PORT
+  // One four-phase access. An access caught by a register reset is given up, and one
+  // caught by a core reset is answered once the core side is idle again.
+  task automatic reg_access(input bit wr, input bit [15:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit err, output bit aborted);
+    longint start;
+    longint start_core;
+    bit strict;
+    int limit;
+    aborted = 0;
+    rdata = 0;
+    err = 0;
+    @(negedge clk_reg);
+    while (!rst_reg_n)
+      @(negedge clk_reg);
+    if (reg_ack) begin
+      fail("reg_ack high before the request");
+    end
+    reg_write = wr;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    reg_abort = 0;
+    if (wr)
+      model.write_begin(addr, wdata);
+    start = reg_cycle;
+    start_core = cycle;
+    strict = !core_in_reset && cycle >= core_ready_cycle;
+    limit = strict ? REG_ACCESS_MAX : 2000;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_abort || !rst_reg_n) begin
+        aborted = 1;
+        break;
+      end
+      if (core_in_reset || cycle < core_ready_cycle)
+        strict = 0;
+      if (reg_ack)
+        break;
+      if (reg_cycle - start > limit) begin
+        fail($sformatf("register access to %h got no reg_ack in %0d clk_reg cycles", addr, limit));
+        aborted = 1;
+        break;
+      end
+    end
+    if (!aborted) begin
+      rdata = reg_rdata;
+      err = reg_error;
+      if (strict && reg_cycle - start > REG_ACCESS_MAX)
+        fail($sformatf("register access to %h took %0d clk_reg cycles", addr, reg_cycle - start));
+    end
+    reg_req = 1'b0;
+    if (wr && !aborted)
+      model.write_end(addr, wdata, err);
+    if (aborted)
+      return;
+    start = reg_cycle;
+    forever begin
+      @(negedge clk_reg);
+      if (!reg_ack || !rst_reg_n)
+        break;
+      if (reg_cycle - start > limit) begin
+        fail($sformatf("reg_ack stayed high after the request fell (address %h)", addr));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_wr(input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    bit expect_err;
+    expect_err = model.write_refused(addr);
+    if (addr[15:12] < 4 && addr[11:0] >= 'h100 && addr[11:0] < 'h200 && ((addr[11:0] - 'h100) & 'h3F) == 0)
+      expect_err = data[1] && data[0];
+    reg_access(1, addr, data, rdata, err, aborted);
+    if (!aborted && err != expect_err)
+      fail($sformatf("write of %h to %h gave reg_error %0d", data, addr, err));
+  endtask
+
+  task automatic reg_rd(input bit [15:0] addr, output bit [31:0] data);
+    bit err;
+    bit aborted;
+    reg_access(0, addr, 0, data, err, aborted);
+    if (err)
+      fail($sformatf("read of %h gave reg_error", addr));
+  endtask
+
+  // Read a register and compare it with the model.
+  task automatic reg_check(input bit [15:0] addr);
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    bit checkable;
+    bit [31:0] lo;
+    bit [31:0] hi;
+    bit expect_err;
+    reg_access(0, addr, 0, data, err, aborted);
+    model.expect_read(addr, checkable, lo, hi, expect_err);
+    if (aborted)
+      return;
+    if (err != expect_err)
+      fail($sformatf("read of %h gave reg_error %0d", addr, err));
+    if (expect_err && data != 0)
+      fail($sformatf("failed read of %h returned %h", addr, data));
+    if (checkable && !expect_err && (data < lo || data > hi))
+      fail($sformatf("register %h reads %0d (%h), expected %0d to %0d", addr, data, data, lo, hi));
+  endtask
+
+  function automatic bit [15:0] slice_addr(int p, int off);
+    return {4'(p / 4), 12'h100 + 12'(64 * (p % 4)) + 12'(off)};
+  endfunction
+
+  function automatic bit [15:0] sched_addr(int off);
+    return {4'h4, 12'(off)};
+  endfunction
+
+  task automatic set_route(int slice, int domain, int out_port, int vc);
+    reg_wr({4'(slice), 12'(domain)}, 32'h80000000 | (vc << 4) | out_port);
+  endtask
+
+  task automatic set_route_all(int domain, int out_port, int vc);
+    for (int s = 0; s < 4; s++)
+      set_route(s, domain, out_port, vc);
+  endtask
+
+  task automatic set_rx_credit(int p, int c0, int c1, int c2, int c3);
+    int c[4];
+    c = '{c0, c1, c2, c3};
+    for (int v = 0; v < NUM_VC; v++)
+      reg_wr(slice_addr(p, 4 + v), c[v]);
+  endtask
+
+  task automatic set_tx_credit(int j, int v, int limit);
+    reg_wr(sched_addr(4 * j + v), limit);
+  endtask
+
+  task automatic set_tx_credit_all(int j, int limit);
+    for (int v = 0; v < NUM_VC; v++)
+      set_tx_credit(j, v, limit);
+  endtask
+
+  task automatic set_enable(int p, bit en);
+    reg_wr(slice_addr(p, 0), {31'd0, en});
+    enable_stable_cycle[p] = cycle;
+  endtask
+
+  task automatic open_port(int p, int rx0, int rx1, int rx2, int rx3, int tx_limit);
+    set_rx_credit(p, rx0, rx1, rx2, rx3);
+    set_tx_credit_all(p, tx_limit);
+    set_enable(p, 1);
+  endtask
+
+  // Routes of the load runs: domain gen_domain_base + j goes to port j, on a VC that
+  // differs between slices.
+  task automatic program_load_routes();
+    for (int s = 0; s < 4; s++)
+      for (int j = 0; j < P; j++)
+        set_route(s, gen_domain_base + j, j, (j + s) % NUM_VC);
+  endtask
+
+  task automatic check_port_counters(int p);
+    for (int k = 0; k < NUM_CNT; k++)
+      reg_check(slice_addr(p, 'h10 + k));
+    for (int v = 0; v < NUM_VC; v++)
+      reg_check(sched_addr('h40 + 4 * p + v));
+    reg_check(sched_addr('h80 + p));
+  endtask
+
+  task automatic check_counters(bit [P-1:0] ports);
+    for (int p = 0; p < P; p++)
+      if (ports[p])
+        check_port_counters(p);
+  endtask
+
+  task automatic check_idle(int p, bit gates_closed);
+    bit [31:0] status;
+    reg_rd(slice_addr(p, 1), status);
+    if (status[0] != 1 || status[2] != 0)
+      fail($sformatf("PORT_STATUS of idle port %0d reads %h", p, status));
+    if (status[1] != gates_closed)
+      fail($sformatf("PORT_STATUS of port %0d reads %h, clock gates closed expected %0d", p, status, gates_closed));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  function automatic bit macs_done(bit [P-1:0] ports);
+    for (int p = 0; p < P; p++)
+      if (ports[p] && (rx_cur[p] != null || rx_q[p].size() > 0 || gen_mode[p] != GEN_OFF))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit core_quiet(bit [P-1:0] ports);
+    if (model.pending_frames(ports) != 0)
+      return 0;
+    for (int p = 0; p < P; p++) begin
+      if (!ports[p])
+        continue;
+      if (tx_words[p].size() > 0 || model.owed_total(p) != 0)
+        return 0;
+      if (!rdy_hold[p] && rdy_due[p].size() > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Wait until every frame sent has left and every R_RDY owed has come back.
+  task automatic wait_quiet(bit [P-1:0] ports, int limit);
+    longint start;
+    start = cycle;
+    while (!(macs_done(ports) && core_quiet(ports))) begin
+      wait_cycles(16);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles", limit));
+        model.report_pending(ports);
+        break;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_delivered(int count, int limit);
+    longint start;
+    start = cycle;
+    while (model.delivered_total < count) begin
+      wait_cycles(4);
+      if (cycle - start > limit) begin
+        fail($sformatf("frame %0d not delivered in %0d cycles", count, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int p, int limit);
+    longint start;
+    start = cycle;
+    while (rx_cur[p] != null || rx_q[p].size() > 0) begin
+      wait_cycles(4);
+      if (cycle - start > limit) begin
+        fail($sformatf("MAC of port %0d could not send its frames in %0d cycles", p, limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void note(string msg);
+    $display("[%0d] %s: %s", cycle, test_name, msg);
+  endfunction
+
+  // RESETS
+  // The MACs see the core reset and give up the frames in progress.
+  function automatic void macs_core_reset();
+    for (int p = 0; p < P; p++) begin
+      if (rx_cur[p] != null)
+        model.rx_abort(rx_cur[p]);
+      rx_cur[p] = null;
+      rx_q[p].delete();
+      rx_valid[p] = 1'b0;
+      rx_mac_on[p] = 0;
+      gen_mode[p] = GEN_OFF;
+      tx_words[p].delete();
+      tx_frame_ref[p] = null;
+      rdy_due[p].delete();
+      rdy_in_valid[p] = 1'b0;
+      enable_stable_cycle[p] = cycle;
+    end
+    model.core_reset();
+  endfunction
+
+  task automatic core_reset_begin();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_in_reset = 1;
+    core_assert_cycle = cycle;
+    macs_core_reset();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+    core_ready_cycle = cycle + INIT_CYCLES + 16;
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_reset_begin();
+    #(length_ns * 1ns);
+    core_reset_end();
+  endtask
+
+  task automatic reg_reset(real length_ns);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reg_in_reset = 1;
+    reg_abort = 1;
+    reg_req = 1'b0;
+    #(length_ns * 1ns);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_in_reset = 0;
+  endtask
+
+  task automatic wait_initialized();
+    bit [31:0] status;
+    while (cycle < core_ready_cycle)
+      wait_cycles(8);
+    reg_rd(TOP_STATUS, status);
+    if (status[0] != 1)
+      fail($sformatf("STATUS reads %h after initialization", status));
+  endtask
+
+  // Both resets from the start of the run.
+  task automatic power_on(real length_ns);
+    #(length_ns * 1ns);
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_in_reset = 0;
+        core_release_cycle = cycle;
+        core_ready_cycle = cycle + INIT_CYCLES + 16;
+      end
+      begin
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        reg_in_reset = 0;
+      end
+    join
+    wait_initialized();
+  endtask
+
+  task automatic traffic_on(bit [P-1:0] ports, int mode, int rate);
+    for (int p = 0; p < P; p++)
+      if (ports[p]) begin
+        gen_mode[p] = mode;
+        gen_dests[p] = others(p);
+        rx_rate[p] = rate;
+        rx_mac_on[p] = 1;
+      end
+  endtask
+
+  task automatic traffic_off(bit [P-1:0] ports);
+    for (int p = 0; p < P; p++)
+      if (ports[p])
+        gen_mode[p] = GEN_OFF;
+  endtask
+
+  task automatic open_all_ports(int tx_limit);
+    for (int p = 0; p < P; p++)
+      open_port(p, 2, 2, 2, 1, tx_limit);
+  endtask
+
+  // Cells of a burst on port p that follow each other by more than one slot.
+  task automatic check_cell_pacing(int p, int first, int last, string what);
+    int late;
+    late = 0;
+    for (int k = first + 1; k <= last && k < tx_cell_cycle[p].size(); k++)
+      if (tx_cell_cycle[p][k] - tx_cell_cycle[p][k - 1] > 8)
+        late++;
+    if (last >= tx_cell_cycle[p].size())
+      fail($sformatf("%s: only %0d cells seen on port %0d", what, tx_cell_cycle[p].size(), p));
+    else if (late > 0)
+      fail($sformatf("%s: %0d of cells %0d to %0d on port %0d missed their slot", what, late, first, last, p));
+    else
+      note($sformatf("%s: cells %0d to %0d one a slot", what, first, last));
+  endtask
+
+  // WORKLOAD
+  // Every port at line rate with every output loaded equally, then the lowest output's
+  // payload rate over the window.
+  task automatic test_workload();
+    int warm;
+    int window;
+    real lowest;
+    int lowest_port;
+    warm = 2500;
+    window = 10000;
+    void'($value$plusargs("window=%d", window));
+    power_on(20.0);
+    note("routes and ports");
+    program_load_routes();
+    open_all_ports(8);
+    for (int p = 0; p < P; p++) begin
+      tx_ready_mode[p] = TX_RANDOM;
+      tx_stall_percent[p] = 2;
+      rdy_out_stall_percent[p] = 5;
+      rdy_delay[p] = 40;
+    end
+    traffic_on({P{1'b1}}, GEN_WORKLOAD, 864);
+    wait_cycles(warm);
+    win_start = cycle;
+    win_end = cycle + window;
+    for (int p = 0; p < P; p++)
+      tx_payload[p] = 0;
+    note($sformatf("measuring for %0d cycles", window));
+    wait_cycles(window);
+    traffic_off({P{1'b1}});
+    lowest = 1.0e9;
+    lowest_port = 0;
+    for (int p = 0; p < P; p++) begin
+      real rate;
+      rate = 8.0 * tx_payload[p] / (window * period_ns);
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_port = p;
+      end
+    end
+    payload_gbps = lowest;
+    note($sformatf("lowest output is port %0d", lowest_port));
+    $display("FIGURE payload_gbps %0.2f", payload_gbps);
+    if (payload_gbps < 51.2)
+      fail($sformatf("payload rate %0.2f Gb/s is below 51.2", payload_gbps));
+    wait_quiet({P{1'b1}}, 6000);
+    note("counters");
+    for (int p = 0; p < P; p++) begin
+      reg_check(slice_addr(p, 'h10 + CNT_FRAMES));
+      reg_check(slice_addr(p, 'h10 + CNT_TX_FRAMES));
+    end
+    check_counters(16'h8001);
+    for (int p = 0; p < P; p++)
+      check_idle(p, 0);
+  endtask
+
+  // CREDIT LOOP
+  // One VC of one output is filled with tx_ready low and then released at each phase of
+  // the slot. The figure is the worst time from a cell's word 0 to that of the fourth cell after it.
+  task automatic test_credit_loop();
+    int worst;
+    int delivered;
+    bit [31:0] value;
+    worst = 0;
+    delivered = 0;
+    power_on(20.0);
+    set_route(0, 'h40, 5, 1 % NUM_VC);
+    open_port(0, 2, 2, 2, 1, 8);
+    open_port(5, 2, 2, 2, 1, 8);
+    rx_mac_on[0] = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      int first;
+      int steady;
+      tx_ready_mode[5] = TX_LOW;
+      tx_record[5] = 1;
+      tx_cell_cycle[5].delete();
+      void'(send(0, 'h40, 2112, phase % NUM_VC));
+      wait_sent(0, 2000);
+      wait_cycles(150);
+      if (!tx_valid[5])
+        fail("no word offered on port 5 with tx_ready low");
+      while (((cycle - core_release_cycle) % 8) != phase)
+        wait_cycles(1);
+      tx_ready_mode[5] = TX_HIGH;
+      delivered++;
+      wait_delivered(delivered, 2000);
+      if (tx_cell_cycle[5].size() != 34) begin
+        fail($sformatf("credit loop: %0d cells seen, expected 34", tx_cell_cycle[5].size()));
+        continue;
+      end
+      first = tx_cell_cycle[5][4] - tx_cell_cycle[5][0];
+      steady = 0;
+      for (int c = 0; c + 4 < 34; c++)
+        if (tx_cell_cycle[5][c + 4] - tx_cell_cycle[5][c] > steady)
+          steady = tx_cell_cycle[5][c + 4] - tx_cell_cycle[5][c];
+      note($sformatf("release at phase %0d: %0d cycles after release, %0d worst in the frame", phase, first, steady));
+      if (first > worst)
+        worst = first;
+      if (steady > worst)
+        worst = steady;
+    end
+    tx_record[5] = 0;
+    reg_rd(sched_addr('h90 + 5), value);
+    note($sformatf("WITHHELD of port 5 reads %0d", value));
+    if (value == 0)
+      fail("no grant withheld for cell credit with tx_ready low");
+    credit_loop_cycles = worst;
+    $display("FIGURE credit_loop_cycles %0d", credit_loop_cycles);
+    if (credit_loop_cycles > 32)
+      fail($sformatf("credit loop of %0d cycles is above 32", credit_loop_cycles));
+    wait_quiet(16'h0021, 5000);
+    check_counters(16'h0021);
+  endtask
+
+  // FRAMES
+  task automatic burst_small(int p, int domain, int vc, int count);
+    for (int k = 0; k < count; k++) begin
+      case (k % 3)
+        0: void'(send(p, domain, 0, vc));
+        1: void'(send(p, domain, 92, vc));
+        default: void'(send(p, domain, 100, vc));
+      endcase
+    end
+  endtask
+
+  task automatic test_frames();
+    int delivered;
+    int sizes[6];
+    power_on(20.0);
+
+    // back-to-back frames of one, two and three cells, one input to one output
+    note("back-to-back 1, 2 and 3 cell frames");
+    set_route(0, 'h40, 2, 2 % NUM_VC);
+    open_port(1, 7, 0, 0, 0, 8);
+    open_port(2, 2, 2, 2, 1, 8);
+    tx_record[2] = 1;
+    tx_cell_cycle[2].delete();
+    rx_mac_on[1] = 1;
+    burst_small(1, 'h40, 0, 24);
+    wait_quiet(16'h0006, 5000);
+    check_cell_pacing(2, 6, 41, "mixed burst");
+    check_counters(16'h0006);
+    tx_record[2] = 0;
+
+    // single frames that empty their queue, then full rate on the same output and VC
+    note("single frames, then full rate");
+    set_route(0, 'h41, 4, 3 % NUM_VC);
+    open_port(3, 0, 7, 0, 0, 8);
+    open_port(4, 2, 2, 2, 1, 8);
+    rx_mac_on[3] = 1;
+    sizes = '{0, 92, 2112, 0, 100, 0};
+    delivered = model.delivered_total;
+    for (int k = 0; k < 6; k++) begin
+      void'(send(3, 'h41, sizes[k], 1 % NUM_VC));
+      delivered++;
+      wait_delivered(delivered, 2000);
+      wait_cycles(40);
+    end
+    tx_record[4] = 1;
+    tx_cell_cycle[4].delete();
+    burst_small(3, 'h41, 1 % NUM_VC, 24);
+    wait_quiet(16'h0018, 5000);
+    check_cell_pacing(4, 6, 41, "burst after single frames");
+    check_counters(16'h0018);
+    tx_record[4] = 0;
+
+    // one-cell frame then two-cell frame in one queue, with a second input on the output
+    note("one-cell then two-cell frame in one queue");
+    set_route(1, 'h42, 6, 0);
+    set_route(2, 'h42, 6, 0);
+    open_port(6, 2, 2, 2, 1, 0);
+    open_port(7, 2, 2, 2, 1, 8);
+    open_port(8, 2, 2, 2, 1, 8);
+    rx_mac_on[7] = 1;
+    rx_mac_on[8] = 1;
+    void'(send(7, 'h42, 0, 0));
+    void'(send(7, 'h42, 92, 0));
+    void'(send(8, 'h42, 60, 0));
+    void'(send(8, 'h42, 92, 1 % NUM_VC));
+    wait_sent(7, 1000);
+    wait_sent(8, 1000);
+    wait_cycles(100);
+    if (tx_frames_seen[6] != 0)
+      fail("port 6 sent a frame with TX_CREDIT 0");
+    set_tx_credit(6, 0, 4);
+    wait_quiet(16'h01C0, 3000);
+    check_counters(16'h01C0);
+
+    // minimum frames back to back on every port, with every output sending
+    note("minimum frames at line rate on every port");
+    program_load_routes();
+    open_all_ports(8);
+    traffic_on({P{1'b1}}, GEN_MIN, 1024);
+    wait_cycles(2500);
+    traffic_off({P{1'b1}});
+    wait_quiet({P{1'b1}}, 5000);
+    for (int p = 0; p < P; p++)
+      reg_check(slice_addr(p, 'h10 + CNT_FRAMES));
+    check_counters(16'h1000);
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    xbar_frame f;
+    power_on(20.0);
+
+    // receive checks, each bad frame followed by a good one, with rx_vc unlike the entry's VC
+    note("bad CRC, MAC error, invalid route, overlong, short, disabled output");
+    set_route(1, 'h40, 8, 1 % NUM_VC);
+    set_route(1, 'h42, 9, 0);
+    open_port(4, 2, 2, 2, 1, 8);
+    open_port(8, 2, 2, 2, 1, 8);
+    rx_mac_on[4] = 1;
+    next_id++;
+    f = make_frame(next_id, 4, 'h40, 400, 2 % NUM_VC, sof_word(next_id), eof_word(next_id), 0, 1);
+    rx_q[4].push_back(f);
+    void'(send(4, 'h40, 12, 0));
+    f = send(4, 'h40, 300, 1 % NUM_VC);
+    f.error_word = 3;
+    void'(send(4, 'h40, 0, 3 % NUM_VC));
+    void'(send(4, 'h41, 40, 3 % NUM_VC));
+    void'(send(4, 'h40, 800, 2 % NUM_VC));
+    void'(send(4, 'h40, 2120, 0));
+    void'(send(4, 'h40, 2116, 1 % NUM_VC));
+    void'(send(4, 'h40, 2112, 2 % NUM_VC));
+    next_id++;
+    f = make_frame(next_id, 4, 'h40, 60, 2 % NUM_VC, sof_word(next_id), eof_word(next_id), 4, 0);
+    rx_q[4].push_back(f);
+    next_id++;
+    f = make_frame(next_id, 4, 'h40, 60, 0, sof_word(next_id), eof_word(next_id), 1, 0);
+    rx_q[4].push_back(f);
+    f = send(4, 'h40, 96, 3 % NUM_VC);
+    f.error_word = f.n_words - 1;
+    void'(send(4, 'h42, 96, 1 % NUM_VC));
+    void'(send(4, 'h40, 20, 1 % NUM_VC));
+    wait_quiet(16'h0110, 4000);
+    check_counters(16'h0110);
+
+    // no buffer: nine credits on one VC and an output that is stalled
+    note("no buffer");
+    set_route(2, 'h43, 11, 0);
+    open_port(11, 2, 2, 2, 1, 0);
+    open_port(10, 9, 0, 0, 0, 8);
+    rx_mac_on[10] = 1;
+    for (int k = 0; k < 8; k++)
+      void'(send(10, 'h43, 2112, 0));
+    void'(send(10, 'h43, 92, 0));
+    wait_sent(10, 6000);
+    wait_cycles(100);
+    reg_check(slice_addr(10, 'h10 + CNT_NOBUF));
+    reg_check(slice_addr(10, 'h10 + CNT_FRAMES));
+    void'(send(10, 'h43, 60, 0));
+    wait_sent(10, 500);
+    wait_cycles(50);
+    reg_check(slice_addr(10, 'h10 + CNT_NOBUF));
+    reg_check(slice_addr(10, 'h10 + CNT_FRAMES));
+    set_tx_credit(11, 0, 8);
+    wait_quiet(16'h0C00, 4000);
+    check_counters(16'h0C00);
+
+    // credit violation: five VC 0 frames against a credit of 2 while the output is stalled
+    note("receive credit violation");
+    set_route(3, 'h44, 13, 0);
+    set_route(3, 'h45, 14, 2 % NUM_VC);
+    open_port(13, 2, 2, 2, 1, 0);
+    open_port(14, 2, 2, 2, 1, 8);
+    open_port(12, 2, 2, 2, 1, 8);
+    for (int k = 0; k < 5; k++) begin
+      if (k == 3) begin
+        next_id++;
+        f = make_frame(next_id, 12, 'h44, 64, 0, sof_word(next_id), eof_word(next_id), 0, 1);
+        rx_q[12].push_back(f);
+      end else begin
+        f = send(12, (k == 4) ? 'h46 : 'h44, 64 * k, 0);
+      end
+      f.force_send = 1;
+    end
+    void'(send(12, 'h45, 200, 1 % NUM_VC));
+    void'(send(12, 'h45, 0, 2 % NUM_VC));
+    void'(send(12, 'h45, 1000, 3 % NUM_VC));
+    void'(send(12, 'h45, 44, 1 % NUM_VC));
+    void'(send(12, 'h45, 2112, 2 % NUM_VC));
+    rx_mac_on[12] = 1;
+    wait_sent(12, 4000);
+    wait_cycles(400);
+    reg_check(slice_addr(12, 'h10 + CNT_CREDIT));
+    set_tx_credit(13, 0, 4);
+    wait_quiet(16'h7000, 6000);
+    check_counters(16'h7000);
+
+    // out-of-range VCs
+    if (NUM_VC < 4) begin
+      note("VCs at NUM_VC and above");
+      set_route(3, 'h47, 14, NUM_VC);
+      f = send(12, 'h45, 0, NUM_VC);
+      f.force_send = 1;
+      void'(send(12, 'h47, 0, 0));
+      rdy_due[14].push_back('{cycle, NUM_VC, 1'b1});
+      wait_quiet(16'h7000, 3000);
+      check_counters(16'h7000);
+    end else begin
+      note("VCs at NUM_VC and above are not reachable at NUM_VC = 4");
+    end
+  endtask
+
+  // CREDITS
+  task automatic release_rdy(int p, int count);
+    int target;
+    target = rdy_due[p].size() - count;
+    rdy_hold[p] = 0;
+    while (rdy_due[p].size() > target)
+      wait_cycles(1);
+    rdy_hold[p] = 1;
+  endtask
+
+  task automatic expect_tx_frames(int p, int count, string what);
+    if (tx_frames_seen[p] != count)
+      fail($sformatf("%s: port %0d sent %0d frames, expected %0d", what, p, tx_frames_seen[p], count));
+  endtask
+
+  task automatic test_credits();
+    int seen;
+    power_on(20.0);
+
+    // TX_CREDIT 1 and two inputs with a one-cell frame each for the same output and VC
+    note("one frame credit, two inputs");
+    set_route(0, 'h40, 7, 0);
+    set_route(2, 'h40, 7, 0);
+    open_port(7, 2, 2, 2, 1, 0);
+    set_tx_credit(7, 0, 1);
+    open_port(1, 2, 2, 2, 1, 8);
+    open_port(8, 2, 2, 2, 1, 8);
+    rdy_hold[7] = 1;
+    rx_mac_on[1] = 1;
+    rx_mac_on[8] = 1;
+    void'(send(1, 'h40, 0, 0));
+    void'(send(8, 'h40, 0, 1 % NUM_VC));
+    wait_sent(1, 500);
+    wait_sent(8, 500);
+    wait_cycles(300);
+    expect_tx_frames(7, 1, "before the R_RDY");
+    release_rdy(7, 1);
+    wait_cycles(300);
+    expect_tx_frames(7, 2, "after the R_RDY");
+    release_rdy(7, 1);
+
+    // a limit lowered below the count stops new frames until the count falls below it
+    note("limit lowered below the count");
+    set_tx_credit(7, 0, 3);
+    for (int k = 0; k < 3; k++)
+      void'(send(1 + 7 * (k % 2), 'h40, 40, 0));
+    wait_cycles(400);
+    expect_tx_frames(7, 5, "three frames at limit 3");
+    set_tx_credit(7, 0, 1);
+    void'(send(1, 'h40, 40, 0));
+    void'(send(8, 'h40, 40, 1 % NUM_VC));
+    wait_cycles(200);
+    release_rdy(7, 1);
+    wait_cycles(200);
+    expect_tx_frames(7, 5, "count 2 at limit 1");
+    release_rdy(7, 1);
+    wait_cycles(200);
+    expect_tx_frames(7, 5, "count 1 at limit 1");
+    release_rdy(7, 1);
+    wait_cycles(200);
+    expect_tx_frames(7, 6, "count 0 at limit 1");
+    release_rdy(7, 1);
+    wait_cycles(200);
+    expect_tx_frames(7, 7, "last frame");
+    rdy_hold[7] = 0;
+    wait_quiet(16'h0182, 3000);
+    check_counters(16'h0182);
+
+    // limit writes under traffic, and in the cycles of a burst of R_RDYs
+    note("TX_CREDIT writes under traffic");
+    program_load_routes();
+    open_port(0, 2, 2, 2, 1, 8);
+    open_port(4, 2, 2, 2, 1, 8);
+    open_port(12, 2, 2, 2, 1, 8);
+    open_port(6, 2, 2, 2, 1, 3);
+    rdy_delay[6] = 30;
+    for (int p = 0; p < P; p += 4) begin
+      gen_dests[p] = 16'h0040;
+      gen_mode[p] = GEN_SMALL;
+      rx_mac_on[p] = 1;
+    end
+    gen_dests[8] = 16'h0040;
+    gen_mode[8] = GEN_SMALL;
+    for (int k = 0; k < 12; k++) begin
+      int v;
+      int limits[12];
+      limits = '{1, 4, 2, 6, 1, 3, 5, 2, 1, 4, 3, 2};
+      v = (6 + (k % 4)) % NUM_VC;
+      wait_cycles(150);
+      if (k % 3 == 2) begin
+        rdy_hold[6] = 1;
+        wait_cycles(120);
+        fork
+          begin
+            @(posedge reg_req);
+            rdy_hold[6] = 0;
+          end
+          set_tx_credit(6, v, limits[k]);
+        join
+      end else begin
+        set_tx_credit(6, v, limits[k]);
+      end
+    end
+    traffic_off({P{1'b1}});
+    set_tx_credit_all(6, 3);
+    wait_quiet({P{1'b1}}, 5000);
+    check_counters(16'h1151);
+
+    // surplus R_RDYs are counted and do not add credit
+    note("surplus R_RDY");
+    rdy_due[6].push_back('{cycle, 1 % NUM_VC, 1'b1});
+    rdy_due[6].push_back('{cycle, 1 % NUM_VC, 1'b1});
+    wait_cycles(100);
+    reg_check(sched_addr('h80 + 6));
+    set_tx_credit(6, (6 + 3) % NUM_VC, 2);
+    rdy_hold[6] = 1;
+    seen = tx_frames_seen[6];
+    for (int k = 0; k < 4; k++)
+      void'(send(12, gen_domain_base + 6, 8 * k, k % NUM_VC));
+    wait_sent(12, 1000);
+    wait_cycles(400);
+    expect_tx_frames(6, seen + 2, "two frames at limit 2 after surplus R_RDYs");
+    rdy_hold[6] = 0;
+    wait_quiet({P{1'b1}}, 3000);
+    check_counters(16'h1040);
+  endtask
+
+  // PORTS
+  task automatic poll_link_reset(int p, int limit);
+    bit [31:0] ctrl;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_rd(slice_addr(p, 0), ctrl);
+      if (!ctrl[1])
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("link reset of port %0d not done after %0d cycles", p, limit));
+        break;
+      end
+    end
+    note($sformatf("link reset of port %0d done after %0d cycles", p, cycle - start));
+  endtask
+
+  task automatic test_ports();
+    longint start;
+    bit [31:0] value;
+    power_on(20.0);
+    program_load_routes();
+    open_all_ports(8);
+
+    // frames queued for an output that is disabled are discarded with their R_RDY
+    note("frames queued for a disabled output");
+    set_tx_credit_all(5, 0);
+    rx_mac_on[2] = 1;
+    for (int k = 0; k < 3; k++)
+      void'(send(2, gen_domain_base + 5, 100 * k, k % NUM_VC));
+    wait_sent(2, 1000);
+    wait_cycles(100);
+    gen_dests[2] = 16'h00C0;
+    gen_mode[2] = GEN_SMALL;
+    set_enable(5, 0);
+    wait_cycles(500);
+    traffic_off({P{1'b1}});
+    wait_quiet({P{1'b1}}, 3000);
+    model.settle_discards(5);
+    reg_check(slice_addr(2, 'h10 + CNT_DISCARDED));
+    check_idle(5, 1);
+    set_tx_credit_all(5, 8);
+    set_enable(5, 1);
+    check_counters(16'h00E4);
+
+    // disable a port inside a frame in both directions, with traffic everywhere
+    note("disable port 9 inside a frame in both directions");
+    traffic_on({P{1'b1}}, GEN_WORKLOAD, 864);
+    start = cycle;
+    while (!(rx_cur[9] != null && rx_word[9] > 20 && rx_word[9] < 200 && tx_words[9].size() > 20 &&
+             tx_words[9].size() < 200)) begin
+      wait_cycles(1);
+      if (cycle - start > 6000) begin
+        fail("port 9 never received and sent a frame at the same time");
+        break;
+      end
+    end
+    set_enable(9, 0);
+    wait_cycles(1500);
+    traffic_off({P{1'b1}});
+    wait_quiet(16'hFDFF, 4000);
+    model.settle_discards(9);
+    set_enable(9, 1);
+    wait_quiet({P{1'b1}}, 4000);
+    check_port_counters(9);
+    for (int p = 0; p < P; p++) begin
+      reg_check(slice_addr(p, 'h10 + CNT_DISABLED));
+      reg_check(slice_addr(p, 'h10 + CNT_DISCARDED));
+      reg_check(slice_addr(p, 'h10 + CNT_TX_FRAMES));
+    end
+
+    // link reset with frames outstanding on port 10's link and frames in its buffer
+    note("link reset of port 10");
+    set_tx_credit_all(10, 2);
+    set_tx_credit_all(11, 0);
+    rdy_hold[10] = 1;
+    rx_mac_on[0] = 1;
+    rx_mac_on[10] = 1;
+    for (int k = 0; k < 3; k++)
+      void'(send(0, gen_domain_base + 10, 40 * k, k % NUM_VC));
+    void'(send(10, gen_domain_base + 11, 400, 0));
+    void'(send(10, gen_domain_base + 11, 40, 1 % NUM_VC));
+    wait_sent(0, 1000);
+    wait_sent(10, 1000);
+    wait_cycles(300);
+    reg_check(sched_addr('h40 + 4 * 10 + 2 % NUM_VC));
+    reg_wr(slice_addr(10, 0), 32'h2);
+    poll_link_reset(10, 600);
+    rdy_due[10].delete();
+    rdy_hold[10] = 0;
+    model.link_reset_end(10);
+    model.settle_discards(10);
+    check_port_counters(10);
+    reg_rd(slice_addr(10, 4), value);
+    note($sformatf("RX_CREDIT[0] of port 10 reads %0d after the link reset", value));
+    reg_rd(sched_addr(4 * 10), value);
+    note($sformatf("TX_CREDIT[0] of port 10 reads %0d after the link reset", value));
+    open_port(10, 3, 1, 1, 1, 2);
+    set_tx_credit_all(11, 8);
+    for (int k = 0; k < 3; k++)
+      void'(send(10, gen_domain_base + 12, 60, 0));
+    for (int k = 0; k < 4; k++)
+      void'(send(1 + k, gen_domain_base + 10, 60 * k, k % NUM_VC));
+    for (int k = 1; k < 5; k++)
+      rx_mac_on[k] = 1;
+    wait_quiet({P{1'b1}}, 5000);
+    check_counters(16'h0C1F);
+  endtask
+
+  // RESET OF THE CORE
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit err;
+    bit aborted;
+    longint start;
+    power_on(20.0);
+    program_load_routes();
+    open_all_ports(8);
+    traffic_on({P{1'b1}}, GEN_MIXED, 864);
+    wait_cycles(1500);
+
+    // core reset alone in traffic, then an access in the first clk_reg cycle after it
+    note("core reset alone in traffic");
+    core_reset(CORE_RESET_MIN_NS);
+    reg_access(0, {4'h1, 12'(gen_domain_base + 3)}, 0, value, err, aborted);
+    if (err || aborted || value != 0)
+      fail($sformatf("route read in the first cycle after the core reset gave %h, reg_error %0d", value, err));
+    if (cycle < core_release_cycle + INIT_CYCLES)
+      fail("register access answered during initialization");
+    reg_wr(TOP_SCRATCH, 32'h1234ABCD);
+    reg_rd(TOP_SCRATCH, value);
+    if (value != 32'h1234ABCD)
+      fail($sformatf("SCRATCH reads %h", value));
+    reg_check(TOP_ID);
+    for (int p = 0; p < P; p++)
+      check_idle(p, 1);
+    check_counters(16'h8421);
+
+    // frames before their route is written are dropped as invalid routes
+    note("frames from the first cycle receive opens, before their route");
+    set_rx_credit(0, 2, 2, 2, 1);
+    open_port(1, 2, 2, 2, 1, 8);
+    for (int k = 0; k < 12; k++)
+      void'(send(0, gen_domain_base + 1, 0, k % NUM_VC));
+    rx_mac_on[0] = 1;
+    set_enable(0, 1);
+    set_route(0, gen_domain_base + 1, 1, 1 % NUM_VC);
+    wait_quiet(16'h0003, 3000);
+    reg_rd(slice_addr(0, 'h10 + CNT_ROUTE), value);
+    note($sformatf("%0d frames dropped before their route was written", value));
+    if (value == 0)
+      fail("no frame counted as an invalid route before the route was written");
+    check_counters(16'h0003);
+
+    // every port enabled again and traffic everywhere
+    note("all ports again");
+    program_load_routes();
+    open_all_ports(8);
+    traffic_on({P{1'b1}}, GEN_MIXED, 864);
+    wait_cycles(2000);
+    traffic_off({P{1'b1}});
+    wait_quiet({P{1'b1}}, 5000);
+    check_counters(16'h4211);
+  endtask
+
+  // RESET OF THE REGISTER PORT
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit err;
+    bit aborted;
+    power_on(20.0);
+    program_load_routes();
+    open_all_ports(8);
+    traffic_on({P{1'b1}}, GEN_MIXED, 864);
+
+    // register map under traffic
+    note("register map");
+    reg_check(TOP_ID);
+    reg_check(TOP_STATUS);
+    reg_wr(TOP_SCRATCH, 32'hA5A55A5A);
+    reg_rd(TOP_SCRATCH, value);
+    if (value != 32'hA5A55A5A)
+      fail($sformatf("SCRATCH reads %h", value));
+    reg_wr(TOP_SCRATCH, 32'h5A5AA5A5);
+    reg_rd(TOP_SCRATCH, value);
+    if (value != 32'h5A5AA5A5)
+      fail($sformatf("SCRATCH reads %h", value));
+    reg_check(16'h6000);
+    reg_check(16'hF123);
+    reg_check(16'h5003);
+    reg_check(16'h0200);
+    reg_check(16'h0102);
+    reg_check(16'h111A);
+    reg_check(16'h2148);
+    reg_check(16'h40A0);
+    reg_wr(16'h7000, 32'h1);
+    reg_wr(TOP_ID, 32'h0);
+    reg_check(TOP_ID);
+    reg_wr({4'h2, 12'h0FE}, 32'hFFFFFFFF);
+    reg_check({4'h2, 12'h0FE});
+    reg_wr(slice_addr(13, 5), 32'hFFFFFF01);
+    reg_check(slice_addr(13, 5));
+    reg_wr(sched_addr(4 * 13 + 1), 32'hFFFFFF08);
+    reg_check(sched_addr(4 * 13 + 1));
+    reg_wr(slice_addr(13, 0), 32'h3);
+    reg_check(slice_addr(13, 0));
+
+    // register reset alone in an access, then an access in the first cycle after it
+    note("register reset alone in traffic");
+    reg_rd(TOP_SCRATCH, old_value);
+    fork
+      reg_access(1, TOP_SCRATCH, 32'h0F0F0F0F, value, err, aborted);
+      begin
+        repeat (2) @(negedge clk_reg);
+        reg_reset(REG_RESET_MIN_NS);
+      end
+    join
+    reg_rd(TOP_SCRATCH, value);
+    if (value != old_value && value != 32'h0F0F0F0F)
+      fail($sformatf("SCRATCH reads %h after a register reset in its write", value));
+    reg_reset(REG_RESET_MIN_NS);
+    reg_check(TOP_ID);
+    for (int p = 0; p < P; p += 5)
+      reg_check({4'(p / 4), 12'(gen_domain_base + p)});
+    for (int j = 0; j < P; j += 3)
+      reg_check(sched_addr(4 * j));
+    reg_check(slice_addr(6, 0));
+    wait_cycles(1500);
+    traffic_off({P{1'b1}});
+    wait_quiet({P{1'b1}}, 5000);
+
+    // writes to read-only registers change nothing
+    note("read-only registers");
+    reg_wr(slice_addr(3, 'h10), 32'hFFFF);
+    reg_wr(slice_addr(3, 'h18), 32'h0);
+    reg_wr(sched_addr('h40 + 4 * 3 + 1), 32'hFF);
+    reg_wr(sched_addr('h80 + 3), 32'h55);
+    reg_wr(slice_addr(3, 1), 32'h0);
+    check_counters(16'h2088);
+  endtask
+
+  // RESETS ACROSS THE REGISTER BRIDGE
+  task automatic test_reset_bridge();
+    bit [31:0] value;
+    bit [31:0] known;
+    bit [31:0] pattern;
+    bit err;
+    bit aborted;
+    power_on(CORE_RESET_MIN_NS);
+
+    // register reset alone at each cycle of a transfer
+    note("register reset alone at each cycle of a write");
+    reg_rd(TOP_SCRATCH, known);
+    for (int k = 0; k < 12; k++) begin
+      pattern = 32'h13570000 + k;
+      fork
+        reg_access(1, TOP_SCRATCH, pattern, value, err, aborted);
+        begin
+          repeat (k) @(negedge clk_reg);
+          reg_reset(REG_RESET_MIN_NS);
+        end
+      join
+      reg_rd(TOP_SCRATCH, value);
+      if (value != known && value != pattern)
+        fail($sformatf("SCRATCH reads %h after a register reset at cycle %0d of a write", value, k));
+      known = value;
+    end
+    reg_check(TOP_ID);
+
+    // core reset alone at each cycle of a transfer
+    note("core reset alone at each cycle of a read");
+    for (int k = 0; k < 12; k++) begin
+      fork
+        reg_access(0, TOP_ID, 0, value, err, aborted);
+        begin
+          repeat (k) @(negedge clk_reg);
+          core_reset(CORE_RESET_MIN_NS);
+        end
+      join
+      if (aborted)
+        fail($sformatf("read caught by a core reset at cycle %0d got no reg_ack", k));
+      else if (err && value != 0)
+        fail($sformatf("failed read at cycle %0d returned %h", k, value));
+      else if (!err && value != 32'h4A580000 + NUM_VC)
+        fail($sformatf("read at cycle %0d of a core reset returned %h", k, value));
+      wait_initialized();
+    end
+    reg_check(TOP_SCRATCH);
+    reg_rd(TOP_SCRATCH, value);
+    if (value != 0)
+      fail($sformatf("SCRATCH reads %h after a core reset", value));
+
+    // both resets together inside a write, then a short run of traffic
+    note("both resets together");
+    fork
+      reg_access(1, TOP_SCRATCH, 32'hCAFE0001, value, err, aborted);
+      begin
+        repeat (3) @(negedge clk_reg);
+        fork
+          core_reset(CORE_RESET_MIN_NS);
+          reg_reset(REG_RESET_MIN_NS);
+        join
+      end
+    join
+    wait_initialized();
+    reg_check(TOP_ID);
+    reg_rd(TOP_SCRATCH, value);
+    if (value != 0)
+      fail($sformatf("SCRATCH reads %h after both resets", value));
+    set_route(0, 'h40, 13, 0);
+    set_route(3, 'h40, 2, 1 % NUM_VC);
+    open_port(2, 2, 2, 2, 1, 8);
+    open_port(13, 2, 2, 2, 1, 8);
+    rx_mac_on[2] = 1;
+    rx_mac_on[13] = 1;
+    for (int k = 0; k < 6; k++) begin
+      void'(send(2, 'h40, 100 * k, k % NUM_VC));
+      void'(send(13, 'h40, 36 * k, k % NUM_VC));
+    end
+    wait_quiet(16'h2004, 4000);
+    check_counters(16'h2004);
+  endtask
+
+  // MODEL CHECKS ON BAD INPUT
+  // Each scoreboard check is fed a fault once, in a model of its own, and must flag it.
+  function automatic void expect_caught(xbar_model probe, ref int seen, input string what);
+    if (probe.errors == seen)
+      fail($sformatf("scoreboard missed a fault: %s", what));
+    seen = probe.errors;
+  endfunction
+
+  function automatic void model_self_test();
+    xbar_model probe;
+    xbar_frame a;
+    xbar_frame b;
+    bit [63:0] words[$];
+    int seen;
+    probe = new(NUM_VC);
+    probe.notes_left = -1;
+    seen = 0;
+    probe.route[0][7] = 32'h80000003;
+    probe.port_en[3] = 1;
+    for (int v = 0; v < NUM_VC; v++) begin
+      probe.rx_credit[0][v] = 4;
+      probe.tx_limit[3][v] = 1;
+    end
+
+    probe.rdy_out(0, 0);
+    expect_caught(probe, seen, "surplus R_RDY");
+    probe.tx_start(3, 0);
+    probe.tx_start(3, 0);
+    expect_caught(probe, seen, "frame credit overrun");
+
+    a = make_frame(32'hF0000001, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
+    probe.rx_start(0, a);
+    words.delete();
+    foreach (a.words[w])
+      words.push_back(a.words[w]);
+    words[4] = ~words[4];
+    void'(probe.tx_frame(3, 0, words, a.half));
+    expect_caught(probe, seen, "corrupted word");
+    void'(probe.tx_frame(3, 0, words, a.half));
+    expect_caught(probe, seen, "frame delivered twice");
+    words[2] = 64'h1;
+    void'(probe.tx_frame(3, 0, words, a.half));
+    expect_caught(probe, seen, "unknown frame");
+
+    a = make_frame(32'hF0000002, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
+    b = make_frame(32'hF0000005, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
+    probe.rx_start(0, a);
+    probe.rx_start(0, b);
+    words.delete();
+    foreach (b.words[w])
+      words.push_back(b.words[w]);
+    void'(probe.tx_frame(3, 0, words, b.half));
+    expect_caught(probe, seen, "frames of one queue out of order");
+
+    a = make_frame(32'hF0000003, 0, 7, 40, 1 % NUM_VC, 32'hBCB55656, 32'hBC95D5D5);
+    probe.rx_start(0, a);
+    words.delete();
+    foreach (a.words[w])
+      words.push_back(a.words[w]);
+    void'(probe.tx_frame(2, 0, words, a.half));
+    expect_caught(probe, seen, "frame on the wrong port");
+    a = make_frame(32'hF0000004, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
+    probe.rx_start(0, a);
+    probe.settle_discards(3);
+    expect_caught(probe, seen, "frame never delivered");
+  endfunction
+
+  // MAIN
+  initial begin
+    real limit_us;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rx_valid = '0;
+    rx_data = '0;
+    rx_last = '0;
+    rx_half = '0;
+    rx_error = '0;
+    rx_vc = '0;
+    tx_ready = '0;
+    rdy_out_ready = '0;
+    rdy_in_valid = '0;
+    rdy_in_vc = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    reg_cycle = 0;
+    core_assert_cycle = 1;
+    core_release_cycle = 1 << 30;
+    core_ready_cycle = 1 << 30;
+    core_in_reset = 1;
+    reg_in_reset = 1;
+    judging = 0;
+    reg_abort = 0;
+    next_id = 0;
+    rng_state = 32'h2545F491;
+    win_start = 0;
+    win_end = 0;
+    payload_gbps = 0.0;
+    credit_loop_cycles = 0;
+    gen_domain_base = 'h80;
+    for (int p = 0; p < P; p++) begin
+      rx_cur[p] = null;
+      rx_word[p] = 0;
+      rx_rate[p] = 1024;
+      rx_pace[p] = 0;
+      rx_gap[p] = 0;
+      rx_gap_left[p] = 0;
+      rx_mac_on[p] = 0;
+      rx_frames_sent[p] = 0;
+      rx_end_cycle[p] = 0;
+      enable_stable_cycle[p] = 0;
+      gen_mode[p] = GEN_OFF;
+      gen_count[p] = 0;
+      gen_dests[p] = others(p);
+      gen_last_dest[p] = p;
+      tx_frame_vc[p] = 0;
+      tx_ready_mode[p] = TX_HIGH;
+      tx_stall_percent[p] = 0;
+      tx_frame_ref[p] = null;
+      tx_frames_seen[p] = 0;
+      tx_payload[p] = 0;
+      tx_record[p] = 0;
+      rdy_delay[p] = 20;
+      rdy_hold[p] = 0;
+      rdy_out_stall_percent[p] = 0;
+    end
+    model = new(NUM_VC);
+    period_ns = 0.9345;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9345;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", rng_state))
+      rng_state = rng_state | 1;
+    limit_us = 120.0;
+    fork
+      begin
+        #(limit_us * 1us);
+        $display("ERROR: watchdog after %0.0f us in test %s", limit_us, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    $display("[0] %s: clk_core period %0.4f ns, NUM_VC %0d", test_name, period_ns, NUM_VC);
+    model_self_test();
+    case (test_name)
+      "workload": test_workload();
+      "credit_loop": test_credit_loop();
+      "frames": test_frames();
+      "errors": test_errors();
+      "credits": test_credits();
+      "ports": test_ports();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_bridge": test_reset_bridge();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.errors == 0) begin
+      $display("[%0d] %s: %0d frames delivered, no errors", cycle, test_name, model.delivered_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0d] %s: %0d errors", cycle, test_name, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
