@@ -50,6 +50,7 @@
       "tb/xbar_top_tb.sv"
     ],
     "inc": [
+      "rtl",
       "tb",
       "model"
     ],
@@ -66,7 +67,8 @@
       "+test=reset_reg",
       "+test=reset_bridge"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_model.sv",

@@ -62,6 +62,7 @@
       "tb/xbar_top_tb.sv"
     ],
     "inc": [
+      "rtl",
       "tb",
       "model"
     ],
@@ -77,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_bridge"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_model.sv",
