@@ -223,6 +223,9 @@ Each frame is checked and either stored or dropped. Checks in priority order:
      - RX_DROP_NOBUF
      - yes
 
+The cells of a dropped frame are back on the free list at most 16 cycles
+after its last word, so a frame that starts in that window can find no
+buffer as well.
 A frame is counted under the first cause that applies. The credit check
 and the disabled check are made at word 0. The route entry is read once the
 frame has reached its fifth word, with the domain byte of word 0, so a
@@ -310,7 +313,8 @@ keeps the port from going idle. A link reset clears it: writing
 PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
 without R_RDY, clears its pending R_RDY requests, empties its egress, sets
 its frames outstanding to zero on every VC and rebuilds its free list. It
-leaves RX_CREDIT and TX_CREDIT as they are and clears the port's counters. ``tx_valid`` is low from the
+leaves RX_CREDIT and TX_CREDIT as they are, clears the port's counters in
+its slice and keeps the scheduler's TX_CREDIT_ERR and WITHHELD. ``tx_valid`` is low from the
 start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame
