@@ -120,6 +120,10 @@ module xbar_reg_bridge (
   end
 
   // CORE SIDE
+  // The answer registers keep their value through a core reset. The
+  // register side can still take an answer in the two cycles in which its
+  // synchronizers have not yet seen the reset, and it must then get the
+  // answer that was given, not a cleared one.
   reg  [1:0]  core_state;
   reg  [5:0]  unit_select;
   reg         abandoned;   // register reset seen during the wait
@@ -146,8 +150,6 @@ module xbar_reg_bridge (
       rb_wdata     <= 32'b0;
       xfer_ack     <= 1'b0;
       abandoned    <= 1'b0;
-      answer_rdata <= 32'b0;
-      answer_error <= 1'b0;
     end else begin
       rb_req <= 6'b0;
       case (core_state)

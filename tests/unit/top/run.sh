@@ -2,7 +2,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/top/unit
-stubs=$root/build/top
+stubs=$root/tests/unit/top
 
 for file in stub_slice.v stub_sched.v; do
   if [ ! -f "$stubs/$file" ]; then
