@@ -19,10 +19,14 @@ unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)
 LIB_FILES := $(call unique,$(LIB_FILES))
 
 # DFFHQx4, the falling-edge and set-reset flops and the latches have no
-# scan twin, so flops map to DFFHQN and become SDFH later.
-DONT_USE_CELLS += DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+# scan twin, so flops map to DFFHQN and become SDFH later. The top keeps
+# DFFASR for its reset synchronizers, which stay off the chains.
+DONT_USE_CELLS += DFFHQx4* DFFLQ* DHL* DLL*
+ifneq ($(LEVEL),xbar_top)
+DONT_USE_CELLS += DFFASR*
+endif
 
-export FLOW_HOME PLATFORM_DIR DONT_USE_CELLS SYNTH_EFFORT
+export FLOW_HOME PLATFORM_DIR DONT_USE_CELLS SYNTH_EFFORT ADDITIONAL_LEFS
 export NUM_CORES := $(THREADS)
 export SYNTH_DIR := $(abspath $(BUILD)/synth)
 export SYNTH_LIB_FILES := $(LIB_FILES)
@@ -30,15 +34,19 @@ export SYNTH_LIB_FILES := $(LIB_FILES)
 # Content of each stage's inputs; a stage runs again only when this changes.
 digest = $(shell (cat $(sort $(wildcard $(1))) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
-CONFIG_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
+CONFIG_FILES := Makefile tools/flow.mk tools/repair_settings.tcl flow/$(LEVEL)/config.mk
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 RTL_FILES := $(VERILOG_FILES) $(wildcard rtl/*.v rtl/*.vh)
-LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl)
+LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl scripts/*.tcl)
 
-SYNTH_SUM := $(call digest,$(CONFIG_FILES) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
-FLOORPLAN_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/synth/synth.v,$(DONT_USE_CELLS))
+# Partition views that a level reads count by content, as they are rebuilt.
+VIEW_FILES := $(filter $(abspath build)/%,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
+
+SYNTH_SUM := $(call digest,$(CONFIG_FILES) $(RTL_FILES) $(SDC_FILES) $(VIEW_FILES) tools/synth.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+FLOORPLAN_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(VIEW_FILES) $(BUILD)/synth/synth.v,$(DONT_USE_CELLS))
 SCAN_SUM := $(call digest,$(CONFIG_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_floorplan.odb,)
 PLACE_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_5_scan.odb,$(DONT_USE_CELLS))
+VIEWS_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/3_place.odb,$(LIB_FILES))
 
 # The stock flow runs in an empty environment, so that only its own
 # variables and the ones named here reach it.
@@ -51,7 +59,8 @@ ORFS := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/synth.v) \
-	SKIP_REPORT_METRICS=1
+	SKIP_REPORT_METRICS=1 \
+	PRE_REPAIR_TIMING_POST_PLACE_TCL=$(abspath tools/repair_settings.tcl)
 
 # One layout session of our own: read a database, run a script, write results.
 define session
@@ -62,7 +71,7 @@ define session
 	  $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
 
-.PHONY: synth floorplan scan place stage-synth stage-floorplan stage-scan stage-place clean
+.PHONY: synth floorplan scan place views stage-synth stage-floorplan stage-scan stage-place stage-views clean
 
 # STAGES
 synth:
@@ -77,10 +86,14 @@ scan: floorplan
 place: scan
 	@$(MAKE) --no-print-directory stage-place LEVEL=$(LEVEL)
 
+views: place
+	@$(MAKE) --no-print-directory stage-views LEVEL=$(LEVEL)
+
 stage-synth: $(BUILD)/.synth-$(SYNTH_SUM)
 stage-floorplan: $(BUILD)/.floorplan-$(FLOORPLAN_SUM)
 stage-scan: $(BUILD)/.scan-$(SCAN_SUM)
 stage-place: $(BUILD)/.place-$(PLACE_SUM)
+stage-views: $(BUILD)/.views-$(VIEWS_SUM)
 
 # SYNTHESIS
 $(BUILD)/.synth-$(SYNTH_SUM):
@@ -112,7 +125,8 @@ $(BUILD)/.floorplan-$(FLOORPLAN_SUM):
 $(BUILD)/.scan-$(SCAN_SUM):
 	@echo "$(LEVEL): scan flop swap"
 	@rm -f $(BUILD)/.scan-*
-	$(call session,$(COMMON_DIR)/scan_swap.tcl,$(BUILD)/2_5_scan.log,DB_FILE=$(BUILD)/2_floorplan.odb OUT_DB=$(BUILD)/2_5_scan.odb DEF_FILE=$(BUILD)/2_5_scan.def)
+	$(call session,$(COMMON_DIR)/scan_swap.tcl,$(BUILD)/2_5_scan.log,DB_FILE=$(BUILD)/2_floorplan.odb OUT_DB=$(BUILD)/2_5_scan.odb DEF_FILE=$(BUILD)/2_5_scan.def SCAN_KEEP='$(SCAN_KEEP)') \
+	  || { tail -5 $(BUILD)/2_5_scan.log; exit 1; }
 	@grep -E "^scan:" $(BUILD)/2_5_scan.log
 	@touch $@
 
@@ -134,5 +148,29 @@ $(BUILD)/.place-$(PLACE_SUM):
 	@grep -E "^(wns|tns|worst)" $(BUILD)/3_place.timing.rpt || true
 	@touch $@
 
+# TIMING VIEWS
+# A partition's abstract and one Liberty model per corner, each corner in a
+# session of its own and from the SDC without its port driving cell, so
+# that neither the other corners' delays nor the driver reach the arcs.
+VIEW_DIR := $(BUILD)/views
+VIEW_LIBS_slow := $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+VIEW_LIBS_fast := $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+VIEW_LIBS_typical := $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+define view_session
+	$(call session,$(COMMON_DIR)/write_views.tcl,$(VIEW_DIR)/$(1).log,DB_FILE=$(BUILD)/3_place.odb SDC_FILE=$(abspath $(SDC_FILE)) VIEW_CORNER=$(1) VIEW_LIBS='$(call unique,$(VIEW_LIBS_$(1)))' VIEW_DIR=$(VIEW_DIR)) \
+	  || { tail -5 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/.views-$(VIEWS_SUM):
+	@echo "$(LEVEL): timing views"
+	@rm -f $(BUILD)/.views-*
+	@mkdir -p $(VIEW_DIR)
+	$(call view_session,slow)
+	$(call view_session,fast)
+	$(call view_session,typical)
+	@grep -hE "^views:" $(VIEW_DIR)/*.log
+	@touch $@
+
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/synth $(BUILD)/.[a-z]*-* $(BUILD)/*.odb $(BUILD)/*.def
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/synth $(BUILD)/.[a-z]*-* $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/views

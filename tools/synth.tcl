@@ -3,7 +3,10 @@ set out $::env(SYNTH_DIR)
 
 set_thread_count $::env(NUM_CORES)
 read_liberty {*}$::env(SYNTH_LIB_FILES)
-read_lef $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)
+read_lef $::env(TECH_LEF) {*}$::env(SC_LEF)
+if {[info exists ::env(ADDITIONAL_LEFS)] && [llength $::env(ADDITIONAL_LEFS)]} {
+  read_lef {*}$::env(ADDITIONAL_LEFS)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high [list {*}$::env(TIEHI_CELL_AND_PORT)] -low [list {*}$::env(TIELO_CELL_AND_PORT)]
 
