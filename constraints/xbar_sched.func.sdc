@@ -40,63 +40,22 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# SLICE INTERFACE
-# A slice launches requests and credits from registers and keeps 40% of the
-# period for its own side. The longest top wire, from a slice's pin to the
-# scheduler's edge across the 20 um trunk band, is about 90 um, or 10% with
-# repeaters. That leaves 50%, and the scheduler must reach its first register
-# in 25% by the partition rule, so the input budget is set at 75% (15% spare).
-# Grants go to registers behind at most 40% of logic in the slice, and the
-# same top wire adds 10%, so the output budget is 50%.
-set slice_inputs [get_ports {req_wait[*] req_two[*] req_one[*] req_last[*] gnt_empty[*] crd_cell_free[*] crd_cell_vc[*] crd_read_start[*] crd_start_vc[*] crd_frame_free[*] crd_frame_vc[*] crd_port_en[*] crd_port_rst[*]}]
-set slice_outputs [get_ports {gnt_valid[*] gnt_out[*] gnt_vc[*] gnt_discard[*] crd_port_idle[*] crd_out_en[*]}]
-if {$mode eq "func"} {
-  set slice_in_share 0.75
-  set slice_out_share 0.50
-} else {
-  set slice_in_share 0.40
-  set slice_out_share 0.40
-}
-set_input_delay {*}$outside -max [expr {$slice_in_share * $period}] $slice_inputs
-set_input_delay {*}$outside -min 0.0 $slice_inputs
-set_output_delay {*}$outside -max [expr {$slice_out_share * $period}] $slice_outputs
-set_output_delay {*}$outside -min 0.0 $slice_outputs
-
-# CROSSBAR SELECT
-# xsel_* fans out to the premux and output registers of a crossbar half
-# (72 bits an output) above or below the scheduler. The top keeps 60% for
-# that buffer tree across the 100 um column.
-if {$mode eq "func"} {
-  set xsel_share 0.60
-} else {
-  set xsel_share 0.40
-}
-set xsel_outputs [get_ports {xsel_valid[*] xsel_in[*]}]
-set_output_delay {*}$outside -max [expr {$xsel_share * $period}] $xsel_outputs
-set_output_delay {*}$outside -min 0.0 $xsel_outputs
-
-# REGISTER BUS AND RESET
-# The register bridge and the last stage of the reset tree are registers in
-# the column next to the scheduler. rst_n reaches every register of the
-# block, so the block keeps half the period for its buffer tree.
-if {$mode eq "func"} {
-  set bus_share 0.60
-  set reset_share 0.50
-} else {
-  set bus_share 0.40
-  set reset_share 0.40
-}
-set bus_inputs [get_ports {rb_req rb_write rb_addr[*] rb_wdata[*]}]
-set bus_outputs [get_ports {rb_ack rb_rdata[*] rb_error}]
-set_input_delay {*}$outside -max [expr {$bus_share * $period}] $bus_inputs
-set_input_delay {*}$outside -min 0.0 $bus_inputs
-set_output_delay {*}$outside -max [expr {$bus_share * $period}] $bus_outputs
-set_output_delay {*}$outside -min 0.0 $bus_outputs
-set_input_delay {*}$outside -max [expr {$reset_share * $period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# PARTITION PORTS
+# Every output leaves from a register and keeps 40% of the period inside,
+# and every input keeps 30% to its first register. rst_n is an input like
+# the others. The shares hold in shift mode too, where they exceed the 40%
+# that the longer period asks.
+set output_share 0.60
+set input_share 0.70
+set partition_inputs [get_ports {req_wait[*] req_two[*] req_one[*] req_last[*] gnt_empty[*] crd_cell_free[*] crd_cell_vc[*] crd_read_start[*] crd_start_vc[*] crd_frame_free[*] crd_frame_vc[*] crd_port_en[*] crd_port_rst[*] rb_req rb_write rb_addr[*] rb_wdata[*] rst_n}]
+set partition_outputs [get_ports {gnt_valid[*] gnt_out[*] gnt_vc[*] gnt_discard[*] crd_port_idle[*] crd_out_en[*] xsel_valid[*] xsel_in[*] rb_ack rb_rdata[*] rb_error}]
+set_input_delay {*}$outside -max [expr {$input_share * $period}] $partition_inputs
+set_input_delay {*}$outside -min 0.0 $partition_inputs
+set_output_delay {*}$outside -max [expr {$output_share * $period}] $partition_outputs
+set_output_delay {*}$outside -min 0.0 $partition_outputs
 
 # SCAN
-set scan_share [expr {$mode eq "func" ? 0.50 : 0.40}]
+set scan_share 0.50
 set_input_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {$scan_share * $period}] [get_ports {scan_out[*]}]

@@ -74,12 +74,36 @@ set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # SCAN
 # Chains 0 to 39 shift in the slices, 40 and 41 in the scheduler and 42 to 46
-# at the top. Scan data has 40% of its clock outside the core.
+# at the top, 46 on clk_reg. Scan data has 40% of its clock outside the core.
 set scan_share 0.40
-set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 46} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set reg_scan_in [get_ports {scan_in[46]}]
+set reg_scan_out [get_ports {scan_out[46]}]
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$reg_outside -max [expr {$scan_share * $reg_period}] $reg_scan_in
+set_input_delay {*}$reg_outside -min 0.0 $reg_scan_in
+set_output_delay {*}$reg_outside -max [expr {$scan_share * $reg_period}] $reg_scan_out
+set_output_delay {*}$reg_outside -min 0.0 $reg_scan_out
+
+# In func mode scan_en is held at 0 by the case analysis above, so every
+# scan flop takes its D input and nothing from scan_in is ever captured,
+# and scan_out carries chain data that nothing captures. These paths are
+# timed in shift mode instead. A chain to an east slice crosses the whole
+# die and cannot meet the func period.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # RESETS
 # rst_core_n and rst_reg_n are asynchronous and reach only the asynchronous
@@ -92,13 +116,31 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # CLOCK CROSSINGS
-# clk_reg and clk_core are asynchronous. The register bridge's synchronizers
-# and the reset cross-synchronizers are the only crossings, and the bridge
-# holds its request, address and data stable until the synchronized
-# handshake has been seen, so every crossing path is bounded by the shorter
-# period (40% of it in shift mode) and has no hold check.
+# clk_reg and clk_core are asynchronous, and only the register bridge and the
+# reset controller cross between them. Each crossing is bounded by one
+# clk_core period (40% of it in shift mode) and has no hold check. Any other
+# path between the clocks stays timed as synchronous and fails, so a new
+# crossing cannot pass unseen.
 set crossing_bound [expr {$mode eq "func" ? $core_period : 0.40 * $core_period}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# The first stages of the two-flop synchronizers: the bridge's request and
+# acknowledge, and each domain's reset seen in the other domain.
+set core_sync_inputs [get_pins {u_reg_bridge.u_req_sync.stage1*/D u_reset_ctrl.u_reg_to_core.stage1*/D}]
+set reg_sync_inputs [get_pins {u_reg_bridge.u_ack_sync.stage1*/D u_reset_ctrl.u_core_to_reg.stage1*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks clk_reg] -to $core_sync_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $reg_sync_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $reg_sync_inputs
+
+# Held buses. The hold registers load on the clk_reg edge that raises the
+# request, and the core half samples them only after the request has
+# passed its synchronizer, at least two clk_core cycles later. The answer
+# registers load with the acknowledge and are sampled two clk_reg cycles
+# after it, and neither changes until the handshake has returned to idle.
+# One clk_core period is therefore a safe bound, and hold cannot be violated.
+set reg_held [get_cells {u_reg_bridge.hold_*}]
+set core_held [get_cells {u_reg_bridge.answer_*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reg_held -to [get_clocks clk_core]
+set_false_path -hold -from $reg_held -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_held -to [get_clocks clk_reg]
+set_false_path -hold -from $core_held -to [get_clocks clk_reg]

@@ -442,7 +442,7 @@ foreach inst [$block getInsts] {
 proc next_flops {net} {
   set found {}
   set front [list $net]
-  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
     set next {}
     foreach item $front {
       foreach iterm [$item getITerms] {
@@ -452,7 +452,7 @@ proc next_flops {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]
@@ -468,27 +468,98 @@ proc next_flops {net} {
 if {$stitched == 0} {
   puts "INFO scan_chains: [llength $scan_flops] scan flops, chains not stitched yet, so the $max_chain-flop rule has nothing to judge"
 } else {
+  # A flop's clock is the port that its clock net reaches through clock
+  # gates and buffers, as it stands before the clock tree.
+  proc clock_root {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          foreach pin {CLK A} {
+            set input [[$iterm getInst] findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+              set next [$input getNet]
+              break
+            }
+          }
+        }
+      }
+      if {$next eq ""} {
+        return ""
+      }
+      set net $next
+    }
+    return ""
+  }
+  proc reaches_partition {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {$depth < 40 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_partition [$output getNet] [expr {$depth + 1}]]} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+
   set lengths {}
+  set mixed {}
   foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    if {![regexp {^scan_in\[} [$bterm getName]] || [$bterm getNet] eq "NULL" || [reaches_partition [$bterm getNet]]} {
       continue
     }
     set length 0
     set seen {}
+    set clocks {}
     set front [next_flops [$bterm getNet]]
     while {[llength $front] == 1 && ![dict exists $seen [lindex $front 0]]} {
       set flop [lindex $front 0]
       dict set seen $flop 1
       incr length
+      set clock_net [[$flop findITerm CLK] getNet]
+      dict set clocks [expr {$clock_net eq "NULL" ? "none" : [clock_root $clock_net]}] 1
       set output [expr {[$flop findITerm QN] ne "NULL" ? [$flop findITerm QN] : [$flop findITerm Q]}]
       set front [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? {} : [next_flops [$output getNet]]}]
     }
     dict set lengths [$bterm getName] $length
+    if {[dict size $clocks] != 1 || [dict exists $clocks ""] || [dict exists $clocks none]} {
+      lappend mixed "[$bterm getName] {[dict keys $clocks]}"
+    }
   }
   set longest [expr {[dict size $lengths] ? [tcl::mathfunc::max {*}[dict values $lengths]] : 0}]
   set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
   verdict [expr {$longest <= $max_chain}] chain_length "[dict size $lengths] chains, longest $longest flops, at most $max_chain"
   verdict [expr {$total == [llength $scan_flops]}] chain_cover "$total of [llength $scan_flops] scan flops on a chain"
+  verdict [expr {![llength $mixed]}] chain_clocks "[llength $mixed] chains without exactly one clock [lrange $mixed 0 2]"
+}
+
+# SYNCHRONIZERS
+# Stages named by SCAN_KEEP must stay plain flops, off the chains.
+if {[dict exists $settings SCAN_KEEP]} {
+  set patterns [dict get $settings SCAN_KEEP]
+  set kept 0
+  set on_chain {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        incr kept
+        if {[$inst findITerm SI] ne "NULL"} {
+          lappend on_chain [$inst getName]
+        }
+        break
+      }
+    }
+  }
+  verdict [expr {$kept > 0 && ![llength $on_chain]}] sync_off_chains "$kept synchronizer flops, [llength $on_chain] of them scan flops [lrange $on_chain 0 2]"
 }
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]

@@ -73,7 +73,9 @@ foreach port {0 1 2 3} {
 
 # CROSSBAR EDGE
 # Cell words meet the south crossbar half, so they take the lower part of
-# the east edge, port 0 lowest.
+# the east edge, port 0 lowest. East pins use M4 alone: the slice is placed
+# mirrored about x at the top, and no offset puts both M4 and M6 pins of a
+# mirrored copy on the top's tracks.
 set crossbar_top [expr {0.45 * $die_top}]
 set names {}
 foreach port {0 1 2 3} {
@@ -81,7 +83,7 @@ foreach port {0 1 2 3} {
     lappend names "xo_cell\[$bit\]" "xi_cell\[$bit\]"
   }
 }
-spread $names east 1.0 $crossbar_top {M4 M6}
+spread $names east 1.0 $crossbar_top M4
 
 # SCHEDULER, REGISTER BUS AND SCAN
 set names {}
@@ -108,11 +110,11 @@ lappend names scan_en test_mode
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-spread $names east [expr {$crossbar_top + 1.0}] [expr {$die_top - 3.0}] {M4 M6}
+spread $names east [expr {$crossbar_top + 1.0}] [expr {$die_top - 3.0}] M4
 
 # CLOCK
 # The clock enters at the north-east corner, the one nearest the die centre.
-place_pin -pin_name clk_core -layer M6 -location [list $die_right [expr {$die_top - 1.0}]] -force_to_die_boundary
+place_pin -pin_name clk_core -layer M4 -location [list $die_right [expr {$die_top - 1.0}]] -force_to_die_boundary
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -9,17 +9,21 @@ export VERILOG_FILES ?= rtl/xbar_top.v
 export SDC_FILE = constraints/xbar_top.func.sdc
 
 # PARTITIONS
-# Abstracts of the hardened blocks, from their own runs.
-PARTITION_VIEWS ?= $(abspath build/xbar_top/views)
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/xbar_slice.lef $(PARTITION_VIEWS)/xbar_sched.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/xbar_slice.lib $(PARTITION_VIEWS)/xbar_sched.lib
+# Abstracts and slow-corner models of the hardened blocks, from their own
+# placed runs (make views).
+SLICE_VIEWS ?= $(abspath build/xbar_slice/views)
+SCHED_VIEWS ?= $(abspath build/xbar_sched/views)
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/xbar_slice.lef $(SCHED_VIEWS)/xbar_sched.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_sched_slow.lib
 
 # FLOORPLAN
-# 608.256 x 401.49 um: two 248.832 um slices and a 99.792 um column across,
-# with a 10.8 um west channel (11,264 sites), and two 185.76 um slices and
-# three 9.99 um channels up (1,487 rows).
-export DIE_AREA = 0 0 608.256 401.49
-export CORE_AREA = 0 0 608.256 401.49
+# 618.84 x 401.49 um: two 254.070 um slices and a 99.90 um column across,
+# with a 10.8 um west channel (11,460 sites), and two 185.76 um slices and
+# three 9.99 um channels up (1,487 rows). The width is 0.024 um past a
+# multiple of the 0.048 um M5 pitch, so that the MAC pins of the slices
+# mirrored about y land on the top's tracks.
+export DIE_AREA = 0 0 618.84 401.49
+export CORE_AREA = 0 0 618.84 401.49
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
@@ -40,4 +44,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export TRUNK_HALVES = u_xbar_south u_xbar_north
 export PRE_GLOBAL_PLACE_TCL = $(abspath scripts/track_plan.tcl)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_trunk_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+
+# SCAN
+# Reset and crossing synchronizer stages stay off the chains. The top's own
+# chains are scan_in bits beyond the partitions', four on clk_core and the
+# last on clk_reg.
+export SCAN_KEEP = u_reset_ctrl.u_core_sync.* u_reset_ctrl.u_reg_sync.* \
+                   u_reset_ctrl.u_core_to_reg.* u_reset_ctrl.u_reg_to_core.* \
+                   u_reg_bridge.u_req_sync.* u_reg_bridge.u_ack_sync.*
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_reg

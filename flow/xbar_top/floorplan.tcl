@@ -30,11 +30,12 @@ place_macro -macro_name u_slice1 -location [list $column_right $row_channel] -or
 place_macro -macro_name u_slice2 -location [list $west_channel $north_row] -orientation MX
 place_macro -macro_name u_slice3 -location [list $column_right $north_row] -orientation R180
 
-# The scheduler sits at the die centre, on the site grid in x and on a row
-# boundary whose M6 straps line up with the top's M8 straps (5.4 um pitch).
-set site 0.054
-set sched_left [expr {$site * round(($column_left + $column_width / 2 - $sched_width / 2) / $site)}]
-set sched_bottom [expr {5.4 * round(($die_height / 2 - $sched_height / 2) / 5.4)}]
+# The scheduler sits at the die centre, on a row boundary whose M6 straps
+# line up with the top's M8 straps (5.4 um pitch). Its origin is a multiple
+# of 0.432 um in x and 10.8 um in y, so that its M4 and M5 pins also fall on
+# the top's tracks and place_macro does not move it off the rows.
+set sched_left [expr {0.432 * round(($column_left + $column_width / 2 - $sched_width / 2) / 0.432)}]
+set sched_bottom [expr {10.8 * round(($die_height / 2 - $sched_height / 2) / 10.8)}]
 place_macro -macro_name u_sched -location [list $sched_left $sched_bottom] -orientation R0
 set sched_box [[$block findInst u_sched] getBBox]
 
