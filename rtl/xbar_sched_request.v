@@ -1,0 +1,138 @@
+// Request capture and the request lines of the iterations.
+module xbar_sched_request (
+  clk,
+  rst_n,
+  phase,
+  req_wait,
+  req_two,
+  req_one,
+  req_last,
+  match_out,
+  match_vc,
+  start_next,
+  eligible,
+  input_ok,
+  accept_strobe,
+  accept_matrix,
+  accept_vc,
+  head_one,
+  head_last,
+  request,
+  candidates,
+  vc_pointer
+);
+
+`include "xbar_params.vh"
+
+  input  wire                  clk;
+  input  wire                  rst_n;
+  input  wire [2:0]            phase;
+  input  wire [256*NUM_VC-1:0] req_wait;
+  input  wire [256*NUM_VC-1:0] req_two;
+  input  wire [256*NUM_VC-1:0] req_one;
+  input  wire [15:0]           req_last;
+  input  wire [63:0]           match_out;      // output held by each input
+  input  wire [31:0]           match_vc;
+  input  wire [15:0]           start_next;     // first cell of the match issues at the coming edge
+  input  wire [16*NUM_VC-1:0]  eligible;       // output j, VC v at j*NUM_VC + v, valid in phase 0
+  input  wire [15:0]           input_ok;
+  input  wire                  accept_strobe;
+  input  wire [255:0]          accept_matrix;  // input i, output j at i*16 + j
+  input  wire [31:0]           accept_vc;      // VC chosen by each accepting input
+  output reg  [15:0]           head_one;       // req_one of the queue of the issued cell
+  output reg  [15:0]           head_last;
+  output reg  [255:0]          request;
+  output reg  [256*NUM_VC-1:0] candidates;     // eligible VCs of each pair
+  output reg  [511:0]          vc_pointer;
+
+  // QUEUE OF THE MATCH HELD BY EACH INPUT
+  reg [256*NUM_VC-1:0] held_queue;
+  integer i;
+  integer j;
+  integer v;
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1)
+      for (j = 0; j < 16; j = j + 1)
+        for (v = 0; v < NUM_VC; v = v + 1)
+          held_queue[(i*16 + j)*NUM_VC + v] = (match_out[4*i +: 4] == j[3:0]) & (match_vc[2*i +: 2] == v[1:0]);
+  end
+
+  // CAPTURE
+  // A frame started by the grant leaving at the capture edge still shows in
+  // its queue's wait bit, so that queue is taken from two instead. The
+  // select is settled from registers before the edge, and the pins see one
+  // multiplexer.
+  wire                 capture_edge = (phase == 3'd7);
+  reg  [256*NUM_VC-1:0] queue_bits;
+  reg  [256*NUM_VC-1:0] queue_next;
+  reg  [15:0]           one_next;
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      one_next[i] = |(req_one[i*16*NUM_VC +: 16*NUM_VC] & held_queue[i*16*NUM_VC +: 16*NUM_VC]);
+      for (j = 0; j < 16*NUM_VC; j = j + 1) begin
+        if (start_next[i] && held_queue[i*16*NUM_VC + j])
+          queue_next[i*16*NUM_VC + j] = req_two[i*16*NUM_VC + j];
+        else
+          queue_next[i*16*NUM_VC + j] = req_wait[i*16*NUM_VC + j];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (capture_edge)
+      queue_bits <= queue_next;
+  end
+
+  always @(posedge clk) begin
+    head_one <= one_next;
+    head_last <= req_last;
+  end
+
+  // ELIGIBILITY OF THE SLOT
+  reg [16*NUM_VC-1:0] slot_eligible;
+  reg [15:0]          slot_input_ok;
+
+  always @(posedge clk) begin
+    if (phase == 3'd0) begin
+      slot_eligible <= eligible;
+      slot_input_ok <= input_ok;
+    end
+  end
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      for (j = 0; j < 16; j = j + 1) begin
+        for (v = 0; v < NUM_VC; v = v + 1)
+          candidates[(i*16 + j)*NUM_VC + v] = queue_bits[(i*16 + j)*NUM_VC + v] & slot_eligible[j*NUM_VC + v];
+        request[i*16 + j] = slot_input_ok[i] & (|candidates[(i*16 + j)*NUM_VC +: NUM_VC]);
+      end
+    end
+  end
+
+  // VC POINTERS
+  reg [31:0] pointer_next;
+  integer pair;
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      if ({30'd0, accept_vc[2*i +: 2]} == NUM_VC - 1)
+        pointer_next[2*i +: 2] = 2'd0;
+      else
+        pointer_next[2*i +: 2] = accept_vc[2*i +: 2] + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      vc_pointer <= 512'd0;
+    end else if (accept_strobe) begin
+      for (pair = 0; pair < 256; pair = pair + 1) begin
+        if (accept_matrix[pair])
+          vc_pointer[2*pair +: 2] <= pointer_next[2*(pair/16) +: 2];
+      end
+    end
+  end
+
+endmodule
