@@ -6,6 +6,7 @@ module xbar_egress (
   input  wire [71:0] xi_cell,
   output reg         tx_valid,
   input  wire        tx_ready,
+  input  wire        tx_stop,         // link reset starting or in progress
   output wire [63:0] tx_data,
   output wire        tx_last,
   output wire        tx_half,
@@ -234,7 +235,7 @@ module xbar_egress (
       cnt_tx_frame <= 1'b0;
     end else begin
       out_count <= out_next;
-      tx_valid <= (out_next != 2'd0);
+      tx_valid <= (out_next != 2'd0) & ~tx_stop;
       cnt_tx_frame <= pop & head_word[64];
     end
   end

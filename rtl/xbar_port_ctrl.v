@@ -12,14 +12,17 @@ module xbar_port_ctrl (
   input  wire       egress_empty,
   input  wire       egress_in_idle,
   input  wire       sch_port_idle,
-  input  wire       rdy_req,
-  input  wire [1:0] rdy_req_vc,
+  input  wire       rdy_deq,
+  input  wire [1:0] rdy_deq_vc,
+  input  wire       rdy_drop,
+  input  wire [1:0] rdy_drop_vc,
   output wire       rx_gclk,
   output wire       tx_gclk,
   output reg        unit_rst_n,
   output wire       rx_enable,
   output reg        port_enable,
   output reg        link_reset,
+  output reg        link_reset_next,
   output wire       idle,
   output wire       gates_closed,
   output wire       initializing,
@@ -49,7 +52,8 @@ module xbar_port_ctrl (
   reg  [NUM_VC-1:0] rdy_owed;
   reg  [1:0]        rdy_pick;
   reg               rdy_found;
-  reg  [NUM_VC-1:0] rdy_inc;
+  reg  [NUM_VC-1:0] rdy_inc_deq;
+  reg  [NUM_VC-1:0] rdy_inc_drop;
   reg  [NUM_VC-1:0] rdy_dec;
   integer           owed_vc;
   integer           step;
@@ -80,7 +84,8 @@ module xbar_port_ctrl (
 
   always @* begin
     for (count_vc = 0; count_vc < NUM_VC; count_vc = count_vc + 1) begin
-      rdy_inc[count_vc] = rdy_req & (rdy_req_vc == count_vc[1:0]);
+      rdy_inc_deq[count_vc] = rdy_deq & (rdy_deq_vc == count_vc[1:0]);
+      rdy_inc_drop[count_vc] = rdy_drop & (rdy_drop_vc == count_vc[1:0]);
       rdy_dec[count_vc] = rdy_take & (rdy_pick == count_vc[1:0]);
     end
   end
@@ -114,24 +119,22 @@ module xbar_port_ctrl (
 
   // ENABLE AND LINK RESET
   reg       init_seen;
-  reg       draining;
 
   wire lr_request = ctrl_write & ctrl_wdata[1];
   wire clear_now = (state == ST_DRAIN) & (drain_count == 2'd3);
   wire lr_done = (state == ST_INIT) & init_seen & ~init_busy;
 
   reg  enable_next;
-  reg  lr_next;
 
   always @* begin
     enable_next = port_enable;
-    lr_next = link_reset;
+    link_reset_next = link_reset;
     if (state == ST_RUN && ctrl_write) begin
       enable_next = ctrl_wdata[0] & ~ctrl_wdata[1];
-      lr_next = ctrl_wdata[1];
+      link_reset_next = ctrl_wdata[1];
     end
     if (lr_done)
-      lr_next = 1'b0;
+      link_reset_next = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -144,7 +147,7 @@ module xbar_port_ctrl (
       unit_rst_n <= 1'b0;
     end else begin
       port_enable <= enable_next;
-      link_reset <= lr_next;
+      link_reset <= link_reset_next;
       counter_clear <= clear_now;
       unit_rst_n <= ~clear_now;
       case (state)
@@ -168,16 +171,6 @@ module xbar_port_ctrl (
         end
       endcase
     end
-  end
-
-  // a disabled port drains until it is idle
-  always @(posedge clk) begin
-    if (!rst_n)
-      draining <= 1'b0;
-    else if (lr_next || idle || enable_next)
-      draining <= 1'b0;
-    else if (port_enable)
-      draining <= 1'b1;
   end
 
   assign rx_enable = port_enable & ~link_reset;
@@ -204,9 +197,10 @@ module xbar_port_ctrl (
   );
 
   // R_RDY OUT
-  // A link reset clears the counts and withdraws a request on offer.
+  // A link reset clears the counts and withdraws a request on offer in the
+  // cycle in which link_reset rises.
   always @(posedge clk) begin
-    if (!rst_n || link_reset) begin
+    if (!rst_n || link_reset_next) begin
       rdy_out_valid <= 1'b0;
       rdy_pointer <= 2'd0;
       for (vc_index = 0; vc_index < NUM_VC; vc_index = vc_index + 1)
@@ -222,22 +216,31 @@ module xbar_port_ctrl (
       // a count saturates rather than wrap, which only a partner sending
       // beyond its credit can reach
       for (vc_index = 0; vc_index < NUM_VC; vc_index = vc_index + 1) begin
-        if (rdy_inc[vc_index] && !rdy_dec[vc_index] && rdy_count[vc_index] != 8'hff)
-          rdy_count[vc_index] <= rdy_count[vc_index] + 8'd1;
-        else if (rdy_dec[vc_index] && !rdy_inc[vc_index])
-          rdy_count[vc_index] <= rdy_count[vc_index] - 8'd1;
+        case ({rdy_inc_deq[vc_index], rdy_inc_drop[vc_index], rdy_dec[vc_index]})
+          3'b110:
+            rdy_count[vc_index] <= (rdy_count[vc_index] >= 8'hfe) ? 8'hff : rdy_count[vc_index] + 8'd2;
+          3'b100, 3'b010, 3'b111:
+            rdy_count[vc_index] <= (rdy_count[vc_index] == 8'hff) ? 8'hff : rdy_count[vc_index] + 8'd1;
+          3'b001:
+            rdy_count[vc_index] <= rdy_count[vc_index] - 8'd1;
+          default:
+            rdy_count[vc_index] <= rdy_count[vc_index];
+        endcase
       end
     end
   end
 
   // R_RDY IN
+  // R_RDYs are taken whenever the core is initialized. One taken while
+  // link_reset is set is dropped here, so the scheduler never counts it
+  // against the next login, whichever cycle its crd_port_rst falls in.
   always @(posedge clk) begin
     if (!rst_n) begin
       rdy_in_ready <= 1'b0;
       frame_free <= 1'b0;
     end else begin
-      rdy_in_ready <= ~core_init & ~init_busy & ~lr_next & (enable_next | draining);
-      frame_free <= rdy_in_valid & rdy_in_ready;
+      rdy_in_ready <= ~core_init;
+      frame_free <= rdy_in_valid & rdy_in_ready & ~link_reset;
     end
   end
 

@@ -1,54 +1,99 @@
 // Receive path, cell buffer and virtual output queues of one port.
 module xbar_port_in (
-  input  wire                   clk,
-  input  wire                   rst_n,
-  input  wire [2:0]             slot_phase,
-  input  wire                   test_mode,
-
-  input  wire                   rx_valid,
-  output wire                   rx_ready,
-  input  wire [63:0]            rx_data,
-  input  wire                   rx_last,
-  input  wire                   rx_half,
-  input  wire                   rx_error,
-  input  wire [1:0]             rx_vc,
-  input  wire                   rx_enable,
-  input  wire [15:0]            out_en,
-  input  wire [31:0]            rx_credit,
-
-  output wire                   lk_req,
-  output wire [7:0]             lk_domain,
-  input  wire                   lk_ack,
-  input  wire [31:0]            lk_entry,
-
-  input  wire                   gnt_valid,
-  input  wire [3:0]             gnt_out,
-  input  wire [1:0]             gnt_vc,
-  input  wire                   gnt_discard,
-  output wire                   gnt_empty,
-  output wire [16*NUM_VC-1:0]   req_wait,
-  output wire [16*NUM_VC-1:0]   req_two,
-  output wire [16*NUM_VC-1:0]   req_one,
-  output wire                   req_last,
-  output wire [71:0]            xo_cell,
-
-  output wire                   rdy_req,
-  output wire [1:0]             rdy_req_vc,
-  output wire                   cnt_rx_frame,
-  output wire                   cnt_drop_crc,
-  output wire                   cnt_drop_route,
-  output wire                   cnt_drop_long,
-  output wire                   cnt_drop_nobuf,
-  output wire                   cnt_drop_credit,
-  output wire                   cnt_drop_disabled,
-  output wire                   cnt_discarded,
-  output wire                   cnt_empty,
-  output wire                   rx_idle,
-  output wire                   buf_empty,
-  output wire                   init_busy
+  clk,
+  rst_n,
+  slot_phase,
+  slot_onehot,
+  test_mode,
+  rx_valid,
+  rx_ready,
+  rx_data,
+  rx_last,
+  rx_half,
+  rx_error,
+  rx_vc,
+  rx_enable,
+  out_en,
+  rx_credit,
+  lk_req,
+  lk_domain,
+  lk_ack,
+  lk_entry,
+  gnt_valid,
+  gnt_out,
+  gnt_vc,
+  gnt_discard,
+  gnt_empty,
+  req_wait,
+  req_two,
+  req_one,
+  req_last,
+  xo_cell,
+  rdy_deq,
+  rdy_deq_vc,
+  rdy_drop,
+  rdy_drop_vc,
+  cnt_rx_frame,
+  cnt_drop_crc,
+  cnt_drop_route,
+  cnt_drop_long,
+  cnt_drop_nobuf,
+  cnt_drop_credit,
+  cnt_drop_disabled,
+  cnt_discarded,
+  cnt_empty,
+  rx_idle,
+  buf_empty,
+  init_busy
 );
 
   `include "xbar_params.vh"
+
+  input  wire                 clk;
+  input  wire                 rst_n;
+  input  wire [2:0]           slot_phase;
+  input  wire [7:0]           slot_onehot;
+  input  wire                 test_mode;
+  input  wire                 rx_valid;
+  output wire                 rx_ready;
+  input  wire [63:0]          rx_data;
+  input  wire                 rx_last;
+  input  wire                 rx_half;
+  input  wire                 rx_error;
+  input  wire [1:0]           rx_vc;
+  input  wire                 rx_enable;
+  input  wire [15:0]          out_en;
+  input  wire [31:0]          rx_credit;
+  output wire                 lk_req;
+  output wire [7:0]           lk_domain;
+  input  wire                 lk_ack;
+  input  wire [31:0]          lk_entry;
+  input  wire                 gnt_valid;
+  input  wire [3:0]           gnt_out;
+  input  wire [1:0]           gnt_vc;
+  input  wire                 gnt_discard;
+  output wire                 gnt_empty;
+  output wire [16*NUM_VC-1:0] req_wait;
+  output wire [16*NUM_VC-1:0] req_two;
+  output wire [16*NUM_VC-1:0] req_one;
+  output wire                 req_last;
+  output wire [71:0]          xo_cell;
+  output wire                 rdy_deq;
+  output wire [1:0]           rdy_deq_vc;
+  output wire                 rdy_drop;
+  output wire [1:0]           rdy_drop_vc;
+  output wire                 cnt_rx_frame;
+  output wire                 cnt_drop_crc;
+  output wire                 cnt_drop_route;
+  output wire                 cnt_drop_long;
+  output wire                 cnt_drop_nobuf;
+  output wire                 cnt_drop_credit;
+  output wire                 cnt_drop_disabled;
+  output wire                 cnt_discarded;
+  output wire                 cnt_empty;
+  output wire                 rx_idle;
+  output wire                 buf_empty;
+  output wire                 init_busy;
 
   localparam integer QUEUES   = 16 * NUM_VC;
   localparam [2:0]   VC_LIMIT = NUM_VC[2:0];
@@ -60,7 +105,7 @@ module xbar_port_in (
   // Link entry: [7:0] next cell, [15:8] descriptor of that next cell.
 
   // SLOT PHASE
-  wire [7:0] phase = 8'd1 << slot_phase;
+  wire [3:0] phase = slot_onehot[3:0];
 
   // INITIALIZATION
   reg       init_r;
@@ -102,24 +147,19 @@ module xbar_port_in (
   reg        in_error;
   reg [1:0]  in_vc;
   reg [63:0] in_data;
-  reg        lk_req_r;
-  reg [7:0]  lk_domain_r;
 
   wire accept    = rx_valid & rx_ready_r;
   wire open_next = accept ? ~rx_last : in_open;
-  wire frame_start = accept & ~in_open;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       rx_ready_r <= 1'b0;
       in_open    <= 1'b0;
       in_valid   <= 1'b0;
-      lk_req_r   <= 1'b0;
     end else begin
       rx_ready_r <= ~init_r & (rx_enable | open_next);
       in_open    <= open_next;
       in_valid   <= accept;
-      lk_req_r   <= frame_start;
     end
   end
 
@@ -132,27 +172,53 @@ module xbar_port_in (
       in_error <= rx_error;
       in_vc    <= rx_vc;
     end
-    if (frame_start)
-      lk_domain_r <= rx_data[23:16];
   end
 
-  assign rx_ready  = rx_ready_r;
+  assign rx_ready = rx_ready_r;
+
+  // ROUTE LOOKUP
+  // The domain byte and the output enables are taken at word 0 and the
+  // lookup is asked at word 4, so frames of fewer than five words never ask
+  // and lookups of one port are at least five cycles apart.
+  reg        lk_req_r;
+  reg [7:0]  lk_domain_r;
+  reg [7:0]  first_domain;
+  reg [15:0] first_out_en;
+
+  wire [8:0] word_index;
+  wire       lookup_now = in_valid & (word_index == 9'd4);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      lk_req_r <= 1'b0;
+    else
+      lk_req_r <= lookup_now;
+  end
+
+  always @(posedge clk) begin
+    if (in_valid & in_first) begin
+      first_domain <= in_data[23:16];
+      first_out_en <= out_en;
+    end
+    if (lookup_now)
+      lk_domain_r <= first_domain;
+  end
+
   assign lk_req    = lk_req_r;
   assign lk_domain = lk_domain_r;
 
-  // ROUTE LOOKUP
-  // Output enables are taken when word 0 is accepted and matched with the
-  // answer, which comes back in request order.
+  // Answers come back in request order, at most six cycles after the request.
   wire [15:0] snap_head;
   wire        snap_empty;
   wire        route_empty;
   wire [7:0]  route_head;
+  wire        route_pop;
 
-  xbar_rx_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_snap (
+  xbar_rx_fifo #(.WIDTH(16), .DEPTH_LOG2(1)) u_snap (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (frame_start),
-    .push_data (out_en),
+    .push      (lookup_now),
+    .push_data (first_out_en),
     .pop       (lk_ack),
     .head      (snap_head),
     .empty     (snap_empty),
@@ -168,7 +234,7 @@ module xbar_port_in (
     .rst_n     (rst_n),
     .push      (lk_ack),
     .push_data ({route_invalid, route_disabled, lk_entry[3:0], lk_entry[5:4]}),
-    .pop       (resolve),
+    .pop       (route_pop),
     .head      (route_head),
     .empty     (route_empty),
     .full      (),
@@ -194,22 +260,25 @@ module xbar_port_in (
   reg [63:0] even_word;
   reg [63:0] odd_word;
 
-  wire [8:0] word_index = in_first ? 9'd0 : word_next;
+  assign     word_index = in_first ? 9'd0 : word_next;
   wire [2:0] cell_word  = word_index[2:0];
   wire       later_cell = |word_index[8:3];
   wire       cell_start = (cell_word == 3'd0);
 
   wire       credit_ok    = ({1'b0, in_vc} < VC_LIMIT) & rx_room[in_vc];
 
+  // The first cell is claimed at word 0 but taken off the free cells only at
+  // word 4, so a frame too short to be stored gives its cell to the next one.
   wire       storing    = in_first ? credit_ok : f_store;
-  wire       alloc_take = in_valid & storing & cell_start & ~alloc_empty;
+  wire       claim      = in_valid & storing & cell_start & ~alloc_empty;
+  wire       alloc_take = (claim & later_cell) | (in_valid & storing & (word_index == 9'd4));
   wire       nobuf_now  = in_valid & storing & cell_start & alloc_empty;
   wire       long_now   = in_valid & (word_index == LONG_WORD) & (~in_last | ~in_half);
   wire       cell_kept  = in_valid & storing & ~nobuf_now;
   wire       word_kept  = cell_kept & ~long_now;
   wire [7:0] cell_now   = cell_start ? alloc_head : cur_cell;
   wire [7:0] prev_now   = cell_start ? cur_cell : prev_cell;
-  wire [5:0] cells_now  = (in_first ? 6'd0 : f_cells) + {5'd0, alloc_take};
+  wire [5:0] cells_now  = (in_first ? 6'd0 : f_cells) + {5'd0, claim};
   wire [1:0] vc_now     = in_first ? in_vc : f_vc;
 
   // A later cell is linked from its predecessor once its contents are final.
@@ -245,7 +314,7 @@ module xbar_port_in (
         f_nobuf <= f_nobuf | nobuf_now;
       end
 
-      if (alloc_take) begin
+      if (claim) begin
         cur_cell  <= alloc_head;
         prev_cell <= cur_cell;
       end
@@ -281,6 +350,7 @@ module xbar_port_in (
   reg        e_valid;
   reg        e_credit_drop;
   reg        e_long;
+  reg        e_short;
   reg        e_bad;
   reg        e_nobuf;
   reg [5:0]  e_cells;
@@ -300,10 +370,11 @@ module xbar_port_in (
       e_credit_drop <= in_first ? ~credit_ok : f_credit_drop;
       e_long        <= (~in_first & f_long) | long_now;
       e_nobuf       <= (~in_first & f_nobuf) | nobuf_now;
-      e_bad         <= in_error | (~in_first & f_error) | (word_index < 9'd4);
+      e_short       <= (word_index < 9'd4);
+      e_bad         <= in_error | (~in_first & f_error);
       e_cells       <= cells_now;
       e_first       <= in_first ? alloc_head : f_first_cell;
-      e_tail        <= alloc_take ? alloc_head : cur_cell;
+      e_tail        <= claim ? alloc_head : cur_cell;
       if (later_cell)
         e_desc <= {vc_now, first_half, first_words, first_eof, 1'b1};
       else
@@ -313,13 +384,15 @@ module xbar_port_in (
 
   wire        e_crc_bad = (crc != CRC_GOOD);
   wire        done_empty;
-  wire [33:0] done_head;
+  wire [34:0] done_head;
 
-  xbar_rx_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) u_done (
+  // Eight entries cover a frame waiting for its route answer with a runt
+  // ending behind it in every cycle.
+  xbar_rx_fifo #(.WIDTH(35), .DEPTH_LOG2(3)) u_done (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (e_valid),
-    .push_data ({e_credit_drop, e_long, e_bad | e_crc_bad, e_nobuf, e_cells, e_first, e_tail, e_desc}),
+    .push_data ({e_short, e_credit_drop, e_long, e_bad | e_crc_bad, e_nobuf, e_cells, e_first, e_tail, e_desc}),
     .pop       (resolve),
     .head      (done_head),
     .empty     (done_empty),
@@ -328,6 +401,7 @@ module xbar_port_in (
   );
 
   // RESOLUTION
+  wire       d_short    = done_head[34];
   wire       d_credit   = done_head[33];
   wire       d_long     = done_head[32];
   wire       d_bad      = done_head[31];
@@ -336,12 +410,11 @@ module xbar_port_in (
   wire [7:0] d_first    = done_head[23:16];
   wire [7:0] d_tail     = done_head[15:8];
   wire [7:0] d_desc     = done_head[7:0];
-  wire       r_invalid  = route_head[7];
-  wire       r_disabled = route_head[6];
+  wire       r_invalid  = ~d_short & route_head[7];
+  wire       r_disabled = ~d_short & route_head[6];
   wire [3:0] r_out      = route_head[5:2];
   wire [1:0] r_vc       = route_head[1:0];
 
-  wire p_free;
   wire chain_full;
 
   // The outcome is taken into a stage register and applied from there.
@@ -354,23 +427,24 @@ module xbar_port_in (
   reg [7:0]  st_tail;
   reg [7:0]  st_desc;
 
-  wire drop_any    = d_credit | r_invalid | r_disabled | d_long | d_bad | d_nobuf;
+  // A frame of fewer than five words has no route answer and counts as a CRC drop.
+  wire drop_any    = d_credit | d_short | r_invalid | r_disabled | d_long | d_bad | d_nobuf;
+  wire       above = ~d_credit & ~d_short;
   wire [6:0] cause = {~drop_any,
                       d_credit,
-                      ~d_credit & r_invalid,
-                      ~d_credit & ~r_invalid & r_disabled,
-                      ~d_credit & ~r_invalid & ~r_disabled & d_long,
-                      ~d_credit & ~r_invalid & ~r_disabled & ~d_long & d_bad,
-                      ~d_credit & ~r_invalid & ~r_disabled & ~d_long & ~d_bad & d_nobuf};
+                      above & r_invalid,
+                      above & ~r_invalid & r_disabled,
+                      above & ~r_invalid & ~r_disabled & d_long,
+                      (~d_credit & d_short) | (above & ~r_invalid & ~r_disabled & ~d_long & d_bad),
+                      above & ~r_invalid & ~r_disabled & ~d_long & ~d_bad & d_nobuf};
 
   wire st_stored   = st_cause[6];
   wire st_owes_rdy = ~st_cause[6] & ~st_cause[5];
 
-  // A drop is not applied in phase 3, where a dequeue may return an R_RDY
-  // and lower the same frame count.
-  wire st_stall  = (st_stored & ~p_free) | (st_needs_chain & chain_full) | (st_owes_rdy & phase[3]);
+  wire st_stall  = (st_stored & p_valid) | (st_needs_chain & chain_full);
   wire st_apply  = st_valid & ~st_stall;
-  assign resolve = ~done_empty & ~route_empty & (~st_valid | st_apply);
+  assign resolve   = ~done_empty & (d_short | ~route_empty) & (~st_valid | st_apply);
+  assign route_pop = resolve & ~d_short;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -384,7 +458,7 @@ module xbar_port_in (
   always @(posedge clk) begin
     if (resolve) begin
       st_cause       <= cause;
-      st_needs_chain <= drop_any & ~d_credit & (d_cells != 6'd0);
+      st_needs_chain <= drop_any & ~d_credit & ~d_short & (d_cells != 6'd0);
       st_queue       <= {2'd0, r_out} * VC_STEP + {4'd0, r_vc};
       st_cells       <= d_cells;
       st_first       <= d_first;
@@ -486,10 +560,18 @@ module xbar_port_in (
   reg [15:0] p_data;
 
   wire        deq_read  = phase[2] & s_valid & ~s_empty;
-  wire        commit    = phase[3] & s_valid & ~s_empty;
+  reg         commit;                              // phase 3 after a dequeue read
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      commit <= 1'b0;
+    else
+      commit <= deq_read;
+  end
+
   wire        bypass    = p_valid & (p_addr == s_cell);
   wire [15:0] next_link = bypass ? p_data : lm_rdata[15:0];
-  wire        rdy_deq   = commit & s_desc[1];
+  wire        deq_last  = commit & s_desc[1];
 
   reg gnt_empty_r;
   reg cnt_discarded_r;
@@ -536,6 +618,21 @@ module xbar_port_in (
       wire starts    = deq_hit & s_desc[0];
       wire becomes_empty = (queued == 9'd0) | ((queued == 9'd1) & leaves);
 
+      // Both steps are formed from the count alone and picked by AND-OR, so
+      // the late grant and append decisions only select.
+      wire [8:0] queued_up    = queued + 9'd1;
+      wire [8:0] queued_down  = queued - 9'd1;
+      wire [8:0] waiting_up   = waiting + 9'd1;
+      wire [8:0] waiting_down = waiting - 9'd1;
+      wire       queued_inc   = enq_hit & ~leaves;
+      wire       queued_dec   = leaves & ~enq_hit;
+      wire       waiting_inc  = enq_hit & ~starts;
+      wire       waiting_dec  = starts & ~enq_hit;
+      wire [8:0] queued_next  = ({9{queued_inc}} & queued_up) | ({9{queued_dec}} & queued_down)
+                              | ({9{~queued_inc & ~queued_dec}} & queued);
+      wire [8:0] waiting_next = ({9{waiting_inc}} & waiting_up) | ({9{waiting_dec}} & waiting_down)
+                              | ({9{~waiting_inc & ~waiting_dec}} & waiting);
+
       always @(posedge clk) begin
         if (!rst_n) begin
           queued     <= 9'd0;
@@ -544,16 +641,8 @@ module xbar_port_in (
           req_two_r  <= 1'b0;
           req_one_r  <= 1'b0;
         end else begin
-          case ({enq_hit, leaves})
-            2'b10:   queued <= queued + 9'd1;
-            2'b01:   queued <= queued - 9'd1;
-            default: queued <= queued;
-          endcase
-          case ({enq_hit, starts})
-            2'b10:   waiting <= waiting + 9'd1;
-            2'b01:   waiting <= waiting - 9'd1;
-            default: waiting <= waiting;
-          endcase
+          queued     <= queued_next;
+          waiting    <= waiting_next;
           req_wait_r <= (waiting != 9'd0);
           req_two_r  <= (waiting[8:1] != 8'd0);
           req_one_r  <= (queued != 9'd0) & head_desc[0] & head_desc[1];
@@ -588,12 +677,17 @@ module xbar_port_in (
   assign req_one  = one_all;
 
   // LINK MEMORY SCHEDULE
-  // phase 0 free pop, 1 write, 2 dequeue read, 3 free push of the dequeued
-  // cell, 4 free pop, 5 write, 6 and 7 write or chain return. Writes take the
-  // pending register first. A chain return waits for the link writes queued
-  // before it, and is kept off phases 1 and 5 where the free top is reloaded.
+  // Phase 2 is the dequeue read and phase 3 the free push of the dequeued
+  // cell. The other cycles go, on demand, to a chain return, the pending
+  // write, a receive link write and a free pop, in that order.
+  // A pop waits for every queued write, so it never reads an entry whose
+  // link is still on its way, and nothing that links to the free top runs
+  // while a pop is in flight.
   reg [7:0] free_top;
+  // A pop is counted in the cycle after it, where nothing else changes the
+  // count, to keep the pop decision out of the count's adder.
   reg [8:0] free_count;
+  reg       free_some;                             // a cell is left after the pop in flight
   reg       pop_wait;
 
   wire        link_empty;
@@ -601,15 +695,12 @@ module xbar_port_in (
   wire        chain_empty;
   wire [21:0] chain_head;
 
-  wire pop_go    = (phase[0] | phase[4]) & ~init_r & (free_count != 9'd0) & ~alloc_full;
-  wire write_slot = (phase[1] | phase[5] | phase[6] | phase[7]) & ~init_r;
-  wire chain_slot = (phase[6] | phase[7]) & ~init_r;
-  wire p_flush   = write_slot & p_valid;
-  wire chain_go  = chain_slot & ~p_valid & ~chain_empty & link_empty;
-  wire link_go   = write_slot & ~p_valid & ~chain_go & ~link_empty;
+  wire open_slot = ~init_r & ~phase[2] & ~phase[3];
+  wire chain_go  = open_slot & ~pop_wait & ~chain_empty;
+  wire p_flush   = open_slot & ~chain_go & p_valid;
+  wire link_go   = open_slot & ~chain_go & ~p_valid & ~link_empty;
+  wire pop_go    = open_slot & ~chain_go & ~p_valid & link_empty & ~pop_wait & free_some & ~alloc_full;
   wire p_cancel  = commit & bypass;
-
-  assign p_free = ~p_valid | p_flush;
 
   reg        lm_ce;
   reg        lm_we;
@@ -626,9 +717,6 @@ module xbar_port_in (
       lm_we    = 1'b1;
       lm_addr  = init_index;
       lm_wdata = {24'd0, init_index + 8'd1};
-    end else if (pop_go) begin
-      lm_ce    = 1'b1;
-      lm_addr  = free_top;
     end else if (p_flush) begin
       lm_ce    = 1'b1;
       lm_we    = 1'b1;
@@ -644,6 +732,9 @@ module xbar_port_in (
       lm_we    = 1'b1;
       lm_addr  = link_head[23:16];
       lm_wdata = {16'd0, link_head[15:0]};
+    end else if (pop_go) begin
+      lm_ce    = 1'b1;
+      lm_addr  = free_top;
     end else if (deq_read) begin
       lm_ce    = 1'b1;
       lm_addr  = s_cell;
@@ -670,16 +761,18 @@ module xbar_port_in (
     if (!rst_n) begin
       free_top   <= 8'd0;
       free_count <= 9'd256;
+      free_some  <= 1'b1;
       pop_wait   <= 1'b0;
     end else begin
-      pop_wait <= pop_go;
+      pop_wait  <= pop_go;
+      free_some <= (free_count != 9'd0) & ~(pop_wait & (free_count == 9'd1));
       if (pop_wait)
         free_top <= lm_rdata[7:0];
       else if (commit)
         free_top <= s_cell;
       else if (chain_go)
         free_top <= chain_head[13:6];
-      if (pop_go)
+      if (pop_wait)
         free_count <= free_count - 9'd1;
       else if (commit)
         free_count <= free_count + 9'd1;
@@ -757,22 +850,28 @@ module xbar_port_in (
         wire [7:0] credit = rx_credit[8*vi +: 8];
         wire [7:0] more   = frames + 8'd1;
         wire [7:0] fewer  = frames - 8'd1;
+        wire [7:0] fewest = frames - 8'd2;
         wire       add    = in_valid & in_first & credit_ok & (in_vc == vi);
-        wire       drop   = (rdy_deq & (s_desc[7:6] == vi)) | (rdy_rx & (st_desc[7:6] == vi));
+        wire       leave  = deq_last & (s_desc[7:6] == vi);
+        wire       drop   = rdy_rx & (st_desc[7:6] == vi);
 
         always @(posedge clk) begin
           if (!rst_n) begin
             frames <= 8'd0;
             room   <= 1'b0;
           end else begin
-            case ({add, drop})
-              2'b10: begin
+            case ({add, leave, drop})
+              3'b100: begin
                 frames <= more;
                 room   <= (more < credit);
               end
-              2'b01: begin
+              3'b010, 3'b001, 3'b111: begin
                 frames <= fewer;
                 room   <= (fewer < credit);
+              end
+              3'b011: begin
+                frames <= fewest;
+                room   <= (fewest < credit);
               end
               default: begin
                 room   <= (frames < credit);
@@ -787,21 +886,34 @@ module xbar_port_in (
     end
   endgenerate
 
-  reg       rdy_req_r;
-  reg [1:0] rdy_vc_r;
+  // A frame that leaves and one that is dropped in the same cycle each get
+  // their own request, so runts at one word a cycle never wait.
+  reg       rdy_deq_r;
+  reg [1:0] rdy_deq_vc_r;
+  reg       rdy_drop_r;
+  reg [1:0] rdy_drop_vc_r;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      rdy_req_r <= 1'b0;
-      rdy_vc_r  <= 2'd0;
+      rdy_deq_r  <= 1'b0;
+      rdy_drop_r <= 1'b0;
     end else begin
-      rdy_req_r <= rdy_deq | rdy_rx;
-      rdy_vc_r  <= rdy_deq ? s_desc[7:6] : st_desc[7:6];
+      rdy_deq_r  <= deq_last;
+      rdy_drop_r <= rdy_rx;
     end
   end
 
-  assign rdy_req    = rdy_req_r;
-  assign rdy_req_vc = rdy_vc_r;
+  always @(posedge clk) begin
+    if (deq_last)
+      rdy_deq_vc_r <= s_desc[7:6];
+    if (rdy_rx)
+      rdy_drop_vc_r <= st_desc[7:6];
+  end
+
+  assign rdy_deq     = rdy_deq_r;
+  assign rdy_deq_vc  = rdy_deq_vc_r;
+  assign rdy_drop    = rdy_drop_r;
+  assign rdy_drop_vc = rdy_drop_vc_r;
 
   // CELL BUFFER
   // Bank b holds words 2b and 2b+1 and is read in phase 3+2b. A word pair is
@@ -838,7 +950,7 @@ module xbar_port_in (
   generate
     for (bi = 0; bi < 4; bi = bi + 1) begin : g_bank
       localparam [2:0] READ_PHASE = 3 + 2 * bi;
-      wire       read_slot = (slot_phase == READ_PHASE);
+      wire       read_slot = slot_onehot[READ_PHASE];
       wire       late_hit  = late_valid & (late_bank == bi);
       wire       pair_hit  = pair_write & (pair_bank == bi);
       wire       do_write  = ~read_slot & (late_hit | pair_hit);

@@ -32,29 +32,16 @@ module xbar_route_table (
   end
 
   // OPEN REQUESTS
-  // Each port keeps up to four lookups in order, as many as its receive
-  // unit can have open, so a burst of runt frames is answered late but
-  // never lost.
-  reg [7:0]  lk_queue [0:15];           // four a port
-  reg [1:0]  lk_head [0:3];
-  reg [1:0]  lk_tail [0:3];
-  reg [2:0]  lk_count [0:3];
+  // A port asks at word 4 of a frame, so its lookups are at least five
+  // cycles apart, and it owns phases p and p+4, so each is served within
+  // four cycles. One open lookup a port is therefore enough.
+  reg [3:0]  lk_pending;
+  reg [7:0]  lk_open_domain [0:3];
   reg        reg_pending;
   reg        reg_write;
   reg [7:0]  reg_addr;
   reg [31:0] reg_wdata;
 
-  wire [3:0] lk_pending;
-
-  genvar g;
-
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : gen_open
-      assign lk_pending[g] = (lk_count[g] != 3'd0);
-    end
-  endgenerate
-
-  // Port p owns phases p and p+4, which meets one lookup every 4 cycles.
   // A phase whose owner has nothing open goes to the register bus, or
   // else to the lowest port with a lookup open.
   wire [1:0] owner = slot_phase[1:0];
@@ -70,27 +57,19 @@ module xbar_route_table (
 
   always @(posedge clk) begin
     for (p = 0; p < 4; p = p + 1) begin
-      if (!rst_n) begin
-        lk_head[p] <= 2'd0;
-        lk_tail[p] <= 2'd0;
-        lk_count[p] <= 3'd0;
-      end else begin
-        if (lk_req[p])
-          lk_tail[p] <= lk_tail[p] + 2'd1;
-        if (lk_pop[p])
-          lk_head[p] <= lk_head[p] + 2'd1;
-        if (lk_req[p] && !lk_pop[p])
-          lk_count[p] <= lk_count[p] + 3'd1;
-        else if (lk_pop[p] && !lk_req[p])
-          lk_count[p] <= lk_count[p] - 3'd1;
-      end
+      if (!rst_n)
+        lk_pending[p] <= 1'b0;
+      else if (lk_req[p])
+        lk_pending[p] <= 1'b1;
+      else if (lk_pop[p])
+        lk_pending[p] <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
     for (p = 0; p < 4; p = p + 1) begin
       if (lk_req[p])
-        lk_queue[{p[1:0], lk_tail[p]}] <= lk_domain[8*p +: 8];
+        lk_open_domain[p] <= lk_domain[8*p +: 8];
     end
   end
 
@@ -114,7 +93,7 @@ module xbar_route_table (
   // MEMORY
   wire        ram_ce = clear_busy | lk_serve | reg_serve;
   wire        ram_we = clear_busy | (reg_serve & reg_write);
-  wire [7:0]  lk_addr = lk_queue[{lk_port, lk_head[lk_port]}];
+  wire [7:0]  lk_addr = lk_open_domain[lk_port];
   wire [7:0]  ram_addr = clear_busy ? clear_addr : (lk_serve ? lk_addr : reg_addr);
   wire [31:0] ram_wdata = clear_busy ? 32'd0 : reg_wdata;
   wire [31:0] ram_rdata;

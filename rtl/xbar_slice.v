@@ -113,24 +113,37 @@ module xbar_slice (
   input  wire [9:0]          scan_in;
   output wire [9:0]          scan_out;
 
+  // RESET ENTRY
+  // rst_n is registered where it enters, so that its fanout starts at a
+  // register. Every partition does the same, so the slots stay aligned.
+  reg rst_entry_n;
+
+  always @(posedge clk_core) begin
+    rst_entry_n <= rst_n;
+  end
+
   // chains are stitched after placement
   assign scan_out = 10'd0;
 
   // SLOT COUNTER
   reg [2:0] slot_phase;
+  reg [7:0] slot_onehot;                 // the same phase, one bit a cycle
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_entry_n) begin
       slot_phase <= 3'd0;
-    else
+      slot_onehot <= 8'd1;
+    end else begin
       slot_phase <= slot_phase + 3'd1;
+      slot_onehot <= {slot_onehot[6:0], slot_onehot[7]};
+    end
   end
 
   // SHARED STATE
   reg [15:0] out_enable;
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_entry_n)
       out_enable <= 16'd0;
     else
       out_enable <= sch_out_en;
@@ -141,7 +154,7 @@ module xbar_slice (
   reg          core_init;
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_entry_n)
       core_init <= 1'b1;
     else if (!clear_busy && init_busy == 4'd0)
       core_init <= 1'b0;
@@ -178,49 +191,56 @@ module xbar_slice (
       wire buf_empty;
       wire egress_empty;
       wire egress_in_idle;
-      wire rdy_req;
-      wire [1:0] rdy_req_vc;
+      wire rdy_deq;
+      wire [1:0] rdy_deq_vc;
+      wire rdy_drop;
+      wire [1:0] rdy_drop_vc;
+      wire tx_stop;
       wire [9:0] events;
 
       xbar_port_ctrl u_ctrl (
-        .clk            (clk_core),
-        .rst_n          (rst_n),
-        .test_mode      (test_mode),
-        .core_init      (core_init),
-        .ctrl_write     (ctrl_write[p]),
-        .ctrl_wdata     (ctrl_wdata),
-        .rx_idle        (rx_idle),
-        .buf_empty      (buf_empty),
-        .init_busy      (init_busy[p]),
-        .egress_empty   (egress_empty),
-        .egress_in_idle (egress_in_idle),
-        .sch_port_idle  (sch_port_idle[p]),
-        .rdy_req        (rdy_req),
-        .rdy_req_vc     (rdy_req_vc),
-        .rx_gclk        (rx_gclk),
-        .tx_gclk        (tx_gclk),
-        .unit_rst_n     (unit_rst_n),
-        .rx_enable      (rx_enable),
-        .port_enable    (port_enable[p]),
-        .link_reset     (port_link_reset[p]),
-        .idle           (port_idle[p]),
-        .gates_closed   (port_gates_closed[p]),
-        .initializing   (port_initializing[p]),
-        .counter_clear  (counter_clear[p]),
-        .rdy_out_valid  (rdy_out_valid[p]),
-        .rdy_out_vc     (rdy_out_vc[2*p +: 2]),
-        .rdy_out_ready  (rdy_out_ready[p]),
-        .rdy_in_valid   (rdy_in_valid[p]),
-        .rdy_in_vc      (rdy_in_vc[2*p +: 2]),
-        .rdy_in_ready   (rdy_in_ready[p]),
-        .frame_free     (sch_frame_free[p]),
-        .frame_vc       (sch_frame_vc[2*p +: 2])
+        .clk             (clk_core),
+        .rst_n           (rst_entry_n),
+        .test_mode       (test_mode),
+        .core_init       (core_init),
+        .ctrl_write      (ctrl_write[p]),
+        .ctrl_wdata      (ctrl_wdata),
+        .rx_idle         (rx_idle),
+        .buf_empty       (buf_empty),
+        .init_busy       (init_busy[p]),
+        .egress_empty    (egress_empty),
+        .egress_in_idle  (egress_in_idle),
+        .sch_port_idle   (sch_port_idle[p]),
+        .rdy_deq         (rdy_deq),
+        .rdy_deq_vc      (rdy_deq_vc),
+        .rdy_drop        (rdy_drop),
+        .rdy_drop_vc     (rdy_drop_vc),
+        .rx_gclk         (rx_gclk),
+        .tx_gclk         (tx_gclk),
+        .unit_rst_n      (unit_rst_n),
+        .rx_enable       (rx_enable),
+        .port_enable     (port_enable[p]),
+        .link_reset      (port_link_reset[p]),
+        .link_reset_next (tx_stop),
+        .idle            (port_idle[p]),
+        .gates_closed    (port_gates_closed[p]),
+        .initializing    (port_initializing[p]),
+        .counter_clear   (counter_clear[p]),
+        .rdy_out_valid   (rdy_out_valid[p]),
+        .rdy_out_vc      (rdy_out_vc[2*p +: 2]),
+        .rdy_out_ready   (rdy_out_ready[p]),
+        .rdy_in_valid    (rdy_in_valid[p]),
+        .rdy_in_vc       (rdy_in_vc[2*p +: 2]),
+        .rdy_in_ready    (rdy_in_ready[p]),
+        .frame_free      (sch_frame_free[p]),
+        .frame_vc        (sch_frame_vc[2*p +: 2])
       );
 
       xbar_port_in u_port_in (
         .clk               (rx_gclk),
         .rst_n             (unit_rst_n),
         .slot_phase        (slot_phase),
+        .slot_onehot       (slot_onehot),
         .test_mode         (test_mode),
         .rx_valid          (rx_valid[p]),
         .rx_ready          (rx_ready[p]),
@@ -246,8 +266,10 @@ module xbar_slice (
         .req_one           (sch_req_one[QUEUES*p +: QUEUES]),
         .req_last          (sch_req_last[p]),
         .xo_cell           (xo_cell[72*p +: 72]),
-        .rdy_req           (rdy_req),
-        .rdy_req_vc        (rdy_req_vc),
+        .rdy_deq           (rdy_deq),
+        .rdy_deq_vc        (rdy_deq_vc),
+        .rdy_drop          (rdy_drop),
+        .rdy_drop_vc       (rdy_drop_vc),
         .cnt_rx_frame      (events[0]),
         .cnt_drop_crc      (events[1]),
         .cnt_drop_route    (events[2]),
@@ -269,6 +291,7 @@ module xbar_slice (
         .xi_cell       (xi_cell[72*p +: 72]),
         .tx_valid      (tx_valid[p]),
         .tx_ready      (tx_ready[p]),
+        .tx_stop       (tx_stop),
         .tx_data       (tx_data[64*p +: 64]),
         .tx_last       (tx_last[p]),
         .tx_half       (tx_half[p]),
@@ -296,7 +319,7 @@ module xbar_slice (
 
   xbar_route_table u_route (
     .clk        (clk_core),
-    .rst_n      (rst_n),
+    .rst_n      (rst_entry_n),
     .test_mode  (test_mode),
     .slot_phase (slot_phase),
     .lk_req     (lk_req),
@@ -315,7 +338,7 @@ module xbar_slice (
   // REGISTERS
   xbar_slice_regs u_regs (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_entry_n),
     .init_done         (~core_init),
     .rb_req            (rb_req),
     .rb_write          (rb_write),

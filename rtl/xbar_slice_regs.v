@@ -65,10 +65,8 @@ module xbar_slice_regs (
 
   wire [5:0] counter_slot = {4'd0, port} * 6'd10 + {2'd0, counter_index};
 
-  // Setting enable while a link reset runs is refused like a link reset
-  // written with enable 1, because the port is not yet cleared.
   wire ctrl_fault = req_wdata[1] & req_wdata[0];
-  wire ctrl_refused = req_wdata[0] & port_link_reset[port];
+  wire ctrl_refused = port_link_reset[port];
   wire mapped = is_route | is_ctrl | is_status | is_credit | is_counter;
   wire read_only = is_status | is_counter;
   wire fault = ~mapped | (req_write & read_only) | (req_write & is_ctrl & (ctrl_fault | ctrl_refused));
@@ -79,7 +77,7 @@ module xbar_slice_regs (
 
   always @(posedge clk) begin
     for (entry = 0; entry < 16; entry = entry + 1) begin
-      if (!rst_n || counter_clear[entry / 4])
+      if (!rst_n)
         credit[entry] <= 8'd0;
       else if (state == ST_EXEC && req_write && is_credit && credit_used && !fault && {port, credit_vc} == entry[3:0])
         credit[entry] <= req_wdata[7:0];

@@ -61,8 +61,10 @@ module port_in_tb;
   wire [16*NUM_VC-1:0] req_one;
   wire        req_last;
   wire [71:0] xo_cell;
-  wire        rdy_req;
-  wire [1:0]  rdy_req_vc;
+  wire        rdy_deq;
+  wire [1:0]  rdy_deq_vc;
+  wire        rdy_drop;
+  wire [1:0]  rdy_drop_vc;
   wire        cnt_rx_frame;
   wire        cnt_drop_crc;
   wire        cnt_drop_route;
@@ -77,7 +79,7 @@ module port_in_tb;
   wire        init_busy;
 
   xbar_port_in dut (
-    .clk (clk), .rst_n (rst_n), .slot_phase (slot_phase), .test_mode (1'b0),
+    .clk (clk), .rst_n (rst_n), .slot_phase (slot_phase), .slot_onehot (8'd1 << slot_phase), .test_mode (1'b0),
     .rx_valid (rx_valid), .rx_ready (rx_ready), .rx_data (rx_data), .rx_last (rx_last),
     .rx_half (rx_half), .rx_error (rx_error), .rx_vc (rx_vc), .rx_enable (rx_enable),
     .out_en (out_en), .rx_credit (rx_credit),
@@ -85,7 +87,7 @@ module port_in_tb;
     .gnt_valid (gnt_valid), .gnt_out (gnt_out), .gnt_vc (gnt_vc), .gnt_discard (gnt_discard),
     .gnt_empty (gnt_empty), .req_wait (req_wait), .req_two (req_two), .req_one (req_one),
     .req_last (req_last), .xo_cell (xo_cell),
-    .rdy_req (rdy_req), .rdy_req_vc (rdy_req_vc),
+    .rdy_deq (rdy_deq), .rdy_deq_vc (rdy_deq_vc), .rdy_drop (rdy_drop), .rdy_drop_vc (rdy_drop_vc),
     .cnt_rx_frame (cnt_rx_frame), .cnt_drop_crc (cnt_drop_crc), .cnt_drop_route (cnt_drop_route),
     .cnt_drop_long (cnt_drop_long), .cnt_drop_nobuf (cnt_drop_nobuf), .cnt_drop_credit (cnt_drop_credit),
     .cnt_drop_disabled (cnt_drop_disabled), .cnt_discarded (cnt_discarded), .cnt_empty (cnt_empty),
@@ -120,7 +122,7 @@ module port_in_tb;
   int   p_stray;           // percent of free slots with a grant to an empty queue
   int   p_enable_toggle;
   int   p_outen_toggle;
-  int   size_mode;         // 0 mixed, 1 five words, 2 nine words, 3 five or nine, 4 large
+  int   size_mode;         // 0 mixed, 1 five words, 2 nine words, 3 five or nine, 4 large, 5 bank 0 ends
   bit   obey_credit;
   bit   allow_nobuf;
   bit   expect_all_stored;
@@ -143,9 +145,11 @@ module port_in_tb;
   int    max_link = 0;
   int    max_snap = 0;
   int    cells_sent = 0;
+  int    chains_ahead = 0;         // chain returns made while link writes were queued
 
   bit [71:0] expect_xo      [longint];
-  bit [2:0]  expect_rdy     [longint];   // [2] valid, [1:0] vc
+  bit [2:0]  expect_rdy     [longint];   // [2] valid, [1:0] vc, frames leaving
+  bit [2:0]  expect_drop    [longint];   // the same for dropped frames
   bit        expect_gempty  [longint];
   bit        expect_discard [longint];
   bit [7:0]  expect_lookup  [longint];
@@ -153,8 +157,11 @@ module port_in_tb;
   // sender
   Frame  tx_frame;
   bit    tx_busy = 1'b0;           // tx_frame holds a frame (kept apart from the handle)
-  int    hold_off = 0;             // idle cycles owed after a runt
   int    tx_word = 0;
+  longint end_cycle = -10;         // last word of the previous frame
+  int    end_words = 0;
+  int    end_phase = 0;
+  int    bank0_seen [4][8];        // 9, 10, 17, 18 words by phase, next frame at once
   bit    tx_open = 1'b0;             // frame open at the pins
   int    pending_credit_id = -1;
   Frame  pending_credit_frame;
@@ -220,6 +227,8 @@ module port_in_tb;
         2: length = chance(50) ? 68 : 72;
         3: length = chance(50) ? 36 : 68;
         4: length = 4 * pick(200, 537);
+        // 9, 10, 17 and 18 words, whose last word goes to bank 0
+        5: length = 4 * (chance(50) ? pick(17, 20) : pick(33, 36));
         default: begin
           if (chance(60))
             length = 4 * pick(9, 24);
@@ -276,13 +285,15 @@ module port_in_tb;
     entry = route_table[f.domain];
     if (f.credit_state == 1)
       return CREDIT;
+    if (f.nwords < 5)
+      return CRC;
     if (!entry[31] || int'(entry[5:4]) >= NUM_VC)
       return ROUTE;
     if (!f.out_en_snap[entry[3:0]])
       return DISABLED;
     if (f.nwords > 269 || (f.nwords == 269 && !f.half))
       return LONG;
-    if (f.any_error || f.corrupt || f.nwords < 5)
+    if (f.any_error || f.corrupt)
       return CRC;
     return STORED;
   endfunction
@@ -456,9 +467,7 @@ module port_in_tb;
       queue_model[done_frame.queue].push_back(done_frame);
       occupancy += done_frame.cells;
     end else if (outcome != CREDIT) begin
-      if (expect_rdy.exists(cycle))
-        fail("two R_RDY sources in one cycle");
-      expect_rdy[cycle] = {1'b1, done_frame.vc};
+      expect_drop[cycle] = {1'b1, done_frame.vc};
     end
   endtask
 
@@ -474,6 +483,7 @@ module port_in_tb;
     occupancy = 0;
     expect_xo.delete();
     expect_rdy.delete();
+    expect_drop.delete();
     expect_gempty.delete();
     expect_discard.delete();
     expect_lookup.delete();
@@ -505,6 +515,7 @@ module port_in_tb;
       bit accepted;
       bit [71:0] want_xo;
       bit [2:0] want_rdy;
+      bit [2:0] want_drop;
 
       // initialization length and ready
       if (init_busy) begin
@@ -540,7 +551,7 @@ module port_in_tb;
           fail("unexpected lookup");
         else if (lk_domain != expect_lookup[cycle])
           fail("lookup domain wrong");
-        due = cycle + pick(2, 10);
+        due = cycle + pick(3, 6);
         if (due <= last_answer)
           due = last_answer + 1;
         last_answer = due;
@@ -554,16 +565,25 @@ module port_in_tb;
       check_outcomes();
 
       want_rdy = expect_rdy.exists(cycle) ? expect_rdy[cycle] : 3'd0;
-      if (rdy_req !== want_rdy[2] || (rdy_req && rdy_req_vc !== want_rdy[1:0]))
-        fail($sformatf("rdy_req %0d vc %0d, expected %0d vc %0d", rdy_req, rdy_req_vc, want_rdy[2], want_rdy[1:0]));
+      if (rdy_deq !== want_rdy[2] || (rdy_deq && rdy_deq_vc !== want_rdy[1:0]))
+        fail($sformatf("rdy_deq %0d vc %0d, expected %0d vc %0d", rdy_deq, rdy_deq_vc, want_rdy[2], want_rdy[1:0]));
       expect_rdy.delete(cycle);
-      if (rdy_req) begin
-        rx_count[rdy_req_vc]--;
-        outstanding[rdy_req_vc]--;
+      want_drop = expect_drop.exists(cycle) ? expect_drop[cycle] : 3'd0;
+      if (rdy_drop !== want_drop[2] || (rdy_drop && rdy_drop_vc !== want_drop[1:0]))
+        fail($sformatf("rdy_drop %0d vc %0d, expected %0d vc %0d", rdy_drop, rdy_drop_vc, want_drop[2], want_drop[1:0]));
+      expect_drop.delete(cycle);
+      if (rdy_drop) begin
+        rx_count[rdy_drop_vc]--;
+        outstanding[rdy_drop_vc]--;
+      end
+      if (rdy_deq) begin
+        rx_count[rdy_deq_vc]--;
+        outstanding[rdy_deq_vc]--;
       end
 
       // credit check made on word 0 in the cycle after it was accepted
       if (pending_credit_id >= 0) begin
+        pending_credit_frame.out_en_snap = out_en;
         if (int'(pending_credit_frame.vc) < NUM_VC &&
             rx_count[pending_credit_frame.vc] < int'(rx_credit[8*pending_credit_frame.vc +: 8])) begin
           pending_credit_frame.credit_state = 0;
@@ -579,6 +599,21 @@ module port_in_tb;
           unresolved[i].peak_use = occupancy;
 
       // internal limits
+      // A dequeue read or a free pop must not meet a link write still queued
+      // for the same entry, and no pop may be in flight when the free top is
+      // linked to.
+      for (int i = 0; i < int'(dut.u_link_writes.used); i++) begin
+        bit [7:0] waiting_entry;
+        waiting_entry = dut.u_link_writes.slots[(int'(dut.u_link_writes.read_ptr) + i) % 4][23:16];
+        if (dut.deq_read && waiting_entry == dut.s_cell)
+          fail($sformatf("dequeue read of cell %0d before its link write", waiting_entry));
+        if (dut.pop_go && waiting_entry == dut.free_top)
+          fail($sformatf("free pop of cell %0d before its link write", waiting_entry));
+      end
+      if (dut.chain_go && !dut.link_empty)
+        chains_ahead++;
+      if (dut.pop_wait && (dut.commit || dut.chain_go))
+        fail("free push or chain return with a pop in flight");
       if (dut.u_link_writes.push && dut.u_link_writes.full && !dut.u_link_writes.pop)
         fail("link write queue overflow");
       if (dut.u_done.push && dut.u_done.full && !dut.u_done.pop)
@@ -608,13 +643,27 @@ module port_in_tb;
         fail($sformatf("rx_ready %0d, expected %0d", rx_ready, ready_expected));
       if (accepted) begin
         if (tx_word == 0) begin
-          tx_frame.out_en_snap = out_en;
           unresolved.push_back(tx_frame);
           pending_credit_id = tx_frame.id;
           pending_credit_frame = tx_frame;
-          expect_lookup[cycle + 1] = tx_frame.domain;
           if (obey_credit)
             outstanding[tx_frame.vc]++;
+          if (end_cycle == cycle - 1) begin
+            case (end_words)
+              9: bank0_seen[0][end_phase]++;
+              10: bank0_seen[1][end_phase]++;
+              17: bank0_seen[2][end_phase]++;
+              18: bank0_seen[3][end_phase]++;
+              default: ;
+            endcase
+          end
+        end
+        if (tx_word == 4)
+          expect_lookup[cycle + 2] = tx_frame.domain;
+        if (tx_word == tx_frame.nwords - 1) begin
+          end_cycle = cycle;
+          end_words = tx_frame.nwords;
+          end_phase = int'(slot_phase);
         end
         tx_word++;
         tx_open = (tx_word < tx_frame.nwords);
@@ -623,15 +672,9 @@ module port_in_tb;
       end
 
       // next word
-      if (tx_busy && tx_word == tx_frame.nwords) begin
+      if (tx_busy && tx_word == tx_frame.nwords)
         tx_busy = 1'b0;
-        hold_off = 5 - tx_frame.nwords;
-      end else if (hold_off > 0) begin
-        hold_off--;
-      end
-      // Frames start at least 5 cycles apart, the spacing that the lookup
-      // answer bound assumes; only runts could come closer.
-      need_frame = !tx_busy && sending && (frame_budget > 0) && (hold_off <= 0);
+      need_frame = !tx_busy && sending && (frame_budget > 0);
       if (need_frame && chance(100 - p_frame_gap)) begin
         new_frame = build_frame();
         if (!obey_credit || outstanding[new_frame.vc] < int'(rx_credit[8*new_frame.vc +: 8])) begin
@@ -843,6 +886,48 @@ module port_in_tb;
     expect_all_stored = 1'b1;
     run_phase("throughput mixed", 300);
 
+    // dropped two-cell frames back to back
+    defaults();
+    obey_credit = 1'b0;
+    set_credits(255, 255, 255, 255);
+    p_word_gap = 0;
+    p_frame_gap = 0;
+    p_grant = 100;
+    p_corrupt = 50;
+    size_mode = 2;
+    run_phase("chain returns", 200);
+
+    // runts and 5-word frames back to back at one word a cycle
+    defaults();
+    obey_credit = 1'b0;
+    set_credits(255, 255, 255, 255);
+    p_word_gap = 0;
+    p_frame_gap = 0;
+    p_grant = 100;
+    p_short = 50;
+    size_mode = 1;
+    run_phase("runts", 600);
+
+    // frames whose last word is staged for bank 0, each followed at once by
+    // the next word 0, at every slot phase; runs are short enough for the
+    // buffer to hold what one cell a slot cannot drain
+    for (int run = 0; run < 5; run++) begin
+      defaults();
+      obey_credit = 1'b0;
+      set_credits(255, 255, 255, 255);
+      p_word_gap = 0;
+      p_frame_gap = 0;
+      p_grant = 100;
+      size_mode = 5;
+      expect_all_stored = 1'b1;
+      run_phase("bank 0 ends", 150);
+    end
+    for (int n = 0; n < 4; n++)
+      for (int ph = 0; ph < 8; ph++)
+        if (bank0_seen[n][ph] == 0)
+          fail($sformatf("no %0d-word frame ending in phase %0d followed at once by the next",
+                         n < 2 ? 9 + n : 15 + n, ph));
+
     defaults();
     obey_credit = 1'b0;
     set_credits(255, 255, 255, 255);
@@ -888,6 +973,7 @@ module port_in_tb;
              outcome_total[LONG], outcome_total[CRC], outcome_total[NOBUF]);
     $display("cells sent %0d, discarded frames %0d, empty grants %0d", cells_sent, discard_total, empty_total);
     $display("deepest queues: frame end %0d, link writes %0d, lookups %0d", max_done, max_link, max_snap);
+    $display("chain returns ahead of queued link writes %0d", chains_ahead);
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors (seed %0d)", errors, seed_value);
     $display("PASS (seed %0d)", seed_value);

@@ -1,30 +1,16 @@
 #!/bin/sh
-# Builds and runs the slice unit bench. The receive unit is taken from rtl/
-# when it is there, else from the stand-in in build/slice.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/slice/unit
-
-port_in=$root/rtl/xbar_port_in.v
-extra=""
-if [ "${USE_STUB:-0}" = 1 ] || [ ! -f "$port_in" ]; then
-  port_in=$root/build/slice/stub_port_in.v
-else
-  extra=$(ls "$root"/rtl/xbar_rx_*.v "$root"/rtl/xbar_crc32*.v "$root"/rtl/xbar_queue*.v \
-    "$root"/rtl/xbar_link*.v "$root"/rtl/xbar_cell*.v 2>/dev/null || true)
-fi
-if [ ! -f "$port_in" ]; then
-  echo "missing receive unit $port_in" >&2
-  exit 1
-fi
-echo "receive unit: $port_in"
+out=${BUILD_DIR:-$root/build/slice/unit}
+threads=${THREADS:-4}
 
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-LATCH --x-assign unique --x-initial unique \
+verilator --binary --timing -j "$threads" -Wno-LATCH --x-assign unique --x-initial unique \
   -I"$root/rtl" --top-module slice_tb --Mdir "$out/obj" \
   "$root/tests/unit/slice/slice_tb.sv" \
   "$root/rtl/xbar_slice.v" "$root/rtl/xbar_egress.v" "$root/rtl/xbar_route_table.v" \
-  "$root/rtl/xbar_slice_regs.v" "$root/rtl/xbar_port_ctrl.v" "$port_in" $extra \
+  "$root/rtl/xbar_slice_regs.v" "$root/rtl/xbar_port_ctrl.v" "$root/rtl/xbar_port_in.v" \
+  "$root/rtl/xbar_rx_fifo.v" "$root/rtl/xbar_crc32.v" \
   "$root/rtl/xbar_clock_gate.v" "$root/rtl/xbar_sram_256x32.v" "$root/rtl/xbar_sram_256x128.v" \
   "$root/rtl/xbar_sram_128x64_2p.v" "$root"/rtl/models/*.v "$root/tb/models/asap7_icg.v" \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }

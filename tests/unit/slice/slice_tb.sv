@@ -215,6 +215,8 @@ module slice_tb;
   int          rx_get [4];
   bit          rx_moved [4];
   int          frames_sent [4][4];
+  int          rx_gap [4];               // percent of cycles without a word
+  int          lk_expect [4][$];         // domain bytes of frames of five words or more
 
   function automatic logic [31:0] crc32(input logic [7:0] bytes [], input int first, input int count);
     logic [31:0] crc;
@@ -251,6 +253,8 @@ module slice_tb;
       rx_put[port]++;
     end
     frames_sent[port][vc]++;
+    if (words >= 5)
+      lk_expect[port].push_back(int'(domain));
   endtask
 
   always @(posedge clk) begin
@@ -264,7 +268,7 @@ module slice_tb;
       if (rx_moved[p])
         rx_get[p]++;
       word = rx_word[p][rx_get[p] % DEPTH];
-      rx_valid[p] = (rx_get[p] != rx_put[p]);
+      rx_valid[p] = (rx_get[p] != rx_put[p]) && ($urandom_range(99) >= rx_gap[p]);
       rx_data[64*p +: 64] = word[63:0];
       rx_last[p] = word[64];
       rx_half[p] = word[65];
@@ -285,7 +289,6 @@ module slice_tb;
   int lookup_worst = 0;
   int lk_cycle [4][$];
   int lk_dom [4][$];
-  int lk_limit [4][$];
   int lk_last [4] = '{-100, -100, -100, -100};
 
   always @(posedge clk) begin
@@ -298,26 +301,29 @@ module slice_tb;
           int domain;
           int latency;
           logic [31:0] entry;
-          int limit;
           asked = lk_cycle[p].pop_front();
           domain = lk_dom[p].pop_front();
-          limit = lk_limit[p].pop_front();
           latency = cycle - asked;
           entry = dut.lk_entry;
           lookups++;
           if (latency > lookup_worst)
             lookup_worst = latency;
-          if (latency < 2 || latency > limit)
+          if (latency < 3 || latency > 6)
             fail($sformatf("lookup on port %0d answered after %0d cycles", p, latency));
           if (entry !== route_now[domain] && !(entry === route_old[domain] && route_written[domain] >= asked - 1))
             fail($sformatf("lookup of %02h on port %0d gave %08h, table holds %08h", domain, p, entry, route_now[domain]));
         end
       end
       if (dut.lk_req[p]) begin
-        // 10 cycles for frames of 4 words or more, later behind runts
+        // word 4 of a frame, so at least five cycles after the last lookup
+        if (cycle - lk_last[p] < 5)
+          fail($sformatf("lookups on port %0d %0d cycles apart", p, cycle - lk_last[p]));
+        if (lk_expect[p].size() == 0)
+          fail($sformatf("lookup on port %0d for no frame of five words or more", p));
+        else if (lk_expect[p].pop_front() != int'(dut.lk_domain[8*p +: 8]))
+          fail($sformatf("lookup on port %0d with a domain byte not from word 0", p));
         lk_cycle[p].push_back(cycle);
         lk_dom[p].push_back(int'(dut.lk_domain[8*p +: 8]));
-        lk_limit[p].push_back((cycle - lk_last[p] >= 4 && lk_cycle[p].size() == 1) ? 10 : 40);
         lk_last[p] = cycle;
       end
     end
@@ -340,7 +346,7 @@ module slice_tb;
         if (held[p]) begin
           queue = held_queue[p];
           held[p] = !sch_req_last[p];
-        end else begin
+        end else if (!sch_port_rst[p]) begin
           for (int q = 0; q < QUEUES && queue < 0; q++)
             if (sch_req_wait[QUEUES * p + q])
               queue = q;
@@ -505,16 +511,17 @@ module slice_tb;
 
   // OUTPUTS IN RESET AND INITIALIZATION
   bit quiet_check = 1'b0;
+  int released = 0;
 
   always @(posedge clk) begin
-    if (quiet_check && (rx_ready != 0 || tx_valid != 0 || rdy_out_valid != 0 || rdy_in_ready != 0))
+    if (quiet_check && (!rst_n || cycle - released < 256)
+        && (rx_ready != 0 || tx_valid != 0 || rdy_out_valid != 0 || rdy_in_ready != 0))
       fail("port output high in reset or initialization");
   end
 
   // TESTS
   logic [31:0] value;
   bit          error;
-  int          released;
   int          answered;
 
   task automatic wait_cycles(input int n);
@@ -579,12 +586,10 @@ module slice_tb;
       for (int f = 0; f < 120; f++) begin
         int words;
         words = (f % 3 == 0) ? 5 : $urandom_range(5, 20);
-        // bursts of runts, at most four open lookups
-        if (f % 40 == 10 + 7 * p)
-          words = 1;
-        if (f % 40 == 11 + 7 * p || f % 40 == 12 + 7 * p)
-          words = 1;
-        rx_frame(p, words, 8'($urandom()), 2'($urandom_range(NUM_VC - 1)), words == 1 || $urandom_range(9) == 0);
+        // runts back to back at one word a cycle
+        if (f % 40 >= 10 + 5 * p && f % 40 < 18 + 5 * p)
+          words = $urandom_range(1, 4);
+        rx_frame(p, words, 8'($urandom()), 2'($urandom_range(NUM_VC - 1)), $urandom_range(9) == 0);
       end
     // route writes while the lookups run
     for (int n = 0; n < 40; n++)
@@ -714,8 +719,10 @@ module slice_tb;
     if (rx_get[1] != rx_put[1])
       fail("frame in progress was cut at the disable");
     wait_cycles(40);
-    if (rx_ready[1] || rdy_in_ready[1] || rdy_out_valid[1] || tx_valid[1])
+    if (rx_ready[1] || rdy_out_valid[1] || tx_valid[1])
       fail("port 1 output high while disabled and idle");
+    if (!rdy_in_ready[1])
+      fail("rdy_in_ready low while disabled");
     reg_write(port_reg(1, 0), 32'd1, 1'b0);
     wait_cycles(10);
     reg_check(port_reg(1, 1), 32'd1);
@@ -725,13 +732,46 @@ module slice_tb;
     wait_cycles(40);
   endtask
 
+  // LINK RESET CHECKS
+  bit lr_watch [4];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      if (lr_watch[p] && sch_port_rst[p]) begin
+        if (tx_valid[p])
+          fail($sformatf("tx_valid of port %0d high in its link reset", p));
+        if (rdy_out_valid[p])
+          fail($sformatf("R_RDY request of port %0d offered in its link reset", p));
+        if (!rdy_in_ready[p])
+          fail($sformatf("rdy_in_ready of port %0d low in its link reset", p));
+      end
+  end
+
+  task automatic link_reset_refusals(input int port);
+    reg_write(port_reg(port, 0), 32'd1, 1'b1);
+    reg_write(port_reg(port, 0), 32'd3, 1'b1);
+    reg_write(port_reg(port, 0), 32'd2, 1'b1);
+    reg_write(port_reg(port, 0), 32'd0, 1'b1);
+  endtask
+
+  task automatic check_after_link_reset(input int port);
+    reg_check(port_reg(port, 0), 32'd0);
+    for (int c = 0; c < 10; c++)
+      reg_check(port_reg(port, 16 + c), 32'd0);
+    for (int v = 0; v < 4; v++)
+      reg_check(port_reg(port, 4 + v), v < NUM_VC ? 32'(16 * port + v + 1) : 32'd0);
+  endtask
+
   task automatic test_link_reset();
-    int start;
     int cleared;
     int done;
-    $display("cycle %0d: link reset of port 2", cycle);
+    int rdy_before [4];
+    int free_before [4];
+    int last_word;
+    $display("cycle %0d: link reset of port 2 with a frame in progress", cycle);
     rdy_out_stall[2] = 1'b1;
     tx_hold[2] = 1'b1;
+    rx_frame(2, 30, 8'd9, 2'd0, 1'b0);
     for (int f = 0; f < 6; f++)
       rx_frame(2, 12, 8'(f), 2'(f % NUM_VC), f == 5);
     xi_frame(2, 40, 2'd0);
@@ -741,31 +781,41 @@ module slice_tb;
     wait_cycles(60);
     if (rdy_out_valid[2] !== 1'b1)
       fail("no R_RDY request pending before the link reset");
+    if (tx_valid[2] !== 1'b1)
+      fail("no word on offer at port 2 before the link reset");
     sch_port_idle[2] = 1'b0;
+    // start one frame, and reset the link while its match is held
+    sched_on = 1'b1;
+    while (!held[2])
+      @(posedge clk);
     reg_write(port_reg(2, 0), 32'd2, 1'b0);
-    start = cycle;
-    wait_cycles(2);
+    lr_watch[2] = 1'b1;
+    for (int v = 0; v < 4; v++) begin
+      rdy_before[v] = rdy_out_seen[2][v];
+      free_before[v] = frame_free_seen[2][v];
+    end
     if (!sch_port_rst[2] || sch_port_en[2])
       fail("sch_port_rst not raised by the link reset");
+    if (!held[2])
+      fail("the frame in progress ended before the link reset");
+    for (int v = 0; v < NUM_VC; v++)
+      rdy_in_owed[2][v] = 2;
     reg_check(port_reg(2, 0), 32'd2);
-    reg_write(port_reg(2, 0), 32'd1, 1'b1);
-    reg_write(port_reg(2, 0), 32'd3, 1'b1);
+    link_reset_refusals(2);
     rdy_out_stall[2] = 1'b0;
     for (int n = 0; n < 100; n++) begin
       @(posedge clk);
-      if (rdy_out_valid[2] || rdy_in_ready[2])
-        fail("R_RDY path open during the link reset");
       if (!sch_port_rst[2])
         fail("link reset ended while the scheduler held the port");
     end
+    if (held[2])
+      fail("the frame in progress did not finish in the link reset");
     @(negedge clk);
     sch_port_idle[2] = 1'b1;
     cleared = cycle;
     done = 0;
     while (done == 0 && cycle - cleared < 400) begin
       @(posedge clk);
-      if (rdy_out_valid[2] || rdy_in_ready[2])
-        fail("R_RDY path open during the link reset");
       if (!sch_port_rst[2])
         done = cycle;
     end
@@ -773,11 +823,18 @@ module slice_tb;
              done - cleared);
     if (done == 0 || done - cleared > 300 || done - cleared < 256)
       fail("link reset not done 256 to 300 cycles after the port went idle");
-    reg_check(port_reg(2, 0), 32'd0);
-    for (int c = 0; c < 10; c++)
-      reg_check(port_reg(2, 16 + c), 32'd0);
-    for (int v = 0; v < 4; v++)
-      reg_check(port_reg(2, 4 + v), 32'd0);
+    sched_on = 1'b0;
+    lr_watch[2] = 1'b0;
+    wait_cycles(20);
+    for (int v = 0; v < 4; v++) begin
+      if (rdy_out_seen[2][v] != rdy_before[v])
+        fail($sformatf("R_RDY on VC %0d offered for a frame of the link reset", v));
+      if (frame_free_seen[2][v] != free_before[v])
+        fail($sformatf("R_RDY taken in the link reset reached sch_frame_free on VC %0d", v));
+      if (v < NUM_VC && rdy_in_owed[2][v] != 0)
+        fail($sformatf("R_RDYs on VC %0d not taken in the link reset", v));
+    end
+    check_after_link_reset(2);
     if (tx_valid[2])
       fail("egress of port 2 not flushed");
     // the flushed words will not come out
@@ -788,8 +845,6 @@ module slice_tb;
     tx_hold[2] = 1'b0;
     for (int v = 0; v < 4; v++)
       rdy_out_seen[2][v] = 0;
-    for (int v = 0; v < NUM_VC; v++)
-      reg_write(port_reg(2, 4 + v), 32'd1, 1'b0);
     reg_write(port_reg(2, 0), 32'd1, 1'b0);
     sched_on = 1'b1;
     for (int v = 0; v < 4; v++)
@@ -803,6 +858,35 @@ module slice_tb;
     reg_check(port_reg(2, 24), 32'd1);
     if (tx_frames[2] < 1)
       fail("no frame sent after the link reset");
+
+    // the clear waits for the frame being received, which has gaps
+    $display("cycle %0d: link reset of port 2 during a long frame with rx_valid gaps", cycle);
+    rx_gap[2] = 60;
+    rx_frame(2, 200, 8'd5, 2'd0, 1'b0);
+    while (rx_put[2] - rx_get[2] > 180)
+      @(posedge clk);
+    reg_write(port_reg(2, 0), 32'd2, 1'b0);
+    lr_watch[2] = 1'b1;
+    if (rx_done())
+      fail("long frame over before the link reset");
+    last_word = -1;
+    done = 0;
+    while (done == 0 && cycle < 400000) begin
+      @(posedge clk);
+      if (last_word < 0 && rx_done())
+        last_word = cycle;
+      if (!sch_port_rst[2])
+        done = cycle;
+    end
+    $display("cycle %0d: link reset done %0d cycles after the last word", cycle, done - last_word);
+    if (last_word < 0 || done - last_word < 256 || done - last_word > 300)
+      fail("link reset not done 256 to 300 cycles after the last word received");
+    lr_watch[2] = 1'b0;
+    rx_gap[2] = 0;
+    sched_on = 1'b0;
+    check_after_link_reset(2);
+    reg_write(port_reg(2, 0), 32'd1, 1'b0);
+    wait_cycles(20);
   endtask
 
   initial begin
@@ -832,6 +916,8 @@ module slice_tb;
              answered - released, value);
     if (answered - released < 256)
       fail("access answered during initialization");
+    if (rdy_in_ready !== 4'hf)
+      fail("rdy_in_ready low after initialization");
     quiet_check = 1'b0;
     test_registers();
     test_lookups();
