@@ -78,14 +78,14 @@ set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 set scan_share 0.40
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 46} {incr bit} {
+for {set bit 0} {$bit < 48} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set reg_scan_in [get_ports {scan_in[46]}]
-set reg_scan_out [get_ports {scan_out[46]}]
+set reg_scan_in [get_ports {scan_in[48]}]
+set reg_scan_out [get_ports {scan_out[48]}]
 set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_out

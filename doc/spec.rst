@@ -292,8 +292,9 @@ Slot and pipeline
 -----------------
 
 Every partition counts the 8 cycles of a slot from the end of ``rst_n``,
-which reaches every partition in the same cycle. The first cycle with
-``rst_n`` high is cycle 0 of a slot. Cycle 0 of a slot is the
+which reaches every partition in the same cycle. Every partition registers
+``rst_n`` where it enters, and the first cycle with that register high is
+cycle 0 of a slot. Cycle 0 of a slot is the
 cycle in which the scheduler's grant registers hold a new grant. The
 scheduler captures the request bits into registers at the same edge. Its
 three grant and accept iterations use cycles 1 to 6 and the cell credit is
@@ -560,8 +561,9 @@ Minimum lengths, with both clocks running:
   clk_reg periods. We use the same 17 ns for both resets.
 
 The ports are low from the second clk_core edge after rst_core_n falls
-(synchronizer) plus three cycles (tree) plus one (the port's output
-register), so up to 6 cycles of clk_core after the pin falls. A testbench
+(synchronizer) plus three cycles (tree), one (the partition's entry
+register) and one (the port's output register), so up to 7 cycles of
+clk_core after the pin falls. A testbench
 must not expect ``rx_ready``, ``tx_valid``, ``rdy_out_valid`` or
 ``rdy_in_ready`` low before then. After the tree releases ``rst_n`` the slices
 initialize for 256 cycles, and the core half of the bridge starts no access

@@ -70,19 +70,28 @@ module xbar_sched (
   output wire                  rb_error;
   input  wire                  scan_en;
   input  wire                  test_mode;
-  input  wire [1:0]            scan_in;
-  output wire [1:0]            scan_out;
+  input  wire [3:0]            scan_in;
+  output wire [3:0]            scan_out;
+
+  // RESET ENTRY
+  // rst_n is registered where it enters, so that its fanout starts at a
+  // register. Every partition does the same, so the slots stay aligned.
+  reg rst_entry_n;
+
+  always @(posedge clk_core) begin
+    rst_entry_n <= rst_n;
+  end
 
   // chains are stitched after placement
-  assign scan_out = 2'b00;
+  assign scan_out = 4'b0000;
 
   // SLOT PHASE
-  // Phase 0 is the first cycle with rst_n high, the cycle in which the grant
+  // Phase 0 is the first cycle with rst_entry_n high, the cycle in which the grant
   // registers hold a new grant.
   reg [2:0] phase;
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    if (!rst_entry_n)
       phase <= 3'd0;
     else
       phase <= phase + 3'd1;
@@ -100,7 +109,7 @@ module xbar_sched (
   reg [15:0] port_rst;
 
   always @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_entry_n) begin
       empty_in <= 16'd0;
       cell_free_in <= 16'd0;
       cell_vc_in <= 32'd0;
@@ -160,7 +169,7 @@ module xbar_sched (
 
   xbar_sched_request u_request (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (rst_entry_n),
     .phase         (phase),
     .req_wait      (req_wait),
     .req_two       (req_two),
@@ -183,7 +192,7 @@ module xbar_sched (
 
   xbar_sched_match u_match (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_entry_n),
     .phase           (phase),
     .request         (request),
     .candidates      (candidates),
@@ -220,7 +229,7 @@ module xbar_sched (
 
   xbar_sched_credit u_credit (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_entry_n),
     .phase           (phase),
     .issue_now       (issue_now),
     .issue_now_vc    (issue_now_vc),
@@ -246,7 +255,7 @@ module xbar_sched (
 
   xbar_sched_xsel u_xsel (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (rst_entry_n),
     .phase       (phase),
     .issue_valid (issue_valid),
     .issue_input (issue_input),
@@ -256,7 +265,7 @@ module xbar_sched (
 
   xbar_sched_port u_port (
     .clk       (clk_core),
-    .rst_n     (rst_n),
+    .rst_n     (rst_entry_n),
     .gnt_valid (gnt_valid),
     .issue_any (issue_any),
     .capture   (phase == 3'd0),
@@ -267,7 +276,7 @@ module xbar_sched (
 
   xbar_sched_regs u_regs (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (rst_entry_n),
     .rb_req       (rb_req),
     .rb_write     (rb_write),
     .rb_addr      (rb_addr),

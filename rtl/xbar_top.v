@@ -59,8 +59,8 @@ module xbar_top (
   // SCAN
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [46:0]  scan_in,
-  output wire [46:0]  scan_out
+  input  wire [48:0]  scan_in,
+  output wire [48:0]  scan_out
 );
 
   `include "xbar_params.vh"
@@ -387,8 +387,8 @@ module xbar_top (
     .rb_error       (rb_error[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[41:40]),
-    .scan_out       (scan_out[41:40])
+    .scan_in        (scan_in[43:40]),
+    .scan_out       (scan_out[43:40])
   );
 
   // CROSSBAR
@@ -458,6 +458,6 @@ module xbar_top (
 
   // Chains of the top's own flops (four clk_core, one clk_reg) are stitched
   // after placement.
-  assign scan_out[46:42] = 5'b0;
+  assign scan_out[48:44] = 5'b0;
 
 endmodule

@@ -45,8 +45,8 @@ module xbar_sched (
   output reg                   rb_error;
   input  wire                  scan_en;
   input  wire                  test_mode;
-  input  wire [1:0]            scan_in;
-  output wire [1:0]            scan_out;
+  input  wire [3:0]            scan_in;
+  output wire [3:0]            scan_out;
 
   // BENCH CONTROLS
   reg [15:0] drive_xsel_valid = 16'b0;
@@ -62,7 +62,7 @@ module xbar_sched (
   assign gnt_discard   = 16'b0;
   assign crd_port_idle = 16'b0;
   assign crd_out_en    = 16'b0;
-  assign scan_out      = 2'b0;
+  assign scan_out      = 4'b0;
 
   always @(posedge clk_core) begin
     if (!rst_n) begin

@@ -62,7 +62,7 @@ module top_tb;
   wire  [3:0]   fab_rdy_out_valid;
   wire  [7:0]   fab_rdy_out_vc;
   wire  [3:0]   fab_rdy_in_ready;
-  wire  [46:0]  scan_out;
+  wire  [48:0]  scan_out;
 
   xbar_top dut (
     .clk_core          (clk_core),
@@ -116,7 +116,7 @@ module top_tb;
     .reg_error         (reg_error),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
-    .scan_in           (47'b0),
+    .scan_in           (49'b0),
     .scan_out          (scan_out)
   );
 
