@@ -18,11 +18,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# 13,276 um2 of cells at synthesis (NUM_VC = 4), at 62% of the core less the
+# 13,915 um2 of cells at synthesis (NUM_VC = 4), at 62% of the core less the
 # 25,352 um2 of macros. The height is set by the bank stacks, so the width
 # follows the cell area.
-export DIE_AREA = 0 0 254.070 185.76
-export CORE_AREA = 0.432 0.540 253.638 185.220
+export DIE_AREA = 0 0 259.686 185.76
+export CORE_AREA = 0.432 0.540 259.254 185.220
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl

@@ -17,13 +17,13 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/xbar_slice.lef $(SCHED_VIEWS)/xbar_sched
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_sched_slow.lib
 
 # FLOORPLAN
-# 618.84 x 401.49 um: two 254.070 um slices and a 99.90 um column across,
-# with a 10.8 um west channel (11,460 sites), and two 185.76 um slices and
+# 629.208 x 401.49 um: two 259.686 um slices and a 99.036 um column across,
+# with a 10.8 um west channel (11,652 sites), and two 185.76 um slices and
 # three 9.99 um channels up (1,487 rows). The width is 0.024 um past a
 # multiple of the 0.048 um M5 pitch, so that the MAC pins of the slices
 # mirrored about y land on the top's tracks.
-export DIE_AREA = 0 0 618.84 401.49
-export CORE_AREA = 0 0 618.84 401.49
+export DIE_AREA = 0 0 629.208 401.49
+export CORE_AREA = 0 0 629.208 401.49
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl

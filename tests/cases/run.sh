@@ -6,7 +6,7 @@ set -u
 work=build/check_cases
 mkdir -p $work
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-export CASE_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef build/xbar_top/views/xbar_slice.lef build/xbar_top/views/xbar_sched.lef"
+export CASE_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef build/xbar_slice/views/xbar_slice.lef build/xbar_sched/views/xbar_sched.lef"
 failed=0
 
 expect_failure() {
@@ -34,6 +34,10 @@ expect_failure cell_in_band "FAIL band_cells" \
 make_case build/xbar_top/3_place.def $work/chip_track.def tests/cases/floorplan_chip_track.tcl
 expect_failure chip_track "FAIL chip_tracks" \
   env LEVEL=xbar_top DEF_FILE=$work/chip_track.def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+make_case build/xbar_top/3_place.def $work/chain_clock.def tests/cases/floorplan_chain_clock.tcl
+expect_failure chain_clock "FAIL chain_clocks" \
+  env LEVEL=xbar_top DEF_FILE=$work/chain_clock.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 expect_failure sched_layers "FAIL layers" \
   env LEVEL=xbar_sched DEF_FILE=build/xbar_sched/3_place.def CONFIG_FILE=tests/cases/xbar_sched_layers.mk \
