@@ -55,3 +55,21 @@ should on a 10 um band.
 
 Not run: clock tree, routing, placement of the top with the partitions'
 own views in a recorded run.
+
+Top with the partitions' own views (place-top-2)
+------------------------------------------------
+
+With the slice's and the scheduler's own LEF and slow Liberty (each corner
+written in a session of its own), the top placed at -39.0 ps, inside the
+target. Its one failing endpoint is the recovery check of ``rst_core_n``
+into the first stage of its reset synchronizer, through two slew buffers
+from the west edge:
+
+::
+
+    Startpoint: rst_core_n (input port)
+    Endpoint: u_reset_ctrl.u_core_sync.stage2$_DFF_PN0_
+              (recovery check against rising-edge clock clk_core)
+
+The synchronizer should sit at the west edge beside the pin. Not done in
+this pass.
