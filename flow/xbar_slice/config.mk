@@ -5,7 +5,7 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
 # SOURCES
-export VERILOG_FILES ?= rtl/xbar_slice.v
+export VERILOG_FILES = rtl/xbar_slice.v
 export SDC_FILE = constraints/xbar_slice.func.sdc
 
 # MACROS

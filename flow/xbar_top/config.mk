@@ -5,7 +5,7 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
 # SOURCES
-export VERILOG_FILES ?= rtl/xbar_top.v
+export VERILOG_FILES = rtl/xbar_top.v
 export SDC_FILE = constraints/xbar_top.func.sdc
 
 # PARTITIONS
