@@ -97,12 +97,27 @@ module xbar_egress (
   reg [3:0] order_tail;
   reg [4:0] order_count;
 
-  wire [1:0] head_vc = order_vc[order_head];
+  reg  [1:0] head_vc;                 // order_vc at order_head, held in flops
   wire       order_pop;
+
+  // The read decision arrives late, so it only selects between counts
+  // formed ahead of it.
+  wire [4:0] order_up   = order_count + 5'd1;
+  wire [4:0] order_down = order_count - 5'd1;
+  wire       order_inc  = wr_first & ~order_pop;
+  wire       order_dec  = order_pop & ~wr_first;
+  wire [4:0] order_next = ({5{order_inc}} & order_up) | ({5{order_dec}} & order_down)
+                        | ({5{~order_inc & ~order_dec}} & order_count);
+
+  wire [3:0] head_after = order_head + 4'd1;
 
   always @(posedge clk) begin
     if (wr_first)
       order_vc[order_tail] <= in_vc;
+    if (order_pop)
+      head_vc <= (order_count == 5'd1) ? in_vc : order_vc[head_after];
+    else if (order_count == 5'd0)
+      head_vc <= in_vc;
   end
 
   always @(posedge clk) begin
@@ -115,7 +130,7 @@ module xbar_egress (
         order_tail <= order_tail + 4'd1;
       if (order_pop)
         order_head <= order_head + 4'd1;
-      order_count <= order_count + {4'd0, wr_first} - {4'd0, order_pop};
+      order_count <= order_next;
     end
   end
 

@@ -49,22 +49,16 @@ module xbar_port_ctrl (
   // R_RDY REQUEST COUNTS
   reg  [7:0]        rdy_count [0:NUM_VC-1];
   reg  [1:0]        rdy_pointer;
-  reg  [NUM_VC-1:0] rdy_owed;
+  reg  [NUM_VC-1:0] rdy_owed;                     // count above zero, in flops
   reg  [1:0]        rdy_pick;
   reg               rdy_found;
   reg  [NUM_VC-1:0] rdy_inc_deq;
   reg  [NUM_VC-1:0] rdy_inc_drop;
   reg  [NUM_VC-1:0] rdy_dec;
-  integer           owed_vc;
   integer           step;
   integer           pick_vc;
   integer           count_vc;
   integer           vc_index;
-
-  always @* begin
-    for (owed_vc = 0; owed_vc < NUM_VC; owed_vc = owed_vc + 1)
-      rdy_owed[owed_vc] = (rdy_count[owed_vc] != 8'd0);
-  end
 
   // round robin from the pointer, the last hit of the loop wins
   always @* begin
@@ -87,6 +81,31 @@ module xbar_port_ctrl (
       rdy_inc_deq[count_vc] = rdy_deq & (rdy_deq_vc == count_vc[1:0]);
       rdy_inc_drop[count_vc] = rdy_drop & (rdy_drop_vc == count_vc[1:0]);
       rdy_dec[count_vc] = rdy_take & (rdy_pick == count_vc[1:0]);
+    end
+  end
+
+  // The take decision comes late, so it only selects between counts formed
+  // ahead of it.
+  reg  [7:0]        rdy_count_next [0:NUM_VC-1];
+  reg  [7:0]        count_up1;
+  reg  [7:0]        count_up2;
+  reg  [7:0]        count_down;
+  reg               net_up1;
+  reg               net_up2;
+  reg               net_down;
+
+  always @* begin
+    for (count_vc = 0; count_vc < NUM_VC; count_vc = count_vc + 1) begin
+      count_up1 = (rdy_count[count_vc] == 8'hff) ? 8'hff : rdy_count[count_vc] + 8'd1;
+      count_up2 = (rdy_count[count_vc] >= 8'hfe) ? 8'hff : rdy_count[count_vc] + 8'd2;
+      count_down = rdy_count[count_vc] - 8'd1;
+      net_up2 = rdy_inc_deq[count_vc] & rdy_inc_drop[count_vc] & ~rdy_dec[count_vc];
+      net_up1 = (rdy_inc_deq[count_vc] ^ rdy_inc_drop[count_vc]) & ~rdy_dec[count_vc]
+              | rdy_inc_deq[count_vc] & rdy_inc_drop[count_vc] & rdy_dec[count_vc];
+      net_down = ~rdy_inc_deq[count_vc] & ~rdy_inc_drop[count_vc] & rdy_dec[count_vc];
+      rdy_count_next[count_vc] = ({8{net_up2}} & count_up2) | ({8{net_up1}} & count_up1)
+                               | ({8{net_down}} & count_down)
+                               | ({8{~net_up2 & ~net_up1 & ~net_down}} & rdy_count[count_vc]);
     end
   end
 
@@ -203,6 +222,7 @@ module xbar_port_ctrl (
     if (!rst_n || link_reset_next) begin
       rdy_out_valid <= 1'b0;
       rdy_pointer <= 2'd0;
+      rdy_owed <= {NUM_VC{1'b0}};
       for (vc_index = 0; vc_index < NUM_VC; vc_index = vc_index + 1)
         rdy_count[vc_index] <= 8'd0;
     end else begin
@@ -216,16 +236,8 @@ module xbar_port_ctrl (
       // a count saturates rather than wrap, which only a partner sending
       // beyond its credit can reach
       for (vc_index = 0; vc_index < NUM_VC; vc_index = vc_index + 1) begin
-        case ({rdy_inc_deq[vc_index], rdy_inc_drop[vc_index], rdy_dec[vc_index]})
-          3'b110:
-            rdy_count[vc_index] <= (rdy_count[vc_index] >= 8'hfe) ? 8'hff : rdy_count[vc_index] + 8'd2;
-          3'b100, 3'b010, 3'b111:
-            rdy_count[vc_index] <= (rdy_count[vc_index] == 8'hff) ? 8'hff : rdy_count[vc_index] + 8'd1;
-          3'b001:
-            rdy_count[vc_index] <= rdy_count[vc_index] - 8'd1;
-          default:
-            rdy_count[vc_index] <= rdy_count[vc_index];
-        endcase
+        rdy_count[vc_index] <= rdy_count_next[vc_index];
+        rdy_owed[vc_index] <= (rdy_count_next[vc_index] != 8'd0);
       end
     end
   end

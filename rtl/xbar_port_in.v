@@ -618,21 +618,6 @@ module xbar_port_in (
       wire starts    = deq_hit & s_desc[0];
       wire becomes_empty = (queued == 9'd0) | ((queued == 9'd1) & leaves);
 
-      // Both steps are formed from the count alone and picked by AND-OR, so
-      // the late grant and append decisions only select.
-      wire [8:0] queued_up    = queued + 9'd1;
-      wire [8:0] queued_down  = queued - 9'd1;
-      wire [8:0] waiting_up   = waiting + 9'd1;
-      wire [8:0] waiting_down = waiting - 9'd1;
-      wire       queued_inc   = enq_hit & ~leaves;
-      wire       queued_dec   = leaves & ~enq_hit;
-      wire       waiting_inc  = enq_hit & ~starts;
-      wire       waiting_dec  = starts & ~enq_hit;
-      wire [8:0] queued_next  = ({9{queued_inc}} & queued_up) | ({9{queued_dec}} & queued_down)
-                              | ({9{~queued_inc & ~queued_dec}} & queued);
-      wire [8:0] waiting_next = ({9{waiting_inc}} & waiting_up) | ({9{waiting_dec}} & waiting_down)
-                              | ({9{~waiting_inc & ~waiting_dec}} & waiting);
-
       always @(posedge clk) begin
         if (!rst_n) begin
           queued     <= 9'd0;
@@ -641,8 +626,16 @@ module xbar_port_in (
           req_two_r  <= 1'b0;
           req_one_r  <= 1'b0;
         end else begin
-          queued     <= queued_next;
-          waiting    <= waiting_next;
+          case ({enq_hit, leaves})
+            2'b10:   queued <= queued + 9'd1;
+            2'b01:   queued <= queued - 9'd1;
+            default: queued <= queued;
+          endcase
+          case ({enq_hit, starts})
+            2'b10:   waiting <= waiting + 9'd1;
+            2'b01:   waiting <= waiting - 9'd1;
+            default: waiting <= waiting;
+          endcase
           req_wait_r <= (waiting != 9'd0);
           req_two_r  <= (waiting[8:1] != 8'd0);
           req_one_r  <= (queued != 9'd0) & head_desc[0] & head_desc[1];
