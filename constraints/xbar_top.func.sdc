@@ -73,19 +73,21 @@ set_output_delay {*}$reg_outside -max $reg_share $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # SCAN
-# Chains 0 to 39 shift in the slices, 40 and 41 in the scheduler and 42 to 46
-# at the top, 46 on clk_reg. Scan data has 40% of its clock outside the core.
+# Chains 0 to 39 shift in the slices, 40 to 43 in the scheduler and the rest
+# at the top, where the last one is on clk_reg. Scan data has 40% of its
+# clock outside the core.
 set scan_share 0.40
+set reg_bit [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 48} {incr bit} {
+for {set bit 0} {$bit < $reg_bit} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set reg_scan_in [get_ports {scan_in[48]}]
-set reg_scan_out [get_ports {scan_out[48]}]
+set reg_scan_in [get_ports "scan_in\[$reg_bit\]"]
+set reg_scan_out [get_ports "scan_out\[$reg_bit\]"]
 set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_out

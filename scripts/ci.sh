@@ -49,15 +49,42 @@ floorplan_check() {
 }
 
 mkdir -p build
-step "sign-off lock, design, bench" signoff run signoff/xbar_top.toml -j $threads --only lock,design,bench
 step "xbar_slice flow" make place LEVEL=xbar_slice THREADS=$threads
 step "xbar_sched flow" make place LEVEL=xbar_sched THREADS=$threads
 step "xbar_slice views" make views LEVEL=xbar_slice THREADS=$threads
 step "xbar_sched views" make views LEVEL=xbar_sched THREADS=$threads
 step "xbar_top flow" make place LEVEL=xbar_top THREADS=$threads
-for level in xbar_slice xbar_sched xbar_top; do
-  step "$level early sign-off" early $level
-done
+# The bench and the three early runs are independent, so they run side by
+# side. The bench comes after the flow because the top's configuration names
+# the partitions' views.
+bench() {
+  signoff run signoff/xbar_top.toml -j $threads --only lock,design,bench > build/bench.log 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|OPEN|ERROR) |^ +(fail|error)|^SIGNOFF" build/bench.log
+  return $status
+}
+
+checks_side_by_side() {
+  local pids=() names=(bench xbar_slice xbar_sched xbar_top) status=0
+  bench > build/bench.out 2>&1 &
+  pids+=($!)
+  for level in xbar_slice xbar_sched xbar_top; do
+    early $level > build/$level/early.out 2>&1 &
+    pids+=($!)
+  done
+  for k in 0 1 2 3; do
+    if wait ${pids[$k]}; then
+      echo "${names[$k]}: pass"
+    else
+      echo "${names[$k]}: FAIL"
+      status=1
+    fi
+  done
+  cat build/bench.out build/xbar_slice/early.out build/xbar_sched/early.out build/xbar_top/early.out
+  return $status
+}
+
+step "bench and early sign-off" checks_side_by_side
 for level in xbar_slice xbar_sched xbar_top; do
   step "$level floorplan check" floorplan_check $level
 done

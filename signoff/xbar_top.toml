@@ -26,3 +26,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[macro]]
+name = "xbar_slice"
+lef = "build/xbar_slice/views/xbar_slice.lef"
+lib = { slow = "build/xbar_slice/views/xbar_slice_slow.lib", typical = "build/xbar_slice/views/xbar_slice_typical.lib", fast = "build/xbar_slice/views/xbar_slice_fast.lib" }
+
+[[macro]]
+name = "xbar_sched"
+lef = "build/xbar_sched/views/xbar_sched.lef"
+lib = { slow = "build/xbar_sched/views/xbar_sched_slow.lib", typical = "build/xbar_sched/views/xbar_sched_typical.lib", fast = "build/xbar_sched/views/xbar_sched_fast.lib" }

@@ -85,7 +85,11 @@ set middle [expr {$height / 2}]
 # edge, where the top's middle channel meets the column.
 set control_pins {clk_core rst_n rb_req rb_write rb_ack rb_error scan_en test_mode}
 lappend control_pins {*}[bus_bits rb_addr 0 11] {*}[bus_bits rb_wdata 0 31] {*}[bus_bits rb_rdata 0 31]
-lappend control_pins {*}[bus_bits scan_in 0 1] {*}[bus_bits scan_out 0 1]
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+lappend control_pins {*}[bus_bits scan_in 0 [expr {$chains - 1}]] {*}[bus_bits scan_out 0 [expr {$chains - 1}]]
 set control_half 3.0
 place_edge_pins west 1.0 [expr {$middle - $control_half}] M4 [slice_pins 0]
 place_edge_pins west [expr {$middle - $control_half}] [expr {$middle + $control_half}] M4 $control_pins
