@@ -257,8 +257,10 @@ By this measure ``NUM_VC`` is 3: its total is 41,220 cells above the
 plan, against 47,735 below at 2. The RTL is still built at 4, because the
 testbench has so far been run through at 4 only, and the change to 3 waits
 for that run. Note that the RTL has grown since the sweep (the slice to
-102,902 cells at 4), so the sweep must be repeated before the change. The scheduler is well above its planned 22,000 cells at every
-value above 1, because it captures three request bits of every queue
+95,575 cells at 4), so the sweep must be repeated before the change.
+
+The scheduler is well above its planned 22,000 cells at every value above
+1, because it captures three request bits of every queue
 (768 NUM_VC flops) and keeps a credit state for every output and VC. The
 counts are those of the synthesis runs recorded in the run table.
 

@@ -73,3 +73,41 @@ from the west edge:
 
 The synchronizer should sit at the west edge beside the pin. Not done in
 this pass.
+
+All levels in one CI run (place-slice-3, place-sched-3, place-top-3)
+--------------------------------------------------------------------
+
+From a clean clone of commit cd01e41, with ``rst_n`` registered at every
+partition's entry, the slice's later fixes, the budgets of the
+specification and the partitions' own views at the top, every level met
+setup at placement at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - flops
+     - WNS (ps)
+     - hold (ps)
+   * - xbar_slice
+     - 95,575
+     - 19,499
+     - +31.2
+     - +29.0
+   * - xbar_sched
+     - 32,816
+     - 5,052
+     - +32.0
+     - +21.2
+   * - xbar_top
+     - 19,091
+     - 5,079
+     - +59.0
+     - +52.7
+
+Before this run the slice missed by 160 ps on the ``rst_n`` fanout, and
+also on ``sch_port_idle`` into the idle counters (-71 ps), on the
+``sch_req_*`` output registers placed in the port columns about 200 um from
+their pins (-57 ps) and on the register read mux (-64 ps); the RTL changes
+removed them. Ideal clocks: no clock tree has been built.

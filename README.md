@@ -18,21 +18,22 @@ and interface strip on the inner (east) edge.
 ## Status
 
 This is the trial netlist stage. The RTL, the testbench and the flow
-through global placement exist at full size; nothing is routed and nothing
-is signed off. Figures come from the runs in `runs/README.md`.
+through global placement exist at full size, and every level meets setup at
+placement at the slow corner with ideal clocks. Nothing is routed and
+nothing is signed off. Figures come from the runs in `runs/README.md`.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.50 Gb/s | bench `test=workload` through the sign-off command, slice RTL of 5c64249 |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop`, same run |
 | bench runs passing | 9 of 9 | 8 of 9 (`test=errors` is a listed miss) | same run |
-| slice setup slack, placed, SS | about -47 ps or better | -160.3 ps (+37.3 ps on the first RTL) | `place-slice-2`, `place-slice-1` |
-| scheduler setup slack, placed, SS | about -47 ps or better | +9.4 ps | `place-sched-2` |
-| top setup slack, placed, SS | about -47 ps or better | -39.0 ps with the partitions' own views | `place-top-2` |
+| slice setup slack, placed, SS | about -47 ps or better | +31.2 ps | `place-slice-3` (commit cd01e41) |
+| scheduler setup slack, placed, SS | about -47 ps or better | +32.0 ps | `place-sched-3` (commit cd01e41) |
+| top setup slack, placed, SS | about -47 ps or better | +59.0 ps with the partitions' own views | `place-top-3` (commit cd01e41) |
 | cells (plan 330,000) | nearest by NUM_VC | 371,220 at NUM_VC 3, 430,022 at 4 (first synthesis); this commit builds NUM_VC 4 | `sizing` |
 | macros | 100 | 25 in each of the 4 slice copies | `place-slice-2` |
 | SLVT share | at most 25% | 0% in the placed slice | `place-slice-1` |
-| scan chains | at most 2,000 flops | slice 10 chains of at most 1,947 flops | `place-slice-1` |
+| scan chains | at most 2,000 flops | slice 10 chains (longest 1,948), scheduler 4, top 5 (longest 1,246) | floorplan check, `place-*-3` |
 
 What is open is listed in `signoff/pending` and `tb/pending`, with figures.
 

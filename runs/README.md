@@ -16,3 +16,6 @@ estimates.
 | place-sched-2 | xbar_sched | e1d0cc9 | placement | +9.4 | 0 | +21.8 | | | 4,250 (synthesis) | partition budgets of the specification |
 | place-slice-2 | xbar_slice | e1d0cc9 | placement | -160.3 | -122,430 | +34.1 | | | 13,306 (synthesis) | partition budgets; rst_n fanout unregistered, [record](placement.rst) |
 | place-top-2 | xbar_top | e1d0cc9 | placement | -39.0 | -39.0 | +39.9 | | | 3,073 (synthesis) | the partitions' own views (slice and scheduler from place-slice-2 and place-sched-2) |
+| place-slice-3 | xbar_slice | cd01e41 | placement | +31.2 | 0 | +29.0 | | | 13,378 (synthesis) | rst_n registered at entry, slice fixes; CI run from a clean clone |
+| place-sched-3 | xbar_sched | cd01e41 | placement | +32.0 | 0 | +21.2 | | | 4,139 (synthesis) | four scan chains; same CI run |
+| place-top-3 | xbar_top | cd01e41 | placement | +59.0 | 0 | +52.7 | | | 3,072 (synthesis) | partitions' own views; same CI run |
