@@ -86,7 +86,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "xbar_slice",
+    "xbar_sched"
   ],
   "platform": "asap7",
   "flow": {
