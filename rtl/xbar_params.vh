@@ -1,2 +1,2 @@
 // Sizing parameters shared by every level
-localparam integer NUM_VC = 4;   // virtual channels per port, 1 to 4
+localparam integer NUM_VC = 2;   // virtual channels per port, 1 to 4

@@ -134,13 +134,12 @@ module xbar_sched (
 
   assign crd_out_en = port_en;
 
-  wire [15:0] input_ok = port_en & ~port_rst;
+  wire [15:0] input_ok = ~port_rst;
   wire [15:0] out_disabled = ~port_en | port_rst;
 
   // UNITS
   wire [255:0]          request;
-  wire [256*NUM_VC-1:0] candidates;
-  wire [511:0]          vc_pointer;
+  wire [511:0]          vc_pick;
   wire [15:0]           head_one;
   wire [15:0]           head_last;
   wire [63:0]           match_out;
@@ -154,7 +153,6 @@ module xbar_sched (
   wire [15:0]           withheld;
   wire                  accept_strobe;
   wire [255:0]          accept_matrix;
-  wire [31:0]           accept_vc;
   wire [15:0]           issue_now;
   wire [31:0]           issue_now_vc;
   wire [15:0]           issue_now_first;
@@ -182,12 +180,10 @@ module xbar_sched (
     .input_ok      (input_ok),
     .accept_strobe (accept_strobe),
     .accept_matrix (accept_matrix),
-    .accept_vc     (accept_vc),
+    .vc_pick       (vc_pick),
     .head_one      (head_one),
     .head_last     (head_last),
-    .request       (request),
-    .candidates    (candidates),
-    .vc_pointer    (vc_pointer)
+    .request       (request)
   );
 
   xbar_sched_match u_match (
@@ -195,8 +191,7 @@ module xbar_sched (
     .rst_n           (rst_entry_n),
     .phase           (phase),
     .request         (request),
-    .candidates      (candidates),
-    .vc_pointer      (vc_pointer),
+    .vc_pick         (vc_pick),
     .head_one        (head_one),
     .head_last       (head_last),
     .out_disabled    (out_disabled),
@@ -212,7 +207,6 @@ module xbar_sched (
     .start_next      (start_next),
     .accept_strobe   (accept_strobe),
     .accept_matrix   (accept_matrix),
-    .accept_vc       (accept_vc),
     .issue_now       (issue_now),
     .issue_now_vc    (issue_now_vc),
     .issue_now_first (issue_now_first),

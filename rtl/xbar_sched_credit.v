@@ -115,8 +115,10 @@ module xbar_sched_credit (
   wire       early_rrdy = (phase == 3'd0) | (phase == 3'd1);
   reg  [7:0] frames;
   reg  [7:0] frames_before;
-  reg  [1:0] frame_step;
-  reg  [2:0] cell_step;
+  reg  [7:0] frames_down;
+  reg  [7:0] frames_up;
+  reg  [2:0] cells_down;
+  reg  [2:0] cells_up;
   reg  [2:0] reads;
   reg        rrdy_taken;
   reg        back_taken;
@@ -143,11 +145,21 @@ module xbar_sched_credit (
         back_taken = frame_back[q] & (frames[7:1] != 7'd0);
       else
         back_taken = frame_back[q] & (frames != 8'd0);
-      frame_step = {1'b0, frame_taken[q]} - {1'b0, rrdy_taken} - {1'b0, back_taken};
-      frame_count_next[8*q +: 8] = frames + {{6{frame_step[1]}}, frame_step};
 
-      cell_step = {2'd0, cell_free_here[q]} + {2'd0, cell_back[q]} - {2'd0, cell_taken[q]};
-      cell_count_next[3*q +: 3] = cell_count[3*q +: 3] + cell_step;
+      // the issue arrives late in phase 7 and only selects a precomputed sum
+      frames_down = frames - {7'd0, rrdy_taken} - {7'd0, back_taken};
+      frames_up = frames + 8'd1 - {7'd0, rrdy_taken} - {7'd0, back_taken};
+      if (frame_taken[q])
+        frame_count_next[8*q +: 8] = frames_up;
+      else
+        frame_count_next[8*q +: 8] = frames_down;
+
+      cells_up = cell_count[3*q +: 3] + {2'd0, cell_free_here[q]} + {2'd0, cell_back[q]};
+      cells_down = cells_up - 3'd1;
+      if (cell_taken[q])
+        cell_count_next[3*q +: 3] = cells_down;
+      else
+        cell_count_next[3*q +: 3] = cells_up;
 
       reads = reads_open[3*q +: 3];
       if (read_start_here[q] && !cell_free_here[q])

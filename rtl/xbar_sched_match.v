@@ -4,8 +4,7 @@ module xbar_sched_match (
   rst_n,
   phase,
   request,
-  candidates,
-  vc_pointer,
+  vc_pick,
   head_one,
   head_last,
   out_disabled,
@@ -21,7 +20,6 @@ module xbar_sched_match (
   start_next,
   accept_strobe,
   accept_matrix,
-  accept_vc,
   issue_now,
   issue_now_vc,
   issue_now_first,
@@ -42,8 +40,7 @@ module xbar_sched_match (
   input  wire                  rst_n;
   input  wire [2:0]            phase;
   input  wire [255:0]          request;        // input i, output j at i*16 + j
-  input  wire [256*NUM_VC-1:0] candidates;
-  input  wire [511:0]          vc_pointer;
+  input  wire [511:0]          vc_pick;        // two bits per input and output
   input  wire [15:0]           head_one;
   input  wire [15:0]           head_last;
   input  wire [15:0]           out_disabled;
@@ -59,7 +56,6 @@ module xbar_sched_match (
   output wire [15:0]           start_next;
   output wire                  accept_strobe;
   output wire [255:0]          accept_matrix;
-  output reg  [31:0]           accept_vc;
   output reg  [15:0]           issue_now;      // per output, phase 7, cell credit taken
   output wire [31:0]           issue_now_vc;
   output wire [15:0]           issue_now_first;
@@ -89,28 +85,6 @@ module xbar_sched_match (
     end
   endfunction
 
-  // round robin over the eligible VCs of the accepted pair
-  function [1:0] next_vc;
-    input [3:0] eligible_vc;
-    input [1:0] pointer;
-    integer offset;
-    reg [2:0] vc;
-    reg found;
-    begin
-      next_vc = pointer;
-      found = 1'b0;
-      for (offset = 0; offset < NUM_VC; offset = offset + 1) begin
-        vc = {1'b0, pointer} + offset[2:0];
-        if ({29'd0, vc} >= NUM_VC)
-          vc = vc - NUM_VC[2:0];
-        if (!found && eligible_vc[vc[1:0]]) begin
-          next_vc = vc[1:0];
-          found = 1'b1;
-        end
-      end
-    end
-  endfunction
-
   // MATCH STATE
   // Every match is kept twice, by input for the grant registers and by
   // output for the credits, and both copies change on the same events.
@@ -123,7 +97,7 @@ module xbar_sched_match (
   reg [15:0] out_discard;
   reg [15:0] in_busy;
   reg [15:0] out_busy;
-  reg [15:0] slot_disabled;   // outputs taking discard matches this slot
+  reg [15:0] slot_disabled;   // outputs that took matches without credit this slot
   reg [15:0] grant_first;
   reg [15:0] out_kept;
   reg [15:0] out_live;
@@ -195,30 +169,29 @@ module xbar_sched_match (
   reg [63:0] accept_index;
   reg [63:0] grant_index;
   reg [31:0] owner_vc;
-  reg [3:0]  pair_vcs;
-  reg [1:0]  pair_pointer;
+  reg [31:0] accept_vc;
 
   always @* begin
+    accept_vc = 32'd0;
+    owner_vc = 32'd0;
     for (i = 0; i < 16; i = i + 1) begin
       accepted[i] = |accept_next[16*i +: 16];
       accept_index[4*i +: 4] = encode16(accept_next[16*i +: 16]);
-      pair_vcs = 4'd0;
-      pair_pointer = 2'd0;
       for (j = 0; j < 16; j = j + 1) begin
-        if (accept_next[16*i + j]) begin
-          pair_vcs[NUM_VC-1:0] = pair_vcs[NUM_VC-1:0] | candidates[(i*16 + j)*NUM_VC +: NUM_VC];
-          pair_pointer = pair_pointer | vc_pointer[2*(i*16 + j) +: 2];
-        end
+        accept_vc[2*i +: 2] = accept_vc[2*i +: 2] | ({2{accept_next[16*i + j]}} & vc_pick[2*(i*16 + j) +: 2]);
+        owner_vc[2*j +: 2] = owner_vc[2*j +: 2] | ({2{accept_next[16*i + j]}} & vc_pick[2*(i*16 + j) +: 2]);
       end
-      accept_vc[2*i +: 2] = next_vc(pair_vcs, pair_pointer);
     end
-    for (j = 0; j < 16; j = j + 1) begin
+    for (j = 0; j < 16; j = j + 1)
       grant_index[4*j +: 4] = encode16(grant_matrix[16*j +: 16]);
-      owner_vc[2*j +: 2] = accept_vc[2*grant_index[4*j +: 4] +: 2];
-    end
   end
 
   // ISSUE CHECK, PER OUTPUT
+  // A match is a discard when its output is disabled or in link reset as its
+  // first cell issues, or once a link reset starts during the frame, and it
+  // stays one to the last cell. A match formed on an output that was
+  // disabled at the capture is a discard from the start, because its frame
+  // credit was never checked.
   reg  [15:0] issue_discard;
   reg  [15:0] short_of_credit;
   reg  [15:0] issue_in;
@@ -227,7 +200,7 @@ module xbar_sched_match (
 
   always @* begin
     for (j = 0; j < 16; j = j + 1) begin
-      issue_discard[j] = out_discard[j] | port_rst[j];
+      issue_discard[j] = out_discard[j] | port_rst[j] | (out_disabled[j] & ~out_started[j]);
       short_of_credit[j] = ~credit_ok[j*NUM_VC + {30'd0, out_vc[2*j +: 2]}];
       issue_now[j] = issue_phase & out_valid[j] & ~issue_discard[j] & ~short_of_credit[j];
     end
@@ -240,7 +213,9 @@ module xbar_sched_match (
 
   assign issue_now_vc = out_vc;
   assign issue_now_first = ~out_started;
-  assign start_next = {16{issue_phase}} & issue_in & ~match_started;
+  // A withheld first cell keeps its input busy for the next slot, so the
+  // capture can take the frame as started whether or not it issues.
+  assign start_next = {16{issue_phase}} & match_valid & ~match_started;
 
   // EMPTY GRANTS
   // gnt_empty is taken 1 to 6 cycles after the grant, so a return never
@@ -341,6 +316,7 @@ module xbar_sched_match (
         grant_first <= issue_in & ~match_started;
         match_started <= match_started | issue_in;
         out_started <= out_started | (out_valid & (issue_discard | ~short_of_credit));
+        out_discard <= out_discard | (out_valid & issue_discard);
         withheld <= out_valid & ~issue_discard & short_of_credit;
         issue_valid <= issue_now;
         issue_any <= out_valid & (issue_discard | ~short_of_credit);

@@ -14,12 +14,10 @@ module xbar_sched_request (
   input_ok,
   accept_strobe,
   accept_matrix,
-  accept_vc,
+  vc_pick,
   head_one,
   head_last,
-  request,
-  candidates,
-  vc_pointer
+  request
 );
 
 `include "xbar_params.vh"
@@ -38,12 +36,32 @@ module xbar_sched_request (
   input  wire [15:0]           input_ok;
   input  wire                  accept_strobe;
   input  wire [255:0]          accept_matrix;  // input i, output j at i*16 + j
-  input  wire [31:0]           accept_vc;      // VC chosen by each accepting input
+  output reg  [511:0]          vc_pick;        // next VC of each pair, two bits
   output reg  [15:0]           head_one;       // req_one of the queue of the issued cell
   output reg  [15:0]           head_last;
   output reg  [255:0]          request;
-  output reg  [256*NUM_VC-1:0] candidates;     // eligible VCs of each pair
-  output reg  [511:0]          vc_pointer;
+
+  // round robin over the eligible VCs of one pair
+  function [1:0] next_vc;
+    input [3:0] eligible_vc;
+    input [1:0] pointer;
+    integer offset;
+    reg [2:0] vc;
+    reg found;
+    begin
+      next_vc = pointer;
+      found = 1'b0;
+      for (offset = 0; offset < NUM_VC; offset = offset + 1) begin
+        vc = {1'b0, pointer} + offset[2:0];
+        if ({29'd0, vc} >= NUM_VC)
+          vc = vc - NUM_VC[2:0];
+        if (!found && eligible_vc[vc[1:0]]) begin
+          next_vc = vc[1:0];
+          found = 1'b1;
+        end
+      end
+    end
+  endfunction
 
   // QUEUE OF THE MATCH HELD BY EACH INPUT
   reg [256*NUM_VC-1:0] held_queue;
@@ -101,26 +119,33 @@ module xbar_sched_request (
     end
   end
 
+  // The VC of every pair is picked beside the arbiters, so that the accept
+  // only selects it.
+  reg [3:0]   pair_vcs;
+  reg [511:0] vc_pointer;
+
   always @* begin
     for (i = 0; i < 16; i = i + 1) begin
       for (j = 0; j < 16; j = j + 1) begin
+        pair_vcs = 4'd0;
         for (v = 0; v < NUM_VC; v = v + 1)
-          candidates[(i*16 + j)*NUM_VC + v] = queue_bits[(i*16 + j)*NUM_VC + v] & slot_eligible[j*NUM_VC + v];
-        request[i*16 + j] = slot_input_ok[i] & (|candidates[(i*16 + j)*NUM_VC +: NUM_VC]);
+          pair_vcs[v] = queue_bits[(i*16 + j)*NUM_VC + v] & slot_eligible[j*NUM_VC + v];
+        request[i*16 + j] = slot_input_ok[i] & (|pair_vcs);
+        vc_pick[2*(i*16 + j) +: 2] = next_vc(pair_vcs, vc_pointer[2*(i*16 + j) +: 2]);
       end
     end
   end
 
   // VC POINTERS
-  reg [31:0] pointer_next;
+  reg [511:0] pointer_next;
   integer pair;
 
   always @* begin
-    for (i = 0; i < 16; i = i + 1) begin
-      if ({30'd0, accept_vc[2*i +: 2]} == NUM_VC - 1)
-        pointer_next[2*i +: 2] = 2'd0;
+    for (pair = 0; pair < 256; pair = pair + 1) begin
+      if ({30'd0, vc_pick[2*pair +: 2]} == NUM_VC - 1)
+        pointer_next[2*pair +: 2] = 2'd0;
       else
-        pointer_next[2*i +: 2] = accept_vc[2*i +: 2] + 2'd1;
+        pointer_next[2*pair +: 2] = vc_pick[2*pair +: 2] + 2'd1;
     end
   end
 
@@ -130,7 +155,7 @@ module xbar_sched_request (
     end else if (accept_strobe) begin
       for (pair = 0; pair < 256; pair = pair + 1) begin
         if (accept_matrix[pair])
-          vc_pointer[2*pair +: 2] <= pointer_next[2*(pair/16) +: 2];
+          vc_pointer[2*pair +: 2] <= pointer_next[2*pair +: 2];
       end
     end
   end

@@ -38,7 +38,7 @@ module tb_xbar_sched;
   wire                 rb_ack;
   wire [31:0]          rb_rdata;
   wire                 rb_error;
-  wire [1:0]           scan_out;
+  wire [3:0]           scan_out;
 
   xbar_sched dut (
     .clk_core       (clk),
@@ -73,7 +73,7 @@ module tb_xbar_sched;
     .rb_error       (rb_error),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (2'b00),
+    .scan_in        (4'b0000),
     .scan_out       (scan_out)
   );
 
@@ -133,6 +133,7 @@ module tb_xbar_sched;
   int last_grant_any = 0;
 
   // forced credit pins from a scenario
+  int force_read_start = -1;
   int force_rrdy_cycle = -1;
   int force_rrdy_out = 0;
   int force_rrdy_vc = 0;
@@ -358,6 +359,11 @@ module tb_xbar_sched;
             end
           end
         end
+      end
+
+      if (force_read_start >= 0 && phase_of(cycle + 1) == 3) begin
+        crd_read_start[force_read_start] <= 1'b1;
+        crd_start_vc[2*force_read_start +: 2] <= 2'd0;
       end
 
       // link partner, one R_RDY a cycle per output
@@ -621,6 +627,10 @@ module tb_xbar_sched;
     end
     tick(4);
     rst_n = 1'b1;
+    tick(1);
+
+    // rst_n is registered where it enters, so slot phase 0 is the second
+    // cycle with rst_n high
     reset_cycle = cycle;
     in_reset = 0;
   endtask
@@ -928,17 +938,47 @@ module tb_xbar_sched;
     if (discards != 4 || count_grants(from, -1, 14) != 10)
       fail($sformatf("disable mid-frame: %0d discard grants of %0d, expected 4 of 10", discards, count_grants(from, -1, 14)));
 
-    // a disabled input takes no new match
+    // a disabled input drains its buffer, an input in link reset waits
     from = grants.size();
     crd_port_en[2] = 1'b0;
     add_frame(2, 6, 0, 2);
-    tick(80);
-    if (count_grants(from, 2, -1) != 0)
-      fail("disabled input was matched");
-    crd_port_en[2] = 1'b1;
-    drain(300, "input re-enabled");
+    drain(300, "disabled input");
     if (count_grants(from, 2, 6) != 2)
-      fail("re-enabled input did not send its frame");
+      fail("disabled input did not drain its frame");
+    crd_port_en[2] = 1'b1;
+    from = grants.size();
+    crd_port_en[9] = 1'b0;
+    crd_port_rst[9] = 1'b1;
+    add_frame(9, 6, 0, 2);
+    tick(80);
+    if (count_grants(from, 9, -1) != 0)
+      fail("input in link reset was matched");
+    // the link reset clears the port's queues
+    queue_frames[9][6][0].delete();
+    tick(10);
+    crd_port_rst[9] = 1'b0;
+    crd_port_en[9] = 1'b1;
+
+    // the fate of a withheld first cell is decided when it issues
+    from = grants.size();
+    tx_ready[8] = 0;
+    for (int k = 0; k < 4; k++)
+      add_frame(4, 8, 0, 1);
+    settle(300, "stall output 8");
+    add_frame(6, 8, 0, 1);
+    tick(20);
+    force_read_start = 8;
+    tick(30);
+    if (count_grants(from, 6, 8) != 0)
+      fail("withheld first cell issued without credit");
+    crd_port_en[8] = 1'b0;
+    tick(20);
+    if (count_grants(from, 6, 8) != 1 || !grants[grants.size() - 1].discard)
+      fail("withheld first cell not discarded after the disable");
+    force_read_start = -1;
+    crd_port_en[8] = 1'b1;
+    tx_ready[8] = 1;
+    drain(300, "output 8");
     crd_port_en[13] = 1'b1;
     crd_port_en[14] = 1'b1;
     tick(2);
