@@ -367,3 +367,43 @@ Second review of the changed plan
      - minor
      - The specification states 30 and derives it.
      - credit_loop
+
+Findings during verification
+----------------------------
+
+These came from the testbench runs and from reworking the scheduler, not
+from a review round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A match formed while its output was disabled skips the frame-credit
+       check. If the output is enabled again before the first cell issues,
+       the frame is sent and frames outstanding can pass TX_CREDIT.
+     - major
+     - Such a match is a discard from the start (specification, Scheduler).
+     - no directed run yet (listed)
+   * - V2
+     - The link-reset bound counted from "the end of the port's held frames",
+       which no port shows, so a frame sent on by cut-through to another
+       output could end after the bound started.
+     - minor
+     - The bound counts from the latest of the last word received, the
+       last word on its output of each held frame, and the last word
+       received of each frame that another input was sending to the port,
+       since that input discards the frame only as it arrives.
+     - ports
+   * - V3
+     - The credit-loop derivation gave word 0 of the fifth cell at 30 cycles
+       after ``tx_ready`` rises, while the fifth cell reaches the egress at
+       30 and its word 0 leaves at 32.
+     - minor
+     - The specification states 32, the goal.
+     - credit_loop

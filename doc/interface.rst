@@ -300,7 +300,8 @@ by cell, which frees its buffer and returns its R_RDY to the port that
 received it. Frames arriving for a disabled output are dropped
 (RX_DROP_DISABLED). Whether a queued frame is sent or discarded is decided
 when its first cell leaves the buffer: it is discarded when its output is
-then disabled or in link reset, and it keeps that fate to its last cell
+then disabled or in link reset, or was disabled when the scheduler matched
+the frame, and it keeps that fate to its last cell
 whatever the output does next. The port reports idle
 (PORT_STATUS.idle) when its receive is idle, its buffer is empty, it has no
 frame in progress as input or output, its egress is empty with every cell
@@ -319,9 +320,12 @@ start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame
 that the port is sending to another output is finished first.
-PORT_CTRL.link_reset reads 1 until the link reset is done (at most 300
-cycles after the later of the end of the port's held frames and the last
-word of the frame it was receiving). A write to PORT_CTRL
+PORT_CTRL.link_reset reads 1 until the link reset is done, at most 300
+cycles after the latest of three events: the last word of the frame that
+the port was receiving, the last word on its output of each frame that the
+port was sending to another output when the link reset began (its held
+frames), and the last word received of each frame that another input was
+sending to the port (which that input discards as it arrives). A write to PORT_CTRL
 while link_reset reads 1, and a link reset written with enable 1, are
 ignored and answered with reg_error. A write that meets the end of a link
 reset in one cycle is either refused or carried out, and reg_error says

@@ -220,9 +220,11 @@ Sizing
 
 ``NUM_VC`` moves the size most, because it multiplies the queues of every
 input and the scheduler's request lines. We synthesized the slice and the
-scheduler at every value at the first synthesis (the top's own logic does
-not depend on it, 19,094 cells) and took the value whose total comes
-nearest the planned 330,000 cells.
+scheduler at every value (the top's own logic does not depend on it) and
+took the value whose total comes nearest the planned 330,000 cells. The
+first sweep, on an early RTL, put 3 nearest (371,220 cells against 282,265
+at 2). The RTL grew with the review fixes, so the sweep was repeated on the
+RTL as it stands before the value was set:
 
 .. list-table::
    :header-rows: 1
@@ -233,35 +235,34 @@ nearest the planned 330,000 cells.
      - top
      - total (4 slices)
    * - 1
-     - 48,657
-     - 23,948
-     - 19,094
-     - 237,670
+     - 49,337
+     - 19,786
+     - 19,086
+     - 236,220
    * - 2
-     - 63,316
-     - 29,907
-     - 19,094
-     - 282,265
+     - 65,755
+     - 24,774
+     - 19,086
+     - 306,880
    * - 3
-     - 78,539
-     - 37,970
-     - 19,094
-     - 371,220
+     - 79,584
+     - 33,073
+     - 19,086
+     - 370,495
    * - 4
-     - 92,332
-     - 41,600
-     - 19,094
-     - 430,022
+     - 95,575
+     - 37,880
+     - 19,086
+     - 439,266
 
-By this measure ``NUM_VC`` is 3: its total is 41,220 cells above the
-plan, against 47,735 below at 2. The RTL is still built at 4, because the
-testbench has so far been run through at 4 only, and the change to 3 waits
-for that run. Note that the RTL has grown since the sweep (the slice to
-95,575 cells at 4), so the sweep must be repeated before the change.
+``NUM_VC`` is therefore 2: its total lies 23,120 cells below the plan, and
+3 lies 40,495 above. Placement adds taps, scan and repair buffers, which
+brings the placed total to about 353,000 cells (73,832 a slice, 27,520 in
+the scheduler and 30,319 at the top, counted on the placed layouts).
 
-The scheduler is well above its planned 22,000 cells at every value above
-1, because it captures three request bits of every queue
-(768 NUM_VC flops) and keeps a credit state for every output and VC. The
+The scheduler is above its planned 22,000 cells, because it captures three
+request bits of every queue (768 NUM_VC flops) and keeps a credit state for
+every output and VC. The top's own logic is below its planned 28,000. The
 counts are those of the synthesis runs recorded in the run table.
 
 Cell word
@@ -392,7 +393,8 @@ Scheduler rules
   progress to another output finishes normally. Discard is a property of a
   match. It is decided when the match's first cell issues (a match withheld
   before its first cell is not yet decided): the match is a discard when its
-  output is then disabled or in link reset. It also becomes a discard when
+  output is then disabled or in link reset, or was disabled when the match
+  was formed (its frame credit was never checked). It also becomes a discard when
   ``crd_port_rst`` of its output rises during the frame. It is then kept to
   the frame's last cell whatever the output does next. Every grant of a
   discard match is a discard grant (``gnt_discard``), which needs no credit,
@@ -604,12 +606,12 @@ capture, which leaves 10 cycles to spare with ``tx_ready`` high.
 After a transmit stall the credits come back out of step with the slot.
 Cell credit is checked at grant issue, and an egress read that has started
 already counts at capture, so the capture that follows a credit can form the
-match and the issue 8 cycles later can use it. Word 0 of the fifth cell then
-leaves at most 30 cycles after ``tx_ready`` rises, in every phase: word 7
-of the cell that was waiting leaves 7 cycles after ``tx_ready`` rises, its
-credit is in the counter 3 cycles later, and in the worst phase the credit
-check follows 7 cycles after that and the new cell's word 0 is on tx 12
-cycles after issue. The
+match and the issue 8 cycles later can use it. Word 7 of the cell that was
+waiting leaves 7 cycles after ``tx_ready`` rises, its credit is in the
+counter 3 cycles later, and in the worst phase the credit check follows 7
+cycles after that. The fifth cell then reaches the egress within 30 cycles
+of ``tx_ready`` rising, in every phase, so its word 0 leaves 32 cycles after
+it. The
 testbench measures the loop at the ports and prints
 ``FIGURE credit_loop_cycles``.
 
