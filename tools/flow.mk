@@ -38,15 +38,23 @@ CONFIG_FILES := Makefile tools/flow.mk tools/repair_settings.tcl flow/$(LEVEL)/c
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 RTL_FILES := $(VERILOG_FILES) $(wildcard rtl/*.v rtl/*.vh)
 LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl scripts/*.tcl)
+# Scripts that only the clock tree and later stages read do not redo the
+# placement.
+ROUTE_SCRIPTS := $(addprefix flow/common/,cts_before.tcl cts_after.tcl final_before.tcl report_timing.tcl write_views.tcl)
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(LAYOUT_SCRIPTS))
 
 # Partition views that a level reads count by content, as they are rebuilt.
 VIEW_FILES := $(filter $(abspath build)/%,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS))
 
 SYNTH_SUM := $(call digest,$(CONFIG_FILES) $(RTL_FILES) $(SDC_FILES) $(VIEW_FILES) tools/synth.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
-FLOORPLAN_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(VIEW_FILES) $(BUILD)/synth/synth.v,$(DONT_USE_CELLS))
-SCAN_SUM := $(call digest,$(CONFIG_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_floorplan.odb,)
-PLACE_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/2_5_scan.odb,$(DONT_USE_CELLS))
+FLOORPLAN_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(PLACE_SCRIPTS) $(VIEW_FILES) $(BUILD)/synth/synth.v,$(DONT_USE_CELLS))
+SCAN_SUM := $(call digest,$(CONFIG_FILES) $(PLACE_SCRIPTS) $(BUILD)/2_floorplan.odb,)
+PLACE_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(PLACE_SCRIPTS) $(BUILD)/2_5_scan.odb,$(DONT_USE_CELLS))
 VIEWS_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/3_place.odb,$(LIB_FILES))
+CTS_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/3_place.odb,$(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS))
+ROUTE_SUM := $(call digest,$(CONFIG_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/4_cts.odb,$(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS))
+FINAL_SUM := $(call digest,$(CONFIG_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/5_route.odb $(ADDITIONAL_GDS),)
+FINAL_VIEWS_SUM := $(call digest,$(CONFIG_FILES) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BUILD)/6_final.odb,$(LIB_FILES))
 
 # The stock flow runs in an empty environment, so that only its own
 # variables and the ones named here reach it.
@@ -62,6 +70,26 @@ ORFS := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
 	SKIP_REPORT_METRICS=1 \
 	PRE_REPAIR_TIMING_POST_PLACE_TCL=$(abspath tools/repair_settings.tcl)
 
+# The tree builder spends skew on data paths unless it is bounded, and a
+# port register then stood 78 ps off the clock's mean arrival, where
+# sign-off allows 30 ps. The builder's own limit holds all skew to 25 ps.
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 25
+
+# From the clock tree on, the flow times and repairs at the slow and fast
+# corners together. The constraints are read again after the tree from
+# their own file, as the flow's copy is a snapshot.
+ORFS_ROUTE := $(ORFS) \
+	CORNERS='slow fast' \
+	SLOW_LIB_FILES='$(call unique,$(ROUTE_SLOW_LIBS))' \
+	FAST_LIB_FILES='$(call unique,$(ROUTE_FAST_LIBS))' \
+	FLOW_SDC=$(abspath $(SDC_FILE)) \
+	SKIP_CTS_REPAIR_TIMING=1 \
+	CTS_ARGS='$(CTS_ARGS)' \
+	PRE_CTS_TCL=$(COMMON_DIR)/cts_before.tcl \
+	POST_CTS_TCL=$(COMMON_DIR)/cts_after.tcl \
+	PRE_FINAL_REPORT_TCL=$(COMMON_DIR)/final_before.tcl
+
+
 # One layout session of our own: read a database, run a script, write results.
 define session
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
@@ -71,7 +99,7 @@ define session
 	  $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
 
-.PHONY: synth floorplan scan place views stage-synth stage-floorplan stage-scan stage-place stage-views clean
+.PHONY: synth floorplan scan place views cts route final final-views stage-synth stage-floorplan stage-scan stage-place stage-views stage-cts stage-route stage-final stage-final-views clean
 
 # STAGES
 synth:
@@ -89,11 +117,27 @@ place: scan
 views: place
 	@$(MAKE) --no-print-directory stage-views LEVEL=$(LEVEL)
 
+cts: place
+	@$(MAKE) --no-print-directory stage-cts LEVEL=$(LEVEL)
+
+route: cts
+	@$(MAKE) --no-print-directory stage-route LEVEL=$(LEVEL)
+
+final: route
+	@$(MAKE) --no-print-directory stage-final LEVEL=$(LEVEL)
+
+final-views: final
+	@$(MAKE) --no-print-directory stage-final-views LEVEL=$(LEVEL)
+
 stage-synth: $(BUILD)/.synth-$(SYNTH_SUM)
 stage-floorplan: $(BUILD)/.floorplan-$(FLOORPLAN_SUM)
 stage-scan: $(BUILD)/.scan-$(SCAN_SUM)
 stage-place: $(BUILD)/.place-$(PLACE_SUM)
 stage-views: $(BUILD)/.views-$(VIEWS_SUM)
+stage-cts: $(BUILD)/.cts-$(CTS_SUM)
+stage-route: $(BUILD)/.route-$(ROUTE_SUM)
+stage-final: $(BUILD)/.final-$(FINAL_SUM)
+stage-final-views: $(BUILD)/.final-views-$(FINAL_VIEWS_SUM)
 
 # SYNTHESIS
 $(BUILD)/.synth-$(SYNTH_SUM):
@@ -169,6 +213,69 @@ $(BUILD)/.views-$(VIEWS_SUM):
 	$(call view_session,slow)
 	$(call view_session,fast)
 	$(call view_session,typical)
+	@grep -hE "^views:" $(VIEW_DIR)/*.log
+	@touch $@
+
+# CLOCK TREE
+# The stock flow takes the placed database under its own name.
+$(BUILD)/.cts-$(CTS_SUM):
+	@echo "$(LEVEL): clock tree"
+	@rm -f $(BUILD)/.cts-*
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(BUILD)/3_place.odb $(RESULTS)/3_place.odb
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_1_cts.odb $(BUILD)/4_cts.odb
+	$(call timing_reports,4_cts,cts)
+	@touch $@
+
+# ROUTING
+$(BUILD)/.route-$(ROUTE_SUM):
+	@echo "$(LEVEL): routing"
+	@rm -f $(BUILD)/.route-*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(BUILD)/4_cts.odb $(RESULTS)/4_cts.odb
+	$(ORFS_ROUTE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/5_route.odb
+	@grep -hE "^\[INFO (GRT-0096|DRT-0199)\]|[Tt]otal number of violations|overflow" $(BUILD)/logs/asap7/$(LEVEL)/base/5_*.log | tail -n 6 || true
+	@touch $@
+
+# FINAL
+# Density fill, the final database, netlist and DEF, and the GDS.
+$(BUILD)/.final-$(FINAL_SUM):
+	@echo "$(LEVEL): final"
+	@rm -f $(BUILD)/.final-*
+	rm -f $(RESULTS)/6_*
+	cp $(BUILD)/5_route.odb $(RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/6_final.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/6_final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/6_final.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
+	$(call timing_reports,6_final,final)
+	@touch $@
+
+# Timing of a stage at each corner, each in a session of its own.
+define timing_reports
+	$(call session,$(COMMON_DIR)/report_timing.tcl,$(BUILD)/$(1).slow.log,DB_FILE=$(BUILD)/$(1).odb SDC_FILE=$(abspath $(SDC_FILE)) TIMING_STAGE=$(2) LIB_FILES='$(call unique,$(ROUTE_SLOW_LIBS))' REPORT_FILE=$(abspath $(BUILD)/$(1).slow.rpt))
+	$(call session,$(COMMON_DIR)/report_timing.tcl,$(BUILD)/$(1).fast.log,DB_FILE=$(BUILD)/$(1).odb SDC_FILE=$(abspath $(SDC_FILE)) TIMING_STAGE=$(2) LIB_FILES='$(call unique,$(ROUTE_FAST_LIBS))' REPORT_FILE=$(abspath $(BUILD)/$(1).fast.rpt))
+	@echo "slow: $$(grep -E '^(worst_setup|worst_hold|tns)' $(BUILD)/$(1).slow.rpt | tr '\n' ' ')"
+	@echo "fast: $$(grep -E '^(worst_setup|worst_hold|tns)' $(BUILD)/$(1).fast.rpt | tr '\n' ' ')"
+endef
+
+# VIEWS OF THE ROUTED BLOCK
+define final_view_session
+	$(call session,$(COMMON_DIR)/write_views.tcl,$(VIEW_DIR)/$(1).log,DB_FILE=$(BUILD)/6_final.odb SDC_FILE=$(abspath $(SDC_FILE)) VIEW_STAGE=final VIEW_CORNER=$(1) VIEW_LIBS='$(call unique,$(VIEW_LIBS_$(1)))' VIEW_DIR=$(VIEW_DIR)) \
+	  || { tail -5 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/.final-views-$(FINAL_VIEWS_SUM):
+	@echo "$(LEVEL): timing views of the routed block"
+	@rm -f $(BUILD)/.final-views-* $(BUILD)/.views-*
+	@mkdir -p $(VIEW_DIR)
+	$(call final_view_session,slow)
+	$(call final_view_session,fast)
+	$(call final_view_session,typical)
 	@grep -hE "^views:" $(VIEW_DIR)/*.log
 	@touch $@
 

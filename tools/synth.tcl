@@ -31,7 +31,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # measures them, so the depth of the clock tree is not charged to ports.
 set_layout_estimate -figures {latency 0}
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # REPORTS
 report_results > $out/synth_results.txt
