@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-level=${1:?usage: tools/eqcheck/run.sh LEVEL [NETLIST]}
+level=${1:?usage: tools/equivalence/run.sh LEVEL [NETLIST]}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$repo"
 netlist=${2:-build/$level/6_final.v}
@@ -26,7 +26,7 @@ work=$(cd -P "${EQ_DIR:-build/eq/$level}" && pwd)
 rm -rf "$work/in" "$work"/job.yaml "$work"/eq.*
 mkdir -p "$work/in"
 
-settings=$(make -s --no-print-directory -f tools/eqcheck/vars.mk LEVEL="$level" eq-vars) || fail "settings of $level"
+settings=$(make -s --no-print-directory -f tools/equivalence/vars.mk LEVEL="$level" eq-vars) || fail "settings of $level"
 eval "$settings"
 [ "$DESIGN_NAME" = "$level" ] || fail "flow/$level/config.mk names $DESIGN_NAME"
 
@@ -48,7 +48,7 @@ gatesyn ref --top "$level" -I rtl -y rtl "${lib_args[@]}" "${box_args[@]}" \
   $VERILOG_FILES > "$work/eq.ref.log" 2>&1 || fail "reference not written, see $work/eq.ref.log"
 
 # NETLIST COPY
-python3 tools/eqcheck/prepare.py netlist --netlist "$netlist" --output "$work/in/net.v" \
+python3 tools/equivalence/prepare.py netlist --netlist "$netlist" --output "$work/in/net.v" \
   --remove-port scan_out > "$work/eq.netlist.log" 2>&1 || fail "netlist copy, see $work/eq.netlist.log"
 
 # SYNTHESIS STAGES
@@ -58,7 +58,7 @@ if [ -d "build/$level/synth/stages" ]; then
   cp -r "build/$level/synth/stages" "$work/in/stages"
   echo "stages of the flow's synthesis, build/$level/synth/stages" > "$work/eq.stages.log"
 else
-  make -s --no-print-directory -f tools/eqcheck/vars.mk LEVEL="$level" THREADS="$threads" \
+  make -s --no-print-directory -f tools/equivalence/vars.mk LEVEL="$level" THREADS="$threads" \
     EQ_SYNTH_DIR="$work/synth" eq-synth || fail "synthesis for the stages, see $work/synth/synth.log"
   cp -r "$work/synth/stages" "$work/in/stages"
   if cmp -s "$work/synth/synth.v" "build/$level/synth/synth.v"; then
@@ -69,7 +69,7 @@ else
 fi
 
 # JOB
-python3 tools/eqcheck/prepare.py job --design "designs/$level.json" --top "$level" \
+python3 tools/equivalence/prepare.py job --design "designs/$level.json" --top "$level" \
   --findings "$work/in/findings.txt" --reference in/ref.v --candidate in/net.v \
   "${lib_args[@]}" --constant scan_en --constant test_mode --hints in/stages \
   --threads "$threads" --budget "$budget" --report eq.report.json --log eq.detail.log \

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-level=${1:?usage: tools/eqcheck/bad_case.sh LEVEL [NETLIST]}
+level=${1:?usage: tools/equivalence/bad_case.sh LEVEL [NETLIST]}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$repo"
 netlist=${2:-build/$level/6_final.v}
@@ -9,11 +9,11 @@ bad=build/eq/bad/$level
 mkdir -p "$bad"
 
 # One AND2 before a flop becomes an OR2, which the proof must refuse.
-python3 tools/eqcheck/prepare.py mutate --netlist "$netlist" --output "$bad/netlist_bad.v" > "$bad/change.txt" 2>&1 \
+python3 tools/equivalence/prepare.py mutate --netlist "$netlist" --output "$bad/netlist_bad.v" > "$bad/change.txt" 2>&1 \
   || { echo "bad case $level: FAIL (no gate changed, see $bad/change.txt)"; exit 1; }
 cat "$bad/change.txt"
 
-if EQ_DIR="$bad/run" tools/eqcheck/run.sh "$level" "$bad/netlist_bad.v"; then
+if EQ_DIR="$bad/run" tools/equivalence/run.sh "$level" "$bad/netlist_bad.v"; then
   echo "bad case $level: FAIL (the changed netlist was proved equal)"
   exit 1
 fi
