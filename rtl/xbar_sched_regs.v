@@ -84,11 +84,19 @@ module xbar_sched_regs (
   end
 
   // TX_CREDIT
+  // Entries are found by compare, not by a computed part-select, which one
+  // netlist reader took at a negative offset.
+  wire [7:0] entry = port * NUM_VC + vc;
+  integer e;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       limit <= {128*NUM_VC{1'b0}};
     end else if (access && access_write && at_credit && vc_exists) begin
-      limit[8*(port*NUM_VC + {30'd0, vc}) +: 8] <= access_data;
+      for (e = 0; e < 16*NUM_VC; e = e + 1) begin
+        if (entry == e[7:0])
+          limit[8*e +: 8] <= access_data;
+      end
     end
   end
 
@@ -97,10 +105,12 @@ module xbar_sched_regs (
 
   always @* begin
     read_data = 32'd0;
-    if (at_credit && vc_exists)
-      read_data[7:0] = limit[8*(port*NUM_VC + {30'd0, vc}) +: 8];
-    if (at_outstanding && vc_exists)
-      read_data[7:0] = outstanding[8*(port*NUM_VC + {30'd0, vc}) +: 8];
+    for (e = 0; e < 16*NUM_VC; e = e + 1) begin
+      if (entry == e[7:0] && at_credit && vc_exists)
+        read_data[7:0] = limit[8*e +: 8];
+      if (entry == e[7:0] && at_outstanding && vc_exists)
+        read_data[7:0] = outstanding[8*e +: 8];
+    end
     if (at_credit_error)
       read_data[15:0] = credit_error_count[16*access_addr[3:0] +: 16];
     if (at_withheld)
