@@ -1,9 +1,9 @@
-# Floorplan and scan targets of one level, held against its placed DEF and
-# its flow settings. Run in OpenROAD from the project's root:
-#   LEVEL=xbar_top DEF_FILE=build/xbar_top/3_place.def openroad -exit scripts/check_floorplan.tcl
-# CONFIG_FILE (default flow/LEVEL/config.mk) gives the settings, and the
-# LEFs are those that the settings name. Every rule prints PASS or FAIL, and
-# the run exits 1 on any failure or on anything that it cannot read.
+# Floorplan and scan targets of one level, held against its placed or routed
+# DEF and its flow settings. Run in OpenROAD from the project's root:
+#   LEVEL=xbar_top DEF_FILE=build/xbar_top/6_final.def openroad -exit scripts/check_floorplan.tcl
+# CONFIG_FILE (default flow/LEVEL/config.mk) gives the settings. Every rule
+# prints PASS or FAIL, and the run exits 1 on any failure or on anything that
+# it cannot read.
 
 # TARGETS
 # Utilization is cell area (taps and fill aside) over the core less macros
@@ -17,6 +17,7 @@ set targets {
 }
 set utilization_below 0.03
 set utilization_above 0.10
+set max_slvt_share 0.25
 set max_chain 2000
 
 set failures 0
@@ -49,7 +50,10 @@ set config_file [expr {[info exists ::env(CONFIG_FILE)] ? $::env(CONFIG_FILE) : 
 
 # SETTINGS
 # Plain assignments of the level's config.mk, with $(NAME) and $(abspath X)
-# expanded from earlier lines, the environment and the platform's folder.
+# expanded from earlier lines, the environment and the platform's folder. As
+# in make, the environment wins over ?=. A setting that refers to a variable
+# of the platform's own config.mk is left unread, and fails only where a rule
+# needs it.
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set settings [dict create PLATFORM_DIR $flow_home/platforms/asap7 FLOW_DIR [file normalize flow/$level] \
   COMMON_DIR [file normalize flow/common]]
@@ -64,7 +68,7 @@ proc expand {text} {
     } elseif {[info exists ::env($name)]} {
       set value $::env($name)
     } else {
-      give_up "setting refers to \$($name), which is not defined"
+      return -code error "refers to \$($name), which is not defined"
     }
     set text [string map [list $whole $value] $text]
   }
@@ -74,6 +78,7 @@ if {[catch {open $config_file} config]} {
   give_up "cannot read $config_file"
 }
 set pending ""
+set unread {}
 while {[gets $config line] >= 0} {
   if {[string index $line end] eq "\\"} {
     append pending [string range $line 0 end-1] " "
@@ -82,17 +87,29 @@ while {[gets $config line] >= 0} {
   set line "$pending$line"
   set pending ""
   if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*(\?|\+)?=\s*(.*?)\s*$} $line -> name kind value]} {
-    set value [expand $value]
     if {$kind eq "?" && [dict exists $settings $name]} {
+      continue
+    }
+    if {$kind eq "?" && [info exists ::env($name)]} {
+      set value $::env($name)
+    } elseif {[catch {expand $value} value]} {
+      dict set unread $name $value
+      dict unset settings $name
       continue
     }
     if {$kind eq "+" && [dict exists $settings $name]} {
       set value "[dict get $settings $name] $value"
     }
     dict set settings $name $value
+    dict unset unread $name
   }
 }
 close $config
+foreach name {MAX_ROUTING_LAYER DIE_AREA CORE_AREA ADDITIONAL_LEFS SCAN_KEEP} {
+  if {[dict exists $unread $name]} {
+    give_up "$name in $config_file [dict get $unread $name]"
+  }
+}
 foreach name {MAX_ROUTING_LAYER DIE_AREA CORE_AREA} {
   if {![dict exists $settings $name]} {
     give_up "$config_file sets no $name"
@@ -100,11 +117,12 @@ foreach name {MAX_ROUTING_LAYER DIE_AREA CORE_AREA} {
 }
 
 # DESIGN
+# Every flavour's cells are read, whatever ASAP7_USE_VT says, so that a cell
+# of a flavour that the flow was not given is counted rather than unread.
 set platform [dict get $settings PLATFORM_DIR]
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-set flavours [expr {[dict exists $settings ASAP7_USE_VT] ? [dict get $settings ASAP7_USE_VT] : "RVT"}]
-foreach flavour $flavours {
-  lappend lefs $platform/lef/asap7sc7p5t_28_[string index $flavour 0][expr {$flavour eq "SLVT" ? "L" : ""}]_1x_220121a.lef
+foreach flavour {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 if {[dict exists $settings ADDITIONAL_LEFS]} {
   lappend lefs {*}[dict get $settings ADDITIONAL_LEFS]
@@ -166,17 +184,29 @@ if {$supply_layer ne ""} {
 }
 
 # UTILIZATION
+# Taps, fill and decap cells (LEF classes CORE WELLTAP and CORE SPACER) are
+# left out, so a routed layout with its fill counts as the placed one did.
+proc is_filler {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
 set cell_area 0
 set macro_area 0
 set macros {}
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  } elseif {![is_filler $master]} {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 set blocked 0
@@ -195,6 +225,15 @@ if {$goal ne ""} {
       [expr {100 * $goal}] [expr {100 * ($goal - $utilization_below)}] [expr {100 * ($goal + $utilization_above)}]]
 } else {
   puts [format "INFO utilization: %.1f%% of %.0f um2, no target at this level" [expr {100 * $utilization}] [expr {$free / $dbu / $dbu}]]
+}
+
+# SLVT SHARE
+if {$cells == 0} {
+  verdict 0 slvt_share "no standard cells to count"
+} else {
+  set share [expr {double($slvt_cells) / $cells}]
+  verdict [expr {$share <= $max_slvt_share}] slvt_share \
+    [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt_cells $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
 }
 
 # PIN SIDES
@@ -386,7 +425,91 @@ if {$level eq "xbar_top"} {
   proc on_chip_track {box} {
     return [on_chip_span [$box xMin] [$box xMax]]
   }
+
+  # Boxes of a routed signal net on one layer: segments, the layer's part of
+  # each via, and patches. The path iterator skips patches, so they are taken
+  # from the decoder (layer and point) and the wire's raw operands (offsets).
+  set wire_decoder [odb::dbWireDecoder]
+  set wire_iterator [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set wire_path_shape [odb::dbWirePathShape]
+  proc wire_boxes {net layer_name} {
+    global wire_decoder wire_iterator wire_path wire_path_shape
+    set wire [$net getWire]
+    $wire_decoder begin $wire
+    set x 0
+    set y 0
+    set touched 0
+    set patches {}
+    set patch_count 0
+    while {[set op [$wire_decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$wire_decoder getPoint] x y
+      }
+      if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$wire_decoder getVia] : [$wire_decoder getTechVia]}]
+        if {$layer_name in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+          set touched 1
+        }
+      }
+      set layer [$wire_decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+        set touched 1
+        if {$op == $odb::dbWireDecoder_RECT} {
+          dict set patches $patch_count [list $x $y]
+        }
+      }
+      if {$op == $odb::dbWireDecoder_RECT} {
+        incr patch_count
+      }
+    }
+    if {!$touched} {
+      return {}
+    }
+
+    set boxes {}
+    set patch_index 0
+    for {set index 0} {$index < [$wire length] && [dict size $patches]} {incr index} {
+      if {([$wire getOpcode $index] & 31) != 14} {
+        continue
+      }
+      if {[dict exists $patches $patch_index]} {
+        lassign [dict get $patches $patch_index] x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        lappend boxes [list patch [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+      }
+      incr patch_index
+    }
+    if {[dict size $patches] && $patch_index != $patch_count} {
+      give_up "[$net getName] has $patch_count patches, of which $patch_index were found in its wire"
+    }
+
+    $wire_iterator begin $wire
+    while {[$wire_iterator getNextPath $wire_path]} {
+      while {[$wire_iterator getNextShape $wire_path_shape]} {
+        set shape [$wire_path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] via_x via_y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+              lappend boxes [list via [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    return $boxes
+  }
+
   set hits {}
+  set routed_nets 0
+  set signal_shapes 0
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -408,7 +531,14 @@ if {$level eq "xbar_top"} {
       }
     }
     if {[$net getWire] ne "NULL"} {
-      lappend hits "[$net getName] has signal wiring, which this check cannot read yet"
+      incr routed_nets
+      foreach box [wire_boxes $net M7] {
+        incr signal_shapes
+        lassign $box kind low_x low_y high_x high_y
+        if {[on_chip_span $low_x $high_x]} {
+          lappend hits "[$net getName] $kind at [um $low_x]"
+        }
+      }
     }
   }
   foreach bterm [$block getBTerms] {
@@ -420,7 +550,8 @@ if {$level eq "xbar_top"} {
       }
     }
   }
-  verdict [expr {![llength $hits]}] chip_tracks "[llength $hits] top shapes on the chip's M7 tracks [lrange $hits 0 2]"
+  verdict [expr {![llength $hits]}] chip_tracks \
+    "[llength $hits] top shapes on the chip's M7 tracks, $signal_shapes M7 shapes read from $routed_nets routed nets [lrange $hits 0 2]"
 }
 
 # SCAN CHAINS

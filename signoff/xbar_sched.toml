@@ -1,6 +1,27 @@
 include = "signoff/xbar_sched.limits.toml"
 design = "designs/xbar_sched.json"
 
+# LAYOUT
+# The flow's own synthesis netlist and its final routed layout (make final).
+[files]
+synth = "build/xbar_sched/synth/synth.v"
+def = "build/xbar_sched/6_final.def"
+gds = "build/xbar_sched/6_final.gds"
+
+# The top's bench, which tests the scheduler where it stands, builds the
+# slices and their memories too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xbar_sched.func.sdc"]
@@ -40,3 +61,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "the scheduler's writable registers (TX_CREDIT) are 8 bits wide, and the register bus is 32"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scheduler has no clock gate, so test mode changes nothing in it; the port stays for a uniform scan interface"

@@ -1,6 +1,13 @@
 include = "signoff/xbar_slice.limits.toml"
 design = "designs/xbar_slice.json"
 
+# LAYOUT
+# The flow's own synthesis netlist and its final routed layout (make final).
+[files]
+synth = "build/xbar_slice/synth/synth.v"
+def = "build/xbar_slice/6_final.def"
+gds = "build/xbar_slice/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xbar_slice.func.sdc"]
@@ -64,3 +71,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[8]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]"]
+reason = "the slice's writable fields are 8 bits wide except the route entry's valid bit, bit 31"
+
+[[allow]]
+what = "unread_input"
+names = ["xi_cell[65]", "xi_cell[71]", "xi_cell[137]", "xi_cell[143]", "xi_cell[209]", "xi_cell[215]", "xi_cell[281]", "xi_cell[287]"]
+reason = "of each port's cell word the egress reads neither sof (bit 65) nor the spare bit 71 (specification, Cell word)"

@@ -2,9 +2,22 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DB_FILE)
+
+# After the tree the constraints propagate the clocks and count port
+# budgets from their mean arrival. A routed layout is extracted.
+set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "place"}]
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(DB_FILE)].[file rootname [file tail [info script]]].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT_FILE)
 set worst [worst_slack -max]

@@ -204,9 +204,10 @@ while {[llength $loads] > $fanout} {
   set next {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set name "scan_en_tree_${level}_[llength $next]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A netlist reader refuses a cell and a net of one name.
+    set name "${level}_[llength $next]"
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_$name"]
+    set net [odb::dbNet_create $block "scan_en_tree_$name"]
     set sum_x 0
     set sum_y 0
     foreach iterm $group {

@@ -4,10 +4,20 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(DB_FILE)
 
 # The driving cell of the SDC would be counted into every arc of the model.
+# Views of a routed block carry its tree and extracted wires.
 set no_port_driver 1
+set routed [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "final"}]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(DB_FILE)].[file rootname [file tail [info script]]].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)

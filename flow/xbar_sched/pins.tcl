@@ -1,6 +1,7 @@
 # PIN PLAN
 # Requests, grants and credits of slice k use bits 4k to 4k+3 of the
-# per-port vectors and bits 256k to 256k+255 of the request vectors. Slices 0
+# per-port vectors and bits wk to wk+w-1 of the request vectors, where w,
+# 64 NUM_VC, is read off the netlist's req_wait port. Slices 0
 # and 2 sit west of the column and slices 1 and 3 east, with 0 and 1 south.
 # Crossbar selects of outputs 0 to 7 leave south and of 8 to 15 north.
 
@@ -12,11 +13,24 @@ proc bus_bits {name from to} {
   return $bits
 }
 
+proc request_width {} {
+  set block [ord::get_db_block]
+  set bits 0
+  while {[$block findBTerm "req_wait\[$bits\]"] ne "NULL"} {
+    incr bits
+  }
+  if {$bits == 0 || $bits % 64 != 0} {
+    utl::error FLW 901 "req_wait has $bits bits, expected 64 NUM_VC per slice times 4"
+  }
+  return [expr {$bits / 4}]
+}
+
 proc slice_pins {slice} {
   set pins {}
-  set low [expr {256 * $slice}]
+  set width [request_width]
+  set low [expr {$width * $slice}]
   foreach name {req_wait req_two req_one} {
-    lappend pins {*}[bus_bits $name $low [expr {$low + 255}]]
+    lappend pins {*}[bus_bits $name $low [expr {$low + $width - 1}]]
   }
   set port [expr {4 * $slice}]
   foreach name {req_last gnt_valid gnt_discard gnt_empty crd_cell_free crd_read_start crd_frame_free crd_port_en crd_port_rst crd_port_idle crd_out_en} {
@@ -93,9 +107,11 @@ lappend control_pins {*}[bus_bits scan_in 0 [expr {$chains - 1}]] {*}[bus_bits s
 set control_half 3.0
 place_edge_pins west 1.0 [expr {$middle - $control_half}] M4 [slice_pins 0]
 place_edge_pins west [expr {$middle - $control_half}] [expr {$middle + $control_half}] M4 $control_pins
-place_edge_pins west [expr {$middle + $control_half}] [expr {$height - 1.0}] M4 [slice_pins 2]
+# The north slices are mirrored about x at the top, so their pins come in
+# the other order.
+place_edge_pins west [expr {$middle + $control_half}] [expr {$height - 1.0}] M4 [lreverse [slice_pins 2]]
 place_edge_pins east 1.0 [expr {$middle - $control_half}] M4 [slice_pins 1]
-place_edge_pins east [expr {$middle + $control_half}] [expr {$height - 1.0}] M4 [slice_pins 3]
+place_edge_pins east [expr {$middle + $control_half}] [expr {$height - 1.0}] M4 [lreverse [slice_pins 3]]
 
 # CROSSBAR SIDES
 place_edge_pins south 2.0 [expr {$width - 2.0}] M5 [xsel_pins 0]

@@ -18,11 +18,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# 13,915 um2 of cells at synthesis (NUM_VC = 4), at 62% of the core less the
-# 25,352 um2 of macros. The height is set by the bank stacks, so the width
-# follows the cell area.
-export DIE_AREA = 0 0 259.686 185.76
-export CORE_AREA = 0.432 0.540 259.254 185.220
+# 9,202 um2 of cells at synthesis (NUM_VC = 2), at 62% of the core less the
+# 25,351 um2 of macros. The height is set by the bank stacks, so the width
+# follows the cell area: four port columns of 49.41 um and a 20 um strip
+# (4,031 sites).
+export DIE_AREA = 0 0 218.538 185.76
+export CORE_AREA = 0.432 0.540 218.106 185.220
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
@@ -32,8 +33,11 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 # Logic channel between a port's two bank stacks, in um, and the pattern
 # that finds a macro's port in its top-level instance name.
-export SLICE_CHANNEL = 20.0
+export SLICE_CHANNEL = 16.0
 export SLICE_PORT_PATTERN = ^[^.]*?([0-9]+)
+# Height of the east edge, below its top, that faces the scheduler's half
+# at the top: half the scheduler's 94.77 um less its control pins.
+export SLICE_SCHED_SPAN = 43.0
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -42,3 +46,12 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# CLOCK TREE AND ROUTING
+# Timed and repaired at the slow and fast corners from the tree on. The
+# memories have a typical view only, used at both.
+ROUTE_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ROUTE_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

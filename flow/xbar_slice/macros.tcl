@@ -74,6 +74,11 @@ lassign [size_of [lindex [dict get $banks [lindex $ports 0]] 0]] bank_width bank
 set channel $::env(SLICE_CHANNEL)
 set column_width [snap [expr {2 * $bank_width + $channel}] 0.054]
 set stack_top [snap [expr {$core_top - $bank_height}] 0.048]
+# The banks of a stack stand apart by twelve M4 tracks, because wires to the
+# top pins of the lower bank broke the spacing to the upper one when they
+# abutted.
+set stack_gap 0.576
+set lower_bank [expr {$stack_top - $bank_height - $stack_gap}]
 
 # PORT COLUMNS
 # Each column holds the port's banks as two stacks that face the logic
@@ -84,9 +89,9 @@ foreach port $ports {
   set right [expr {$left + $column_width - $bank_width}]
   lassign [dict get $banks $port] bank0 bank1 bank2 bank3
   put $bank0 $left $stack_top MY
-  put $bank1 $left [expr {$stack_top - $bank_height}] MY
+  put $bank1 $left $lower_bank MY
   put $bank2 $right $stack_top R0
-  put $bank3 $right [expr {$stack_top - $bank_height}] R0
+  put $bank3 $right $lower_bank R0
 
   set link [dict get $links $port]
   lassign [size_of $link] link_width link_height
@@ -94,7 +99,7 @@ foreach port $ports {
   put $link $middle [snap [expr {$core_top - $link_height}] 0.048] R0
 
   set fifo [dict get $fifos $port]
-  put $fifo $middle [expr {$stack_top - $bank_height}] R0
+  put $fifo $middle $lower_bank R0
 }
 
 # INNER STRIP
@@ -104,4 +109,4 @@ set route_table [lindex $route_tables 0]
 lassign [size_of $route_table] route_width route_height
 put $route_table [expr {$core_left + 4 * $column_width}] [snap [expr {$core_top - $route_height}] 0.048] MY
 
-puts "macros: column width $column_width um, strip [expr {[$core xMax] / double($dbu) - $core_left - 4 * $column_width}] um, band [expr {$stack_top - $bank_height - $core_bottom}] um"
+puts "macros: column width $column_width um, strip [expr {[$core xMax] / double($dbu) - $core_left - 4 * $column_width}] um, band [expr {$lower_bank - $core_bottom}] um"

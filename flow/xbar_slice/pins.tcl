@@ -86,21 +86,37 @@ foreach port {0 1 2 3} {
 spread $names east 1.0 $crossbar_top M4
 
 # SCHEDULER, REGISTER BUS AND SCAN
+# A port's requests are 16 NUM_VC bits, read off the netlist.
+set request_bits 0
+while {[$block findBTerm "sch_req_wait\[$request_bits\]"] ne "NULL"} {
+  incr request_bits
+}
+if {$request_bits == 0 || $request_bits % 64 != 0} {
+  utl::error FLW 902 "sch_req_wait has $request_bits bits, expected 16 NUM_VC per port times 4"
+}
+
+# The scheduler's pins face the top of the slice's east edge, in the
+# scheduler's own order, so that no net between them runs along the trunk
+# bands. The mirrored slices at the top see the same order reversed, which
+# the scheduler's pin plan follows.
 set names {}
-foreach port {0 1 2 3} {
-  set low [expr {64 * $port}]
-  lappend names {*}[bits sch_req_wait $low [expr {$low + 63}]]
-  lappend names {*}[bits sch_req_two $low [expr {$low + 63}]]
-  lappend names {*}[bits sch_req_one $low [expr {$low + 63}]]
-  foreach name {sch_req_last sch_gnt_valid sch_gnt_discard sch_gnt_empty sch_cell_free sch_read_start sch_frame_free sch_port_en sch_port_rst sch_port_idle} {
-    lappend names "$name\[$port\]"
-  }
-  lappend names {*}[bits sch_gnt_out [expr {4 * $port}] [expr {4 * $port + 3}]]
-  foreach name {sch_gnt_vc sch_cell_vc sch_start_vc sch_frame_vc} {
-    lappend names {*}[bits $name [expr {2 * $port}] [expr {2 * $port + 1}]]
-  }
+foreach name {sch_req_wait sch_req_two sch_req_one} {
+  lappend names {*}[bits $name 0 [expr {$request_bits - 1}]]
+}
+foreach name {sch_req_last sch_gnt_valid sch_gnt_discard sch_gnt_empty sch_cell_free sch_read_start sch_frame_free sch_port_en sch_port_rst sch_port_idle} {
+  lappend names {*}[bits $name 0 3]
 }
 lappend names {*}[bits sch_out_en 0 15]
+lappend names {*}[bits sch_gnt_out 0 15]
+foreach name {sch_gnt_vc sch_cell_vc sch_start_vc sch_frame_vc} {
+  lappend names {*}[bits $name 0 7]
+}
+set sched_top [expr {$die_top - 1.6}]
+set sched_bottom [expr {$sched_top - $::env(SLICE_SCHED_SPAN)}]
+spread $names east $sched_bottom $sched_top M4
+
+# The register bus, reset and scan take the rest of the edge.
+set names {}
 lappend names rst_n rb_req rb_write rb_ack rb_error
 lappend names {*}[bits rb_addr 0 11]
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -110,7 +126,7 @@ lappend names scan_en test_mode
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-spread $names east [expr {$crossbar_top + 1.0}] [expr {$die_top - 3.0}] M4
+spread $names east [expr {$crossbar_top + 1.0}] [expr {$sched_bottom - 1.0}] M4
 
 # CLOCK
 # The clock enters at the north-east corner, the one nearest the die centre.

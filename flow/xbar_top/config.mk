@@ -17,13 +17,13 @@ export ADDITIONAL_LEFS = $(SLICE_VIEWS)/xbar_slice.lef $(SCHED_VIEWS)/xbar_sched
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_sched_slow.lib
 
 # FLOORPLAN
-# 629.208 x 401.49 um: two 259.686 um slices and a 99.036 um column across,
-# with a 10.8 um west channel (11,652 sites), and two 185.76 um slices and
+# 547.128 x 401.49 um: two 218.538 um slices and a 99.252 um column across,
+# with a 10.8 um west channel (10,132 sites), and two 185.76 um slices and
 # three 9.99 um channels up (1,487 rows). The width is 0.024 um past a
 # multiple of the 0.048 um M5 pitch, so that the MAC pins of the slices
 # mirrored about y land on the top's tracks.
-export DIE_AREA = 0 0 629.208 401.49
-export CORE_AREA = 0 0 629.208 401.49
+export DIE_AREA = 0 0 547.128 401.49
+export CORE_AREA = 0 0 547.128 401.49
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
@@ -33,6 +33,7 @@ export MACRO_ROWS_HALO_Y = 0.5
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/chip_tracks.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -54,3 +55,21 @@ export SCAN_KEEP = u_reset_ctrl.u_core_sync.* u_reset_ctrl.u_reg_sync.* \
                    u_reset_ctrl.u_core_to_reg.* u_reset_ctrl.u_reg_to_core.* \
                    u_reg_bridge.u_req_sync.* u_reg_bridge.u_ack_sync.*
 export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_reg
+
+# CLOCK TREE AND ROUTING
+# Timed and repaired at the slow and fast corners from the tree on, with
+# each partition's view of that corner.
+ROUTE_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_sched_slow.lib
+ROUTE_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xbar_slice_fast.lib $(SCHED_VIEWS)/xbar_sched_fast.lib
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+# Repair at global route met the skew between the top's registers and the
+# partitions' with 8,935 hold buffers, and routing then failed on congestion
+# (GRT-0232). Without it the top routes clean; its timing misses are listed
+# until the tree is balanced across the levels.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS
+export ADDITIONAL_GDS = $(abspath build/xbar_slice/6_final.gds) $(abspath build/xbar_sched/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*

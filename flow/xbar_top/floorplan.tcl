@@ -78,15 +78,6 @@ foreach row [$block getRows] {
   }
 }
 
-# CHIP M7 TRACKS
-# The chip routes over the whole die on every third M7 track, so the top
-# blocks a 32 nm strip over each of them.
-set m7 [[ord::get_db_tech] findLayer M7]
-set strip [expr {round(0.016 * $dbu)}]
-for {set x [expr {round(0.016 * $dbu)}]} {$x < [$die xMax]} {incr x [expr {round(0.192 * $dbu)}]} {
-  odb::dbObstruction_create $block $m7 [expr {$x - $strip}] [$die yMin] [expr {$x + $strip}] [$die yMax]
-}
-
 # PINS
 # A MAC or fabric pin sits on the die edge straight out from the slice pin
 # that its net reaches, on the nearest free M5 track. Register port, clocks,

@@ -5,4 +5,6 @@ foreach lef $::env(CASE_LEFS) {
 read_def $::env(CASE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set sched [[$block findInst u_sched] getBBox]
+if {[$block findInst u_sched] ne "NULL"} {
+  set sched [[$block findInst u_sched] getBBox]
+}

@@ -1,12 +1,17 @@
 #!/bin/bash
-# Bad inputs of the floorplan check and the track plan. Each must fail, with
-# its own message, for the case to pass. Run from the project's root after
-# the top's placement and the scheduler's.
+# Bad inputs of the floorplan check, the track plan and the IR sum. Each must
+# fail, with its own message, for the case to pass. Run from the project's
+# root after the placement of every level and the partitions' views.
 set -u
-work=build/check_cases
+work=${CASE_WORK:-build/check_cases}
 mkdir -p $work
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-export CASE_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef build/xbar_slice/views/xbar_slice.lef build/xbar_sched/views/xbar_sched.lef"
+slice_views=${SLICE_VIEWS:-build/xbar_slice/views}
+sched_views=${SCHED_VIEWS:-build/xbar_sched/views}
+export CASE_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $slice_views/xbar_slice.lef $sched_views/xbar_sched.lef"
+passed=0
 failed=0
 
 expect_failure() {
@@ -14,12 +19,27 @@ expect_failure() {
   shift 2
   if "$@" > $work/$name.log 2>&1; then
     echo "FAIL $name: the bad input passed"
-    failed=1
+    failed=$((failed + 1))
   elif ! grep -q -- "$pattern" $work/$name.log; then
     echo "FAIL $name: no '$pattern' in $work/$name.log"
-    failed=1
+    failed=$((failed + 1))
   else
     echo "PASS $name: $(grep -m1 -- "$pattern" $work/$name.log)"
+    passed=$((passed + 1))
+  fi
+}
+
+# A good input beside the bad ones, so that a check which always fails is
+# seen too.
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > $work/$name.log 2>&1; then
+    echo "PASS $name: passed as it should"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the good input failed, see $work/$name.log"
+    failed=$((failed + 1))
   fi
 }
 
@@ -27,24 +47,45 @@ make_case() {
   CASE_DEF=$1 CASE_OUT=$2 openroad -exit -no_splash $3 > $2.log 2>&1 || { echo "FAIL: $3 did not run"; exit 1; }
 }
 
+check() {
+  env LEVEL=$1 DEF_FILE=$2 openroad -exit -no_splash scripts/check_floorplan.tcl
+}
+
+# FLOORPLAN CHECK
 make_case build/xbar_top/3_place.def $work/cell_in_band.def tests/cases/floorplan_cell_in_band.tcl
-expect_failure cell_in_band "FAIL band_cells" \
-  env LEVEL=xbar_top DEF_FILE=$work/cell_in_band.def openroad -exit -no_splash scripts/check_floorplan.tcl
+expect_failure cell_in_band "FAIL band_cells" check xbar_top $work/cell_in_band.def
 
 make_case build/xbar_top/3_place.def $work/chip_track.def tests/cases/floorplan_chip_track.tcl
-expect_failure chip_track "FAIL chip_tracks" \
-  env LEVEL=xbar_top DEF_FILE=$work/chip_track.def openroad -exit -no_splash scripts/check_floorplan.tcl
+expect_failure chip_track "FAIL chip_tracks" check xbar_top $work/chip_track.def
+
+make_case build/xbar_top/3_place.def $work/routed_chip_track.def tests/cases/floorplan_routed_chip_track.tcl
+expect_failure routed_chip_track "FAIL chip_tracks: 3 top shapes" check xbar_top $work/routed_chip_track.def
 
 make_case build/xbar_top/3_place.def $work/chain_clock.def tests/cases/floorplan_chain_clock.tcl
-expect_failure chain_clock "FAIL chain_clocks" \
-  env LEVEL=xbar_top DEF_FILE=$work/chain_clock.def openroad -exit -no_splash scripts/check_floorplan.tcl
+expect_failure chain_clock "FAIL chain_clocks" check xbar_top $work/chain_clock.def
+
+make_case build/xbar_sched/3_place.def $work/slvt.def tests/cases/floorplan_slvt.tcl
+expect_failure slvt "FAIL slvt_share" check xbar_sched $work/slvt.def
 
 expect_failure sched_layers "FAIL layers" \
-  env LEVEL=xbar_sched DEF_FILE=build/xbar_sched/3_place.def CONFIG_FILE=tests/cases/xbar_sched_layers.mk \
+  env CONFIG_FILE=tests/cases/xbar_sched_layers.mk LEVEL=xbar_sched DEF_FILE=build/xbar_sched/3_place.def \
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# TRACK PLAN
 expect_failure narrow_band "above 60%" \
   env CASE_DEF=build/xbar_top/2_5_scan.def CASE_OUT=$work/narrow_band.rpt TRUNK_HALVES="u_xbar_south u_xbar_north" \
   openroad -exit -no_splash tests/cases/track_plan_narrow_band.tcl
 
-exit $failed
+# IR SUM
+# The reports are cut down to what the sum reads, with a 0.7 V supply.
+expect_pass ir_sum_good \
+  scripts/ir_sum.py --top tests/cases/ir_top.json --partition tests/cases/ir_partition.json
+expect_failure ir_sum_large_drop "FAIL ir_sum xbar_slice VDD" \
+  scripts/ir_sum.py --top tests/cases/ir_top_large_drop.json --partition tests/cases/ir_partition.json
+expect_failure ir_sum_not_run "FAIL ir_report: tests/cases/ir_not_run.json has no ir check" \
+  scripts/ir_sum.py --top tests/cases/ir_top.json --partition tests/cases/ir_not_run.json
+expect_failure ir_sum_missing "FAIL ir_report: cannot read $work/none.json" \
+  scripts/ir_sum.py --top tests/cases/ir_top.json --partition $work/none.json
+
+echo "cases: $passed passed, $failed failed"
+[ $failed -eq 0 ]

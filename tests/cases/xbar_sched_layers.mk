@@ -1,4 +1,4 @@
-export DIE_AREA = 0 0 55.08 183.06
-export CORE_AREA = 0.54 0.54 54.54 182.52
+export DIE_AREA = 0 0 55.08 94.77
+export CORE_AREA = 0.54 0.54 54.54 94.23
 export ASAP7_USE_VT = RVT LVT
 export MAX_ROUTING_LAYER = M7
