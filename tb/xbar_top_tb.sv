@@ -24,9 +24,10 @@ module xbar_top_tb;
   localparam bit [15:0] TOP_STATUS = 16'h5001;
   localparam bit [15:0] TOP_SCRATCH = 16'h5002;
 
-  // minimum reset lengths taken for the reset runs
-  localparam real CORE_RESET_MIN_NS = 8.0;
-  localparam real REG_RESET_MIN_NS = 8.0;
+  // minimum reset lengths
+  localparam real CORE_RESET_MIN_NS = 17.0;
+  localparam real REG_RESET_MIN_NS = 17.0;
+  localparam int RESET_TO_QUIET = 6;
 
   localparam int INIT_CYCLES = 256;
   localparam int REG_ACCESS_MAX = 40;
@@ -132,12 +133,15 @@ module xbar_top_tb;
   longint cycle;
   longint reg_cycle;
   longint core_assert_cycle;
+  realtime core_assert_time;
+  realtime core_release_time;
   longint core_release_cycle;
   longint core_ready_cycle;
   bit core_in_reset;
   bit reg_in_reset;
   bit judging;
   bit reg_abort;
+  realtime reg_ack_time;
   int unsigned next_id;
   int unsigned rng_state;
 
@@ -151,6 +155,8 @@ module xbar_top_tb;
   int rx_gap_left[P];
   bit rx_mac_on[P];
   int rx_frames_sent[P];
+  int rx_held_back[P];                // cycles a frame was due but the MAC could not start it
+  longint rx_start_cycle[P];
   longint rx_end_cycle[P];
   longint enable_stable_cycle[P];
 
@@ -185,6 +191,17 @@ module xbar_top_tb;
   int rdy_delay[P];
   bit rdy_hold[P];
   int rdy_out_stall_percent[P];
+  longint rdy_out_last[P];            // last R_RDY request taken
+
+  // link resets as the bench knows them: written, and surely under way
+  bit lr_active[P];
+  longint lr_sure_cycle[P];
+  longint lr_asked_cycle[P];          // write request raised
+  longint lr_taken_cycle[P];          // write answered, the latest start
+  longint lr_held_end[P];             // last word on tx of a frame the port may have been sending at the start
+  longint lr_inbound_end[P];          // last word received of a frame another input was sending to the port
+  int     lr_inbound_src[P];          // that input, -1 for none
+  longint lr_inbound_rdy[P];          // its first R_RDY request after the cut, the end of the discard
 
   // figures
   real payload_gbps;
@@ -234,6 +251,8 @@ module xbar_top_tb;
       judging = 1;
     if (judging)
       check_quiet_outputs();
+    if (judging)
+      check_port_rules();
     if (judging && !core_in_reset) begin
       for (int p = 0; p < P; p++) begin
         step_rx(p);
@@ -244,10 +263,11 @@ module xbar_top_tb;
     end
   end
 
-  // During reset and initialization every handshake output is low.
+  // During reset and initialization every handshake output is low, from the sixth clk_core
+  // edge after the pin falls.
   function automatic void check_quiet_outputs();
     bit quiet;
-    quiet = (core_in_reset && cycle >= core_assert_cycle + 8) ||
+    quiet = (core_in_reset && $realtime > core_assert_time + (RESET_TO_QUIET - 0.25) * period_ns * 1ns) ||
             (!core_in_reset && cycle < core_release_cycle + INIT_CYCLES);
     if (!quiet)
       return;
@@ -256,8 +276,25 @@ module xbar_top_tb;
                      rx_ready, tx_valid, rdy_out_valid, rdy_in_ready));
   endfunction
 
+  // rdy_in_ready is high out of reset and initialization, also while a port is disabled or in
+  // link reset. In a link reset that is surely under way tx_valid and rdy_out_valid are low.
+  function automatic void check_port_rules();
+    if (core_in_reset || cycle < core_ready_cycle)
+      return;
+    if (rdy_in_ready != {P{1'b1}})
+      fail($sformatf("rdy_in_ready reads %h out of reset and initialization", rdy_in_ready));
+    for (int p = 0; p < P; p++) begin
+      if (!lr_active[p] || cycle < lr_sure_cycle[p])
+        continue;
+      if (tx_valid[p])
+        fail($sformatf("tx_valid of port %0d is high in its link reset", p));
+      if (rdy_out_valid[p])
+        fail($sformatf("rdy_out_valid of port %0d is high in its link reset", p));
+    end
+  endfunction
+
   function automatic bit port_steady(int p);
-    return !core_in_reset && cycle >= core_release_cycle + INIT_CYCLES + 40 && !model.enable_settling[p] &&
+    return !core_in_reset && cycle >= core_release_cycle + INIT_CYCLES + 40 && !model.enable_unsure(p) &&
            !model.link_reset[p] && cycle > enable_stable_cycle[p] + 8;
   endfunction
 
@@ -265,8 +302,10 @@ module xbar_top_tb;
   function automatic void step_rx(int p);
     bit ready;
     bit send;
+    int gap;
     xbar_frame f;
     ready = rx_ready[p];
+    gap = 0;
 
     // rx_ready stays high inside a frame and while the port is enabled
     if (!core_in_reset && rx_cur[p] != null && rx_word[p] > 0 && !ready)
@@ -274,13 +313,18 @@ module xbar_top_tb;
     if (port_steady(p) && model.port_en[p] && !ready)
       fail($sformatf("rx_ready of enabled port %0d is low", p));
     if (port_steady(p) && !model.port_en[p] && rx_cur[p] == null && cycle > rx_end_cycle[p] + 4 && ready)
-      fail($sformatf("rx_ready of disabled port %0d is high", p));
+      fail($sformatf("rx_ready of disabled port %0d is high, %0d cycles after its enable was written", p,
+                     cycle - enable_stable_cycle[p]));
 
     if (rx_cur[p] == null) begin
       rx_valid[p] = 1'b0;
       rx_last[p] = 1'b0;
+      if (rx_q[p].size() > 0)
+        gap = rx_q[p][0].gap_before;
       if (rx_gap_left[p] > 0) begin
         rx_gap_left[p]--;
+      end else if (rx_mac_on[p] && gap > 0) begin
+        rx_q[p][0].gap_before--;
       end else if (rx_mac_on[p] && ready) begin
         if (rx_q[p].size() == 0 && gen_mode[p] != GEN_OFF)
           gen_next(p);
@@ -288,7 +332,11 @@ module xbar_top_tb;
           rx_cur[p] = rx_q[p].pop_front();
           rx_word[p] = 0;
           rx_pace[p] = 1024;
+        end else if (rx_q[p].size() > 0) begin
+          rx_held_back[p]++;
         end
+      end else if (rx_mac_on[p] && rx_q[p].size() > 0) begin
+        rx_held_back[p]++;
       end
     end
     if (rx_cur[p] == null)
@@ -318,10 +366,15 @@ module xbar_top_tb;
       return;
 
     // the word moves at the next rising edge
-    if (rx_word[p] == 0)
+    if (rx_word[p] == 0) begin
       model.rx_start(p, f);
+      rx_start_cycle[p] = cycle;
+    end
+    if (rx_word[p] == 4 || (rx_word[p] == f.n_words - 1 && f.n_words < 5))
+      model.rx_lookup(p, f);
     rx_word[p]++;
     if (rx_word[p] == f.n_words) begin
+      model.rx_end(p, f);
       rx_cur[p] = null;
       rx_gap_left[p] = rx_gap[p];
       rx_frames_sent[p]++;
@@ -341,6 +394,18 @@ module xbar_top_tb;
       default: ready = (random_word() % 100) >= tx_stall_percent[p];
     endcase
     tx_ready[p] = ready;
+    if (lr_active[p] && cycle >= lr_sure_cycle[p] && tx_words[p].size() > 0) begin
+      note($sformatf("partner of port %0d gives up a frame cut after %0d words", p, tx_words[p].size()));
+      if (tx_frame_ref[p] != null && tx_frame_ref[p].end_cycle > lr_inbound_end[p])
+        lr_inbound_end[p] = tx_frame_ref[p].end_cycle;
+      if (tx_frame_ref[p] != null) begin
+        lr_inbound_src[p] = tx_frame_ref[p].in_port;
+        lr_inbound_rdy[p] = -1;
+      end
+      model.tx_cut(p, tx_words[p]);
+      tx_words[p].delete();
+      tx_frame_ref[p] = null;
+    end
     if (!(tx_valid[p] && ready))
       return;
 
@@ -366,6 +431,8 @@ module xbar_top_tb;
         tx_cell_cycle[p].push_back(cycle);
     end
     if (tx_last[p]) begin
+      if (tx_frame_ref[p] != null)
+        link_reset_frame_out(p, tx_frame_ref[p]);
       void'(model.tx_frame(p, vc, tx_words[p], tx_half[p]));
       rdy_due[p].push_back('{cycle + rdy_delay[p], vc, 1'b0});
       tx_words[p].delete();
@@ -377,13 +444,35 @@ module xbar_top_tb;
     end
   endfunction
 
+  // A frame whose input is in link reset left output p. It may be a frame that the input was
+  // sending when the link reset began, which is finished first, but a frame whose last word
+  // arrived after the start was never queued before it and must be discarded.
+  function automatic void link_reset_frame_out(int p, xbar_frame f);
+    int i;
+    i = f.in_port;
+    if (!lr_active[i])
+      return;
+    if (f.end_cycle < 0 || f.end_cycle > lr_taken_cycle[i])
+      fail($sformatf("frame %0d, received by port %0d after its link reset began (last word at %0d, write answered at %0d), left port %0d",
+                     f.id, i, f.end_cycle, lr_taken_cycle[i], p));
+    else if (cycle > lr_held_end[i])
+      lr_held_end[i] = cycle;
+  endfunction
+
   // R_RDY requests taken by the receive partner
   function automatic void step_rdy_out(int p);
     bit ready;
     ready = (random_word() % 100) >= rdy_out_stall_percent[p];
     rdy_out_ready[p] = ready;
-    if (rdy_out_valid[p] && ready)
+    if (rdy_out_valid[p] && ready) begin
       model.rdy_out(p, rdy_out_vc[2 * p +: 2]);
+      rdy_out_last[p] = cycle;
+      // An input sends one frame at a time, so its first R_RDY after a cut
+      // belongs to the frame discarded for the port in link reset.
+      for (int q = 0; q < P; q++)
+        if (lr_active[q] && lr_inbound_src[q] == p && lr_inbound_rdy[q] < 0)
+          lr_inbound_rdy[q] = cycle;
+    end
   endfunction
 
   // R_RDY returned by the transmit partner
@@ -454,6 +543,11 @@ module xbar_top_tb;
     void'(send(p, gen_domain_base + dest, payload, n % NUM_VC));
   endfunction
 
+  // VCs other than 0 in turn, for traffic that must pass a blocked VC 0
+  function automatic int other_vc(int k);
+    return (NUM_VC > 1) ? 1 + k % (NUM_VC - 1) : 0;
+  endfunction
+
   function automatic bit [P-1:0] others(int p);
     bit [P-1:0] m;
     m = {P{1'b1}};
@@ -498,8 +592,12 @@ module xbar_top_tb;
       end
       if (core_in_reset || cycle < core_ready_cycle)
         strict = 0;
-      if (reg_ack)
+      if (reg_ack && core_in_reset && $realtime > core_assert_time + 12.0ns)
+        fail($sformatf("reg_ack for %h while the core reset pin is low", addr));
+      if (reg_ack) begin
+        reg_ack_time = $realtime;
         break;
+      end
       if (reg_cycle - start > limit) begin
         fail($sformatf("register access to %h got no reg_ack in %0d clk_reg cycles", addr, limit));
         aborted = 1;
@@ -536,7 +634,7 @@ module xbar_top_tb;
     bit expect_err;
     expect_err = model.write_refused(addr);
     if (addr[15:12] < 4 && addr[11:0] >= 'h100 && addr[11:0] < 'h200 && ((addr[11:0] - 'h100) & 'h3F) == 0)
-      expect_err = data[1] && data[0];
+      expect_err = (data[1] && data[0]) || model.link_reset[4 * addr[15:12] + ((addr[11:0] - 'h100) >> 6)];
     reg_access(1, addr, data, rdata, err, aborted);
     if (!aborted && err != expect_err)
       fail($sformatf("write of %h to %h gave reg_error %0d", data, addr, err));
@@ -735,36 +833,42 @@ module xbar_top_tb;
     model.core_reset();
   endfunction
 
-  task automatic core_reset_begin();
+  // The pin is low for exactly length_ns.
+  task automatic core_reset(real length_ns);
     @(negedge clk_core);
     rst_core_n = 1'b0;
     core_in_reset = 1;
     core_assert_cycle = cycle;
+    core_assert_time = $realtime;
     macs_core_reset();
-  endtask
-
-  task automatic core_reset_end();
-    @(negedge clk_core);
+    #(length_ns * 1ns);
     rst_core_n = 1'b1;
     core_in_reset = 0;
     core_release_cycle = cycle;
+    core_release_time = $realtime;
     core_ready_cycle = cycle + INIT_CYCLES + 16;
   endtask
 
-  task automatic core_reset(real length_ns);
-    core_reset_begin();
-    #(length_ns * 1ns);
-    core_reset_end();
-  endtask
-
+  // The pin is low for exactly length_ns, and reg_ack must be low from its second clk_reg edge on.
   task automatic reg_reset(real length_ns);
+    realtime start;
     @(negedge clk_reg);
     rst_reg_n = 1'b0;
     reg_in_reset = 1;
     reg_abort = 1;
     reg_req = 1'b0;
-    #(length_ns * 1ns);
-    @(negedge clk_reg);
+    start = $realtime;
+    fork
+      #(length_ns * 1ns);
+      begin
+        repeat (2) @(negedge clk_reg);
+        while ($realtime < start + length_ns * 1ns) begin
+          if (reg_ack)
+            fail("reg_ack high in a register reset");
+          @(negedge clk_reg);
+        end
+      end
+    join_any
     rst_reg_n = 1'b1;
     reg_in_reset = 0;
   endtask
@@ -779,22 +883,16 @@ module xbar_top_tb;
   endtask
 
   // Both resets from the start of the run.
+  // Both pins are released together, length_ns after both clocks started.
   task automatic power_on(real length_ns);
-    #(length_ns * 1ns);
-    fork
-      begin
-        @(negedge clk_core);
-        rst_core_n = 1'b1;
-        core_in_reset = 0;
-        core_release_cycle = cycle;
-        core_ready_cycle = cycle + INIT_CYCLES + 16;
-      end
-      begin
-        @(negedge clk_reg);
-        rst_reg_n = 1'b1;
-        reg_in_reset = 0;
-      end
-    join
+    #((length_ns + 0.3) * 1ns);
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+    core_release_time = $realtime;
+    core_ready_cycle = cycle + INIT_CYCLES + 16;
+    rst_reg_n = 1'b1;
+    reg_in_reset = 0;
     wait_initialized();
   endtask
 
@@ -845,7 +943,7 @@ module xbar_top_tb;
     warm = 2500;
     window = 10000;
     void'($value$plusargs("window=%d", window));
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
     note("routes and ports");
     program_load_routes();
     open_all_ports(8);
@@ -899,7 +997,7 @@ module xbar_top_tb;
     bit [31:0] value;
     worst = 0;
     delivered = 0;
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
     set_route(0, 'h40, 5, 1 % NUM_VC);
     open_port(0, 2, 2, 2, 1, 8);
     open_port(5, 2, 2, 2, 1, 8);
@@ -930,6 +1028,11 @@ module xbar_top_tb;
         if (tx_cell_cycle[5][c + 4] - tx_cell_cycle[5][c] > steady)
           steady = tx_cell_cycle[5][c + 4] - tx_cell_cycle[5][c];
       note($sformatf("release at phase %0d: %0d cycles after release, %0d worst in the frame", phase, first, steady));
+      // The four cells held in the egress take 32 cycles on tx, so the fifth cell can follow at
+      // 32 cycles at the earliest, and any more is a gap.
+      if (first > 32)
+        fail($sformatf("credit loop: word 0 of the fifth cell left %0d cycles after tx_ready rose at phase %0d, limit 32",
+                       first, phase));
       if (first > worst)
         worst = first;
       if (steady > worst)
@@ -959,10 +1062,27 @@ module xbar_top_tb;
     end
   endtask
 
+  function automatic xbar_frame send_after(int p, int domain, int payload, int vc, int gap);
+    xbar_frame f;
+    f = send(p, domain, payload, vc);
+    f.gap_before = gap;
+    return f;
+  endfunction
+
+  task automatic expect_back_to_back(int p, string what);
+    if (rx_held_back[p] != 0)
+      fail($sformatf("%s: the MAC of port %0d was held back for %0d cycles (partner credit or rx_ready)", what, p,
+                     rx_held_back[p]));
+    else
+      note($sformatf("%s: port %0d sent every frame at once", what, p));
+  endtask
+
   task automatic test_frames();
     int delivered;
     int sizes[6];
-    power_on(20.0);
+    int payloads[8];
+    int outs[4];
+    power_on(CORE_RESET_MIN_NS);
 
     // back-to-back frames of one, two and three cells, one input to one output
     note("back-to-back 1, 2 and 3 cell frames");
@@ -1022,10 +1142,70 @@ module xbar_top_tb;
     wait_quiet(16'h01C0, 3000);
     check_counters(16'h01C0);
 
-    // minimum frames back to back on every port, with every output sending
-    note("minimum frames at line rate on every port");
+    // Frames of 9, 10, 17 and 18 words, each with and without half, back to back at one word a
+    // cycle on one input while it sends a cell every slot. Each length is sent as two bursts of 8,
+    // the second one cycle late, so that frame ends meet every cycle of the slot.
+    note("9, 10, 17 and 18-word frames back to back");
+    outs = '{10, 11, 12, 13};
+    for (int k = 0; k < 4; k++) begin
+      set_route(2, 'h50 + k, outs[k], k % NUM_VC);
+      open_port(outs[k], 2, 2, 2, 1, 8);
+    end
+    open_port(9, 40, 40, 40, 40, 8);
+    payloads = '{32, 36, 40, 44, 96, 100, 104, 108};
+    rx_held_back[9] = 0;
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 16; k++)
+        void'(send_after(9, 'h50 + (k % 4), payloads[n], (k / 4) % NUM_VC, (k == 8) ? 1 : 0));
+    rx_mac_on[9] = 1;
+    wait_sent(9, 4000);
+    expect_back_to_back(9, "9 to 18-word frames");
+    wait_quiet(16'h3E00, 4000);
+    check_counters(16'h3E00);
+
+    // a frame appended to a queue whose one-cell tail is being granted, at every distance
+    note("append in the grant cycle of a one-cell tail");
+    delivered = model.delivered_total;
+    for (int g = 0; g < 24; g++)
+      for (int n = 0; n < 2; n++) begin
+        void'(send_after(3, 'h41, 0, 1 % NUM_VC, 0));
+        void'(send_after(3, 'h41, n ? 32 : 0, 1 % NUM_VC, g));
+        void'(send_after(3, 'h41, 92, 1 % NUM_VC, 0));
+        delivered += 3;
+        wait_delivered(delivered, 1000);
+        wait_cycles(24);
+      end
+    wait_quiet(16'h0018, 3000);
+    check_counters(16'h0018);
+
+    // minimum frames back to back on the four ports of slice 1 at once
+    note("minimum frames on every port of slice 1 at once");
     program_load_routes();
     open_all_ports(8);
+    for (int p = 4; p < 8; p++) begin
+      int dest;
+      set_rx_credit(p, 16, 16, 16, 16);
+      rx_held_back[p] = 0;
+      for (int k = 0; k < 40; k++) begin
+        dest = (p + k) % 12;
+        if (dest >= 4)
+          dest += 4;
+        void'(send(p, gen_domain_base + dest, (k % 2) ? 4 : 0, k % NUM_VC));
+      end
+    end
+    for (int p = 4; p < 8; p++)
+      rx_mac_on[p] = 1;
+    for (int p = 4; p < 8; p++)
+      wait_sent(p, 2000);
+    for (int p = 4; p < 8; p++)
+      expect_back_to_back(p, "minimum frames");
+    wait_quiet({P{1'b1}}, 4000);
+    check_counters(16'h00F0);
+    for (int p = 4; p < 8; p++)
+      set_rx_credit(p, 2, 2, 2, 1);
+
+    // minimum frames on every port, with every output sending
+    note("minimum frames at line rate on every port");
     traffic_on({P{1'b1}}, GEN_MIN, 1024);
     wait_cycles(2500);
     traffic_off({P{1'b1}});
@@ -1038,7 +1218,7 @@ module xbar_top_tb;
   // ERRORS
   task automatic test_errors();
     xbar_frame f;
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
 
     // receive checks, each bad frame followed by a good one, with rx_vc unlike the entry's VC
     note("bad CRC, MAC error, invalid route, overlong, short, disabled output");
@@ -1057,6 +1237,7 @@ module xbar_top_tb;
     void'(send(4, 'h41, 40, 3 % NUM_VC));
     void'(send(4, 'h40, 800, 2 % NUM_VC));
     void'(send(4, 'h40, 2120, 0));
+    void'(send(4, 'h40, 4200, 1 % NUM_VC));
     void'(send(4, 'h40, 2116, 1 % NUM_VC));
     void'(send(4, 'h40, 2112, 2 % NUM_VC));
     next_id++;
@@ -1069,6 +1250,24 @@ module xbar_top_tb;
     f.error_word = f.n_words - 1;
     void'(send(4, 'h42, 96, 1 % NUM_VC));
     void'(send(4, 'h40, 20, 1 % NUM_VC));
+
+    // the short-frame check comes before the route and disabled checks, which come before the CRC
+    set_route(1, 'h44, 15, 0);
+    next_id++;
+    f = make_frame(next_id, 4, 'h41, 60, 0, sof_word(next_id), eof_word(next_id), 4, 0);
+    rx_q[4].push_back(f);
+    next_id++;
+    f = make_frame(next_id, 4, 'h44, 60, 1 % NUM_VC, sof_word(next_id), eof_word(next_id), 3, 0);
+    rx_q[4].push_back(f);
+    next_id++;
+    f = make_frame(next_id, 4, 'h44, 200, 0, sof_word(next_id), eof_word(next_id), 0, 1);
+    rx_q[4].push_back(f);
+    next_id++;
+    f = make_frame(next_id, 4, 'h41, 2120, 2 % NUM_VC, sof_word(next_id), eof_word(next_id), 0, 1);
+    rx_q[4].push_back(f);
+    f = send(4, 'h44, 2120, 0);
+    f.error_word = 2;
+    void'(send(4, 'h40, 0, 2 % NUM_VC));
     wait_quiet(16'h0110, 4000);
     check_counters(16'h0110);
 
@@ -1080,13 +1279,17 @@ module xbar_top_tb;
     rx_mac_on[10] = 1;
     for (int k = 0; k < 8; k++)
       void'(send(10, 'h43, 2112, 0));
-    void'(send(10, 'h43, 92, 0));
     wait_sent(10, 6000);
     wait_cycles(100);
     reg_check(slice_addr(10, 'h10 + CNT_NOBUF));
     reg_check(slice_addr(10, 'h10 + CNT_FRAMES));
-    void'(send(10, 'h43, 60, 0));
-    wait_sent(10, 500);
+
+    // Right after a no-buffer drop the chain may still be on its way back, 18 cycles later it
+    // must not be.
+    void'(send_after(10, 'h43, 2112, 0, 0));
+    void'(send_after(10, 'h43, 92, 0, 0));
+    void'(send_after(10, 'h43, 60, 0, 18));
+    wait_sent(10, 1000);
     wait_cycles(50);
     reg_check(slice_addr(10, 'h10 + CNT_NOBUF));
     reg_check(slice_addr(10, 'h10 + CNT_FRAMES));
@@ -1111,15 +1314,33 @@ module xbar_top_tb;
       end
       f.force_send = 1;
     end
-    void'(send(12, 'h45, 200, 1 % NUM_VC));
-    void'(send(12, 'h45, 0, 2 % NUM_VC));
-    void'(send(12, 'h45, 1000, 3 % NUM_VC));
-    void'(send(12, 'h45, 44, 1 % NUM_VC));
-    void'(send(12, 'h45, 2112, 2 % NUM_VC));
+    void'(send(12, 'h45, 200, other_vc(0)));
+    void'(send(12, 'h45, 0, other_vc(1)));
+    void'(send(12, 'h45, 1000, NUM_VC - 1));
+    void'(send(12, 'h45, 44, other_vc(3)));
+    void'(send(12, 'h45, 2112, other_vc(4)));
     rx_mac_on[12] = 1;
     wait_sent(12, 4000);
     wait_cycles(400);
     reg_check(slice_addr(12, 'h10 + CNT_CREDIT));
+
+    // a receive credit lowered below the frames held stops new frames, and raised lets one in
+    note("receive credit lowered below the frames held");
+    reg_wr(slice_addr(12, 4), 1);
+    f = send(12, 'h44, 40, 0);
+    f.force_send = 1;
+    wait_sent(12, 500);
+    wait_cycles(50);
+    reg_check(slice_addr(12, 'h10 + CNT_CREDIT));
+    reg_check(slice_addr(12, 'h10 + CNT_FRAMES));
+    reg_wr(slice_addr(12, 4), 3);
+    f = send(12, 'h44, 44, 0);
+    f.force_send = 1;
+    wait_sent(12, 500);
+    wait_cycles(50);
+    reg_check(slice_addr(12, 'h10 + CNT_CREDIT));
+    reg_check(slice_addr(12, 'h10 + CNT_FRAMES));
+    reg_wr(slice_addr(12, 4), 2);
     set_tx_credit(13, 0, 4);
     wait_quiet(16'h7000, 6000);
     check_counters(16'h7000);
@@ -1134,6 +1355,11 @@ module xbar_top_tb;
       rdy_due[14].push_back('{cycle, NUM_VC, 1'b1});
       wait_quiet(16'h7000, 3000);
       check_counters(16'h7000);
+      reg_wr(slice_addr(12, 4 + NUM_VC), 32'h5);
+      reg_check(slice_addr(12, 4 + NUM_VC));
+      reg_wr(sched_addr(4 * 14 + NUM_VC), 32'h5);
+      reg_check(sched_addr(4 * 14 + NUM_VC));
+      reg_check(sched_addr('h40 + 4 * 14 + NUM_VC));
     end else begin
       note("VCs at NUM_VC and above are not reachable at NUM_VC = 4");
     end
@@ -1156,7 +1382,7 @@ module xbar_top_tb;
 
   task automatic test_credits();
     int seen;
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
 
     // TX_CREDIT 1 and two inputs with a one-cell frame each for the same output and VC
     note("one frame credit, two inputs");
@@ -1267,14 +1493,19 @@ module xbar_top_tb;
   endtask
 
   // PORTS
-  task automatic poll_link_reset(int p, int limit);
+  // Poll PORT_CTRL until link_reset reads 0, and give the start of the last read that found it 1.
+  task automatic poll_link_reset(int p, int limit, output longint busy_seen);
     bit [31:0] ctrl;
     longint start;
     start = cycle;
+    busy_seen = -1;
     forever begin
+      longint asked;
+      asked = cycle;
       reg_rd(slice_addr(p, 0), ctrl);
       if (!ctrl[1])
         break;
+      busy_seen = asked;
       if (cycle - start > limit) begin
         fail($sformatf("link reset of port %0d not done after %0d cycles", p, limit));
         break;
@@ -1283,10 +1514,85 @@ module xbar_top_tb;
     note($sformatf("link reset of port %0d done after %0d cycles", p, cycle - start));
   endtask
 
+  // The write is taken, so the link reset is surely under way once its reg_ack is seen.
+  task automatic link_reset_start(int p);
+    lr_asked_cycle[p] = cycle;
+    lr_taken_cycle[p] = 64'h7FFFFFFFFFFF;
+    lr_held_end[p] = -1;
+    lr_inbound_end[p] = -1;
+    lr_inbound_src[p] = -1;
+    lr_inbound_rdy[p] = -1;
+    lr_sure_cycle[p] = 64'h7FFFFFFFFFFF;
+    lr_active[p] = 1;
+    reg_wr(slice_addr(p, 0), 32'h2);
+    lr_taken_cycle[p] = cycle;
+    lr_sure_cycle[p] = cycle + 2;
+  endtask
+
+  // PORT_CTRL.link_reset must read 0 within 300 cycles of the latest of the last word of the frame
+  // in receive, the last word on tx of each frame the port was sending to another output, and the
+  // last word received of each frame cut on its own tx. With none, the 300 cycles count from the write.
+  task automatic link_reset_finish(int p, int limit);
+    longint busy_seen;
+    longint base;
+    string from;
+    poll_link_reset(p, limit, busy_seen);
+    base = lr_taken_cycle[p];
+    from = "the write";
+    if (rx_end_cycle[p] >= lr_asked_cycle[p] && rx_end_cycle[p] > base) begin
+      base = rx_end_cycle[p];
+      from = "the last word received";
+    end
+    if (lr_held_end[p] > base) begin
+      base = lr_held_end[p];
+      from = "the last word sent of a held frame";
+    end
+    if (lr_inbound_end[p] > base) begin
+      base = lr_inbound_end[p];
+      from = "the last word received of a frame sent to the port";
+    end
+    if (lr_inbound_src[p] >= 0 && lr_inbound_rdy[p] < 0)
+      fail($sformatf("link reset of port %0d done with no R_RDY request on port %0d for the frame it was sending to the port", p, lr_inbound_src[p]));
+    else if (lr_inbound_rdy[p] > base) begin
+      base = lr_inbound_rdy[p];
+      from = "the R_RDY request of the frame discarded for the port";
+    end
+    if (rx_cur[p] != null)
+      fail($sformatf("link reset of port %0d done before its frame in receive ended", p));
+    else if (busy_seen - base > 300)
+      fail($sformatf("link reset of port %0d still in progress %0d cycles after %s (cycle %0d), limit 300", p,
+                     busy_seen - base, from, base));
+    else
+      note($sformatf("link reset of port %0d done %0d cycles after %s, last seen in progress %0d after", p,
+                     cycle - base, from, busy_seen - base));
+    lr_active[p] = 0;
+    model.link_reset_end(p);
+  endtask
+
+  // Counters of the slice are cleared by a link reset, the limits and the scheduler's counters kept.
+  task automatic check_after_link_reset(int p, bit [31:0] withheld);
+    bit [31:0] value;
+    check_port_counters(p);
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_check(slice_addr(p, 4 + v));
+      reg_check(sched_addr(4 * p + v));
+    end
+    reg_rd(slice_addr(p, 'h19), value);
+    if (value != 0)
+      fail($sformatf("EMPTY_GRANTS of port %0d reads %0d after its link reset", p, value));
+    reg_rd(sched_addr('h90 + p), value);
+    if (value != withheld)
+      fail($sformatf("WITHHELD of port %0d reads %0d after its link reset, %0d before", p, value, withheld));
+  endtask
+
   task automatic test_ports();
     longint start;
     bit [31:0] value;
-    power_on(20.0);
+    bit [31:0] withheld;
+    bit [31:0] discards;
+    int seen;
+    int v;
+    power_on(CORE_RESET_MIN_NS);
     program_load_routes();
     open_all_ports(8);
 
@@ -1352,17 +1658,21 @@ module xbar_top_tb;
     wait_sent(10, 1000);
     wait_cycles(300);
     reg_check(sched_addr('h40 + 4 * 10 + 2 % NUM_VC));
+    link_reset_start(10);
+    reg_rd(sched_addr('h90 + 10), withheld);
+
+    // PORT_CTRL writes during the link reset are refused
+    reg_wr(slice_addr(10, 0), 32'h1);
     reg_wr(slice_addr(10, 0), 32'h2);
-    poll_link_reset(10, 600);
+    reg_wr(slice_addr(10, 0), 32'h0);
+    reg_rd(slice_addr(10, 0), value);
+    if (value != 32'h2)
+      fail($sformatf("PORT_CTRL of port 10 reads %h in its link reset after refused writes", value));
+    link_reset_finish(10, 600);
     rdy_due[10].delete();
     rdy_hold[10] = 0;
-    model.link_reset_end(10);
     model.settle_discards(10);
-    check_port_counters(10);
-    reg_rd(slice_addr(10, 4), value);
-    note($sformatf("RX_CREDIT[0] of port 10 reads %0d after the link reset", value));
-    reg_rd(sched_addr(4 * 10), value);
-    note($sformatf("TX_CREDIT[0] of port 10 reads %0d after the link reset", value));
+    check_after_link_reset(10, withheld);
     open_port(10, 3, 1, 1, 1, 2);
     set_tx_credit_all(11, 8);
     for (int k = 0; k < 3; k++)
@@ -1373,6 +1683,131 @@ module xbar_top_tb;
       rx_mac_on[k] = 1;
     wait_quiet({P{1'b1}}, 5000);
     check_counters(16'h0C1F);
+
+    // a disabled input drains its buffer to an enabled output and then goes idle
+    note("disabled input drains to an enabled output");
+    v = (7 + 1) % NUM_VC;
+    set_tx_credit(7, v, 0);
+    rx_mac_on[6] = 1;
+    for (int k = 0; k < 3; k++)
+      void'(send(6, gen_domain_base + 7, 100 * k, k % NUM_VC));
+    wait_sent(6, 1000);
+    wait_cycles(100);
+    set_enable(6, 0);
+    wait_cycles(100);
+    reg_rd(slice_addr(6, 1), value);
+    if (value[0])
+      fail($sformatf("PORT_STATUS of port 6 reads %h while its buffer holds frames", value));
+    set_tx_credit(7, v, 8);
+    wait_quiet({P{1'b1}}, 3000);
+    check_idle(6, 1);
+    check_port_counters(6);
+    set_enable(6, 1);
+
+    // A match withheld for cell credit before its first cell is discarded when its output is
+    // disabled, while the frame sent before it goes on normally.
+    note("withheld match, then output disabled");
+    tx_ready_mode[14] = TX_LOW;
+    rx_mac_on[0] = 1;
+    rx_mac_on[1] = 1;
+    void'(send(0, gen_domain_base + 14, 220, 0));
+    wait_sent(0, 500);
+    wait_cycles(100);
+    reg_rd(sched_addr('h90 + 14), withheld);
+    seen = tx_frames_seen[14];
+    reg_rd(slice_addr(1, 'h10 + CNT_DISCARDED), discards);
+    void'(send(1, gen_domain_base + 14, 100, 0));
+    wait_sent(1, 500);
+    wait_cycles(100);
+    reg_rd(sched_addr('h90 + 14), value);
+    if (value <= withheld)
+      fail($sformatf("WITHHELD of port 14 went from %0d to %0d, no match withheld before its first cell", withheld,
+                     value));
+    set_enable(14, 0);
+    wait_cycles(50);
+    tx_ready_mode[14] = TX_HIGH;
+    wait_quiet({P{1'b1}}, 3000);
+    expect_tx_frames(14, seen + 1, "withheld match then output disabled");
+    reg_rd(slice_addr(1, 'h10 + CNT_DISCARDED), value);
+    if (value != discards + 1)
+      fail($sformatf("RX_DISCARDED of port 1 went from %0d to %0d, expected one discard", discards, value));
+    model.settle_discards(14);
+    set_enable(14, 1);
+
+    // an output enabled again during a discard leaves the frame discarded to its end
+    note("output enabled again during a discard");
+    v = 13 % NUM_VC;
+    set_tx_credit(13, v, 0);
+    rx_mac_on[2] = 1;
+    void'(send(2, gen_domain_base + 13, 2112, 0));
+    wait_sent(2, 1000);
+    wait_cycles(60);
+    seen = tx_frames_seen[13];
+    reg_rd(slice_addr(2, 'h10 + CNT_DISCARDED), discards);
+    set_enable(13, 0);
+    set_tx_credit(13, v, 8);
+    set_enable(13, 1);
+    if (model.owed[2][0] == 0)
+      fail("bench fault: the discard for port 13 had ended before the port was enabled again");
+    wait_quiet({P{1'b1}}, 3000);
+    expect_tx_frames(13, seen, "output enabled again during a discard");
+    reg_rd(slice_addr(2, 'h10 + CNT_DISCARDED), value);
+    if (value != discards + 1)
+      fail($sformatf("RX_DISCARDED of port 2 went from %0d to %0d, expected one discard", discards, value));
+    model.settle_discards(13);
+    void'(send(2, gen_domain_base + 13, 400, 0));
+    wait_quiet({P{1'b1}}, 3000);
+    expect_tx_frames(13, seen + 1, "frame after the discard");
+
+    // Link reset of a port that is sending a frame and receiving one with gaps. tx_valid must
+    // stay low from the start, R_RDYs taken in the link reset count nowhere, and the buffer must
+    // be whole afterwards.
+    note("link reset of port 11 while it sends and receives");
+    tx_ready_mode[11] = TX_RANDOM;
+    tx_stall_percent[11] = 60;
+    rx_rate[11] = 512;
+    rdy_hold[11] = 1;
+    rx_mac_on[3] = 1;
+    rx_mac_on[11] = 1;
+    void'(send(3, gen_domain_base + 11, 2112, 0));
+    void'(send(11, gen_domain_base + 12, 2112, 0));
+    start = cycle;
+    while (!(tx_words[11].size() > 20 && rx_cur[11] != null && rx_word[11] > 20)) begin
+      wait_cycles(1);
+      if (cycle - start > 3000) begin
+        fail("port 11 never received and sent a frame at the same time");
+        break;
+      end
+    end
+    rdy_due[11].delete();
+    link_reset_start(11);
+    reg_rd(sched_addr('h90 + 11), withheld);
+    reg_wr(slice_addr(11, 0), 32'h1);
+    for (int k = 0; k < 3; k++)
+      rdy_due[11].push_back('{cycle, k % NUM_VC, 1'b1});
+    rdy_hold[11] = 0;
+    wait_cycles(20);
+    if (rdy_due[11].size() != 0)
+      fail($sformatf("%0d R_RDYs not taken by port 11 in its link reset", rdy_due[11].size()));
+    rdy_hold[11] = 1;
+    link_reset_finish(11, 1500);
+    note($sformatf("R_RDY of the frame from port 3 discarded for port 11 requested at %0d", rdy_out_last[3]));
+    model.settle_discards(11);
+    check_after_link_reset(11, withheld);
+    rdy_due[11].delete();
+    rdy_hold[11] = 0;
+    tx_ready_mode[11] = TX_HIGH;
+    rx_rate[11] = 1024;
+    open_port(11, 7, 0, 0, 0, 8);
+    tx_ready_mode[12] = TX_LOW;
+    for (int k = 0; k < 7; k++)
+      void'(send(11, gen_domain_base + 12, 2112, 0));
+    wait_sent(11, 3000);
+    wait_cycles(100);
+    reg_check(slice_addr(11, 'h10 + CNT_NOBUF));
+    tx_ready_mode[12] = TX_HIGH;
+    wait_quiet({P{1'b1}}, 5000);
+    check_counters(16'h1808);
   endtask
 
   // RESET OF THE CORE
@@ -1381,7 +1816,7 @@ module xbar_top_tb;
     bit err;
     bit aborted;
     longint start;
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
     program_load_routes();
     open_all_ports(8);
     traffic_on({P{1'b1}}, GEN_MIXED, 864);
@@ -1437,7 +1872,7 @@ module xbar_top_tb;
     bit [31:0] old_value;
     bit err;
     bit aborted;
-    power_on(20.0);
+    power_on(CORE_RESET_MIN_NS);
     program_load_routes();
     open_all_ports(8);
     traffic_on({P{1'b1}}, GEN_MIXED, 864);
@@ -1559,6 +1994,48 @@ module xbar_top_tb;
     if (value != 0)
       fail($sformatf("SCRATCH reads %h after a core reset", value));
 
+    // A write caught by a core reset is answered after the reset and writes nothing, so SCRATCH
+    // reads its reset value whatever the answer.
+    note("core reset alone at each cycle of a write");
+    for (int k = 0; k < 12; k++) begin
+      reg_wr(TOP_SCRATCH, 32'h2468ACE0);
+      fork
+        reg_access(1, TOP_SCRATCH, 32'h97530000 + k, value, err, aborted);
+        begin
+          wait (reg_req);
+          repeat (k) @(negedge clk_reg);
+          core_reset(CORE_RESET_MIN_NS);
+        end
+      join
+      if (aborted)
+        fail($sformatf("write caught by a core reset at cycle %0d got no reg_ack", k));
+      else if (err && reg_ack_time < core_release_time)
+        fail($sformatf("write caught by a core reset at cycle %0d was answered before the reset ended", k));
+      wait_initialized();
+      reg_rd(TOP_SCRATCH, value);
+      if (value != 0)
+        fail($sformatf("SCRATCH reads %h after a core reset at cycle %0d of a write (reg_error %0d)", value, k, err));
+    end
+
+    // after a register reset inside an access, the next access gets its own answer
+    note("register reset alone at each cycle of a route read, then a read of SCRATCH");
+    set_route(2, 'h33, 9, 0);
+    reg_wr(TOP_SCRATCH, 32'h0BADF00D);
+    for (int k = 0; k < 12; k++) begin
+      fork
+        reg_access(0, {4'h2, 12'h033}, 0, value, err, aborted);
+        begin
+          wait (reg_req);
+          repeat (k) @(negedge clk_reg);
+          reg_reset(REG_RESET_MIN_NS);
+        end
+      join
+      reg_access(0, TOP_SCRATCH, 0, value, err, aborted);
+      if (aborted || err || value != 32'h0BADF00D)
+        fail($sformatf("SCRATCH read after a register reset at cycle %0d of a route read gave %h, reg_error %0d", k,
+                       value, err));
+    end
+
     // both resets together inside a write, then a short run of traffic
     note("both resets together");
     fork
@@ -1622,6 +2099,7 @@ module xbar_top_tb;
 
     a = make_frame(32'hF0000001, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
     probe.rx_start(0, a);
+    probe.rx_lookup(0, a);
     words.delete();
     foreach (a.words[w])
       words.push_back(a.words[w]);
@@ -1637,7 +2115,9 @@ module xbar_top_tb;
     a = make_frame(32'hF0000002, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
     b = make_frame(32'hF0000005, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
     probe.rx_start(0, a);
+    probe.rx_lookup(0, a);
     probe.rx_start(0, b);
+    probe.rx_lookup(0, b);
     words.delete();
     foreach (b.words[w])
       words.push_back(b.words[w]);
@@ -1646,6 +2126,7 @@ module xbar_top_tb;
 
     a = make_frame(32'hF0000003, 0, 7, 40, 1 % NUM_VC, 32'hBCB55656, 32'hBC95D5D5);
     probe.rx_start(0, a);
+    probe.rx_lookup(0, a);
     words.delete();
     foreach (a.words[w])
       words.push_back(a.words[w]);
@@ -1653,6 +2134,7 @@ module xbar_top_tb;
     expect_caught(probe, seen, "frame on the wrong port");
     a = make_frame(32'hF0000004, 0, 7, 40, 0, 32'hBCB55656, 32'hBC95D5D5);
     probe.rx_start(0, a);
+    probe.rx_lookup(0, a);
     probe.settle_discards(3);
     expect_caught(probe, seen, "frame never delivered");
   endfunction
@@ -1682,6 +2164,9 @@ module xbar_top_tb;
     cycle = 0;
     reg_cycle = 0;
     core_assert_cycle = 1;
+    core_assert_time = 0;
+    core_release_time = 0;
+    reg_ack_time = 0;
     core_release_cycle = 1 << 30;
     core_ready_cycle = 1 << 30;
     core_in_reset = 1;
@@ -1704,6 +2189,16 @@ module xbar_top_tb;
       rx_gap_left[p] = 0;
       rx_mac_on[p] = 0;
       rx_frames_sent[p] = 0;
+      rx_held_back[p] = 0;
+      rx_start_cycle[p] = 0;
+      lr_active[p] = 0;
+      lr_sure_cycle[p] = 0;
+      lr_asked_cycle[p] = 0;
+      lr_taken_cycle[p] = 0;
+      lr_held_end[p] = -1;
+      lr_inbound_end[p] = -1;
+      lr_inbound_src[p] = -1;
+      lr_inbound_rdy[p] = -1;
       rx_end_cycle[p] = 0;
       enable_stable_cycle[p] = 0;
       gen_mode[p] = GEN_OFF;
@@ -1720,6 +2215,7 @@ module xbar_top_tb;
       rdy_delay[p] = 20;
       rdy_hold[p] = 0;
       rdy_out_stall_percent[p] = 0;
+      rdy_out_last[p] = 0;
     end
     model = new(NUM_VC);
     period_ns = 0.9345;
