@@ -77,6 +77,7 @@ package xbar_model_pkg;
     int error_word;                 // word carrying rx_error, -1 for none
     bit bad_crc;
     bit force_send;                 // sent whatever the partner's credit
+    int gap_before;                 // idle cycles of the MAC ahead of word 0
     // model's view
     int allowed;                    // mask of possible fates
     int out_port;
@@ -84,7 +85,14 @@ package xbar_model_pkg;
     int state;
     bit optional;                   // may be missing at the output
     bit maybe_discard;
+    bit must_discard;               // could not start before its output was disabled
     int stored_epoch;
+    longint word0_cycle;
+    longint end_cycle;
+    int word0_mask;                 // fates still open after the word-0 checks
+    bit word0_decided;
+    bit [PORTS-1:0] en_word0;       // output enables as the word-0 check may see them
+    bit [PORTS-1:0] en_unsure_word0;
 
     function new();
       id = 0;
@@ -99,13 +107,21 @@ package xbar_model_pkg;
       error_word = -1;
       bad_crc = 0;
       force_send = 0;
+      gap_before = 0;
       allowed = 0;
       out_port = -1;
       out_vc = -1;
       state = S_WAITING;
       optional = 0;
       maybe_discard = 0;
+      must_discard = 0;
       stored_epoch = 0;
+      word0_cycle = 0;
+      end_cycle = -1;
+      word0_mask = 0;
+      word0_decided = 0;
+      en_word0 = 0;
+      en_unsure_word0 = 0;
     endfunction
 
     // payload bytes beyond header and delimiter in word w
@@ -204,10 +220,16 @@ package xbar_model_pkg;
     bit [31:0] route[4][256];
     bit [31:0] route_next[4][256];
     bit route_settling[4][256];
+    bit [31:0] route_prev[4][256];
+    longint route_changed[4][256];
     bit port_en[PORTS];
     bit enable_settling[PORTS];
+    longint enable_until[PORTS];
     bit link_reset[PORTS];
+    longint link_reset_sure[PORTS];
     int rx_credit[PORTS][MAX_VC];
+    int rx_credit_alt[PORTS][MAX_VC];
+    longint rx_credit_alt_until[PORTS][MAX_VC];
     int tx_limit[PORTS][MAX_VC];
     int tx_limit_old[PORTS][MAX_VC];
     longint tx_limit_until[PORTS][MAX_VC];
@@ -230,6 +252,7 @@ package xbar_model_pkg;
     xbar_frame frames[int unsigned];
     int unsigned queues[PORTS * PORTS * MAX_VC][$];
     int unsigned held[PORTS][$];
+    int unsigned recent[PORTS][$];
     int delivered_total;
 
     function new(int vcs);
@@ -266,20 +289,27 @@ package xbar_model_pkg;
           route[s][d] = 0;
           route_next[s][d] = 0;
           route_settling[s][d] = 0;
+          route_prev[s][d] = 0;
+          route_changed[s][d] = -1;
         end
       for (int p = 0; p < PORTS; p++) begin
         port_en[p] = 0;
         enable_settling[p] = 0;
+        enable_until[p] = 0;
         link_reset[p] = 0;
+        link_reset_sure[p] = 64'h7FFFFFFFFFFFFFFF;
         credit_err_lo[p] = 0;
         credit_err_hi[p] = 0;
         held[p].delete();
+        recent[p].delete();
         for (int k = 0; k < NUM_CNT; k++) begin
           count_lo[p][k] = 0;
           count_hi[p][k] = 0;
         end
         for (int v = 0; v < MAX_VC; v++) begin
           rx_credit[p][v] = 0;
+          rx_credit_alt[p][v] = 0;
+          rx_credit_alt_until[p][v] = 0;
           tx_limit[p][v] = 0;
           tx_limit_old[p][v] = 0;
           tx_limit_until[p][v] = 0;
@@ -305,15 +335,27 @@ package xbar_model_pkg;
         route_next[unit][off] = data & 32'h8000003F;
         route_settling[unit][off] = 1;
       end
-      if (unit < 4 && off >= 'h100 && off < 'h200 && (off & 'h3F) == 0) begin
+      if (unit < 4 && off >= 'h100 && off < 'h200 && ((off - 'h100) & 'h3F) == 0) begin
         int p;
         p = 4 * unit + ((off - 'h100) >> 6);
-        if (data[1] && !data[0] && !link_reset[p]) begin
+        if (link_reset[p] || (data[1] && data[0])) begin
+          // refused with reg_error
+        end else if (data[1]) begin
           link_reset_begin(p);
-        end else if (data[0] != port_en[p] && !data[1]) begin
+        end else if (data[0] != port_en[p]) begin
           enable_settling[p] = 1;
           if (!data[0])
             output_disabled(p);
+        end
+      end
+      if (unit < 4 && off >= 'h100 && off < 'h200 && ((off - 'h100) & 'h3F) >= 4 && ((off - 'h100) & 'h3F) < 8) begin
+        int p;
+        int v;
+        p = 4 * unit + ((off - 'h100) >> 6);
+        v = ((off - 'h100) & 'h3F) - 4;
+        if (v < num_vc) begin
+          rx_credit_alt[p][v] = data[7:0];
+          rx_credit_alt_until[p][v] = 64'h7FFFFFFFFFFFFFFF;
         end
       end
       if (unit == 4 && off < 'h40) begin
@@ -337,25 +379,43 @@ package xbar_model_pkg;
       off = addr[11:0];
       if (unit < 4 && off < 'h100)
         route_settling[unit][off] = 0;
-      if (err)
-        return;
-      if (unit < 4 && off < 'h100)
-        route[unit][off] = data & 32'h8000003F;
       if (unit < 4 && off >= 'h100 && off < 'h200) begin
         int p;
         int reg_off;
         p = 4 * unit + ((off - 'h100) >> 6);
         reg_off = (off - 'h100) & 'h3F;
-        if (reg_off == 0 && !data[1]) begin
+        if (reg_off >= 4 && reg_off < 8 && reg_off - 4 < num_vc)
+          rx_credit_alt_until[p][reg_off - 4] = 0;
+      end
+      if (err)
+        return;
+      if (unit < 4 && off < 'h100) begin
+        route_prev[unit][off] = route[unit][off];
+        route_changed[unit][off] = cycle;
+        route[unit][off] = data & 32'h8000003F;
+      end
+      if (unit < 4 && off >= 'h100 && off < 'h200) begin
+        int p;
+        int reg_off;
+        p = 4 * unit + ((off - 'h100) >> 6);
+        reg_off = (off - 'h100) & 'h3F;
+        if (reg_off == 0 && data[1]) begin
+          link_reset_sure[p] = cycle + 4;
+        end else if (reg_off == 0) begin
           if (port_en[p] != data[0]) begin
             for (int v = 0; v < MAX_VC; v++)
               blocked_epoch[p][v]++;
+            enable_until[p] = cycle + 9;
           end
           port_en[p] = data[0];
           enable_settling[p] = 0;
         end
-        if (reg_off >= 4 && reg_off < 8 && reg_off - 4 < num_vc)
+        if (reg_off >= 4 && reg_off < 8 && reg_off - 4 < num_vc) begin
+          // the word-0 check in the cycle of the write may use either limit
+          rx_credit_alt[p][reg_off - 4] = rx_credit[p][reg_off - 4];
+          rx_credit_alt_until[p][reg_off - 4] = cycle + 2;
           rx_credit[p][reg_off - 4] = data[7:0];
+        end
       end
       if (unit == 4 && off < 'h40) begin
         int j;
@@ -374,13 +434,23 @@ package xbar_model_pkg;
           foreach (queues[queue_index(i, j, v)][k]) begin
             xbar_frame f;
             f = frames[queues[queue_index(i, j, v)][k]];
-            if (!f.maybe_discard) begin
+            if (limit_blocked(f) && !f.must_discard) begin
+              if (!f.maybe_discard)
+                count_hi[i][CNT_DISCARDED]++;
+              f.must_discard = 1;
+              f.maybe_discard = 1;
+              count_lo[i][CNT_DISCARDED]++;
+            end else if (!f.maybe_discard) begin
               f.maybe_discard = 1;
               count_hi[i][CNT_DISCARDED]++;
             end
           end
       for (int v = 0; v < MAX_VC; v++)
         blocked_epoch[j][v]++;
+    endfunction
+
+    function bit enable_unsure(int j);
+      return enable_settling[j] || cycle < enable_until[j];
     endfunction
 
     // Frames still queued for output j are taken as discarded (called once j has drained).
@@ -398,7 +468,9 @@ package xbar_model_pkg;
     endfunction
 
     function void retire_undelivered(xbar_frame f);
-      if (f.maybe_discard) begin
+      if (f.must_discard) begin
+        f.state = S_DISCARDED;
+      end else if (f.maybe_discard) begin
         count_lo[f.in_port][CNT_DISCARDED]++;
         f.state = S_DISCARDED;
       end else if (f.optional) begin
@@ -423,6 +495,7 @@ package xbar_model_pkg;
     function void link_reset_begin(int p);
       link_reset[p] = 1;
       enable_settling[p] = 1;
+      port_en[p] = 0;
       output_disabled(p);
       foreach (held[p][k]) begin
         xbar_frame f;
@@ -463,7 +536,7 @@ package xbar_model_pkg;
       end
       // discards of the link reset itself may be counted before or after the clear
       count_hi[p][CNT_DISCARDED] = discarded;
-      credit_err_lo[p] = 0;
+      link_reset_sure[p] = 64'h7FFFFFFFFFFFFFFF;
       for (int v = 0; v < MAX_VC; v++) begin
         owed_maybe[p][v] = 0;
         owed[p][v] = 0;
@@ -483,55 +556,92 @@ package xbar_model_pkg;
              tx_limit_until[f.out_port][f.out_vc] < cycle && f.stored_epoch == blocked_epoch[f.out_port][f.out_vc];
     endfunction
 
+    // Queued behind a frame limit of 0 that has not changed since the frame was stored.
+    function bit limit_blocked(xbar_frame f);
+      return f.state == S_QUEUED && !f.maybe_discard && !f.optional && tx_limit[f.out_port][f.out_vc] == 0 &&
+             tx_limit_until[f.out_port][f.out_vc] < cycle && f.stored_epoch == blocked_epoch[f.out_port][f.out_vc];
+    endfunction
+
     function bit partner_may_send(int p, int vc);
       if (vc >= num_vc)
         return 1;
       return owed[p][vc] + owed_maybe[p][vc] < rx_credit[p][vc];
     endfunction
 
-    // Word 0 of frame f has been accepted on port p: decide what the core must do with it.
+    // Word 0 of frame f has been accepted on port p: the credit check, and the output enables
+    // that the disabled check will use.
     function void rx_start(int p, xbar_frame f);
-      int mask;
       int held_upper;
       int held_lower;
+      int limit_lo;
+      int limit_hi;
+      f.in_port = p;
+      f.word0_cycle = cycle;
+      f.word0_mask = 0;
+      f.word0_decided = 0;
+      frames[f.id] = f;
+      for (int j = 0; j < PORTS; j++) begin
+        f.en_word0[j] = port_en[j];
+        f.en_unsure_word0[j] = enable_unsure(j);
+      end
+      if (f.rx_vc >= num_vc) begin
+        f.word0_mask = F_CREDIT;
+        f.word0_decided = 1;
+        return;
+      end
+      limit_lo = rx_credit[p][f.rx_vc];
+      limit_hi = limit_lo;
+      if (cycle < rx_credit_alt_until[p][f.rx_vc]) begin
+        if (rx_credit_alt[p][f.rx_vc] < limit_lo)
+          limit_lo = rx_credit_alt[p][f.rx_vc];
+        else
+          limit_hi = rx_credit_alt[p][f.rx_vc];
+      end
+      held_upper = owed[p][f.rx_vc] + owed_maybe[p][f.rx_vc];
+      held_lower = 0;
+      foreach (held[p][k])
+        if (frames[held[p][k]].rx_vc == f.rx_vc && certain_held(frames[held[p][k]]))
+          held_lower++;
+      if (held_lower >= limit_hi) begin
+        f.word0_mask = F_CREDIT;
+        f.word0_decided = 1;
+      end else if (held_upper >= limit_lo) begin
+        f.word0_mask = F_CREDIT;
+      end
+    endfunction
+
+    // Word 4 of frame f, or its last word when it is shorter: the other checks.
+    function void rx_lookup(int p, xbar_frame f);
+      int mask;
       int credit_sum;
       bit [31:0] entry;
       bit decided;
       int j;
       int queue_vc;
-      mask = 0;
-      decided = 0;
-      f.in_port = p;
-      frames[f.id] = f;
+      int s;
+      mask = f.word0_mask;
+      decided = f.word0_decided;
+      s = route_slice(p);
 
-      // credit violation
-      if (f.rx_vc >= num_vc) begin
-        mask = F_CREDIT;
+      // short frame, which never reads its route
+      if (!decided && f.total_bytes < 36) begin
+        mask |= F_CRC;
         decided = 1;
-      end else begin
-        held_upper = owed[p][f.rx_vc] + owed_maybe[p][f.rx_vc];
-        held_lower = 0;
-        foreach (held[p][k])
-          if (frames[held[p][k]].rx_vc == f.rx_vc && certain_held(frames[held[p][k]]))
-            held_lower++;
-        if (held_lower >= rx_credit[p][f.rx_vc]) begin
-          mask = F_CREDIT;
-          decided = 1;
-        end else if (held_upper >= rx_credit[p][f.rx_vc]) begin
-          mask = F_CREDIT;
-        end
       end
 
-      // route, where a lookup in the cycle of an entry write may see either entry
-      entry = route[route_slice(p)][f.domain];
-      if (route_settling[route_slice(p)][f.domain]) begin
-        bit [31:0] old_entry;
-        old_entry = entry;
-        entry = route_next[route_slice(p)][f.domain];
-        if (!old_entry[31] || old_entry[5:4] >= num_vc)
+      // route, where a write since word 0 may or may not apply
+      entry = route[s][f.domain];
+      if (!decided && (route_settling[s][f.domain] || route_changed[s][f.domain] >= f.word0_cycle)) begin
+        bit [31:0] other;
+        other = route_settling[s][f.domain] ? route_next[s][f.domain] : route_prev[s][f.domain];
+        if (!other[31] || other[5:4] >= num_vc) begin
           mask |= F_ROUTE;
-        else if (old_entry != entry)
-          fail($sformatf("bench fault: route %0d of slice %0d changed under traffic", f.domain, route_slice(p)));
+        end else if (!entry[31] || entry[5:4] >= num_vc) begin
+          mask |= F_ROUTE;
+          entry = other;
+        end else if (other != entry) begin
+          fail($sformatf("bench fault: route %0d of slice %0d changed under traffic", f.domain, s));
+        end
       end
       j = entry[3:0];
       queue_vc = entry[5:4];
@@ -540,10 +650,10 @@ package xbar_model_pkg;
         decided = 1;
       end
 
-      // output disabled
-      if (!decided && (enable_settling[j] || !port_en[j])) begin
+      // output disabled, as seen at word 0
+      if (!decided && (f.en_unsure_word0[j] || !f.en_word0[j])) begin
         mask |= F_DISABLED;
-        if (!enable_settling[j])
+        if (!f.en_unsure_word0[j])
           decided = 1;
       end
 
@@ -553,13 +663,14 @@ package xbar_model_pkg;
         decided = 1;
       end
 
-      // MAC error, CRC, short
-      if (!decided && (f.error_word >= 0 || f.bad_crc || f.total_bytes < 36)) begin
+      // MAC error or bad CRC
+      if (!decided && (f.error_word >= 0 || f.bad_crc)) begin
         mask |= F_CRC;
         decided = 1;
       end
 
-      // no buffer, possible only when the credits over-commit the buffer
+      // No buffer, possible only when the credits over-commit the buffer. The cells of a frame
+      // dropped up to 16 cycles before word 0 may still be on their way back.
       credit_sum = 0;
       for (int v = 0; v < num_vc; v++)
         credit_sum += rx_credit[p][v];
@@ -572,6 +683,14 @@ package xbar_model_pkg;
           cells_upper += frames[held[p][k]].n_cells;
           if (certain_held(frames[held[p][k]]))
             cells_lower += frames[held[p][k]].n_cells;
+        end
+        foreach (recent[p][k]) begin
+          xbar_frame r;
+          r = frames.exists(recent[p][k]) ? frames[recent[p][k]] : null;
+          if (r != null) begin
+            if (r.end_cycle >= f.word0_cycle - 17 && r.state == S_DROPPED)
+              cells_upper += r.n_cells;
+          end
         end
         if (cells_lower + f.n_cells > BUFFER_CELLS) begin
           mask |= F_NOBUF;
@@ -587,6 +706,14 @@ package xbar_model_pkg;
       apply_fate(p, f, j, queue_vc);
     endfunction
 
+    // Last word of frame f.
+    function void rx_end(int p, xbar_frame f);
+      f.end_cycle = cycle;
+      recent[p].push_back(f.id);
+      if (recent[p].size() > 4)
+        void'(recent[p].pop_front());
+    endfunction
+
     function void apply_fate(int p, xbar_frame f, int j, int queue_vc);
       int fates;
       fates = $countones(f.allowed);
@@ -597,10 +724,10 @@ package xbar_model_pkg;
             count_lo[p][fate_to_counter(1 << b)]++;
         end
 
-      // R_RDY owed on rx_vc unless the frame may be a credit violation
+      // R_RDY owed on rx_vc unless the frame may be a credit violation or the port is in link reset
       if (f.rx_vc < num_vc) begin
         if (f.allowed == F_CREDIT) begin
-        end else if (f.allowed & F_CREDIT) begin
+        end else if ((f.allowed & F_CREDIT) || link_reset[p]) begin
           owed_maybe[p][f.rx_vc]++;
         end else begin
           owed[p][f.rx_vc]++;
@@ -615,7 +742,7 @@ package xbar_model_pkg;
         f.stored_epoch = blocked_epoch[j][queue_vc];
         queues[queue_index(p, j, queue_vc)].push_back(f.id);
         held[p].push_back(f.id);
-        if (!port_en[j] || enable_settling[j]) begin
+        if (!port_en[j] || enable_unsure(j) || link_reset[p]) begin
           f.maybe_discard = 1;
           count_hi[p][CNT_DISCARDED]++;
         end
@@ -663,7 +790,12 @@ package xbar_model_pkg;
 
     // The core accepted an R_RDY from the partner of output j.
     function void rdy_in(int j, int vc, bit surplus);
-      if (surplus) begin
+      if (link_reset[j] && cycle >= link_reset_sure[j]) begin
+        // taken during the port's link reset: counted nowhere
+      end else if (link_reset[j]) begin
+        if (surplus)
+          credit_err_hi[j]++;
+      end else if (surplus) begin
         credit_err_lo[j]++;
         credit_err_hi[j]++;
       end else if (vc < num_vc && out_outstanding[j][vc] > 0) begin
@@ -693,6 +825,8 @@ package xbar_model_pkg;
         fail($sformatf("port %0d sent frame %0d, which is in state %0d (not queued)", j, id, f.state));
         return null;
       end
+      if (f.must_discard)
+        fail($sformatf("frame %0d left port %0d, which was disabled before the frame could start", id, j));
       if (f.out_port != j || f.out_vc != vc)
         fail($sformatf("frame %0d left port %0d vc %0d, expected port %0d vc %0d", id, j, vc, f.out_port,
                        f.out_vc));
@@ -736,6 +870,27 @@ package xbar_model_pkg;
       end
       remove_held(f);
       return f;
+    endfunction
+
+    // The partner of output j gave up a frame cut by a link reset. It may count as discarded.
+    function void tx_cut(int j, const ref bit [63:0] words[$]);
+      xbar_frame f;
+      int k;
+      if (words.size() < 3 || !frames.exists(words[2][31:0])) begin
+        fail($sformatf("bench fault: frame cut on port %0d after %0d words cannot be named", j, words.size()));
+        return;
+      end
+      f = frames[words[2][31:0]];
+      k = queue_index(f.in_port, f.out_port, f.out_vc);
+      foreach (queues[k][m])
+        if (queues[k][m] == f.id) begin
+          queues[k].delete(m);
+          break;
+        end
+      if (!f.maybe_discard)
+        count_hi[f.in_port][CNT_DISCARDED]++;
+      f.state = S_DISCARDED;
+      remove_held(f);
     endfunction
 
     // Name the queued frames that the words of an unknown frame come from.
