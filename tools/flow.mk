@@ -249,7 +249,7 @@ $(BUILD)/.final-$(FINAL_SUM):
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_ROUTE) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/6_final.odb
-	cp $(RESULTS)/6_final.def $(BUILD)/6_final.def
+	$(call session,$(COMMON_DIR)/write_def.tcl,$(BUILD)/6_final.def.log,DB_FILE=$(BUILD)/6_final.odb DEF_FILE=$(BUILD)/6_final.def)
 	cp $(RESULTS)/6_final.v $(BUILD)/6_final.v
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 	$(call timing_reports,6_final,final)
