@@ -396,9 +396,9 @@ from a review round.
        output could end after the bound started.
      - minor
      - The bound counts from the latest of the last word received, the
-       last word on its output of each held frame, and the end of the
-       discard of each frame that another input was sending to the port,
-       which that input discards at one cell per slot.
+       last word on its output of each held frame, and the R_RDY request
+       of each frame that another input was sending to the port, which
+       that input discards at one cell per slot.
      - ports
    * - V3
      - The credit-loop derivation gave word 0 of the fifth cell at 30 cycles

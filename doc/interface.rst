@@ -324,11 +324,9 @@ PORT_CTRL.link_reset reads 1 until the link reset is done, at most 300
 cycles after the latest of three events: the last word of the frame that
 the port was receiving, the last word on its output of each frame that the
 port was sending to another output when the link reset began (its held
-frames), and the end of the discard of each frame that another input was
-sending to the port. That input discards one cell of the frame per slot,
-from the start of the link reset or from the cell's arrival, whichever is
-later, so the discard ends 8 cycles after the later of those two events for
-the frame's last cell. A write to PORT_CTRL
+frames), and the R_RDY request of each frame that another input was
+sending to the port, which that input discards one cell per slot and
+answers with its R_RDY once the last cell has left its buffer. A write to PORT_CTRL
 while link_reset reads 1, and a link reset written with enable 1, are
 ignored and answered with reg_error. A write that meets the end of a link
 reset in one cycle is either refused or carried out, and reg_error says

@@ -219,7 +219,12 @@ foreach blockage [$block getBlockages] {
 set free [expr {double([$core dx]) * [$core dy] - $macro_area - $blocked}]
 set utilization [expr {$cell_area / $free}]
 set goal [dict get $target utilization]
-if {$goal ne ""} {
+# The target is the starting utilization, so a routed layout, which has its
+# tree, hold and repair cells, is only reported.
+set routed_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
+if {$goal ne "" && $routed_stage} {
+  puts [format "INFO utilization: %.1f%% of %.0f um2 routed, starting target %.0f%% not applied" [expr {100 * $utilization}] [expr {$free / $dbu / $dbu}] [expr {100 * $goal}]]
+} elseif {$goal ne ""} {
   verdict [expr {$utilization >= $goal - $utilization_below && $utilization <= $goal + $utilization_above}] utilization \
     [format "%.1f%% of %.0f um2, target %.0f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {$free / $dbu / $dbu}] \
       [expr {100 * $goal}] [expr {100 * ($goal - $utilization_below)}] [expr {100 * ($goal + $utilization_above)}]]
@@ -602,7 +607,7 @@ if {$stitched == 0} {
   # A flop's clock is the port that its clock net reaches through clock
   # gates and buffers, as it stands before the clock tree.
   proc clock_root {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
       foreach bterm [$net getBTerms] {
         return [$bterm getName]
       }

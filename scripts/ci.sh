@@ -63,8 +63,8 @@ partial() {
 }
 
 floorplan_check() {
-  local level=$1 def=$2
-  LEVEL=$level DEF_FILE=$def openroad -exit -no_splash scripts/check_floorplan.tcl \
+  local level=$1 def=$2 stage=${3:-placed}
+  CHECK_STAGE=$stage LEVEL=$level DEF_FILE=$def openroad -exit -no_splash scripts/check_floorplan.tcl \
     > build/ci/check_floorplan.$level.$(basename $def .def).log 2>&1
   local status=$?
   grep -E "^(FAIL|FLOORPLAN)" build/ci/check_floorplan.$level.$(basename $def .def).log
@@ -77,8 +77,8 @@ mkdir -p build/ci
 # The partitions are routed side by side, and their routed views feed the top.
 step "partitions to GDS" side_by_side \
   xbar_slice "make final-views LEVEL=xbar_slice THREADS=10" \
-  xbar_sched "make final-views LEVEL=xbar_sched THREADS=4"
-step "xbar_top to GDS" make final LEVEL=xbar_top THREADS=12
+  xbar_sched "make final-views LEVEL=xbar_sched THREADS=6"
+step "xbar_top to GDS" make final LEVEL=xbar_top THREADS=8
 
 # EQUIVALENCE
 # The last netlist of each level against its RTL, and one changed gate that
@@ -88,34 +88,59 @@ for level in $levels; do
 done
 step "equivalence bad case" tools/equivalence/bad_case.sh xbar_sched
 
-# FUNCTION AND EARLY SIGN-OFF
-step "bench, mutants, early runs" side_by_side \
-  bench "$(declare -f partial); partial build/ci/bench.log signoff/xbar_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/xbar_top.function" \
-  early_slice "$(declare -f partial); partial build/ci/early_slice.log signoff/xbar_slice.toml -j 3 --early build/xbar_slice/3_place.def --out build/signoff/xbar_slice.early" \
-  early_sched "$(declare -f partial); partial build/ci/early_sched.log signoff/xbar_sched.toml -j 2 --early build/xbar_sched/3_place.def --out build/signoff/xbar_sched.early" \
-  early_top "$(declare -f partial); partial build/ci/early_top.log signoff/xbar_top.toml -j 2 --early build/xbar_top/3_place.def --out build/signoff/xbar_top.early"
+# SIGN-OFF AND OWN CHECKS
+# Lanes side by side: the bench with coverage and mutants, the early
+# runs on the placed layouts, the layout sign-off of each routed level
+# (unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, router violations and negative
+# slack), and the project's own checks.
+function_lane() {
+  partial build/ci/function.log signoff/xbar_top.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out build/signoff/xbar_top.function
+}
 
-# LAYOUT SIGN-OFF
-# Unconstrained endpoints, constraints that match nothing, illegal macros,
-# unconnected supplies, unrouted nets, router violations and negative slack,
-# on each routed level.
-layout_checks=placement,macros,grid,routing,parasitics,slack,constrained,sdc
-for level in $levels; do
-  step "$level layout sign-off" partial build/ci/layout_$level.log signoff/$level.toml -j 8 \
-    --only $layout_checks --out build/signoff/$level.layout
-done
+early_lane() {
+  local status=0 level
+  for level in $levels; do
+    echo "--- $level early"
+    partial build/ci/early_$level.log signoff/$level.toml -j 2 --early build/$level/3_place.def \
+      --out build/signoff/$level.early || status=1
+  done
+  return $status
+}
 
-# OWN CHECKS
-for level in $levels; do
-  step "$level floorplan, placed" floorplan_check $level build/$level/3_place.def
-  step "$level floorplan, routed" floorplan_check $level build/$level/6_final.def
-done
-step "bad cases" tests/cases/run.sh
-step "track plan" env TRACK_PLAN_DEF=build/xbar_top/2_5_scan.def openroad -exit -no_splash scripts/track_plan_report.tcl
-step "scan flush" side_by_side \
-  flush_slice "scripts/scan_flush.py build/xbar_slice/6_final.odb --out build/scan/xbar_slice" \
-  flush_sched "scripts/scan_flush.py build/xbar_sched/6_final.odb --out build/scan/xbar_sched" \
-  flush_top "scripts/scan_flush.py build/xbar_top/6_final.odb --out build/scan/xbar_top" \
-  flush_cases "tests/scan/run.sh"
+layout_lane() {
+  partial build/ci/layout_$1.log signoff/$1.toml -j 2 \
+    --only placement,macros,grid,routing,parasitics,slack,constrained,sdc --out build/signoff/$1.layout
+}
+
+own_lane() {
+  local status=0 level
+  for level in $levels; do
+    echo "--- $level floorplan"
+    floorplan_check $level build/$level/3_place.def || status=1
+    floorplan_check $level build/$level/6_final.def routed || status=1
+  done
+  echo "--- bad cases"
+  tests/cases/run.sh || status=1
+  echo "--- track plan"
+  TRACK_PLAN_DEF=build/xbar_top/2_5_scan.def openroad -exit -no_splash scripts/track_plan_report.tcl \
+    > build/ci/track_plan.log 2>&1 || { tail -n 5 build/ci/track_plan.log; status=1; }
+  for level in $levels; do
+    echo "--- $level scan flush"
+    scripts/scan_flush.py build/$level/6_final.odb --out build/scan/$level || status=1
+  done
+  echo "--- scan flush bad inputs"
+  tests/scan/run.sh || status=1
+  return $status
+}
+
+step "sign-off and own checks" side_by_side \
+  function "$(declare -f partial function_lane); function_lane" \
+  early "$(declare -f partial early_lane); levels='$levels'; early_lane" \
+  layout_slice "$(declare -f partial layout_lane); layout_lane xbar_slice" \
+  layout_sched "$(declare -f partial layout_lane); layout_lane xbar_sched" \
+  layout_top "$(declare -f partial layout_lane); layout_lane xbar_top" \
+  own "$(declare -f floorplan_check own_lane); levels='$levels'; own_lane"
 report
 echo "CI PASSED"
