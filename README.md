@@ -9,33 +9,43 @@ output every 8 cycles at 1.07 GHz. Four identical port slices and the
 scheduler are hardened partitions under the top, with 100 SRAM macros in
 the slices.
 
-![placed port slice](runs/pictures/xbar_slice_placed.png)
+![routed top](runs/pictures/xbar_top_routed.png)
 
-The placed port slice (run `place-slice-2`): four
-port columns of bank stacks facing their logic channels, the route table
-and interface strip on the inner (east) edge.
+The routed top (run `route-top-3`): the four slices in the quadrants with
+their MAC edges on the die edge, the scheduler at the centre of the column,
+and the crossbar halves above and below it. Pictures of the routed slice
+and scheduler are in `runs/pictures/`.
 
 ## Status
 
-This is the trial netlist stage. The RTL, the testbench and the flow
-through global placement exist at full size, and every level meets setup at
-placement at the slow corner with ideal clocks. Nothing is routed and
-nothing is signed off. Figures come from the runs in `runs/README.md`.
+This is the first full pass. Every level is placed, routed and streamed to
+GDS at full size (NUM_VC = 2, 100 macros), and the partitions' views from
+their routed layouts feed the top. Nothing is signed off: the top misses
+setup by about 100 ps and hold by 4 ps at the slow corner, and the whole
+sign-off runs of the levels are not yet complete. The RTL is not frozen.
+Figures come from the runs in `runs/README.md`, built from commit
+19e33a2.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.50 Gb/s | bench `test=workload` through the sign-off command, slice RTL of 5c64249 |
-| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop`, same run |
-| bench runs passing | 9 of 9 | 8 of 9 (`test=errors` is a listed miss) | same run |
-| slice setup slack, placed, SS | about -47 ps or better | +31.2 ps | `place-slice-3` (commit cd01e41) |
-| scheduler setup slack, placed, SS | about -47 ps or better | +32.0 ps | `place-sched-3` (commit cd01e41) |
-| top setup slack, placed, SS | about -47 ps or better | +59.0 ps with the partitions' own views | `place-top-3` (commit cd01e41) |
-| cells (plan 330,000) | nearest by NUM_VC | 371,220 at NUM_VC 3, 430,022 at 4 (first synthesis); this commit builds NUM_VC 4 | `sizing` |
-| macros | 100 | 25 in each of the 4 slice copies | `place-slice-2` |
-| SLVT share | at most 25% | 0% in the placed slice | `place-slice-1` |
-| scan chains | at most 2,000 flops | slice 10 chains (longest 1,948), scheduler 4, top 5 (longest 1,246) | floorplan check, `place-*-3` |
+| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.51 Gb/s | bench `test=workload`, NUM_VC 2 |
+| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop` |
+| bench runs passing | 9 of 9 | 9 of 9, 19.5 s in all | `function-1` |
+| cells (plan 330,000) | nearest by NUM_VC | 306,880 at NUM_VC 2 (370,495 at 3) at synthesis; about 353,000 placed | `sizing-2`, [record](runs/sizing.rst) |
+| placed setup, SS, ideal clocks | about -47 ps or better | slice +34.7, scheduler +41.2, top +76.3 ps | `place-*-4` |
+| coverage (bench) | at least 90% of lines and branches | 99.7% of lines, 98.8% of branches | `function-1` |
+| mutants (bench) | 85% over all modules, 70% in control logic | 80% (24 of 30, listed miss), 90% in control logic | `function-1` |
+| macros | 100 | 25 in each of the 4 slice copies | `route-slice-3` |
+| slice setup / hold, routed | at least 0 | +10.6 ps (SS) / +3.5 ps (FF), flow's report | `route-slice-3` |
+| scheduler setup / hold, routed | at least 0 | +20.8 ps (SS) / +9.8 ps (FF); sign-off slack passes all 30 items | `route-sched-3` |
+| top setup / hold, routed | at least 0 | -98.5 ps setup and -3.7 ps hold at SS (sign-off, 63 and 1 endpoints) | `route-top-3` |
+| router violations | 0 | 0 at every level | `route-*-3` |
+| SLVT share | at most 25% | 0% at every level | floorplan check |
+| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush |
+| equivalence | proved | final netlist of every level proved equal to its RTL | `tools/equivalence` |
 
-What is open is listed in `signoff/pending` and `tb/pending`, with figures.
+What is open is listed in `signoff/pending`, with figures, and in the
+closing section of `runs/routing.rst`.
 
 ## Use
 
@@ -43,15 +53,18 @@ The project's test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the bench (`signoff run signoff/xbar_top.toml
---only lock,design,bench`), the flow at full size for every level through
-global placement (`make views LEVEL=xbar_slice`, `make views
-LEVEL=xbar_sched`, `make place LEVEL=xbar_top`), the early sign-off on each
-placed level, the floorplan check and its bad inputs.
+It builds every level from the RTL to GDS (`make final-views` for the
+slice and the scheduler side by side, then `make final` for the top),
+proves each final netlist equal to its RTL, and then runs side by side the
+sign-off command's bench, coverage and mutant checks on the top, its early
+run on each placed level, its layout and timing checks on each routed level
+(placement, macros, grid, routing, parasitics, slack, constrained, sdc),
+and the project's own checks: floorplan and layout rules on the placed and
+routed layouts, their bad inputs, the track plan and the scan flush.
 
-Other targets: `make synth|floorplan|scan|place|views LEVEL=...` for one
-level; each stage is redone only when the content of its inputs changes, and
-saves its database and a DEF under `build/LEVEL/`.
+Other targets: `make synth|floorplan|scan|place|views|cts|route|final|final-views LEVEL=...`
+for one level; each stage is redone only when the content of its inputs
+changes, and saves its database and a DEF under `build/LEVEL/`.
 
 ## Tools needed
 
@@ -68,10 +81,10 @@ saves its database and a DEF under `build/LEVEL/`.
 |---|---|
 | `doc/` | the specification, the interface note, the design review table |
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds the SRAM models |
-| `tb/`, `model/` | the top testbench and the reference model; `tb/pending` lists failing runs |
-| `tests/` | unit benches (`tests/unit/`), the four-state reset check (`tests/xcheck/`), bad inputs of the project's checks (`tests/cases/`) |
+| `tb/`, `model/` | the top testbench and the reference model |
+| `tests/` | unit benches (`tests/unit/`), the four-state reset check (`tests/xcheck/`), bad inputs of the project's checks (`tests/cases/`, `tests/scan/`, `tests/flat/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | layout settings and scripts by level, track plan, floorplan check, pictures |
+| `flow/`, `scripts/` | layout settings and scripts by level, track plan, floorplan and layout check, scan flush, flat timing, clock report, IR sum, pictures |
 | `tools/` | everything that names the tools: make include, synthesis script, hooks |
 | `designs/`, `signoff/` | design files and sign-off configurations; `signoff/*.limits.toml` are the specification's limits |
 | `runs/` | run table, run records, pictures |

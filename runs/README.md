@@ -3,8 +3,9 @@
 One row for each run that decided something. Slack is the worst setup
 slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM
 macros and 3% uncertainty, ideal clocks, at global placement after the
-stage's repair. Nothing has been routed yet, so overflow and DRC columns are
-empty. Figures that rest on the SRAM macros' typical-only Liberty are
+stage's repair. Rows from `route-` on are routed: their slack is the flow's report on
+the extracted layout, setup at SS and hold at FF, with propagated clocks.
+Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | run | level | commit | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2, cells) | note |
@@ -19,3 +20,15 @@ estimates.
 | place-slice-3 | xbar_slice | cd01e41 | placement | +31.2 | 0 | +29.0 | | | 13,378 (synthesis) | rst_n registered at entry, slice fixes; CI run from a clean clone |
 | place-sched-3 | xbar_sched | cd01e41 | placement | +32.0 | 0 | +21.2 | | | 4,139 (synthesis) | four scan chains; same CI run |
 | place-top-3 | xbar_top | cd01e41 | placement | +59.0 | 0 | +52.7 | | | 3,072 (synthesis) | partitions' own views; same CI run |
+| sizing-2 | slice, scheduler | d57b583 | synthesis | | | | | | see record | second sweep on the grown RTL, NUM_VC 2 chosen, [record](sizing.rst) |
+| route-sched-1 | xbar_sched | 51420c5 (work tree) | GDS | +20.1 | 0 | +9.2 | 0 | 0 | 3,561 | first routed scheduler, [record](routing.rst) |
+| route-slice-1 | xbar_slice | 51420c5 (work tree) | GDS | +7.4 | 0 | -0.8 | 1,109 | 8 | | M4 spacing at abutted banks; port register 78 ps off the mean, [record](routing.rst) |
+| route-top-1 | xbar_top | 51420c5 (work tree) | global route | -113.0 (tree) | -2,643 | | 17,000+ | | | scheduler nets along the trunk bands, [record](routing.rst) |
+| route-slice-3 | xbar_slice | 19e33a2 | GDS | +10.6 | 0 | +3.5 | 1,109 | 0 | 77.9% of 14,849 um2 | bank gap, skew bound 25 ps |
+| route-sched-3 | xbar_sched | 19e33a2 | GDS | +20.8 | 0 | +9.8 | 0 | 0 | | TX_CREDIT by compare; sign-off slack passes |
+| route-top-2 | xbar_top | 4927e57 (work tree) | route | | | | 102, then 1,271 | | | 8,935 hold buffers at global route, congestion stop |
+| route-top-3 | xbar_top | 19e33a2 | GDS | -100.0 | -1,960.8 | +6.7 | 102 | 0 | | repair at global route off; chip-track blocks after the grid; sign-off setup -98.5, hold -3.7 at SS |
+| place-slice-4 | xbar_slice | 19e33a2 | placement | +34.7 | 0 | +34.9 | | | 65,755 (synthesis) | NUM_VC 2, 16 um channels, bank gap, scheduler pins in its order |
+| place-sched-4 | xbar_sched | 19e33a2 | placement | +41.2 | 0 | +12.4 | | | 24,774 (synthesis) | NUM_VC 2, 94.77 um high |
+| place-top-4 | xbar_top | 19e33a2 | placement | +76.3 | 0 | +56.7 | | | 19,090 (synthesis) | partitions' routed views |
+| function-1 | xbar_top bench | 1a83b3f code | sign-off function | | | | | | | bench 13 of 13 items, lines 99.7%, branches 98.8%, mutants 24 of 30 (80%, 85% wanted), control 90% |
