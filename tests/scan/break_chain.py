@@ -36,7 +36,7 @@ def main():
         start, end = following.span(3)
         edited = following_body.replace(".SI(" + connection(body, "QN") + ")", ".SI(" + connection(body, "SI") + ")")
     elif case == "scan_enable_cut":
-        buffers = [(found, inner) for found, master, inner in instances if found.group(2).startswith("scan_en_tree_0_")]
+        buffers = [(found, inner) for found, master, inner in instances if found.group(2).startswith("scan_en_buf_0_")]
         if not buffers:
             sys.exit("break_chain: no scan_en tree buffer")
         found, inner = buffers[len(buffers) // 2]

@@ -31,9 +31,8 @@ foreach inst [$block getInsts] {
 puts "netlist: $removed tap, fill and decap cells left out"
 
 # NAME CLASHES
-# The stitch names each scan_en tree buffer after its output net. Verilog
-# keeps instances and nets in one name space, so such instances are renamed
-# in the written netlist.
+# Verilog keeps instances and nets in one name space, so an instance that
+# shares its name with a net is renamed in the written netlist.
 set renamed 0
 foreach inst [$block getInsts] {
   if {[$block findNet [$inst getName]] ne "NULL"} {

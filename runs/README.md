@@ -32,3 +32,4 @@ estimates.
 | place-sched-4 | xbar_sched | 19e33a2 | placement | +41.2 | 0 | +12.4 | | | 24,774 (synthesis) | NUM_VC 2, 94.77 um high |
 | place-top-4 | xbar_top | 19e33a2 | placement | +76.3 | 0 | +56.7 | | | 19,090 (synthesis) | partitions' routed views |
 | function-1 | xbar_top bench | 1a83b3f code | sign-off function | | | | | | | bench 13 of 13 items, lines 99.7%, branches 98.8%, mutants 24 of 30 (80%, 85% wanted), control 90% |
+| flat-1 | flat | c0e9577 code | flat timing | -8.2 | -54.5 | -18.4 (SS), +4.2 (FF) | | | | routed netlists and SPEFs, func mode, [record](flat.rst) |
