@@ -39,6 +39,7 @@ Figures come from the runs in `runs/README.md`, built from commit
 | slice setup / hold, routed | at least 0 | +10.6 ps (SS) / +3.5 ps (FF), flow's report | `route-slice-3` |
 | scheduler setup / hold, routed | at least 0 | +20.8 ps (SS) / +9.8 ps (FF); sign-off slack passes all 30 items | `route-sched-3` |
 | top setup / hold, routed | at least 0 | -98.5 ps setup and -3.7 ps hold at SS (sign-off, 63 and 1 endpoints) | `route-top-3` |
+| flat timing, routed, func | at least 0 | -8.2 ps setup, -18.4 ps hold at SS; +202.5 / +4.2 ps at FF | `flat-1`, [record](runs/flat.rst) |
 | router violations | 0 | 0 at every level | `route-*-3` |
 | SLVT share | at most 25% | 0% at every level | floorplan check |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush |
