@@ -21,7 +21,8 @@ and scheduler are in `runs/pictures/`.
 This is the first full pass. Every level is placed, routed and streamed to
 GDS at full size (NUM_VC = 2, 100 macros), and the partitions' views from
 their routed layouts feed the top. Nothing is signed off: the top misses
-setup by about 100 ps and hold by 4 ps at the slow corner, and the whole
+setup by about 100 ps and hold by 4 ps at the slow corner, the slice
+misses setup by 1.3 ps on one input, and the whole
 sign-off runs of the levels are not yet complete. The RTL is not frozen.
 Figures come from the runs in `runs/README.md`, built from commit
 19e33a2.
@@ -36,7 +37,7 @@ Figures come from the runs in `runs/README.md`, built from commit
 | coverage (bench) | at least 90% of lines and branches | 99.7% of lines, 98.8% of branches | `function-1` |
 | mutants (bench) | 85% over all modules, 70% in control logic | 80% (24 of 30, listed miss), 90% in control logic | `function-1` |
 | macros | 100 | 25 in each of the 4 slice copies | `route-slice-3` |
-| slice setup / hold, routed | at least 0 | +10.6 ps (SS) / +3.5 ps (FF), flow's report | `route-slice-3` |
+| slice setup / hold, routed | at least 0 | +10.6 ps (SS) / +3.5 ps (FF) in the flow's report; sign-off -1.3 ps setup on one input (listed) | `route-slice-3` |
 | scheduler setup / hold, routed | at least 0 | +20.8 ps (SS) / +9.8 ps (FF); sign-off slack passes all 30 items | `route-sched-3` |
 | top setup / hold, routed | at least 0 | -98.5 ps setup and -3.7 ps hold at SS (sign-off, 63 and 1 endpoints) | `route-top-3` |
 | flat timing, routed, func | at least 0 | -8.2 ps setup, -18.4 ps hold at SS; +202.5 / +4.2 ps at FF | `flat-1`, [record](runs/flat.rst) |
