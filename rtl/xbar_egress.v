@@ -22,7 +22,11 @@ module xbar_egress (
 
   `include "xbar_params.vh"
 
-  localparam integer CELLS = 4 * NUM_VC;
+  // VC numbers index the per-VC arrays at the width that NUM_VC needs, so
+  // that no index runs past an array's end.
+  localparam integer VC_BITS = (NUM_VC > 2) ? 2 : 1;
+  localparam integer VC_SLOTS = 1 << VC_BITS;
+  localparam integer CELLS = 4 * VC_SLOTS;
 
   // INPUT REGISTER
   reg        in_valid;
@@ -52,9 +56,10 @@ module xbar_egress (
   // WRITE SIDE
   reg [2:0] wr_word;
   reg       writing;                  // a cell has words in but not its last
-  reg [1:0] wr_cell [0:NUM_VC-1];
+  reg [1:0] wr_cell [0:VC_SLOTS-1];
 
-  wire [3:0] wr_slot = {in_vc, wr_cell[in_vc]};
+  wire [VC_BITS-1:0] in_vi = in_vc[VC_BITS-1:0];
+  wire [VC_BITS+1:0] wr_slot = {in_vi, wr_cell[in_vi]};
   wire       wr_first = in_valid & (wr_word == 3'd0);
   wire       wr_end = in_valid & in_cell_last;
 
@@ -64,13 +69,13 @@ module xbar_egress (
     if (!rst_n) begin
       wr_word <= 3'd0;
       writing <= 1'b0;
-      for (v = 0; v < NUM_VC; v = v + 1)
+      for (v = 0; v < VC_SLOTS; v = v + 1)
         wr_cell[v] <= 2'd0;
     end else if (in_valid) begin
       if (in_cell_last) begin
         wr_word <= 3'd0;
         writing <= 1'b0;
-        wr_cell[in_vc] <= wr_cell[in_vc] + 2'd1;
+        wr_cell[in_vi] <= wr_cell[in_vi] + 2'd1;
       end else begin
         wr_word <= wr_word + 3'd1;
         writing <= 1'b1;
@@ -136,13 +141,14 @@ module xbar_egress (
 
   // READ SIDE
   reg [2:0] rd_word;
-  reg [1:0] rd_cell [0:NUM_VC-1];
+  reg [1:0] rd_cell [0:VC_SLOTS-1];
   reg [1:0] out_count;                // words held in the transmit registers
   reg       fetch;                    // a read is on the memory output
 
   // The head cell is still being written when it is the only one queued
   // and its last word has not come in, so only words already written are read.
-  wire [3:0] rd_slot = {head_vc, rd_cell[head_vc]};
+  wire [VC_BITS-1:0] head_vi = head_vc[VC_BITS-1:0];
+  wire [VC_BITS+1:0] rd_slot = {head_vi, rd_cell[head_vi]};
   wire       head_open = writing & (order_count == 5'd1);
   wire       word_ready = (order_count != 5'd0) & (~head_open | (rd_word < wr_word));
   wire       word_last = ~head_open & (rd_word == cell_words[rd_slot]);
@@ -154,12 +160,12 @@ module xbar_egress (
   always @(posedge clk) begin
     if (!rst_n) begin
       rd_word <= 3'd0;
-      for (v = 0; v < NUM_VC; v = v + 1)
+      for (v = 0; v < VC_SLOTS; v = v + 1)
         rd_cell[v] <= 2'd0;
     end else if (issue) begin
       if (word_last) begin
         rd_word <= 3'd0;
-        rd_cell[head_vc] <= rd_cell[head_vc] + 2'd1;
+        rd_cell[head_vi] <= rd_cell[head_vi] + 2'd1;
       end else begin
         rd_word <= rd_word + 3'd1;
       end
@@ -167,15 +173,28 @@ module xbar_egress (
   end
 
   wire [63:0] ram_rdata;
+  wire [6:0]  ram_waddr;
+  wire [6:0]  ram_raddr;
+
+  // the memory's address above the slot and word is zero below NUM_VC 3
+  assign ram_waddr[VC_BITS+4:0] = {wr_slot, wr_word};
+  assign ram_raddr[VC_BITS+4:0] = {rd_slot, rd_word};
+
+  generate
+    if (VC_BITS < 2) begin : g_addr_top
+      assign ram_waddr[6:VC_BITS+5] = {(2 - VC_BITS){1'b0}};
+      assign ram_raddr[6:VC_BITS+5] = {(2 - VC_BITS){1'b0}};
+    end
+  endgenerate
 
   xbar_sram_128x64_2p u_fifo (
     .clk       (clk),
     .test_mode (test_mode),
     .we        (in_valid),
-    .waddr     ({wr_slot, wr_word}),
+    .waddr     (ram_waddr),
     .wdata     (in_data),
     .re        (issue),
-    .raddr     ({rd_slot, rd_word}),
+    .raddr     (ram_raddr),
     .rdata     (ram_rdata)
   );
 

@@ -196,8 +196,20 @@ module xbar_port_ctrl (
   assign initializing = core_init | init_busy;
 
   // CLOCK GATES
-  // Open in reset too, because idle_count is cleared by rst_n.
-  wire gate_enable = port_enable | link_reset | ~idle;
+  // Open in reset too, because idle_count is cleared by rst_n. They stay
+  // open for one cycle after the enable and the link reset have fallen, so
+  // that the gated units take the port's new state (rx_ready falls when an
+  // idle port is disabled).
+  reg gate_held;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      gate_held <= 1'b0;
+    else
+      gate_held <= port_enable | link_reset;
+  end
+
+  wire gate_enable = port_enable | link_reset | gate_held | ~idle;
 
   assign gates_closed = ~gate_enable;
 
