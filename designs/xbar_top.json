@@ -77,7 +77,8 @@
       "+test=ports",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_bridge"
+      "+test=reset_bridge",
+      "+test=disable_idle"
     ],
     "timescale": "1ns/1ps"
   },

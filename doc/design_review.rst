@@ -413,8 +413,9 @@ from a review round.
        falls, before ``rx_ready`` is cleared. A MAC could then hand words to
        a port whose logic is not clocked.
      - major
-     - None yet. It is the first RTL change after the freeze.
-     - disable_idle (fails, listed)
+     - The port control holds its clock gates open for one cycle after the
+       enable and the link reset fall (first RTL change after the freeze).
+     - disable_idle (passes since the change)
 
 Review of the clock balance
 ---------------------------

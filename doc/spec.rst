@@ -754,13 +754,23 @@ RTL freeze
 
 The RTL is frozen at commit 243e434, the last change to ``rtl/``. A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, and names it in its commit message. The first such change is
-already known: a port that is enabled with no traffic and then disabled
-keeps ``rx_ready`` high, because its receive clock gate closes in the cycle
-the enable falls, before ``rx_ready`` is cleared. The testbench run
-``disable_idle`` fails on it and is listed. The second is the egress's cell
-arrays, indexed by a VC number 2 bits wide at NUM_VC = 2: sign-off's RTL
-check finds the netlist different from the RTL from start states that no
-reset reaches, where a VC of 2 or 3 writes past the arrays' end. The misses left open at the top
-are in the clock balance across the levels and the partitions' constraints,
-and none of them needs the RTL to change.
+failing test, and names it in its commit message. Two such changes have
+been made since:
+
+1. Idle disable. A port that was enabled with no traffic and then disabled
+   kept ``rx_ready`` high, because its clock gates closed in the cycle the
+   enable fell, before the gated input register could clear ``rx_ready``
+   (reason: the testbench run ``disable_idle`` failed). The port control now
+   holds its gates open for one cycle after the enable and the link reset
+   have fallen. ``disable_idle`` passes and is a sign-off testbench run.
+2. Egress index widths. The egress indexed its eight-entry cell arrays with
+   a VC number two bits wide at NUM_VC = 2, so that from start states that
+   no reset reaches a VC of 2 or 3 wrote past the arrays' end (reason:
+   sign-off's RTL check found 244 registers and 16 memory address inputs
+   different from the RTL there). The per-VC arrays are now indexed at the
+   width that NUM_VC needs and sized to a power of two; the memory's unused
+   address bit is tied low.
+
+The misses left open at the top are in the clock balance across the levels,
+the partitions' constraints and the top's supply grid, and none of them
+needs the RTL to change.
