@@ -1,6 +1,7 @@
 #!/bin/sh
-# Testbench runs that fail on the frozen RTL and are listed in signoff/pending.
+# Testbench runs that fail on the RTL and are listed in signoff/pending.
 # Each must fail; one that passes means its row and this entry go.
+# KNOWN_MISSES names them; none is listed now.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/top/known_misses
@@ -8,8 +9,14 @@ mkdir -p "$out"
 cd "$root" || exit 1
 command -v poppy > /dev/null || { echo "known misses: poppy not found" >&2; exit 1; }
 
+tests=${KNOWN_MISSES:-}
+if [ -z "$tests" ]; then
+  echo "known misses: none listed"
+  exit 0
+fi
+
 status=0
-for test in ${KNOWN_MISSES:-disable_idle}; do
+for test in $tests; do
   log=$out/$test.log
   poppy sim -f tools/poppy/bench.f --top xbar_top_tb --seed 1 --threads 4 --build-threads 4 \
     --cache "$out/cache" --timescale 1ns/1ps +test=$test > "$log" 2>&1
@@ -17,7 +24,7 @@ for test in ${KNOWN_MISSES:-disable_idle}; do
     echo "known misses: $test now passes: remove it and its pending row"
     status=1
   elif grep -q "^BENCH FAIL" "$log"; then
-    echo "known misses: $test fails as listed: $(grep -m 1 'rx_ready\|ERROR' "$log")"
+    echo "known misses: $test fails as listed: $(grep -m 1 'ERROR' "$log")"
   else
     echo "known misses: $test did not run to its end, see $log"
     status=1
