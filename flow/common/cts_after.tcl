@@ -1,5 +1,6 @@
 global macro_clock_pins
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # Nets of the tree below a root net: the net itself and every net that a
 # buffer or inverter of the tree drives from it.
@@ -37,9 +38,16 @@ proc drives_registers {net} {
 }
 
 # MEMORY CLOCK PINS
-# Each memory goes on the register leaf of its own clock whose driver is
-# nearest to its clock pin, or back on its root net where the tree has no
-# leaf.
+# Each memory gets a clock buffer of its own beside its clock pin, driven
+# by the net that feeds the register leaf of its clock whose driver is
+# nearest, so that the memory is clocked with that leaf's registers but
+# adds no load to the leaf. Hung on the leaf itself, three memories and
+# their wire slowed one leaf's edge beyond the clock slew limit. Where the
+# tree has no leaf, the buffer hangs on the root net.
+if {[llength $macro_clock_pins] > 0} {
+  set memory_buffer_cell $::env(MEMORY_CLOCK_BUFFER_CELL)
+}
+set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
@@ -48,6 +56,7 @@ foreach entry $macro_clock_pins {
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best $root
+  set best_driver NULL
   set best_distance -1
   foreach net [tree_nets $root] {
     if {![drives_registers $net]} {
@@ -61,13 +70,32 @@ foreach entry $macro_clock_pins {
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $net
+        set best_driver $driver
         set best_distance $distance
       }
     }
   }
-  $iterm connect $best
+  # the net ahead of the leaf's buffer
+  set feed $best
+  if {$best ne $root && $best_driver ne "NULL"} {
+    foreach input [[$best_driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set feed [$input getNet]
+      }
+    }
+  }
+  $iterm connect $feed
+  # just outside the memory, level with its clock pin
+  set box [[$iterm getInst] getBBox]
+  set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - 2 * $units : [$box xMax] + 2 * $units}]
+  set location [list [expr {double($x) / $units}] [expr {double($pin_y) / $units}]]
+  set name memory_clock_[incr index]
+  set buffer [insert_buffer -buffer_cell $memory_buffer_cell \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location $location -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
 }
-puts "cts: [llength $macro_clock_pins] memory clock pins hung on register leaves"
+puts "cts: [llength $macro_clock_pins] memory clock pins on buffers of their own"
 
 # BLOCK CLOCK PINS
 if {[info exists ::env(BLOCK_CLOCKS_TCL)]} {
@@ -81,5 +109,33 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# PORT BUFFERS
+# Every input meets a buffer or inverter first. Timing repair at placement
+# can take an input's port buffer away; one is put back beside the port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $loads -location $location \
+    -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_$port_buffers
+  puts "cts: port buffer put back on [$bterm getName]"
+}
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

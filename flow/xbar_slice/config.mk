@@ -53,5 +53,9 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 ROUTE_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 ROUTE_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# An input whose port buffer timing repair took away gets one back after the tree.
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# Each memory's clock pin gets a buffer of its own after the tree.
+export MEMORY_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

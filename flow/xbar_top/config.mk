@@ -62,6 +62,8 @@ export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_reg
 ROUTE_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_sched_slow.lib
 ROUTE_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/xbar_slice_fast.lib $(SCHED_VIEWS)/xbar_sched_fast.lib
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# An input whose port buffer timing repair took away gets one back after the tree.
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 # Each block's clock pin is delayed until its registers' mean arrival, from
 # the latency file written with its views, meets the top's.
 export BLOCK_CLOCKS_TCL = $(FLOW_DIR)/block_clocks.tcl
