@@ -40,7 +40,7 @@ RTL_FILES := $(VERILOG_FILES) $(wildcard rtl/*.v rtl/*.vh)
 LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl scripts/*.tcl)
 # Scripts that only the clock tree and later stages read do not redo the
 # placement.
-ROUTE_SCRIPTS := $(addprefix flow/common/,cts_before.tcl cts_after.tcl final_before.tcl report_timing.tcl write_views.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/common/,cts_before.tcl cts_after.tcl route_after.tcl final_before.tcl report_timing.tcl write_views.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(LAYOUT_SCRIPTS))
 # The view script is read by the view stages alone.
 TREE_SCRIPTS := $(filter-out flow/common/write_views.tcl,$(LAYOUT_SCRIPTS))
@@ -89,6 +89,7 @@ ORFS_ROUTE := $(ORFS) \
 	CTS_ARGS='$(CTS_ARGS)' \
 	PRE_CTS_TCL=$(COMMON_DIR)/cts_before.tcl \
 	POST_CTS_TCL=$(COMMON_DIR)/cts_after.tcl \
+	POST_DETAIL_ROUTE_TCL=$(COMMON_DIR)/route_after.tcl \
 	PRE_FINAL_REPORT_TCL=$(COMMON_DIR)/final_before.tcl
 
 
