@@ -37,7 +37,8 @@ digest = $(shell (cat $(sort $(wildcard $(1))) 2>/dev/null; echo '$(2)') | sha25
 CONFIG_FILES := Makefile tools/flow.mk tools/repair_settings.tcl tools/eco.tcl flow/$(LEVEL)/config.mk
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 RTL_FILES := $(VERILOG_FILES) $(wildcard rtl/*.v rtl/*.vh)
-LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl scripts/*.tcl)
+# The check scripts in scripts/ are not the flow's, except the track plan.
+LAYOUT_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl flow/common/*.tcl) scripts/track_plan.tcl
 # Scripts that only the clock tree and later stages read do not redo the
 # placement.
 ROUTE_SCRIPTS := $(addprefix flow/common/,cts_before.tcl cts_after.tcl route_after.tcl final_before.tcl report_timing.tcl write_views.tcl)
@@ -244,7 +245,8 @@ ifeq ($(ROUTE_ECO),1)
 	$(call session,$(abspath tools/eco.tcl),$(BUILD)/5_route.eco.log,DB_FILE=$(BUILD)/5_route.odb OUT_FILE=$(BUILD)/5_route.odb \
 	  SDC_FILE=$(abspath $(SDC_FILE)) SLOW_LIBS='$(call unique,$(ROUTE_SLOW_LIBS))' FAST_LIBS='$(call unique,$(ROUTE_FAST_LIBS))' \
 	  FILL_CELLS='$(FILL_CELLS)' MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(or $(ECO_SLEW_MARGIN),0)) \
 	  || { tail -n 20 $(BUILD)/5_route.eco.log; exit 1; }
 	@grep -E "^eco:" $(BUILD)/5_route.eco.log
 endif
