@@ -30,6 +30,15 @@ set_input_delay {*}$outside -max [expr {$mac_share * $period}] $mac_inputs
 set_input_delay {*}$outside -min 0.0 $mac_inputs
 set_output_delay {*}$outside -max [expr {$mac_share * $period}] $mac_outputs
 set_output_delay {*}$outside -min 0.0 $mac_outputs
+# The flow's repair after the clock tree sets flow_hold_margin (ps), which
+# keeps the handshake inputs' short branches that much longer than these
+# constraints ask: the top clocks its slices up to 24 ps after its own
+# registers at the fast corner, and the slice beside the die edge gets these
+# inputs through a port buffer alone, with no setup slack at the top for
+# hold buffers of its own. Sign-off and the timing views leave it unset.
+if {[info exists flow_hold_margin]} {
+  set_input_delay {*}$outside -min [expr {-$flow_hold_margin}] [get_ports {rx_valid[*] tx_ready[*] rdy_out_ready[*] rdy_in_valid[*]}]
+}
 
 # CROSSBAR INTERFACE
 # Cell words run register to register between the slice and a crossbar

@@ -106,6 +106,9 @@ if {[info exists ::env(BLOCK_CLOCKS_TCL)]} {
 # Port budgets count from the clock's mean arrival, which the constraints
 # compute once the tree is built, so they are read again before repair.
 set ::clock_tree_built 1
+if {[info exists ::env(FLOW_HOLD_MARGIN)]} {
+  set flow_hold_margin $::env(FLOW_HOLD_MARGIN)
+}
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
@@ -135,6 +138,13 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $loads -location $location \
     -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_$port_buffers
   puts "cts: port buffer put back on [$bterm getName]"
+}
+# Later repairs leave every input's net as it is, so that its buffer stays.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+  }
 }
 estimate_parasitics -placement
 detailed_placement

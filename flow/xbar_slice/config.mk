@@ -59,3 +59,15 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export MEMORY_CLOCK_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Extra hold for the handshake inputs in the repair after the tree (see the
+# constraints): the top reads them 15 to 24 ps late at the fast corner.
+export FLOW_HOLD_MARGIN = 35
+
+# ROUTED ECO
+# Sign-off's extraction found two pins of a 150 um net 2% over the slew
+# limit at SS after routing; the ECO repairs limits with 10% in hand, and
+# the last hold and setup misses.
+ROUTE_ECO = 1
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 0
+ECO_SLEW_MARGIN = 10
