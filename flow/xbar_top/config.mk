@@ -23,7 +23,10 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/xbar_slice_slow.lib $(SCHED_VIEWS)/xbar_
 # multiple of the 0.048 um M5 pitch, so that the MAC pins of the slices
 # mirrored about y land on the top's tracks.
 export DIE_AREA = 0 0 547.128 401.49
-export CORE_AREA = 0 0 547.128 401.49
+# The rows stop four rows short of the north and south edges: in the edge
+# rows the M5 straps, cut back from the die-edge pins, did not reach the
+# outer rails, and cells on those rails read 4% of static drop.
+export CORE_AREA = 0 1.08 547.128 400.41
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl

@@ -27,21 +27,26 @@ if {$lowest eq ""} {
 }
 set vdd_center [expr {([lindex [$sched getLocation] 1] + $lowest) / double($dbu)}]
 set strap_pitch 5.4
-set m6_offset [expr {fmod($vdd_center - 0.144, $strap_pitch)}]
-set m8_offset [expr {fmod($vdd_center - 0.272, $strap_pitch)}]
+# Offsets count from the core's lower edge.
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_offset [expr {fmod($vdd_center - $core_y - 0.144, $strap_pitch)}]
+set m8_offset [expr {fmod($vdd_center - $core_y - 0.8, $strap_pitch)}]
 
 # TOP GRID
 # M7 straps are 32 nm wide on the two free tracks of each group of three
 # (x = 0.080 and 0.144 um, pitch 2.304 um), clear of the chip's tracks. M8
-# and M9 are power only. M9 has one strap a rail every 50 um.
+# and M9 are power only, so they are wide: M8 1.6 um (1.1 um apart, the
+# spacing for wide M8 is 1.0 um), M9 2.0 um, its widest, with one strap a
+# rail every 25 um. The M5 straps run to the die edge so that they cross the
+# outermost rails.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch $strap_pitch -offset 1.2
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch $strap_pitch -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch $strap_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.304 -offset 0.064
-add_pdn_stripe -grid top -layer M8 -width 0.544 -spacing 2.156 -pitch $strap_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 12.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
