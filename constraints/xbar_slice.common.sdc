@@ -16,6 +16,11 @@ if {![info exists no_port_driver] || !$no_port_driver} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10.0 [all_outputs]
+# The top times a slice by its view, whose output edges come out slower than
+# the slice's own: an output driven across 128 um of the slice read 366 ps
+# of slew at the top (limit 320 ps). The outputs therefore leave the slice
+# with 200 ps at most.
+set_max_transition 200 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]

@@ -81,6 +81,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 ROUTE_ECO = 1
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 0
+# Sign-off's extraction read 19 pins of the nets from the slices' outputs to
+# the scheduler up to 15% over the slew limit at SS where the flow's read
+# them within it; the ECO repairs limits with 20% in hand.
+ECO_SLEW_MARGIN = 20
 
 # GDS
 export ADDITIONAL_GDS = $(abspath build/xbar_slice/6_final.gds) $(abspath build/xbar_sched/6_final.gds)
