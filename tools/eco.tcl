@@ -11,12 +11,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(DB_FILE)
 set ::clock_tree_built 1
-# The flow's extra hold on some inputs (FLOW_HOLD_MARGIN, see the
-# constraints) holds here too, or the ECO trades it away for setup.
-if {[info exists ::env(FLOW_HOLD_MARGIN)] && $::env(FLOW_HOLD_MARGIN) ne ""} {
-  set flow_hold_margin $::env(FLOW_HOLD_MARGIN)
-}
-source $::env(SDC_FILE)
+read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
