@@ -107,11 +107,26 @@ straps, so ``scripts/feed_points.py`` now writes 88 bumps a rail, each a
           note: static, with ideal supplies: VDD at the 440 points of power.sources
 
 The workload draws 785 mW at TT, and the worst points now lie over the
-slices. We have not analysed it yet. The likely cause is the path down to
-each slice's M6 supply pins through the top's M7 straps, which are 0.032 um
-wide so that the chip's M7 tracks stay free. ``scripts/ir_sum.py`` on these
+slices. The cause, found in the second pass, was the grid: the outermost
+rails had no M5 vias and M8 and M9 were thin (runs, closure record,
+Closure of the second pass). ``scripts/ir_sum.py`` on these
 reports fails on every rail (top and slice 15.7% on VDD, against 2%).
 
 The testbench with its new checks catches 28 of 30 mutants over all
 modules at the top (93.3%) in a ``--only lock,design,bench,coverage,mutants``
 run, which also passes the bench (13 of 13 items) and coverage.
+
+The top's whole run, completed
+------------------------------
+
+The top's whole run was repeated on the same layouts (route-top-4, with the
+scheduler and slice of route-sched-3 and route-slice-3, rebuilt unchanged)
+from commit 7c96e16, with ``-j 11``, and finished in about 2 hours:
+``SIGNOFF OPEN xbar_top (not signed off): 26 passed; open: ir, slack,
+levels``. DRC passed all 451 windows (5,143 s into the run), mutants
+passed with the testbench's new checks, and bench, coverage, gate-level
+simulation, LVS, equivalence, crossings, clocks and the rest passed. Open,
+each listed then: hold at FF and TT on the fabric inputs of slice 3
+(-18.8 ps), IR from the bumps (14.6% and 15.0%), and levels, since neither
+partition had passed a whole run. This run's figures were not written to
+``runs/signoff.csv``, which holds the second pass's runs below.
