@@ -38,7 +38,17 @@ for level in $levels; do
 done
 
 # OWN CHECKS
-run ir_sum scripts/ir_sum.py --top build/signoff/xbar_top/report.json \
+# The top's drop with the partitions' current spread over their supply pins
+# stands in for sign-off's figure, which loads each partition's current onto
+# the middle of its pin shapes; the IR sum takes it.
+platform=/opt/orfs/flow/platforms/asap7/lef
+run top_ir scripts/top_ir.py --def build/xbar_top/6_final.def \
+  --lef $platform/asap7_tech_1x_201209.lef --lef $platform/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $platform/asap7sc7p5t_28_L_1x_220121a.lef --lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --partition build/xbar_slice/views/xbar_slice.lef:build/signoff/xbar_slice/report.json \
+  --partition build/xbar_sched/views/xbar_sched.lef:build/signoff/xbar_sched/report.json \
+  --powers build/signoff/xbar_top/power/instances.tsv --feeds signoff/xbar_top.feeds.toml --out build/top_ir
+run ir_sum scripts/ir_sum.py --top build/top_ir/report.json \
   --partition build/signoff/xbar_slice/report.json --partition build/signoff/xbar_sched/report.json
 for report in timing clocks; do
   run flat_$report env TOP_NETLIST=build/xbar_top/6_final.v SLICE_NETLIST=build/xbar_slice/6_final.v \

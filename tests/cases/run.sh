@@ -87,5 +87,24 @@ expect_failure ir_sum_not_run "FAIL ir_report: tests/cases/ir_not_run.json has n
 expect_failure ir_sum_missing "FAIL ir_report: cannot read $work/none.json" \
   scripts/ir_sum.py --top tests/cases/ir_top.json --partition $work/none.json
 
+# TOP IR
+# The routed top with only the partitions' own powers (the top's cells at
+# none, as CI runs no power analysis): with their pins in pieces it passes;
+# loaded as sign-off loads them, with whole pins, or fed at one bump a rail,
+# it must fail; a missing report must stop it.
+top_ir() {
+  scripts/top_ir.py --def build/xbar_top/6_final.def \
+    --lef $platform/lef/asap7_tech_1x_201209.lef --lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    --lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    --partition $slice_views/xbar_slice.lef:tests/cases/ir_power_slice.json \
+    --partition $sched_views/xbar_sched.lef:${SCHED_REPORT:-tests/cases/ir_power_sched.json} \
+    --powers tests/cases/ir_no_top_power.tsv "$@"
+}
+expect_pass top_ir_good top_ir --feeds signoff/xbar_top.feeds.toml --out $work/top_ir_good
+expect_failure top_ir_whole_pins "FAIL VDD" top_ir --feeds signoff/xbar_top.feeds.toml --piece 100000 --out $work/top_ir_whole
+expect_failure top_ir_one_bump "FAIL VDD" top_ir --feeds tests/cases/ir_one_bump.toml --out $work/top_ir_one_bump
+SCHED_REPORT=$work/none.json expect_failure top_ir_missing "FAIL top_ir" \
+  top_ir --feeds signoff/xbar_top.feeds.toml --out $work/top_ir_missing
+
 echo "cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]
