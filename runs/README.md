@@ -40,3 +40,7 @@ estimates.
 | signoff-top-1 | xbar_top | 0653f16 | whole sign-off, unfinished | | | -18.8 (FF) | | | | slack open, ir 6.6% fed at the edge pins; DRC and mutants unfinished, [record](signoff.rst) |
 | function-2 | xbar_top bench | work tree after 5485f98 | sign-off function | | | | | | | bench 13 of 13, lines 99.7%, branches 98.8%, mutants 28 of 30 (93.3%), control 95% |
 | ir-top-1 | xbar_top | work tree after 5485f98 | power, ir | | | | | | | fed from 88 bumps a rail on M9: 14.6% VDD, 15.0% VSS, 785 mW at TT |
+| signoff-top-2 | xbar_top | 7c96e16 | whole sign-off | +1.5 | 0 | -18.8 (FF) | | 0 | 4,441 | layouts of route-top-4; SIGNOFF OPEN: slack, ir (14.6%), levels; DRC and mutants pass, [record](signoff.rst) |
+| route-slice-4 | xbar_slice | f903dd4 | GDS | +10.0 | 0 | +2.6 | | 0 | | post-freeze RTL, memory clock buffers, port buffers, router rounds, handshake hold margin, routed ECO; sign-off slack +18.9 / +4.4, electrical passes, [record](closure.rst) |
+| route-sched-4 | xbar_sched | f903dd4 | GDS | +21.3 | 0 | +9.7 | | 0 | | same flow; sign-off slack and electrical pass |
+| route-top-5 | xbar_top | f903dd4 | GDS | +2.4 | 0 | -26.6 | | 0 | | new grid (core inset, M8 1.6 um, M9 2.0 um every 25 um); sign-off setup -0.7, hold -18.3 at FF on fabric handshake inputs (listed), [record](closure.rst) |
