@@ -280,163 +280,6 @@ Tried and withdrawn
 What is left
 ------------
 
-The 11 hold misses at FF are all stream inputs of slice 3, the fabric links,
-which reach the slice from the die edge through one port buffer
-(``fab_rx_valid[3]`` into ``u_slice3/rx_valid[3]`` is the worst). With the
-slices 22 to 31 ps late at FF, and the 5% derates on 410 ps of the top's
-latency, the slice's hold arcs want more than the port path gives. Their
-setup slack at SS (8 to 32 ps) is too small for hold buffers on the top's
-side, which delay the long and the short paths from the pin alike.
-
-The cure inside the slice was tried: its stream inputs kept hold for data
-that changes 25 ps before its mean (``set_input_delay -min -25``), so that
-the slice pads only the short paths. The slice's hold repair then filled the
-band under port 3 and detailed routing ended with 434 violations, so the
-change was withdrawn. The misses stay listed in ``signoff/pending``. The
-next steps are a smaller padding with room made for it in that band, or a
-slice tree whose gated branches and memories stand nearer its mean, which
-would lower the top's latency and its derate terms with it.
-
-The review of this change (design review, Review of the clock balance) found
-that the -25 ps padding would not have been enough for the latest slice in
-any case (31 to 40 ps would be needed).
-
-Boundary paths of route-top-4 by start and end level, on the flow's
-extraction (``scripts/boundary_report.tcl``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - paths
-     - setup, SS (ps)
-     - hold, FF (ps)
-   * - input to slice
-     - +0.9
-     - -18.2
-   * - slice to output
-     - +23.6
-     - +66.9
-   * - slice to top register
-     - +102.5
-     - +66.9
-   * - top register to slice
-     - +160.7
-     - +49.7
-   * - scheduler to slice
-     - +107.8
-     - +60.1
-   * - slice to scheduler
-     - +324.0
-     - +87.1
-   * - top register to top register
-     - +202.1
-     - +11.2
-
-Closure of the second pass
-==========================
-
-Every level was rebuilt from the RTL with the two changes after the freeze
-(``doc/spec.rst``, RTL freeze) and the flow and grid changes below. The
-layouts are runs route-slice-4, route-sched-4 and route-top-5 (commit
-f903dd4, built with the thread counts of CI: 10, 6 and 8). Figures marked
-sign-off come from ``signoff run --only slack,electrical`` on those layouts;
-the whole runs are in ``runs/signoff.rst``.
-
-Changes, each with its cause
-----------------------------
-
-- Memory clock pins. The flow hung each memory's clock pin on the nearest
-  register leaf, and three memories of port 1 shared one BUFx8 leaf with its
-  registers: 217 register clock pins saw 128.5 ps of slew at TT (limit 60)
-  and five port registers stood 59 ps after the mean. Each memory now gets
-  a BUFx4 of its own beside its clock pin, fed from the net ahead of the
-  nearest register leaf (``flow/common/cts_after.tcl``). The slice's clocks
-  check passes (run on the first layout with this change).
-- Port buffers. Timing repair at placement took the port buffer of
-  ``sch_gnt_discard[3]``, and later repairs took others. After the tree the
-  flow puts a buffer back on every bare input and leaves the input nets
-  untouched from then on. The slice's electrical check passes.
-- Router rounds. After the RTL change the slice's detailed routing ended
-  with 6 violations at pins of one memory, hemmed in by wires routed around
-  them. After the router, the nets named in its report lose their wires and
-  are routed again, up to two rounds (``flow/common/route_after.tcl``); every
-  level then routes with no violation.
-- Handshake hold. The top delays each slice's clock pin until its registers
-  meet the top's mean at SS, which leaves them 13 to 26 ps late at FF, and
-  slice 3 gets the fabric handshake inputs straight from the die edge. The
-  top has no setup slack on these inputs for hold buffers of its own. The
-  slice's repair after the tree now keeps its handshake inputs
-  (``rx_valid``, ``tx_ready``, ``rdy_out_ready``, ``rdy_in_valid``) 35 ps
-  longer on their short branches than its constraints ask
-  (``FLOW_HOLD_MARGIN``); sign-off and the views read the constraints
-  without it. On the layout before the routed ECO below, the top then met
-  hold at every corner in sign-off.
-- Slice slew. Sign-off's extraction found two pins of a 150 um net 2% over
-  the slew limit at SS, and the top, timing the slice by its view, read
-  366 ps at ``sch_req_one[99]``, driven across 128 um of the slice. The
-  slice's outputs now leave with 200 ps of slew at most, and a routed ECO
-  repairs limits with 10% in hand (the top's with 20%). The slice's
-  electrical check passes.
-- Top grid. The static drop of the top, fed from its bumps, was 14.6% VDD
-  and 15.0% VSS (run ir-top-1). A probe with the same solver found the
-  outermost rails without M5 vias, since the M5 straps were cut back from
-  the die-edge pins, and thin M8 and M9. The rows now stop four rows short
-  of the north and south edges, the M5 straps run to the die edge, M8 is
-  1.6 um wide and M9 2.0 um (its widest), one M9 strap a rail every 25 um,
-  with the bumps on their 50 um array. The project's check
-  ``scripts/top_ir.py`` (the solver that sign-off uses, with each
-  partition's supply pins cut into 5.4 um pieces so that their current
-  spreads) reads 0.89% VDD and 0.90% VSS on this grid (share 1.2%), against
-  4.3% VDD on the old one. Sign-off's own check loads each partition's
-  current onto the middle of its pin shapes, which the same solver puts at
-  9.96% on this grid; it stays a ``tool:`` row. Sign-off's runs on this
-  grid read 0.57% and 0.52%, but counted the top's own cells alone
-  (19.6 mW), because the partitions' whole-run reports, which give their
-  power, were not yet written.
-
-Results
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - flow, setup SS / hold FF (ps)
-     - sign-off slack
-     - sign-off electrical
-   * - slice (route-slice-4)
-     - +10.0 / +2.6
-     - passes (+18.9 setup, +4.4 hold)
-     - passes
-   * - scheduler (route-sched-4)
-     - +21.3 / +9.7
-     - passes (+20.1, +9.8)
-     - passes
-   * - top (route-top-5)
-     - +2.4 / -26.6
-     - setup -0.7 ps at SS (1 endpoint), hold -18.3 ps at FF (4), -0.15 ps
-       at TT (1), all fabric handshake inputs of slice 3 (listed)
-     - 2 pins over at SS (listed)
-
-Tried and withdrawn
--------------------
-
-- The same hold margin in the routed ECO of the slice (so that the ECO
-  would not trade it for setup): the slice then missed setup by 19.7 ps
-  after its ECO and 10.9 ps after fill, and the top still missed hold at FF
-  by 15.4 ps. Withdrawn; without it the slice's ECO gives part of the margin
-  back, which is the top's listed hold miss.
-- A 35 ps hold budget in the slice's constraints themselves, so that
-  sign-off would hold the slice to it: the slice missed setup by 34.5 ps in
-  its own view. Withdrawn.
-- An own check of the top's drop with each partition's current spread over
-  its supply pins, written while sign-off read 14.6% with the partitions'
-  current on the middle of their pin shapes; on the new grid sign-off's own
-  figure is within the share, so the script was withdrawn.
-
-What is left
-------------
-
 The fabric handshake window of slice 3 is the one timing miss at the top:
 its setup and hold sides now both touch zero. The cure left is a slice
 clock tree nearer the top's at FF, or handshake inputs registered at the
