@@ -99,3 +99,52 @@ the top's own sign-off misses hold at FF on the same pins with the slice's
 Liberty view. The func hold at FF passes flat (+4.2 ps), which shows how
 much the view's arcs give away against the slice's own registers. 3,167
 drivers still carry no parasitics, as in flat-1.
+
+Run flat-3
+----------
+
+The second pass's layouts (route-slice-4, route-sched-4, route-top-5,
+commit f903dd4) with the parasitics of their whole sign-off runs, both
+modes, ``scripts/flat_timing.sh timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - setup TNS (ps)
+     - hold (ps)
+     - hold TNS (ps), endpoints
+   * - func
+     - slow
+     - -3.2
+     - -3.2
+     - +11.7
+     - 0
+   * - func
+     - fast
+     - +195.2
+     - 0
+     - -3.1
+     - -8.8, 5
+   * - shift
+     - slow
+     - +3,400.1
+     - 0
+     - +11.7
+     - 0
+   * - shift
+     - fast
+     - +3,700.9
+     - 0
+     - -10.4
+     - -333.2, 97
+
+Every miss is again a fabric input of slice 3 from the die edge: setup
+from ``fab_rx_valid[2]`` into ``in_data[63]`` of port 2, hold from
+``fab_tx_ready[0]`` and ``fab_tx_ready[1]`` into the egress head and skid
+registers, the same window as the top's listed misses. Flat hold is 4 to 15
+ps better at FF in func mode than the top reads through the slice's view
+(-18.3 ps), and shift mode, with its case settings, reaches 97 skid and head
+registers. 2,987 drivers carry no parasitics.

@@ -11,53 +11,55 @@ the slices.
 
 ![routed top](runs/pictures/xbar_top_routed.png)
 
-The routed top (run `route-top-4`): the four slices in the quadrants with
-their MAC edges on the die edge, the scheduler at the centre of the column,
-and the crossbar halves above and below it. Pictures of the routed slice
-and scheduler are in `runs/pictures/`.
+The routed top (run `route-top-5`), drawn from its GDS by
+`scripts/gds_picture.py`: the four slices in the quadrants with their MAC
+edges on the die edge, the scheduler at the centre of the column, and the
+wide M8 supply straps over all. Pictures of the routed slice and scheduler
+are in `runs/pictures/`.
 
 ## Status
 
-This is the first full pass, and nothing is signed off yet. Every level is
-placed, routed and streamed to GDS at full size (NUM_VC = 2, 100 macros),
-and the partitions' views from their routed layouts feed the top. Each
-block's clock pin is now delayed until its registers meet the top's at
-their mean arrival, so the top meets setup in every mode and at every
-corner. Open: 11 fabric inputs of slice 3 miss hold at the top at FF by up
-to 18.8 ps; the top's static IR drop is far over its share once it is fed
-from bumps (14.6%); the slice misses setup by 1.3 ps on one input, its
-memory-laden clock leaves break the clock slew and port skew limits, its
-egress FIFO memory sees 1.1 to 1.6% of drop, and its egress cell arrays
-fail sign-off's RTL proof from unreachable states; a testbench run shows
-that an idle port disabled keeps `rx_ready` high; and the scheduler's and
-the slice's mutant figures fall short. The scheduler's and the slice's
-whole sign-off runs are on record (`runs/signoff.rst`); the top's had not
-finished its DRC when the work stopped. Every miss is in `signoff/pending`.
-The RTL is frozen at commit 243e434 (`doc/spec.rst`, RTL freeze). Figures
-come from the runs in `runs/README.md`, with the commit of each.
+Nothing is signed off yet. Every level is placed, routed and streamed to
+GDS at full size (NUM_VC = 2, 100 macros), and each has a whole sign-off
+run on record (`runs/signoff.rst`). The figures below come from the second
+pass, commit f903dd4 (runs `route-slice-4`, `route-sched-4`, `route-top-5`
+and their whole runs), unless a row names another run.
+
+Closed in the second pass: the two RTL changes after the freeze (an idle
+port now drops `rx_ready` when disabled; the egress indexes its arrays at
+exact widths, so sign-off's RTL proof passes); the slice's clock slew and
+port skew (a buffer for each memory's clock pin); its port buffers; its
+setup and slew; and the top's static drop, from 14.6% to 0.89% by the
+project's own check (`scripts/top_ir.py`).
+
+Open, each listed in `signoff/pending`: the fabric handshake inputs of
+slice 3 at the top (hold -18.3 ps at FF, setup -0.7 ps at SS) and two slew
+pins there; the top's drop by sign-off's own check, which loads each
+partition's current onto the middle of its pin shapes (a `tool:` row,
+with the own check standing in); the slice's static drop (1.06% and 1.53%
+against 0.8%) and so the IR sum on VSS; the scheduler's and the slice's
+mutant figures; and flat timing. The RTL is frozen at commit 243e434 with
+the two changes named in `doc/spec.rst` (RTL freeze).
 
 | target | goal | measured | run |
 |---|---|---|---|
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.51 Gb/s | bench `test=workload`, NUM_VC 2 |
+| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | whole run of the top, `test=workload` |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop` |
-| bench runs passing | 9 of 9 | 9 of 9 | whole runs of the scheduler and the slice |
+| bench runs passing | 10 of 10 | 10 of 10 (14 of 14 bench items) | `signoff-top-3` |
 | cells (plan 330,000) | nearest by NUM_VC | 306,880 at NUM_VC 2 (370,495 at 3) at synthesis; about 353,000 placed | `sizing-2`, [record](runs/sizing.rst) |
-| placed setup, SS, ideal clocks | about -47 ps or better | slice +34.7, scheduler +41.2, top +76.3 ps | `place-*-4` |
-| coverage (bench) | at least 90% of lines and branches | 99.7% of lines, 98.8% of branches | `function-2` |
-| mutants (bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 83.3% and 75%; slice 76.7% and 85% (scheduler and slice listed) | `function-2`, [record](runs/signoff.rst) |
-| macros | 100 | 25 in each of the 4 slice copies | `route-slice-3` |
-| slice setup / hold, routed | at least 0 | +10.6 ps (SS) / +3.5 ps (FF) in the flow's report; sign-off -1.3 ps setup on one input (listed) | `route-slice-3` |
-| scheduler setup / hold, routed | at least 0 | +20.8 ps (SS) / +9.8 ps (FF); sign-off slack passes all 30 items | `route-sched-3` |
-| top setup, routed | at least 0 | met in every mode at every corner (sign-off); +0.9 ps at SS in the flow's report | `route-top-4`, [record](runs/closure.rst) |
-| top hold, routed | at least 0 | met at SS; -18.8 ps at FF (11 endpoints) and -6.2 ps at TT (1), listed | `route-top-4` |
-| flat timing, routed | at least 0 | func: -10.7 ps setup at SS, +4.2 ps hold at FF; shift: -6.2 ps hold at FF | `flat-2`, [record](runs/flat.rst) |
-| clock balance across levels (flat) | registers near one mean | slices within 8 ps of the top's mean at SS, 19 to 25 ps late at FF | `flat-2` clock report |
-| router violations | 0 | 0 at every level | `route-*-3`, `route-top-4` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | scheduler 0.28% / 0.35%; slice 1.08% / 1.55%; top 14.6% / 15.0% from bumps on M9 (listed) | whole runs, `ir-top-1` |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 189.5 mW, top 785 mW | whole runs, `ir-top-1` |
+| coverage (bench) | at least 90% of lines and branches | coverage check passes | `signoff-top-3` |
+| mutants (bench) | 85% over all modules, 70% in control logic | top: see `runs/signoff.rst`; scheduler 83.3% and slice 76.7% (first pass, listed) | whole runs |
+| macros | 100 | 25 in each of the 4 slice copies | `route-slice-4` |
+| slice setup / hold, routed | at least 0 | sign-off +18.9 ps / +4.4 ps | `route-slice-4` |
+| scheduler setup / hold, routed | at least 0 | sign-off +20.1 ps / +9.8 ps | `route-sched-4` |
+| top setup / hold, routed | at least 0 | sign-off -0.7 ps at SS (1 endpoint), -18.3 ps at FF (4), listed | `route-top-5`, [record](runs/closure.rst) |
+| flat timing, routed | at least 0 | first pass: func -10.7 ps setup at SS; shift -6.2 ps hold at FF (listed) | `flat-2`, [record](runs/flat.rst) |
+| router violations | 0 | 0 at every level | `route-*-4`, `route-top-5` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.89% / 0.90% (own check, pins in pieces); scheduler 0.28% / 0.35% (first pass); slice 1.06% / 1.53% (listed) | `top_ir`, whole runs |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 189.5 mW, top 785 mW (first pass) | whole runs |
 | SLVT share | at most 25% | 0% at every level | floorplan check |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush |
-| equivalence | proved | final netlist of every level proved equal to its RTL | `tools/equivalence` |
+| equivalence | proved | final netlist of every level proved equal to its RTL | sign-off equiv, `tools/equivalence` |
 
 What is open is listed in `signoff/pending`, with figures, and in the
 closing sections of `runs/closure.rst` and `runs/signoff.rst`.
@@ -80,8 +82,10 @@ routed layouts, their bad inputs, the track plan and the scan flush.
 `make signoff` (outside CI) rebuilds every level to GDS, runs the sign-off
 command on each level in turn, and then the IR sum, flat timing, the flat
 clock report and the scan flush. `RECORD=1` writes the runs' figures to
-`runs/signoff.csv`. The testbench runs that fail on the frozen RTL, and are
-listed, run from a script in `tools/` that fails if one of them passes.
+`runs/signoff.csv`, and `scripts/top_ir.py` gives the top's drop with the
+partitions' current spread over their pins, which the IR sum takes. A
+script in `tools/` runs any testbench runs that fail and are listed, and
+fails if one of them passes; none is listed now.
 
 Other targets: `make synth|floorplan|scan|place|views|cts|route|final|final-views LEVEL=...`
 for one level; each stage is redone only when the content of its inputs

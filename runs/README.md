@@ -44,3 +44,5 @@ estimates.
 | route-slice-4 | xbar_slice | f903dd4 | GDS | +10.0 | 0 | +2.6 | | 0 | | post-freeze RTL, memory clock buffers, port buffers, router rounds, handshake hold margin, routed ECO; sign-off slack +18.9 / +4.4, electrical passes, [record](closure.rst) |
 | route-sched-4 | xbar_sched | f903dd4 | GDS | +21.3 | 0 | +9.7 | | 0 | | same flow; sign-off slack and electrical pass |
 | route-top-5 | xbar_top | f903dd4 | GDS | +2.4 | 0 | -26.6 | | 0 | | new grid (core inset, M8 1.6 um, M9 2.0 um every 25 um); sign-off setup -0.7, hold -18.3 at FF on fabric handshake inputs (listed), [record](closure.rst) |
+| flat-3 | flat | f903dd4 | flat timing | -3.2 | -3.2 | -3.1 (FF, func), -10.4 (FF, shift) | | | | routed netlists of the second pass, both modes, [record](flat.rst) |
+| top-ir-1 | xbar_top | f903dd4 layouts | own IR check | | | | | | | scripts/top_ir.py: 0.893% VDD, 0.896% VSS with the partitions' pins in pieces; top cells from signoff-top-3's power, partitions' first-pass power |
