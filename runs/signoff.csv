@@ -27,3 +27,18 @@ xbar_slice,setup_slack_ns,-0.001276
 xbar_slice,synth_cells,65730
 xbar_slice,timed_endpoints,60774
 xbar_slice,wire_length_um,939144
+xbar_top,bench_credit_loop_cycles,32
+xbar_top,bench_payload_gbps,53.53
+xbar_top,cell_area_um2,4440.54
+xbar_top,core_area_um2,219666
+xbar_top,die_area_um2,219666
+xbar_top,excepted_endpoints,634
+xbar_top,exceptions,18
+xbar_top,hold_slack_ns,-0.018778
+xbar_top,max_delays_ns,14.9345
+xbar_top,period_ns,0.9345
+xbar_top,power_mw,785.093
+xbar_top,setup_slack_ns,0.001474
+xbar_top,synth_cells,19072
+xbar_top,timed_endpoints,31602
+xbar_top,wire_length_um,750321

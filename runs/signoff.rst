@@ -130,3 +130,41 @@ each listed then: hold at FF and TT on the fabric inputs of slice 3
 (-18.8 ps), IR from the bumps (14.6% and 15.0%), and levels, since neither
 partition had passed a whole run. This run's figures were not written to
 ``runs/signoff.csv``, which holds the second pass's runs below.
+
+Second pass
+-----------
+
+Whole runs of all three levels were started side by side at 09:08 on the
+second pass's layouts (route-slice-4, route-sched-4, route-top-5) from
+commit f903dd4: ``signoff run signoff/LEVEL.toml --record`` with ``-j 9``
+for the top, 4 for the slice and 2 for the scheduler.
+
+Top (run signoff-top-3). The system ended the run's process for want of
+memory about 1 h 40 min in, while three whole runs, flat timing and an IR
+probe shared the machine's 47 GB. By then 28 checks had finished; DRC (301
+of 451 windows drawn),
+levels and the record had not, so the run has no verdict and wrote no
+record. Of the checks that finished, all passed but two, both on the
+pending list:
+
+::
+
+    OPEN  electrical   fail slew/func/SS: 2 pins over; worst u_sched/scan_en 0.2755 ns (at most 0.2229),
+                       load_slew12637/A 0.3317 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.000743 ns, fab_rdy_out_ready[1] to u_slice3/rdy_out_ready[1]; 1 endpoint
+                       fail hold/func/FF: -0.018295 ns, fab_tx_ready[1] to u_slice3/tx_ready[1]; 4 endpoints
+                       fail hold/func/TT: -0.000153 ns, 1 endpoint (and the same in shift mode)
+    PASS  bench        14 of 14 items (the ten testbench runs, disable_idle among them)
+    PASS  mutants      all: 28 of 30 caught (93.3%); control: 19 of 20 (95%)
+    PASS  ir           0.52% VDD, 0.58% VSS, but on 19.6 mW: the top's own cells alone
+
+The ir pass does not count: the top takes each partition's power from its
+whole run's report, and the partitions' runs beside it had not written
+theirs, so the 765 mW of the slices and the scheduler were left out. The
+project's check ``scripts/top_ir.py`` stands in (run top-ir-1, 0.89%
+both rails, ``runs/closure.rst``), and the IR rows are listed as
+``tool:`` rows. The next whole run of the top must follow the partitions'.
+
+Slice and scheduler (runs signoff-slice-2 and signoff-sched-2) had not
+finished when the work stopped; their finished checks are listed in the
+closing figures below.
