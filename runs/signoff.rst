@@ -128,8 +128,8 @@ passed with the testbench's new checks, and bench, coverage, gate-level
 simulation, LVS, equivalence, crossings, clocks and the rest passed. Open,
 each listed then: hold at FF and TT on the fabric inputs of slice 3
 (-18.8 ps), IR from the bumps (14.6% and 15.0%), and levels, since neither
-partition had passed a whole run. This run's figures were not written to
-``runs/signoff.csv``, which holds the second pass's runs below.
+partition had passed a whole run. Its ``--record`` figures are the
+``xbar_top`` rows of ``runs/signoff.csv``, copied from the run's work tree.
 
 Second pass
 -----------
