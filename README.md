@@ -20,10 +20,13 @@ are in `runs/pictures/`.
 ## Status
 
 Nothing is signed off yet. Every level is placed, routed and streamed to
-GDS at full size (NUM_VC = 2, 100 macros), and each has a whole sign-off
-run on record (`runs/signoff.rst`). The figures below come from the second
-pass, commit f903dd4 (runs `route-slice-4`, `route-sched-4`, `route-top-5`
-and their whole runs), unless a row names another run.
+GDS at full size (NUM_VC = 2, 100 macros), and each has a complete whole
+sign-off run on record from the first pass (`runs/signoff.rst`,
+`runs/signoff.csv`). The figures below come from the second pass, commit
+f903dd4 (runs `route-slice-4`, `route-sched-4`, `route-top-5`), unless a
+row names another run. The second pass's whole runs did not finish: the
+top's was ended for want of memory after 28 of its checks, all passed or
+listed, and the partitions' were still running at the stop.
 
 Closed in the second pass: the two RTL changes after the freeze (an idle
 port now drops `rx_ready` when disabled; the egress indexes its arrays at
@@ -48,7 +51,7 @@ the two changes named in `doc/spec.rst` (RTL freeze).
 | bench runs passing | 10 of 10 | 10 of 10 (14 of 14 bench items) | `signoff-top-3` |
 | cells (plan 330,000) | nearest by NUM_VC | 306,880 at NUM_VC 2 (370,495 at 3) at synthesis; about 353,000 placed | `sizing-2`, [record](runs/sizing.rst) |
 | coverage (bench) | at least 90% of lines and branches | coverage check passes | `signoff-top-3` |
-| mutants (bench) | 85% over all modules, 70% in control logic | top: see `runs/signoff.rst`; scheduler 83.3% and slice 76.7% (first pass, listed) | whole runs |
+| mutants (bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 83.3% and slice 76.7% (first pass, listed) | `signoff-top-3`, first-pass runs |
 | macros | 100 | 25 in each of the 4 slice copies | `route-slice-4` |
 | slice setup / hold, routed | at least 0 | sign-off +18.9 ps / +4.4 ps | `route-slice-4` |
 | scheduler setup / hold, routed | at least 0 | sign-off +20.1 ps / +9.8 ps | `route-sched-4` |
