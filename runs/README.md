@@ -46,3 +46,4 @@ estimates.
 | route-top-5 | xbar_top | f903dd4 | GDS | +2.4 | 0 | -26.6 | | 0 | | new grid (core inset, M8 1.6 um, M9 2.0 um every 25 um); sign-off setup -0.7, hold -18.3 at FF on fabric handshake inputs (listed), [record](closure.rst) |
 | flat-3 | flat | f903dd4 | flat timing | -3.2 | -3.2 | -3.1 (FF, func), -10.4 (FF, shift) | | | | routed netlists of the second pass, both modes, [record](flat.rst) |
 | top-ir-1 | xbar_top | f903dd4 layouts | own IR check | | | | | | | scripts/top_ir.py: 0.893% VDD, 0.896% VSS with the partitions' pins in pieces; top cells from signoff-top-3's power, partitions' first-pass power |
+| signoff-top-3 | xbar_top | f903dd4 | whole sign-off, ended | -0.7 | -0.7 | -18.3 (FF) | | | | ended for want of memory after 28 checks: electrical and slack open (listed), bench 14 of 14, mutants 93.3% / 95%, ir passed on the top's cells alone; DRC not finished, [record](signoff.rst) |
