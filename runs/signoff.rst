@@ -166,5 +166,11 @@ both rails, ``runs/closure.rst``), and the IR rows are listed as
 ``tool:`` rows. The next whole run of the top must follow the partitions'.
 
 Slice and scheduler (runs signoff-slice-2 and signoff-sched-2) had not
-finished when the work stopped; their finished checks are listed in the
-closing figures below.
+finished at 11:30, when the work stopped, and have no verdict. Every check
+that had finished passed: for the slice lock, placement, size, grid,
+structure, design, crossings, LVS, equiv, bench and routing; for the
+scheduler those and parasitics, electrical, slack, corners, rtl, power,
+exceptions, clocks, constrained, sdc and coverage. Their mutants, ir, drc
+and the slice's rtl, clocks and slack were still to come. The slice's
+slack and electrical checks on the same layout passed in a ``--only`` run
+(``runs/closure.rst``).
