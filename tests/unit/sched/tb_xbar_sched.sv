@@ -1,3 +1,5 @@
+`timescale 1ps/1ps
+
 module tb_xbar_sched;
 
 `include "xbar_params.vh"
@@ -1138,10 +1140,14 @@ module tb_xbar_sched;
     scenario_random(20000, 0);
     scenario_random(20000, 1);
 
-    if (errors == 0)
+    // The last line is the verdict that the sign-off command reads.
+    if (errors == 0) begin
       $display("PASS tb_xbar_sched");
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("FAIL tb_xbar_sched: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
     if (errors != 0)
       $fatal(1, "testbench failed");
     $finish;
