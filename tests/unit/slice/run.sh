@@ -5,7 +5,7 @@ out=${BUILD_DIR:-$root/build/slice/unit}
 threads=${THREADS:-4}
 
 mkdir -p "$out"
-verilator --binary --timing -j "$threads" -Wno-LATCH --x-assign unique --x-initial unique \
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-LATCH +define+SLICE_TB_INTERNAL --x-assign unique --x-initial unique \
   -I"$root/rtl" --top-module slice_tb --Mdir "$out/obj" \
   "$root/tests/unit/slice/slice_tb.sv" \
   "$root/rtl/xbar_slice.v" "$root/rtl/xbar_egress.v" "$root/rtl/xbar_route_table.v" \

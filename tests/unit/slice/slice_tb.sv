@@ -21,6 +21,18 @@ module slice_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // SLOT PHASE
+  // The slice registers rst_n where it enters and counts its slot phase from
+  // that register's release, so the bench keeps the same count from the
+  // ports alone.
+  logic       rst_seen_n = 1'b0;
+  logic [2:0] slot_phase = 3'd0;
+
+  always @(posedge clk) begin
+    rst_seen_n <= rst_n;
+    slot_phase <= rst_seen_n ? slot_phase + 3'd1 : 3'd0;
+  end
+
   // DUT
   logic [3:0]          rx_valid = '0;
   wire  [3:0]          rx_ready;
@@ -285,8 +297,12 @@ module slice_tb;
   endfunction
 
   // LOOKUP MONITOR
+  // It watches the route table's internal lookup handshake, so only the
+  // unit script's build (SLICE_TB_INTERNAL) has it; a build of the slice
+  // as a netlist sees the ports alone.
   int lookups = 0;
   int lookup_worst = 0;
+`ifdef SLICE_TB_INTERNAL
   int lk_cycle [4][$];
   int lk_dom [4][$];
   int lk_last [4] = '{-100, -100, -100, -100};
@@ -329,6 +345,8 @@ module slice_tb;
     end
   end
 
+`endif
+
   // DISCARD SCHEDULER
   // Frames that the receive unit stores are taken out by discard grants,
   // issued in phase 0 from the request bits and held to the last cell.
@@ -339,7 +357,7 @@ module slice_tb;
   always @(negedge clk) begin
     if (sched_on)
       sch_gnt_valid = 4'd0;
-    if (sched_on && dut.slot_phase == 3'd0) begin
+    if (sched_on && slot_phase == 3'd0) begin
       for (int p = 0; p < 4; p++) begin
         int queue;
         queue = -1;
@@ -452,7 +470,7 @@ module slice_tb;
     for (int p = 0; p < 4; p++) begin
       logic [71:0] word;
       xi_cell[72*p +: 72] = 72'd0;
-      if (cell_words_left[p] == 0 && dut.slot_phase == 3'd0 && xi_get[p] != xi_put[p]) begin
+      if (cell_words_left[p] == 0 && slot_phase == 3'd0 && xi_get[p] != xi_put[p]) begin
         word = xi_word[p][xi_get[p] % DEPTH];
         if (cell_credit[p][word[70:69]] > 0) begin
           cell_credit[p][word[70:69]]--;
@@ -619,8 +637,8 @@ module slice_tb;
       if (total != frames)
         fail($sformatf("port %0d counted %0d frames, %0d sent", p, total, frames));
       if (returned != frames - credit_drops)
-        $display("port %0d: discard grants held on queue %0d with no last cell, queues waiting %h, RX_DROP_NOBUF %0d",
-                 p, held_queue[p], sch_req_wait[QUEUES*p +: QUEUES], dut.u_regs.counter[10 * p + 4]);
+        $display("port %0d: discard grants held on queue %0d with no last cell, queues waiting %h",
+                 p, held_queue[p], sch_req_wait[QUEUES*p +: QUEUES]);
       if (returned != frames - credit_drops)
         fail($sformatf("port %0d: %0d R_RDY requests for %0d frames, %0d credit drops", p, returned, frames,
                        credit_drops));
@@ -685,7 +703,7 @@ module slice_tb;
     $display("cycle %0d: empty grants", cycle);
     for (int n = 0; n < 5; n++) begin
       @(negedge clk);
-      while (dut.slot_phase != 3'd0)
+      while (slot_phase != 3'd0)
         @(negedge clk);
       sch_gnt_valid = 4'b0100;
       sch_gnt_out = 16'd0;
@@ -889,7 +907,13 @@ module slice_tb;
     wait_cycles(20);
   endtask
 
+  int seed;
+
   initial begin
+    // +seed=N picks another random stream; without it the simulator's own
+    // seed stands.
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     for (int p = 0; p < 4; p++)
       for (int v = 0; v < 4; v++)
         cell_credit[p][v] = 4;
@@ -927,16 +951,21 @@ module slice_tb;
     test_empty_grants();
     test_drain();
     test_link_reset();
-    if (errors == 0)
+    // The last line is the verdict that the sign-off command reads.
+    if (errors == 0) begin
       $display("SLICE UNIT PASS");
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("SLICE UNIT FAIL (%0d errors)", errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
   initial begin
     #(PERIOD * 400000);
     $display("SLICE UNIT FAIL (watchdog)");
+    $display("BENCH FAIL");
     $finish;
   end
 
