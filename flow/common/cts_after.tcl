@@ -139,6 +139,19 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_$port_buffers
   puts "cts: port buffer put back on [$bterm getName]"
 }
+# TEST PORT NETS
+# The constraints hold the test ports constant in each mode, and timing then
+# gives their nets no slew, so no repair sees them; sign-off's slew limits
+# hold there all the same. With the case analysis lifted, the named ports'
+# trees are repaired for slew and capacitance once, and the constraints are
+# read again.
+if {[info exists ::env(TEST_PORT_NETS)]} {
+  unset_case_analysis [get_ports $::env(TEST_PORT_NETS)]
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(TEST_PORT_SLEW_MARGIN) -cap_margin $::env(TEST_PORT_SLEW_MARGIN)
+  source $::env(FLOW_SDC)
+  puts "cts: test port nets repaired with [join $::env(TEST_PORT_NETS) {, }] free"
+}
 # Later repairs leave every input's net as it is, so that its buffer stays.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

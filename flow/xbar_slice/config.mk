@@ -71,3 +71,8 @@ ROUTE_ECO = 1
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 0
 ECO_SLEW_MARGIN = 10
+# With the M5 straps at 2.7 um, sign-off read the clock gates' test pins on
+# test_mode 37% over their slew limit at SS, which no repair had seen with
+# the test ports held constant.
+export TEST_PORT_NETS = scan_en test_mode
+export TEST_PORT_SLEW_MARGIN = 10

@@ -86,6 +86,12 @@ ECO_HOLD_MARGIN = 0
 # them within it; the ECO repairs limits with 20% in hand.
 ECO_SLEW_MARGIN = 20
 
+# Sign-off read the scheduler's scan_en pin (45.8 fF in its view) and a
+# buffer on test_mode's wire across the die over their slew limits at SS,
+# which no repair had seen with the test ports held constant.
+export TEST_PORT_NETS = scan_en test_mode
+export TEST_PORT_SLEW_MARGIN = 20
+
 # GDS
 export ADDITIONAL_GDS = $(abspath build/xbar_slice/6_final.gds) $(abspath build/xbar_sched/6_final.gds)
 export GDS_ALLOW_EMPTY = fake.*
