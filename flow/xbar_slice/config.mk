@@ -62,13 +62,18 @@ export HOLD_SLACK_MARGIN = 10
 # Extra hold for the handshake inputs in the repair after the tree (see the
 # constraints): the top reads them 15 to 24 ps late at the fast corner.
 export FLOW_HOLD_MARGIN = 35
+# The stream inputs are timed with 65% of the period outside until the
+# routed ECO (constraints, stream inputs), which leaves the top its route.
+export FLOW_STREAM_INPUT_SHARE = 65
 
 # ROUTED ECO
 # Sign-off's extraction found two pins of a 150 um net 2% over the slew
 # limit at SS after routing; the ECO repairs limits with 10% in hand, and
 # the last hold and setup misses.
 ROUTE_ECO = 1
-ECO_SETUP_MARGIN = 0
+# Sign-off read the scheduler's discard grant into port 2 1.2 ps short at
+# SS where the ECO had read it met: 5 ps in hand.
+ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 0
 ECO_SLEW_MARGIN = 10
 # With the M5 straps at 2.7 um, sign-off read the clock gates' test pins on
