@@ -148,3 +148,54 @@ registers, the same window as the top's listed misses. Flat hold is 4 to 15
 ps better at FF in func mode than the top reads through the slice's view
 (-18.3 ps), and shift mode, with its case settings, reaches 97 skid and head
 registers. 2,987 drivers carry no parasitics.
+
+Run flat-4
+----------
+
+The third pass's layouts (route-slice-5, route-top-6, and the scheduler of
+route-sched-4 rebuilt unchanged, commit 8750e07) with the parasitics of
+sign-off runs on them (slice-timing-8, top-timing-6, signoff-sched-4),
+both modes, ``scripts/flat_timing.sh timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - setup TNS (ps)
+     - hold (ps)
+     - hold TNS (ps), endpoints
+   * - func
+     - slow
+     - +9.5
+     - 0
+     - +22.1
+     - 0
+   * - func
+     - fast
+     - +212.3
+     - 0
+     - +8.6
+     - 0
+   * - shift
+     - slow
+     - +3,376.1
+     - 0
+     - +22.1
+     - 0
+   * - shift
+     - fast
+     - +3,706.2
+     - 0
+     - +0.7
+     - 0
+
+Flat timing meets setup and hold in both modes at both corners. The top,
+timed through the slices' views, still reads -8.3 ps of hold at FF on
+three fabric handshake inputs of slice 3 (run top-timing-6, listed): flat
+timing gives the same inputs +8.6 ps at worst in func mode. Unconstrained,
+as in flat-2: 49 endpoints in func mode (the scan chain heads) and 32 in
+shift mode (the clock gates' SE pins). 3,171 drivers carry no parasitics,
+so these figures are not complete for the nets of those drivers. Each run
+took about 12 minutes and 6 GB.
