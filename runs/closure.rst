@@ -287,3 +287,105 @@ slice's edge, which would be an RTL change. The slice's own drop (1.06%
 VDD, 1.53% VSS against 0.8%) is in its grid from the M6 pins down to the
 egress FIFO memory of port 3; the top's share is met by the project's
 check only.
+
+Closure of the third pass
+=========================
+
+The slice and the top were rebuilt with the changes below; the scheduler's
+layout is unchanged (rebuilt from commit f3c71e2, equal to route-sched-4
+file for file). The layouts are runs route-slice-5 and route-top-6 (commit
+8750e07, built with the thread counts of CI: 10 and 8); figures marked
+sign-off come from ``signoff run --only`` on those layouts (runs
+slice-timing-8 and top-timing-6), the whole runs are in
+``runs/signoff.rst``.
+
+Changes, each with its cause
+----------------------------
+
+- Slice grid. Sign-off's IR check loads each memory's current at one node
+  on its supply pins, and at port 3's egress FIFO memory the node lay where
+  one M5 strap carried all of it: 1.07% VDD and 1.54% VSS against the
+  slice's share of 0.8%. The M5 straps now stand at a 2.7 um pitch instead
+  of 5.4 (``flow/xbar_slice/pdn.tcl``). Sign-off's own solver script, run
+  on the placed slice with the grid rebuilt (a probe, not kept), read
+  0.65% VDD and 0.64% VSS; 0.216 um straps at the old pitch read 0.63% and
+  0.84%. The slice routes with no violation at the new pitch.
+- Test port nets. With the new grid, sign-off read the receive clock gates'
+  test pins on ``test_mode`` at 437 ps of slew against 320 ps (12 pins),
+  and on the top ``u_sched/scan_en`` at 275.5 ps against its view's
+  222.9 ps and a buffer on ``test_mode``'s wire across the die at 331.7 ps.
+  The constraints hold the test ports constant in each mode, so timing
+  gives their nets no slew and no repair saw them (the routed ECO's own
+  timing read 0 ps on both top pins). After the tree, the flow now lifts
+  the case analysis on the ports named in ``TEST_PORT_NETS`` (scan_en and
+  test_mode, at the slice and the top), repairs slew and capacitance once
+  (10% in hand at the slice, 20% at the top) and reads the constraints
+  again (``flow/common/cts_after.tcl``). The slice's and the top's
+  electrical checks pass.
+- Stream input budget in the flow. On the new slice the stream inputs used
+  their whole budget (55% of the period outside, from the specification),
+  and its view's setup arcs on them grew by about 90 ps; the top, which
+  reaches slice 3's fabric inputs from the die edge and clocks the slices
+  up to 21 ps before its own registers at SS, then missed setup there by
+  62 ps in its flow. The slice's flow now times the stream inputs with 65%
+  outside (``FLOW_STREAM_INPUT_SHARE``) until the routed ECO; sign-off, the
+  views and the ECO read 55%. The top's flow then read +2.2 ps setup at SS
+  and -1.8 ps hold at FF. Setting 65% in the constraints themselves (a
+  probe) left the slice 25.7 ps short of its own tighter budget, which
+  sign-off would have judged.
+- Slice ECO setup margin. Sign-off then read the scheduler's discard grant
+  into port 2 (``sch_gnt_discard[2]``) 1.2 ps short at SS, which the ECO
+  had read as met; the ECO now keeps 5 ps in hand, and the slice's slack
+  passes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow, setup SS / hold FF (ps)
+     - sign-off slack
+     - sign-off electrical
+   * - slice (route-slice-5)
+     - +6.4 / +6.3
+     - passes (+1.3 setup, +8.6 hold; slice-timing-8, with clocks)
+     - passes
+   * - scheduler (route-sched-4, rebuilt)
+     - +21.3 / +9.7
+     - passes (whole run signoff-sched-4)
+     - passes
+   * - top (route-top-6)
+     - +2.2 / -1.8
+     - setup +6.4 ps at SS, hold -8.3 ps at FF (3 fabric handshake
+       inputs of slice 3, -12.6 ps in all, listed), +12.0 ps at TT
+     - passes
+
+The top's clocks, corners, parasitics and routing checks pass too (run
+top-timing-6): clock skew 13.5 ps, port skew 4.3 ps, latency 661 ps.
+
+Tried and withdrawn
+-------------------
+
+- 8 ps of hold in hand in the top's routed ECO: it added 862 hold buffers,
+  found that the round lost more than it won, and undid it, so the layout
+  came out as before. ``fab_tx_ready[2]`` has 6.4 ps of setup slack at SS,
+  less than any buffer there costs.
+- A probe of the views: the slice's fast view written with the clock
+  uncertainty set to 0 equals the one written from the constraints (the
+  view leaves uncertainty to the top), and one written with no derates has
+  check arcs 15 to 18 ps easier (the view carries the slice's own derates,
+  once). Neither explains the 5 to 15 ps by which the top, timed by views,
+  reads this hold worse than flat timing does.
+
+What is left
+------------
+
+The fabric handshake window of slice 3 is still the one timing miss at the
+top (-8.3 ps hold at FF, from -18.3). Its two sides now touch zero at
+different corners: the slices' trees scale more steeply from SS to FF than
+the top's, so a slice balanced at SS is late at FF, and a buffer that helps
+hold at FF costs about twice its delay in setup at SS. The cures left are a
+slice clock tree nearer the top's ratio from SS to FF, or the handshake
+inputs registered at the slice's edge, which is an RTL change.

@@ -47,3 +47,7 @@ estimates.
 | flat-3 | flat | f903dd4 | flat timing | -3.2 | -3.2 | -3.1 (FF, func), -10.4 (FF, shift) | | | | routed netlists of the second pass, both modes, [record](flat.rst) |
 | top-ir-1 | xbar_top | f903dd4 layouts | own IR check | | | | | | | scripts/top_ir.py: 0.893% VDD, 0.896% VSS with the partitions' pins in pieces; top cells from signoff-top-3's power, partitions' first-pass power |
 | signoff-top-3 | xbar_top | f903dd4 | whole sign-off, ended | -0.7 | -0.7 | -18.3 (FF) | | | | ended for want of memory after 28 checks: electrical and slack open (listed), bench 14 of 14, mutants 93.3% / 95%, ir passed on the top's cells alone; DRC not finished, [record](signoff.rst) |
+| mut-sched-3 | xbar_sched | c86a8d8 work tree | sign-off coverage, mutants | | | | | | | the scheduler's own bench as an extra bench: mutants 27 of 30 (90%), control 15 of 20; 25 of 30 (83.3%) by the top's bench alone, which is what a release counts |
+| mut-slice-4 | xbar_slice | 11e7b2b | sign-off mutants | | | | | | | the slice's own bench as an extra bench (ports only): 24 of 30 (80%), the same as the top's bench alone; listed |
+| route-slice-5 | xbar_slice | 8750e07 | GDS | +6.4 | 0 | +6.3 | | 0 | | M5 straps at 2.7 um, test port nets repaired, stream inputs at 65% in the flow, ECO setup margin 5 ps; sign-off slack +1.3 / +8.6, electrical, routing and clocks pass (run slice-timing-8), [record](closure.rst) |
+| route-top-6 | xbar_top | 8750e07 | GDS | +2.2 | 0 | -1.8 | | 0 | | test port nets repaired, slices of route-slice-5; sign-off setup +6.4, hold -8.3 at FF on 3 fabric handshake inputs (listed), electrical, clocks and routing pass (run top-timing-6), [record](closure.rst) |
