@@ -332,7 +332,11 @@ Changes, each with its cause
   views and the ECO read 55%. The top's flow then read +2.2 ps setup at SS
   and -1.8 ps hold at FF. Setting 65% in the constraints themselves (a
   probe) left the slice 25.7 ps short of its own tighter budget, which
-  sign-off would have judged.
+  sign-off would have judged. make exports the slice's settings into the
+  environment of whatever it runs when it includes them, so
+  ``scripts/ci.sh`` and ``scripts/signoff.sh`` unset the variable before
+  they call the sign-off command; a sign-off run started by hand from a
+  shell that has it set would time the slice at 65%.
 - Slice ECO setup margin. Sign-off then read the scheduler's discard grant
   into port 2 (``sch_gnt_discard[2]``) 1.2 ps short at SS, which the ECO
   had read as met; the ECO now keeps 5 ps in hand, and the slice's slack
