@@ -14,19 +14,19 @@ xbar_sched,synth_cells,24725
 xbar_sched,timed_endpoints,15772
 xbar_sched,wire_length_um,156176
 xbar_slice,bench_credit_loop_cycles,32
-xbar_slice,bench_payload_gbps,53.51
-xbar_slice,cell_area_um2,11570.4
+xbar_slice,bench_payload_gbps,53.53
+xbar_slice,cell_area_um2,11181.8
 xbar_slice,core_area_um2,40200
 xbar_slice,die_area_um2,40595.6
 xbar_slice,excepted_endpoints,0
 xbar_slice,exceptions,4
-xbar_slice,hold_slack_ns,0.004188
+xbar_slice,hold_slack_ns,0.008582
 xbar_slice,period_ns,0.9345
-xbar_slice,power_mw,189.507
-xbar_slice,setup_slack_ns,-0.001276
-xbar_slice,synth_cells,65730
+xbar_slice,power_mw,187.689
+xbar_slice,setup_slack_ns,0.001329
+xbar_slice,synth_cells,63878
 xbar_slice,timed_endpoints,60774
-xbar_slice,wire_length_um,939144
+xbar_slice,wire_length_um,898502
 xbar_top,bench_credit_loop_cycles,32
 xbar_top,bench_payload_gbps,53.53
 xbar_top,cell_area_um2,4440.54

@@ -174,3 +174,54 @@ exceptions, clocks, constrained, sdc and coverage. Their mutants, ir, drc
 and the slice's rtl, clocks and slack were still to come. The slice's
 slack and electrical checks on the same layout passed in a ``--only`` run
 (``runs/closure.rst``).
+
+Third pass
+----------
+
+Scheduler (run signoff-sched-4). ``signoff run signoff/xbar_sched.toml
+-j 5 --record`` from commit f3c71e2, on the scheduler of route-sched-4
+rebuilt unchanged, ended ``SIGNOFF PASS xbar_sched: 26 passed`` after
+about 1 h 50 min (frozen, macros, antenna, rebuilt, levels, goals and
+faults not applicable). The scheduler's own bench
+(``tests/unit/sched/tb_xbar_sched.sv``, seeds 1 and 2) now counts for
+coverage and mutants as an extra bench beside the top's: mutants 27 of 30
+over all modules and 15 of 20 in control logic (run mut-sched-3 gave the
+same). The command notes that a release counts the design's own bench
+alone, with which the figure is 25 of 30 (83.3%). Setup +20.1 ps, hold
++9.8 ps, 7.24 mW at TT. Its figures are the ``xbar_sched`` rows of
+``runs/signoff.csv``.
+
+Slice (run signoff-slice-6). ``signoff run signoff/xbar_slice.toml -j 8
+--record`` from commit 57767d6 on route-slice-5 ended ``SIGNOFF OPEN
+xbar_slice (not signed off): 26 passed; open: mutants`` after about
+1 h 35 min. Every other check passes, among them ir at 0.64% on both rails
+(0.8% share; 1.07% and 1.54% on the second pass's grid), slack (+1.3 ps
+setup, +8.6 ps hold), clocks (skew 40.9 ps), electrical, DRC, LVS, RTL
+proof, gate-level simulation, bench and coverage; 187.7 mW at TT
+(estimate: typical-only SRAM models). Open, and listed: mutants, 24 of 30
+over all modules (80%) and 80% in control logic; the slice's own bench,
+counted as an extra bench, catches none of the six survivors. An earlier
+start of this run (commit c481c06) was stopped after 25 minutes, because
+the slice's IR rows were still on the pending list and would have failed
+once the drop passed. Its figures are the ``xbar_slice`` rows of
+``runs/signoff.csv``.
+
+Top. No whole run was made on the third pass's layouts, since a whole run
+takes about two hours after the partitions' and the session had not that
+time left. Checks run on route-top-6 with ``--only``:
+
+::
+
+    top-timing-6  parasitics, slack, electrical, clocks, corners, routing:
+      PASS  clocks, corners, parasitics, routing
+      FAIL  electrical  every pin within its limits; failed only on the pending rows of
+                        the two slew pins, which no longer failed (removed since)
+      FAIL  slack    as electrical for the setup/SS and hold/TT rows (removed since), and
+                     hold/func/FF and hold/shift/FF: -0.008335 ns, fab_tx_ready[2] to
+                     u_slice3/tx_ready[2]; 3 of 14,526 endpoints miss, by 0.01261 ns in all
+                     (setup +6.4 ps at SS, hold +12.0 ps at TT)
+    top-ir-7      power, ir: power 26.4 mW, ir passes; but the slices' whole-run reports
+                  did not yet exist, so each slice counted with its Liberty's power alone
+                  (none): the figure does not stand for the top's drop
+
+TOP_IR_RETRY

@@ -11,7 +11,7 @@ the slices.
 
 ![routed top](runs/pictures/xbar_top_routed.png)
 
-The routed top (run `route-top-5`), drawn from its GDS by
+The routed top (run `route-top-6`), drawn from its GDS by
 `scripts/gds_picture.py`: the four slices in the quadrants with their MAC
 edges on the die edge, the scheduler at the centre of the column, and the
 wide M8 supply straps over all. Pictures of the routed slice and scheduler
@@ -19,47 +19,54 @@ are in `runs/pictures/`.
 
 ## Status
 
-Nothing is signed off yet. Every level is placed, routed and streamed to
-GDS at full size (NUM_VC = 2, 100 macros), and each has a complete whole
-sign-off run on record from the first pass (`runs/signoff.rst`,
-`runs/signoff.csv`). The figures below come from the second pass, commit
-f903dd4 (runs `route-slice-4`, `route-sched-4`, `route-top-5`), unless a
-row names another run. The second pass's whole runs did not finish: the
-top's was ended for want of memory after 28 of its checks, all passed or
-listed, and the partitions' were still running at the stop.
+The scheduler is signed off: its whole run ends SIGNOFF PASS (run
+`signoff-sched-4`, commit f3c71e2, whose scheduler inputs are unchanged at
+this commit). Its mutant figure counts the scheduler's own bench as an
+extra bench (27 of 30); the top's bench alone catches 25 of 30 (83.3%),
+which is what a release would count. The slice and the top are not signed
+off. The figures below come from the third pass, layouts `route-slice-5`,
+`route-sched-4` (rebuilt unchanged) and `route-top-6`, commit 8750e07,
+unless a row names another run.
 
-Closed in the second pass: the two RTL changes after the freeze (an idle
-port now drops `rx_ready` when disabled; the egress indexes its arrays at
-exact widths, so sign-off's RTL proof passes); the slice's clock slew and
-port skew (a buffer for each memory's clock pin); its port buffers; its
-setup and slew; and the top's static drop, from 14.6% to 0.89% by the
-project's own check (`scripts/top_ir.py`).
+The slice's whole run ends SIGNOFF OPEN with mutants its only open item
+(run `signoff-slice-6`, commit 57767d6: 26 checks pass, ir among them at
+0.64%; mutants 24 of 30, listed).
 
-Open, each listed in `signoff/pending`: the fabric handshake inputs of
-slice 3 at the top (hold -18.3 ps at FF, setup -0.7 ps at SS) and two slew
-pins there; the top's drop by sign-off's own check, which loads each
-partition's current onto the middle of its pin shapes (a `tool:` row,
-with the own check standing in); the slice's static drop (1.06% and 1.53%
-against 0.8%) and so the IR sum on VSS; the scheduler's and the slice's
-mutant figures; and flat timing. The RTL is frozen at commit 243e434 with
-the two changes named in `doc/spec.rst` (RTL freeze).
+Closed in the third pass: the slice's static drop (M5 straps at 2.7 um);
+the slew of the test ports' nets at the slice and the top, which timing
+never saw while the constraints held those ports constant; the top's setup
+(+6.4 ps) and its TT hold; flat timing, which now meets setup and hold in
+both modes at both corners (`runs/flat.rst`, flat-4); and the scheduler's
+mutant figure.
+
+Open, each listed in `signoff/pending`: hold at FF on three fabric
+handshake inputs of slice 3 at the top (-8.3 ps by the slices' views; flat
+timing reads +8.6 ps there); the top's drop by sign-off's own check, which
+loads each partition's current onto the middle of its pin shapes (a
+`tool:` row, with the project's check standing in); the slice's mutant
+figure (24 of 30); the IR sum; and `levels` at the top until the slice
+passes. The top has no whole run on the third pass's layouts: its last
+complete whole run is from the first pass (SIGNOFF OPEN), and its third-pass
+figures come from runs of single checks (`top-timing-6`, `top-ir-7`). The
+RTL is frozen at commit 243e434 with the two changes named in
+`doc/spec.rst` (RTL freeze).
 
 | target | goal | measured | run |
 |---|---|---|---|
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | whole run of the top, `test=workload` |
+| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | `signoff-sched-4` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop` |
-| bench runs passing | 10 of 10 | 10 of 10 (14 of 14 bench items) | `signoff-top-3` |
+| bench runs passing | 10 of 10 | 10 of 10 (12 of 12 bench items in the partitions' runs, 14 of 14 in the top's) | `signoff-sched-4`, `signoff-top-3` |
 | cells (plan 330,000) | nearest by NUM_VC | 306,880 at NUM_VC 2 (370,495 at 3) at synthesis; about 353,000 placed | `sizing-2`, [record](runs/sizing.rst) |
-| coverage (bench) | at least 90% of lines and branches | coverage check passes | `signoff-top-3` |
-| mutants (bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 83.3% and slice 76.7% (first pass, listed) | `signoff-top-3`, first-pass runs |
-| macros | 100 | 25 in each of the 4 slice copies | `route-slice-4` |
-| slice setup / hold, routed | at least 0 | sign-off +18.9 ps / +4.4 ps | `route-slice-4` |
-| scheduler setup / hold, routed | at least 0 | sign-off +20.1 ps / +9.8 ps | `route-sched-4` |
-| top setup / hold, routed | at least 0 | sign-off -0.7 ps at SS (1 endpoint), -18.3 ps at FF (4), listed | `route-top-5`, [record](runs/closure.rst) |
-| flat timing, routed | at least 0 | first pass: func -10.7 ps setup at SS; shift -6.2 ps hold at FF (listed) | `flat-2`, [record](runs/flat.rst) |
-| router violations | 0 | 0 at every level | `route-*-4`, `route-top-5` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.89% / 0.90% (own check, pins in pieces); scheduler 0.28% / 0.35% (first pass); slice 1.06% / 1.53% (listed) | `top_ir`, whole runs |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 189.5 mW, top 785 mW (first pass) | whole runs |
+| coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2% by the top's bench | `mut-sched-3`, `signoff-slice-6` |
+| mutants (bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 90% (27 of 30, with its own bench) and 75%; slice 80% (24 of 30, listed) and 80% | `signoff-top-3`, `mut-sched-3`, `mut-slice-4` |
+| macros | 100 | 25 in each of the 4 slice copies | `route-slice-5` |
+| slice setup / hold, routed | at least 0 | sign-off +1.3 ps / +8.6 ps | `slice-timing-8` |
+| scheduler setup / hold, routed | at least 0 | sign-off +20.1 ps / +9.8 ps | `signoff-sched-4` |
+| top setup / hold, routed | at least 0 | sign-off +6.4 ps at SS, -8.3 ps at FF (3 endpoints, listed) | `top-timing-6`, [record](runs/closure.rst) |
+| flat timing, routed | at least 0 | func +9.5 ps setup at SS, +8.6 ps hold at FF; shift +0.7 ps hold at FF | `flat-4`, [record](runs/flat.rst) |
+| router violations | 0 | 0 at every level (sign-off routing check) | `slice-timing-8`, `signoff-sched-4`, `top-timing-6` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | IR_ROW | `signoff-slice-6`, `signoff-sched-4`, `top_ir` |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.7 mW; top 26.4 mW for its own cells and the scheduler | whole runs |
 | SLVT share | at most 25% | 0% at every level | floorplan check |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush |
 | equivalence | proved | final netlist of every level proved equal to its RTL | sign-off equiv, `tools/equivalence` |

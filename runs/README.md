@@ -51,3 +51,9 @@ estimates.
 | mut-slice-4 | xbar_slice | 11e7b2b | sign-off mutants | | | | | | | the slice's own bench as an extra bench (ports only): 24 of 30 (80%), the same as the top's bench alone; listed |
 | route-slice-5 | xbar_slice | 8750e07 | GDS | +6.4 | 0 | +6.3 | | 0 | | M5 straps at 2.7 um, test port nets repaired, stream inputs at 65% in the flow, ECO setup margin 5 ps; sign-off slack +1.3 / +8.6, electrical, routing and clocks pass (run slice-timing-8), [record](closure.rst) |
 | route-top-6 | xbar_top | 8750e07 | GDS | +2.2 | 0 | -1.8 | | 0 | | test port nets repaired, slices of route-slice-5; sign-off setup +6.4, hold -8.3 at FF on 3 fabric handshake inputs (listed), electrical, clocks and routing pass (run top-timing-6), [record](closure.rst) |
+| slice-timing-8 | xbar_slice | 8750e07 | sign-off parasitics, slack, electrical, routing, clocks | +1.3 | 0 | +8.6 | | 0 | | layout of route-slice-5; all five pass |
+| top-timing-6 | xbar_top | 8750e07 | sign-off parasitics, slack, electrical, clocks, corners, routing | +6.4 | 0 | -8.3 (FF) | | 0 | | layout of route-top-6; hold at FF on 3 fabric handshake inputs of slice 3 (listed); electrical passes |
+| flat-4 | flat | 8750e07 | flat timing | +9.5 | 0 | +8.6 (FF, func), +0.7 (FF, shift) | | | | third pass's routed netlists, both modes, every figure met, [record](flat.rst) |
+| signoff-sched-4 | xbar_sched | f3c71e2 | whole sign-off | +20.1 | 0 | +9.8 | | 0 | 3,523 | SIGNOFF PASS, 26 checks; mutants 27 of 30 with the scheduler's own bench, [record](signoff.rst) |
+| top-ir-7 | xbar_top | 57767d6 | sign-off power, ir | | | | | | | 26.4 mW: the slices counted without power, their whole run not yet written; not a figure of the top's drop |
+| signoff-slice-6 | xbar_slice | 57767d6 | whole sign-off | +1.3 | 0 | +8.6 | | 0 | 11,182 | layout of route-slice-5; SIGNOFF OPEN, 26 checks pass (ir 0.64% both rails), mutants 24 of 30 open (listed), [record](signoff.rst) |
