@@ -224,4 +224,18 @@ time left. Checks run on route-top-6 with ``--only``:
                   did not yet exist, so each slice counted with its Liberty's power alone
                   (none): the figure does not stand for the top's drop
 
-TOP_IR_RETRY
+After the slice's whole run the top's power and ir were run again (run
+top-ir-8, commit 1901f60's layouts are those of 8750e07), now with each
+partition's power from its whole run: 777.1 mW at TT (estimate), and
+
+::
+
+    OPEN  ir   fail drop/VDD: 9.789 % (at most 1.2), 68.5 mV at u_slice3 (437.859, 302.156)
+               fail drop/VSS: 10.276 % (at most 1.2), 71.9 mV at u_slice1 (437.859, 98.972)
+
+This is the ``tool:`` row tried again with sign-off 1.6d: the command
+still loads each partition's current at the middle of its pin shapes, and
+its figure is the one that the same solver so loaded had given (9.96%).
+The project's check with the partitions' pins cut into 5.4 um pieces reads
+0.884% and 0.887% on the same layout and powers (run top-ir-2), and the IR
+sum passes (run ir-sum-2, 1.53% at most).

@@ -46,7 +46,7 @@ loads each partition's current onto the middle of its pin shapes (a
 `tool:` row, with the project's check standing in); the slice's mutant
 figure (24 of 30); and `levels` at the top until the slice passes. The top has no whole run on the third pass's layouts: its last
 complete whole run is from the first pass (SIGNOFF OPEN), and its third-pass
-figures come from runs of single checks (`top-timing-6`, `top-ir-7`). The
+figures come from runs of single checks (`top-timing-6`, `top-ir-8`). The
 RTL is frozen at commit 243e434 with the two changes named in
 `doc/spec.rst` (RTL freeze).
 
@@ -65,7 +65,7 @@ RTL is frozen at commit 243e434 with the two changes named in
 | flat timing, routed | at least 0 | func +9.5 ps setup at SS, +8.6 ps hold at FF; shift +0.7 ps hold at FF | `flat-4`, [record](runs/flat.rst) |
 | router violations | 0 | 0 at every level (sign-off routing check) | `slice-timing-8`, `signoff-sched-4`, `top-timing-6` |
 | static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.884% / 0.887% (own check, pins in pieces; sign-off's own check a `tool:` row); slice 0.64% / 0.64%; scheduler 0.28% / 0.35%; sum at most 1.53% a rail | `top-ir-2`, `ir-sum-2`, `signoff-slice-6`, `signoff-sched-4` |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.7 mW; top 26.4 mW for its own cells and the scheduler | whole runs |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.7 mW, top 777.1 mW with every partition | `signoff-sched-4`, `signoff-slice-6`, `top-ir-8` |
 | SLVT share | at most 25% | 0% at every level | floorplan check |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush |
 | equivalence | proved | final netlist of every level proved equal to its RTL | sign-off equiv, `tools/equivalence` |

@@ -59,3 +59,4 @@ estimates.
 | signoff-slice-6 | xbar_slice | 57767d6 | whole sign-off | +1.3 | 0 | +8.6 | | 0 | 11,182 | layout of route-slice-5; SIGNOFF OPEN, 26 checks pass (ir 0.64% both rails), mutants 24 of 30 open (listed), [record](signoff.rst) |
 | top-ir-2 | xbar_top | 8750e07 layouts | own IR check | | | | | | | scripts/top_ir.py on route-top-6: 0.884% VDD, 0.887% VSS (1.2% allowed) with the partitions' pins in 5.4 um pieces, slice power from signoff-slice-6, scheduler's from signoff-sched-4, top cells from top-ir-7 |
 | ir-sum-2 | all levels | 8750e07 layouts | own IR sum | | | | | | | scripts/ir_sum.py: top + slice 1.53% VDD, 1.52% VSS; top + scheduler 1.16% / 1.24% (2% allowed); passes |
+| top-ir-8 | xbar_top | 8750e07 layouts | sign-off power, ir | | | | | | | every partition's power from its whole run, 777.1 mW at TT: 9.79% VDD, 10.28% VSS with each partition's current at the middle of its pin shapes (the listed `tool:` rows, tried again with sign-off 1.6d) |
