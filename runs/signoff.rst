@@ -225,7 +225,7 @@ time left. Checks run on route-top-6 with ``--only``:
                   (none): the figure does not stand for the top's drop
 
 After the slice's whole run the top's power and ir were run again (run
-top-ir-8, commit 1901f60's layouts are those of 8750e07), now with each
+top-ir-8, from commit 57767d6 on the layouts of 8750e07), now with each
 partition's power from its whole run: 777.1 mW at TT (estimate), and
 
 ::
