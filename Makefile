@@ -26,3 +26,57 @@ pictures:
 	  --lef build/xbar_slice/views/xbar_slice.lef --lef build/xbar_sched/views/xbar_sched.lef
 	$(PYTHON_EXE) scripts/floorplan_picture.py build/xbar_slice/6_final.def $(PICTURE_DIR)/xbar_slice_routed.png --short-labels
 	$(PYTHON_EXE) scripts/floorplan_picture.py build/xbar_sched/6_final.def $(PICTURE_DIR)/xbar_sched_routed.png
+
+# HANDOFF
+# Timing models and abstract of the routed core, which the flow writes for
+# the partitions alone, into chip_views/ of the revision's folder. They read
+# the partitions' views of each corner and the flow's own extraction of the
+# final top. The abstract leaves the chip's M7 tracks open and gives the M9
+# straps as supply pins.
+TOP_VIEW_REVISION ?= frozen
+TOP_VIEW_THREADS ?= 2
+.PHONY: top-views stage-top-views
+top-views:
+ifeq ($(TOP_VIEW_REVISION),eco)
+	@$(MAKE) --no-print-directory stage-top-views LEVEL=xbar_top \
+	  SLICE_VIEWS=$(abspath build/xbar_slice/eco/views) SCHED_VIEWS=$(abspath build/xbar_sched/eco/views)
+else
+	@$(MAKE) --no-print-directory stage-top-views LEVEL=xbar_top
+endif
+
+# The ECO revision may use SLVT cells, whose libraries and LEF the frozen
+# top does not read.
+ifeq ($(TOP_VIEW_REVISION),eco)
+TOP_VIEW_DIR := build/xbar_top/eco
+TOP_VIEW_SDC := constraints/eco/xbar_top.func.sdc
+TOP_VIEW_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(TIMING_ECO_LEFS)
+TOP_VIEW_CELLS_slow := $(call eco_libs,$(WC_NLDM_LIB_FILES),$(WC_NLDM_LIB_FILES_T))
+TOP_VIEW_CELLS_typical := $(call eco_libs,$(TC_NLDM_LIB_FILES),$(TC_NLDM_LIB_FILES_T))
+TOP_VIEW_CELLS_fast := $(call eco_libs,$(BC_NLDM_LIB_FILES),$(BC_NLDM_LIB_FILES_T))
+else
+TOP_VIEW_DIR := build/xbar_top
+TOP_VIEW_SDC := $(SDC_FILE)
+TOP_VIEW_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+TOP_VIEW_CELLS_slow := $(WC_NLDM_LIB_FILES)
+TOP_VIEW_CELLS_typical := $(TC_NLDM_LIB_FILES)
+TOP_VIEW_CELLS_fast := $(BC_NLDM_LIB_FILES)
+endif
+
+stage-top-views:
+	@for file in $(TOP_VIEW_DIR)/6_final.def $(TOP_VIEW_DIR)/6_final.report_timing.spef \
+	  $(foreach corner,slow typical fast,$(SLICE_VIEWS)/xbar_slice_$(corner).lib $(SCHED_VIEWS)/xbar_sched_$(corner).lib); do \
+	  test -f $$file || { echo "top-views: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(TOP_VIEW_DIR)/chip_views
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) cells='$(TOP_VIEW_CELLS_slow)';; typical) cells='$(TOP_VIEW_CELLS_typical)';; fast) cells='$(TOP_VIEW_CELLS_fast)';; esac; \
+	  LEF_FILES='$(TOP_VIEW_LEFS)' \
+	  LIB_FILES="$$cells $(SLICE_VIEWS)/xbar_slice_$$corner.lib $(SCHED_VIEWS)/xbar_sched_$$corner.lib" \
+	  DEF_FILE=$(TOP_VIEW_DIR)/6_final.def SPEF_FILE=$(TOP_VIEW_DIR)/6_final.report_timing.spef SDC_FILE=$(TOP_VIEW_SDC) \
+	  DESIGN_NAME=xbar_top VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEW_DIR)/chip_views \
+	  openroad -exit -no_splash -threads $(TOP_VIEW_THREADS) scripts/top_views.tcl > $(TOP_VIEW_DIR)/chip_views/$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_VIEW_DIR)/chip_views/$$corner.log; exit 1; }; \
+	  grep -E "^views:" $(TOP_VIEW_DIR)/chip_views/$$corner.log; \
+	done
+	scripts/chip_abstract.py $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef $(TOP_VIEW_DIR)/chip_views/xbar_top.lef
+	rm $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef
