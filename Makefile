@@ -80,3 +80,38 @@ stage-top-views:
 	done
 	scripts/chip_abstract.py $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef $(TOP_VIEW_DIR)/chip_views/xbar_top.lef
 	rm $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef
+
+# Clock arrival at the top's registers and the partitions' clock pins, from a
+# sign-off run of the routed top (its netlist and parasitics), at each corner.
+CLOCK_ENTRY_RUN ?= build/signoff/xbar_top
+.PHONY: clock-entry stage-clock-entry
+clock-entry:
+	@$(MAKE) --no-print-directory stage-clock-entry LEVEL=xbar_top
+
+stage-clock-entry:
+	@mkdir -p build/clock_entry
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) cells='$(WC_NLDM_LIB_FILES)' view=slow;; TT) cells='$(TC_NLDM_LIB_FILES)' view=typical;; FF) cells='$(BC_NLDM_LIB_FILES)' view=fast;; esac; \
+	  LIB_FILES="$$cells $(SLICE_VIEWS)/xbar_slice_$$view.lib $(SCHED_VIEWS)/xbar_sched_$$view.lib" \
+	  NETLIST=$(CLOCK_ENTRY_RUN)/layout/final.v SPEF_FILE=$(CLOCK_ENTRY_RUN)/parasitics/$$corner.spef \
+	  SDC_FILE=$(SDC_FILE) DESIGN_NAME=xbar_top CORNER=$$corner \
+	  sta -no_splash -exit scripts/clock_entry.tcl > build/clock_entry/$$corner.log 2>&1 \
+	    || { tail -n 20 build/clock_entry/$$corner.log; exit 1; }; \
+	  grep -E "^clock entry:" build/clock_entry/$$corner.log; \
+	done
+
+# Worst setup and hold slack of each port group of a partition, from a
+# sign-off run of it (its netlist and parasitics), in each mode at SS and FF.
+PORT_SLACK_RUN ?= build/signoff/$(LEVEL)
+.PHONY: port-slack
+port-slack:
+	@mkdir -p build/port_slack
+	@for mode in func shift; do for corner in SS FF; do \
+	  case $$corner in SS) cells='$(WC_NLDM_LIB_FILES)';; FF) cells='$(BC_NLDM_LIB_FILES)';; esac; \
+	  LIB_FILES="$$cells $(ADDITIONAL_LIBS)" NETLIST=$(PORT_SLACK_RUN)/layout/final.v \
+	  SPEF_FILE=$(PORT_SLACK_RUN)/parasitics/$$corner.spef SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	  DESIGN_NAME=$(LEVEL) MODE=$$mode CORNER=$$corner \
+	  sta -no_splash -exit scripts/port_slack.tcl > build/port_slack/$(LEVEL).$$mode.$$corner.log 2>&1 \
+	    || { tail -n 20 build/port_slack/$(LEVEL).$$mode.$$corner.log; exit 1; }; \
+	  grep -E "^port slack:" build/port_slack/$(LEVEL).$$mode.$$corner.log; \
+	done; done
