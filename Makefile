@@ -80,6 +80,9 @@ stage-top-views:
 	done
 	scripts/chip_abstract.py $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef $(TOP_VIEW_DIR)/chip_views/xbar_top.lef
 	rm $(TOP_VIEW_DIR)/chip_views/xbar_top.exact.lef
+	sha256sum $(TOP_VIEW_DIR)/6_final.def $(TOP_VIEW_DIR)/6_final.report_timing.spef $(TOP_VIEW_SDC) \
+	  $(foreach corner,slow typical fast,$(SLICE_VIEWS)/xbar_slice_$(corner).lib $(SCHED_VIEWS)/xbar_sched_$(corner).lib) \
+	  | sed 's| $(CURDIR)/| |' > $(TOP_VIEW_DIR)/chip_views/inputs.sha256
 
 # Clock arrival at the top's registers and the partitions' clock pins, from a
 # sign-off run of the routed top (its netlist and parasitics), at each corner.
@@ -115,3 +118,11 @@ port-slack:
 	    || { tail -n 20 build/port_slack/$(LEVEL).$$mode.$$corner.log; exit 1; }; \
 	  grep -E "^port slack:" build/port_slack/$(LEVEL).$$mode.$$corner.log; \
 	done; done
+
+# Every revision's and level's results for the chip team, in build/handoff,
+# from what is built; a missing or stale result fails it (Jararaca-XBAR
+# integration, section Handoff).
+HANDOFF_REVISIONS ?= frozen eco
+.PHONY: handoff
+handoff:
+	scripts/handoff.py --out build/handoff --revisions $(HANDOFF_REVISIONS)
