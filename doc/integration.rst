@@ -1,0 +1,579 @@
+Jararaca-XBAR integration
+=========================
+
+Jararaca-XBAR is delivered to the chip as one hard block, ``xbar_top``, a
+rectangle of 600.264 x 401.49 um in ASAP7 that places four port slices and
+the scheduler as hardened partitions. It is fed on M9, clocked from its
+west edge and tested through 49 scan chains, and it leaves every third M7
+track over its outline to the chip.
+
+There are two revisions of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - clk_core
+     - layouts
+     - state of the figures
+   * - frozen
+     - 934.5 ps (1.07 GHz)
+     - route-top-15, route-slice-15, route-sched-12
+     - measured by the runs named with each figure
+   * - ECO
+     - 900.9 ps (1.11 GHz)
+     - timing ECO of the frozen layouts (``make eco``)
+     - not yet measured: the ECO has not been run on these layouts, and the
+       top's ECO has never been run
+
+Where a figure below is given for the frozen revision only, the 900.9 ps
+revision's figure is not yet measured. Budgets that are a share of the
+period are given for both. Figures that rest on the SRAM macros'
+typical-only models are estimates.
+
+Outline and placement
+---------------------
+
+The block's origin is the lower-left corner of its die, and its outline is
+the whole die (DIEAREA 0 0 600.264 401.49 um), with no halo of its own. Its
+standard-cell rows run from y = 1.08 to 400.41 um. When the block is
+mirrored, its origin means the lower-left corner of the placed outline, as
+DEF gives it.
+
+The chip owns every third M7 track over the die, at x = 0.016 + 0.192 k um
+from the block's origin (3,127 tracks, k = 0 to 3126). The block's own M7
+routing and straps use the other two tracks of each group of three. The
+chip's M7 grid lands on the free tracks only if the block is placed as
+follows:
+
+- R0 or MX, with the origin x at a multiple of 0.192 um.
+- Not MY or R180. These would need the origin x at 0.152 um past a multiple
+  of 0.192 um for M7 and at a multiple of 0.048 um for the M5 pins of the
+  north and south edges, and both cannot hold.
+- Not R90 or any rotation, because the free tracks are vertical.
+
+These rules assume that the chip keeps the kit's track offsets (M7 at
+0.016 um, M5 and M4 at 0.012 um). With them the M5 pins also land on the
+chip's M5 tracks for any x that meets the M7 rule. The M4 pins of the west
+edge land on the chip's M4 tracks when the origin y is a multiple of
+0.048 um (R0), or 0.006 um past one (MX). The pin rules are derived from
+the track grids and were not checked by a run.
+
+Pins
+----
+
+Every signal pin is a shape 0.024 um wide and 0.3 um deep on the die
+edge. The tables were produced by ``scripts/pin_map.py`` from the routed
+top's DEF (route-top-15), which ``make handoff`` runs again to write the
+full map of 2,572 pins as ``pins.csv``. Coordinates are pin centres along
+the edge, from the block's origin.
+
+MAC and fabric ports, 149 pins each (75 in, 74 out), all on M5 with a
+closest pitch of 0.288 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - x of each port (um)
+   * - MAC 0, 1, 2, 3
+     - south
+     - 12.396 to 59.484, 61.788 to 108.876, 111.228 to 158.316, 160.620 to 207.708
+   * - MAC 4, 5, 6, 7
+     - south
+     - 551.580 to 598.668, 502.188 to 549.276, 452.748 to 499.836, 403.356 to 450.444
+   * - MAC 8, 9, 10, 11
+     - north
+     - as ports 0 to 3
+   * - fabric 12, 13, 14, 15
+     - north
+     - as ports 4 to 7
+
+Within a port the signals run in the order of its slice's pins. Ports 0 to
+3 and 8 to 11 (west slices) run from west to east as: rx_valid, rx_ready,
+rx_data[0:63], rx_last, rx_half, rx_error, rx_vc[0:1], rdy_in_valid,
+rdy_in_ready, rdy_in_vc[0:1], tx_valid, tx_ready, tx_data[0:63], tx_last,
+tx_half, tx_vc[0:1], rdy_out_valid, rdy_out_ready, rdy_out_vc[0:1]. Ports 4
+to 7 and 12 to 15 (east slices, mirrored) run in the reverse order, with
+the bits of each vector reversed too. Bit b of MAC port p is bit 64p + b
+of ``mac_rx_data`` and ``mac_tx_data`` and bit 2p + b of a VC vector, and
+fabric port 12 + n uses the same bits of the ``fab_`` vectors with n, as
+the interface note defines.
+
+Every other pin is on M4 on the west edge, 0.096 um apart (every second M4
+track), in name order from south to north, with clk_core on the middle
+track of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - dir
+     - y (um)
+   * - clk_reg
+     - 1
+     - in
+     - 191.772
+   * - reg_ack, reg_addr, reg_error, reg_rdata, reg_req, reg_wdata, reg_write
+     - 1, 16, 1, 32, 1, 32, 1
+     - out, in, out, out, in, in, in
+     - 191.868 to 199.836
+   * - rst_core_n, rst_reg_n
+     - 1, 1
+     - in
+     - 199.932, 200.028
+   * - scan_en
+     - 1
+     - in
+     - 200.124
+   * - scan_in
+     - 49
+     - in
+     - 200.220 to 204.828
+   * - clk_core
+     - 1
+     - in
+     - 200.748 (among the scan_in pins)
+   * - scan_out
+     - 49
+     - out
+     - 204.924 to 209.532
+   * - test_mode
+     - 1
+     - in
+     - 209.628
+
+Supply
+------
+
+The block is fed on M9 only. Its M9 straps are 2.0 um wide, one of each
+rail every 25 um: VSS centred at x = 12 + 25 k um (24 straps, y 4.196 to
+399.996 um) and VDD at x = 24.5 + 25 k um (23 straps, y 6.896 to
+397.296 um). They are the supply pins of the abstract that ``make
+top-views`` writes. The supply shapes that the DEF also lists on M1, M2,
+M5, M6 and M8 at the die edges are the ends of the block's own grid, not
+feed points.
+
+The chip's bumps are taken at the chip's supply pitch of 50 um on every
+second strap: VDD at x = 24.5 + 50 k um and VSS at x = 12 + 50 k um (12
+straps each), in 8 rows at y = 25 + 50 k um, which gives 96 bumps a rail.
+``signoff/xbar_top.feeds.toml`` models each bump as a 16 um pad of five
+points 4 um apart. It was written by ``scripts/feed_points.py`` from the
+routed top's straps.
+
+The specification allows 2% of static IR drop per rail, shared as 1.2% in
+the top's grid and 0.8% inside each partition, because the drops add. The
+chip's own grid down to the bumps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - measured, VDD / VSS
+     - run
+   * - top grid
+     - 1.2%
+     - 0.884% / 0.887% (the project's check, partitions' current spread over
+       their pins), where sign-off's own check reads 9.79% / 10.28% (Open items)
+     - top-ir-2, top-ir-8
+   * - each slice
+     - 0.8%
+     - 0.64% / 0.64%
+     - signoff-slice-6
+   * - scheduler
+     - 0.8%
+     - 0.28% / 0.35%
+     - signoff-sched-4
+   * - sum per rail
+     - 2%
+     - at most 1.53%
+     - ir-sum-2
+
+These runs are of the third pass's layouts. No IR check was run on the
+frozen layouts of this note, nor on the ECO revision.
+
+Clocks
+------
+
+clk_core enters on the west edge (M4, y = 200.748 um) and clk_reg beside
+it (y = 191.772 um). clk_core runs along the middle channel to the column
+and fans out from there to the top's registers and to the five partitions'
+clock pins. The block has no PLL or divider, and both clocks are
+asynchronous to each other.
+
+Insertion delay from the clk_core and clk_reg pins, measured on the routed
+top with sign-off's parasitics and the committed constraints (run
+clock-entry-1, ``make clock-entry`` on top-timing-15). Early and late
+arrivals carry the 5% derates. The mean is taken of each register's
+mid-point between early and late arrival, as the port budgets count it,
+and it equals sign-off's own figure at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - SS early / mean / late (ps)
+     - TT mean (ps)
+     - FF early / mean / late (ps)
+   * - clk_core, top's 4,987 registers
+     - 644.8 / 695.4 / 745.1
+     - 520.5
+     - 387.6 / 419.7 / 456.8
+   * - clk_reg, top's 92 registers
+     - 110.0 / 119.3 / 129.3
+     - 83.9
+     - 58.0 / 64.2 / 70.3
+   * - clk_core, slice clock pins (u_slice0 to 3)
+     - mean 317.7 to 321.1
+     - 246.0 to 249.2
+     - mean 204.0 to 207.5
+   * - clk_core, scheduler clock pin
+     - mean 591.5
+     - 449.3
+     - mean 366.2
+
+Sign-off (top-timing-15) reads a clock skew of 18.3 ps among the top's
+registers, a port register skew of 7.9 ps and a clock slew of 23.8 ps at
+TT. The clock pin is timed with a BUFx4_ASAP7_75t_R driving it, as every
+input. The chip should balance the clocks of the MACs' and the fabric
+links' registers to the mean arrival above, because every port budget
+counts from it. The core's Liberty models carry the insertion delay in
+their arcs. They are written without a driver on clk_core, and their
+``.latency`` files give the mean arrival at the top's registers as 678.0,
+505.1 and 405.7 ps at slow, typical and fast on the flow's extraction
+(top-views-1), 14 to 17 ps below the table, which includes the BUFx4.
+
+For the 900.9 ps revision the tree is the frozen one (the ECO keeps every
+clock net and tree cell), but its insertion delay has not been measured.
+
+Port budgets
+------------
+
+Every port is timed from the mean clock arrival of the top's registers,
+with 10 fF on every output, 8 ps of hold uncertainty on both clocks, 28.1 ps
+of setup uncertainty on clk_core and 120 ps on clk_reg, and derates of 0.95
+and 1.05. The budget is the time that the chip may use outside the block.
+Every input and output has a minimum delay of 0, so the chip must hold an
+input until the mean clock arrival, and the block's outputs change no
+earlier than it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func, frozen (934.5 ps)
+     - func, ECO (900.9 ps)
+     - shift (both clocks at 10 ns)
+   * - ``mac_*`` streams
+     - 40%, 373.8 ps
+     - 40%, 360.4 ps
+     - 40%, 4.0 ns
+   * - ``fab_*`` streams
+     - 50%, 467.3 ps
+     - 50%, 450.5 ps
+     - 40%, 4.0 ns
+   * - ``reg_*`` (clk_reg, 4.0 ns)
+     - 2.0 ns
+     - 2.0 ns
+     - 40%, 4.0 ns
+   * - ``scan_in``, ``scan_out`` 0 to 47 (clk_core), 48 (clk_reg)
+     - not timed (false path)
+     - not timed (false path)
+     - 40%, 4.0 ns
+   * - ``rst_core_n``, ``rst_reg_n`` to their synchronizers
+     - at most 934.5 ps and 4.0 ns, no hold check
+     - at most 900.9 ps and 4.0 ns
+     - at most 10 ns each
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 0
+     - held at 1
+
+In func mode the scan ports are false paths, because scan_en held at 0
+keeps every scan flop on its D input. Sign-off met these budgets on the
+frozen top (top-timing-15): setup +11.0 ps at SS (``fab_tx_ready[2]`` into
+slice 3), hold +4.8 ps at FF (``fab_tx_ready[3]``), in both modes, and
+output setup +119.2 ps at SS and output hold +59.5 ps at FF
+(``scan_out[48]`` in shift mode). The ECO revision has not been timed.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and asserted low. Each
+must be held low for at least 17 ns with both clocks running (the
+specification, section Resets). The ports go to their reset values within
+7 clk_core cycles of rst_core_n falling. After the core reset is released
+the core initializes for 256 cycles, during which ``rx_ready``,
+``tx_valid``, ``rdy_out_valid`` and ``rdy_in_ready`` stay low and register
+accesses wait. Each reset is synchronized inside the block, so the chip
+needs no synchronizer of its own, and the reset pins' only timing is the
+bound in Port budgets.
+
+Scan
+----
+
+The block is full scan with 49 chains, each on one clock and never longer
+than 2,000 flops. The reset and crossing synchronizer stages are not on the
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (scan_in / scan_out bit)
+     - where
+     - clock
+     - longest chain (flops)
+   * - 10k to 10k + 9
+     - slice k (0 to 3)
+     - clk_core
+     - 1,334
+   * - 40 to 43
+     - scheduler
+     - clk_core
+     - 951
+   * - 44 to 47
+     - top, crossbar halves
+     - clk_core
+     - 1,246
+   * - 48
+     - top, register bridge
+     - clk_reg
+     - 86
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
+10 ns. ``test_mode`` opens every port clock gate and holds every memory's
+enables off. In functional use both pins must be tied to 0. Every chain was
+flushed on the routed netlists of the frozen layouts by the project's scan
+flush (run scan-flush-h1). The ECO keeps the logic and the chains' order
+(sign-off's frozen check), but no scan flush has been run on it.
+
+Power
+-----
+
+No power report exists on the frozen layouts of this note. The last
+measurement is of the third pass's layouts, on the top's workload at TT:
+777.1 mW for the whole core (run top-ir-8), of which 187.7 mW for each slice
+(signoff-slice-6), 7.2 mW for the scheduler (signoff-sched-4) and 19.1 mW
+for the top's own cells. It rests on the SRAM macros' typical-only models
+and is an estimate. Power of the ECO revision has not been measured.
+
+Partition budgets
+-----------------
+
+The top hands each partition its port budgets, its clock, its share of
+the drop, its layers and its pin sides. The budgets come from the top's
+own (specification, section Partition budgets): a slice serves MAC and
+fabric ports alike, so its stream ports take the fabric's 50% plus 5% for
+the top's port buffer and the wire to the die edge. Between partitions
+every output leaves a register and every input meets one within a quarter
+period, so an output keeps 40% of the period inside and an input 30%,
+which leaves 30% (280 ps) for about 200 um of wire across the column at the
+top's repeater spacing. Cell words run register to register and keep 40%
+inside in both directions.
+
+Each budget counts from the mean clock arrival of the partition's own
+registers. Every port has a minimum delay of 0, so a partition must hold
+its inputs' data from the mean arrival on and must not change its outputs
+earlier. Shift mode keeps the func shares at 10 ns, except scan at 50%.
+The inside times below are the partition's share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, ports
+     - outside
+     - inside, 934.5 ps
+     - inside, 900.9 ps
+   * - slice, ``rx_*``, ``tx_*``, ``rdy_*``
+     - 55%
+     - 420.5 ps
+     - 405.4 ps
+   * - slice, ``xi_cell``, ``xo_cell``
+     - 60%
+     - 373.8 ps
+     - 360.4 ps
+   * - slice ``sch_*`` and ``rb_*`` outputs, scheduler ``gnt_*``,
+       ``crd_port_idle``, ``crd_out_en``, ``xsel_*``, ``rb_*`` outputs
+     - 60%
+     - 373.8 ps
+     - 360.4 ps
+   * - slice ``sch_*``, ``rb_*`` inputs and ``rst_n``, scheduler ``req_*``,
+       ``gnt_empty``, ``crd_*``, ``rb_*`` inputs and ``rst_n``
+     - 70%
+     - 280.4 ps
+     - 270.3 ps
+   * - both, ``scan_in``, ``scan_out`` in shift mode
+     - 50%
+     - 5.0 ns
+     - 5.0 ns
+
+Clock. The top delays each partition's clock pin after its tree is built,
+so that at SS the partition's registers meet the top's own at their mean
+arrival. The partition reports that mean from its pin with its views (the
+``.latency`` files, without a driver on the pin), and sign-off wants the
+partition's registers on port paths within 5% of the period of their mean
+(46.7 ps). The slice keeps them within 16.6 ps and the scheduler within
+3.0 ps at SS (slice-layout-15, sched-layout-12), and the tree builder holds
+skew inside each partition to 25 ps.
+
+On the frozen top, the slices' clock pins (clock-entry-1) plus their view
+latencies (380.0 ps at SS, 226.6 ps at FF, route-slice-15) put the slices'
+registers 2.3 to 5.7 ps after the top's at SS and 10.9 to 14.4 ps after
+them at FF, because the slices' trees scale more steeply from FF to SS
+than the top's (runs, Hold at the fast corner). The scheduler (pin at
+591.5 ps, latency 131.8 ps at SS, route-sched-12) stands 27.9 ps after the
+top's registers at SS and 23.5 ps at FF. Its pin is reached late from the
+die centre, and the top, which can only delay a pin, puts no buffer ahead
+of it.
+
+Hold. Because the top times a partition input from its own reference
+register's early arrival to the partition pin's late arrival, the lateness
+above counts against hold at FF. The slice's flow therefore keeps its
+handshake inputs (``rx_valid``, ``tx_ready``, ``rdy_out_ready``,
+``rdy_in_valid``) 35 ps longer after the tree than its constraints ask, and
+times its stream inputs with 65% outside instead of 55% until the routed
+ECO. Both margins live in the flow's own constraints, and the views and
+sign-off read the committed ones.
+
+Other budgets:
+
+- Drop: 0.8% of each rail inside each partition (see Supply).
+- Layers: the partitions route on M2 to M6 and use nothing above M6. Their
+  supply pins are their M6 straps (10.8 um pitch in the slice, 5.4 um in
+  the scheduler), on which the top lands its M8 straps through M7.
+- Pin sides: the slice has its MAC ports on M5 along its south edge and its
+  crossbar, scheduler, register bus, clock, reset and scan pins on M4 along
+  its east (inner) edge. The top places it R0, MY, MX and R180 in the four
+  quadrants. The scheduler has the requests, grants and credits of the west
+  slices on M4 on its west edge and of the east slices on its east edge,
+  the crossbar selects on M5 on its south (outputs 0 to 7) and north (8 to
+  15) edges, and clock, reset, register bus and scan on M4 in the middle of
+  its west edge.
+
+Measured against the budgets on the frozen partitions: worst slack of the
+paths from each input group and to each output group, in func mode, setup
+at SS and hold at FF (run port-slack-1, ``make port-slack`` with
+sign-off's netlists and parasitics of slice-layout-15 and sched-layout-12),
+and the scan ports in shift mode from sign-off's own path tables of the
+same runs. The worst of each agrees with sign-off's slack check (slice
++10.6 ps setup and +9.0 ps hold, the latter on an internal path, and the
+scheduler +17.7 ps and +10.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, group
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - slice, stream inputs
+     - +22.6 (``tx_ready[3]``)
+     - +13.9 (``rx_data[215]``)
+   * - slice, stream outputs
+     - +116.4 (``rdy_in_ready[3]``)
+     - +68.3 (``tx_data[89]``)
+   * - slice, ``xi_cell``
+     - +25.8 (``xi_cell[280]``)
+     - +13.3 (``xi_cell[286]``)
+   * - slice, ``xo_cell``
+     - +70.5 (``xo_cell[51]``)
+     - +54.2 (``xo_cell[211]``)
+   * - slice, partition inputs
+     - +10.5 (``rb_req``)
+     - +13.9 (``sch_gnt_out[4]``)
+   * - slice, partition outputs
+     - +66.0 (``sch_frame_vc[2]``)
+     - +52.7 (``rb_ack``)
+   * - slice, ``scan_in`` / ``scan_out``, shift
+     - +4351.1 / +4353.3
+     - +28.9 / +82.5
+   * - scheduler, partition inputs
+     - +17.7 (``req_wait[323]``)
+     - +10.3 (``req_two[89]``)
+   * - scheduler, partition outputs
+     - +108.3 (``xsel_in[45]``)
+     - +57.1 (``gnt_out[9]``)
+   * - scheduler, ``scan_in`` / ``scan_out``, shift
+     - +4540.1 / +4428.3
+     - +15.7 / +80.8
+
+The partitions' ECO revisions were made, and passed sign-off's layout and
+timing checks, only on the third pass's layouts (runs eco-sched-4 and
+eco-slice-4), and neither is signed off at 900.9 ps. Their figures against
+the 900.9 ps budgets, on the frozen layouts above, are pending measurement.
+
+Handoff
+-------
+
+``make handoff`` writes ``build/handoff/REVISION/LEVEL/`` for both
+revisions and all three levels: the GDS, the routed DEF and database, the
+final netlist, the LEF, Liberty at slow, typical and fast with the mean
+clock latency of each, SPEF at each corner, the constraints of each mode
+and the top's pin map. A ``README`` in ``build/handoff`` describes the
+layout, and each level has a ``PROVENANCE`` file with the source and
+checksum of every file. ``HANDOFF_REVISIONS=frozen`` limits it to one
+revision.
+
+It builds nothing. The partitions' views come from ``make final-views``
+(frozen) and ``make eco`` (ECO). The core's own views come from ``make
+top-views`` (``TOP_VIEW_REVISION=eco`` for the ECO), which writes them
+with OpenROAD from the routed top, the partitions' views of the same
+corner and the flow's extraction. We do not use the flow's view stage for
+the top, because its abstract closes M7 and M9 over the whole die, its fast
+and typical models would read the partitions' slow views, and the top's
+constraints would put their port driver into every arc. Our abstract keeps
+the M7 shapes exactly, fails if one of them lies on a chip track
+(``scripts/chip_abstract.py``), and gives the M9 straps as supply pins.
+
+The SPEF and the per-corner constraints come from a sign-off run under
+``build/signoff/`` whose recorded layouts, views and constraints equal the
+handed-off files byte for byte, such as the CI layout run
+(``build/signoff/LEVEL.layout``) or a whole run. The committed constraints
+of each mode are copied too, with the files they source, and they need the
+sign-off command's SDC helper (``/opt/signoff/sdc.tcl``). The per-corner
+files have its reference pins resolved and stand alone.
+
+A result that is missing or stale fails the whole target, which then
+lists every missing file and the make target that builds it and writes
+nothing.
+
+Open items
+----------
+
+- No level has a whole sign-off run on the frozen layouts. Each level's
+  layout and timing checks pass by runs of single checks (top-timing-15,
+  slice-layout-15, sched-layout-12), the top's ``levels`` check is not run,
+  and the slice's last whole run (signoff-slice-6) ended open on its
+  mutant figure (24 of 30 mutants caught by the top's bench, mut-slice-6).
+- The top's drop by sign-off's own IR check reads 9.79% VDD and 10.28% VSS
+  (top-ir-8), because that check loads each partition's whole current onto
+  the middle of its supply pin shapes. The project's check with the current
+  spread over the pins stands in (0.884% / 0.887%, top-ir-2). Neither was
+  run on the frozen layouts of this note.
+- The testbench run ``link_reset`` fails on the RTL: a link reset of port
+  11 in traffic reads PORT_CTRL.link_reset 1 for 582 cycles after the last
+  word of its held frame, against the interface note's 300 (runs, Mutants
+  by the top's testbench).
+- Flat timing and sign-off's DRC and LVS checks were not run on the frozen
+  layouts. They last passed on the third pass's partitions
+  (signoff-slice-6, signoff-sched-4).
+- The 900.9 ps revision: the partitions' ECO has not been run on the frozen
+  layouts, the top's ECO has never been run (its sign-off configuration is
+  a draft), and none of its figures is measured.
+- The core's views (``make top-views``) are written by a project script
+  and nothing checks them against the layout. Sign-off judges the top with
+  the partitions as models, but has no check of the top's own models. On
+  the flow's extraction and without the port driver, the fast session
+  reads a worst hold of +2.7 ps where sign-off reads +4.8 ps (top-views-1).
+  The ECO branch of ``make top-views`` has not been run.
+- In shift mode ``make port-slack`` reads the slice's registers behind its
+  port clock gates as unclocked, because the timer passes no clock edge
+  through a gate whose test enable is held at 1 (runs, Flat timing), while
+  sign-off's clock check finds every register clocked. The slice's
+  shift-mode figures above are therefore taken from sign-off's tables.
+- Sign-off records the hash of each mode's own constraint file but not of
+  the files it sources (the slice's shared constraints), so ``make
+  handoff`` cannot tell a stale per-corner SDC of the slice whose shared
+  file changed.
