@@ -1,0 +1,136 @@
+Handoff of the frozen revision
+==============================
+
+``make handoff`` collects each revision's built results for the chip team
+(Jararaca-XBAR integration, section Handoff). We ran it on the layouts that
+this commit builds (route-top-15, route-slice-15, route-sched-12), with the
+sign-off runs top-timing-15, slice-layout-15, sched-layout-12 and
+sched-handoff-1 in ``build/signoff``, whose recorded layouts equal them.
+The ECO revision is not built, so only its failure was seen. Every run used
+at most 2 threads.
+
+The core's own views
+--------------------
+
+The flow writes timing views for the partitions alone. The first try at
+the core's, with the flow's own view settings (``write_abstract_lef
+-bloat_occupied_layers``), gave an abstract that closes M7 and M9 over the
+whole die:
+
+::
+
+    LAYER M7 ;
+     RECT  0 0 600.264 401.49 ;
+    LAYER M9 ;
+     RECT  0 0 600.264 401.49 ;
+
+so the chip could neither route its M7 tracks nor reach its feed points.
+With the default bloat the tool merged neighbouring shapes, and 1,067 of
+the 2,154 M7 rectangles then covered a chip track. The abstract is now written
+exactly (``-bloat_factor 0``, 92 MB), after the chip-track obstructions of
+the top's database are removed and the M9 straps added as supply pins, and
+``scripts/chip_abstract.py`` closes every layer but M7 and M9 and checks
+that no M7 shape touches a chip track. Moved onto x = 0.208 um, one shape
+fails it:
+
+::
+
+    ABSTRACT FAIL: M7 shape (0.19, 10.0, 0.21, 20.0) lies on the chip's track at x = 0.208 um
+
+The top's constraints put a BUFx4 driving cell on every input, which the
+model would count into every arc, so ``scripts/top_views.tcl`` reads them
+with the command switched off. It also reads the parasitics before the
+constraints: with the constraints first, their port budgets counted from
+another reference register and the slow model's worst setup read 29.0 ps
+instead of 19.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first try
+     - top-views-1
+   * - M7 in the abstract
+     - closed over the die
+     - 7,521 exact shapes, none on a chip track
+   * - M9 in the abstract
+     - closed over the die
+     - 23 VDD and 24 VSS strap pins
+   * - worst setup / hold, slow
+     - +29.0 / +31.8 ps
+     - +19.6 / +35.3 ps
+   * - worst setup / hold, fast
+     - +225.1 / -1.9 ps
+     - +219.9 / +2.7 ps
+   * - mean clock arrival, slow / typical / fast
+     - 678.0 / 505.1 / 405.7 ps
+     - the same
+
+These are the views' own sessions on the flow's extraction, without the
+port driver. Sign-off reads the top's hold +4.8 ps at FF. top-views-1 took
+4.4 min and 1.9 GB.
+
+Measurements for the integration note
+-------------------------------------
+
+- clock-entry-1: ``make clock-entry`` on top-timing-15. The mean arrival of
+  the top's 4,987 clk_core registers is 695.4, 520.5 and 419.7 ps at SS, TT
+  and FF, as sign-off's own figures. The slices' clock pins stand at 317.7
+  to 321.1 ps at SS and the scheduler's at 591.5 ps.
+- port-slack-1: ``make port-slack`` on slice-layout-15 and sched-layout-12.
+  The worst group figures equal sign-off's worst paths at the scheduler
+  (+17.7 ps setup, +10.3 ps hold) and the slice's setup (+10.5 against
+  +10.6 ps). In shift mode our session leaves the slice's registers behind
+  its port clock gates unclocked (runs, Flat timing), so those figures are
+  not used.
+- scan-flush-h1: ``scripts/scan_flush.py`` on the three layouts passes:
+  the slice's 10 chains (1,334 flops at most), the scheduler's 4 (951) and
+  the top's 49, of which 44 to 47 hold 1,245 or 1,246 flops and 48 holds
+  86 on clk_reg.
+
+The runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - result
+   * - sched-handoff-1
+     - ``signoff run signoff/xbar_sched.toml --only parasitics,slack``, the
+       run that ``make handoff`` asks for when none matches
+     - PARTIAL, both checks pass (setup +17.7 ps, hold +10.3 ps), 2.9 min
+   * - handoff-1
+     - ``make handoff HANDOFF_REVISIONS=frozen``
+     - 67 files, 1.9 GB in 7.4 s, and ``sha256sum -c SHA256SUMS`` passes.
+       The scheduler's SPEF is taken from sched-handoff-1, the newest match
+   * - handoff-2
+     - the top's ``6_final.v`` removed
+     - fails: ``frozen xbar_top: missing build/xbar_top/6_final.v (built by
+       make final LEVEL=xbar_top)``, nothing written
+   * - handoff-3
+     - a comment added to the top's func constraints
+     - fails on the core's views (written from other constraints) and on
+       top-timing-15 (``recorded inputs changed since``)
+   * - handoff-4
+     - ``make handoff``, both revisions
+     - fails with 34 missing ECO results and no SPEF for any of the three
+       levels
+
+The first try of handoff-1 compared every input that a sign-off run records
+and refused all three runs, since the design files gained a bench run
+after them. It now compares the layouts, views and constraints alone,
+which are what the parasitics and constraints depend on.
+
+Not run, and open
+-----------------
+
+- The ECO revision: nothing is built, the ECO branch of ``make top-views``
+  has not been run, and neither has the top's ECO.
+- No check compares the core's views with its layout, and no chip-level
+  tool has read the abstract. The abstract's M7 shapes were checked against
+  the chip's tracks only.
+- Sign-off records the hash of each mode's own constraints, not of the
+  files they source, so a stale per-corner SDC of the slice whose shared
+  constraints changed would not be found.
