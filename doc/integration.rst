@@ -56,8 +56,9 @@ These rules assume that the chip keeps the kit's track offsets (M7 at
 0.016 um, M5 and M4 at 0.012 um). With them the M5 pins also land on the
 chip's M5 tracks for any x that meets the M7 rule. The M4 pins of the west
 edge land on the chip's M4 tracks when the origin y is a multiple of
-0.048 um (R0), or 0.006 um past one (MX). The pin rules are derived from
-the track grids and were not checked by a run.
+0.048 um (R0), or 0.006 um past one (MX). A probe placed the handed-off
+abstract in each orientation and confirmed these rules (runs, Handoff of
+the frozen revision). No chip-level tool has placed it.
 
 Pins
 ----

@@ -70,6 +70,25 @@ These are the views' own sessions on the flow's extraction, without the
 port driver. Sign-off reads the top's hold +4.8 ps at FF. top-views-1 took
 4.4 min and 1.9 GB.
 
+Read back in OpenROAD, the handed-off abstract gives one master of
+600.264 x 401.49 um with 2,574 pins, and the three models load.
+
+A probe (not kept) placed the abstract's M7 shapes and signal pins in each
+orientation and counted them against the chip's grids, taken at the kit's
+offsets (M7 0.016 um, M4 and M5 0.012 um):
+
+::
+
+    R0    origin (0.000, 0.000): M7 shapes on chip tracks     0 of 7521, M5 pins off track    0 of 2384, M4 pins off track   0 of 188
+    R0    origin (0.096, 0.000): M7 shapes on chip tracks   261 of 7521, M5 pins off track    0 of 2384, M4 pins off track   0 of 188
+    MX    origin (0.576, 0.006): M7 shapes on chip tracks     0 of 7521, M5 pins off track    0 of 2384, M4 pins off track   0 of 188
+    MX    origin (0.576, 0.000): M7 shapes on chip tracks     0 of 7521, M5 pins off track    0 of 2384, M4 pins off track 188 of 188
+    MY    origin (0.152, 0.000): M7 shapes on chip tracks     0 of 7521, M5 pins off track 2384 of 2384, M4 pins off track   0 of 188
+    MY    origin (0.192, 0.000): M7 shapes on chip tracks  3795 of 7521, M5 pins off track    0 of 2384, M4 pins off track   0 of 188
+
+which is the placement rule of the integration note: R0 or MX with the
+origin x at a multiple of 0.192 um, and no mirror about y.
+
 Measurements for the integration note
 -------------------------------------
 
