@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Abstract of the core for the chip: from an exact abstract, every layer
-is closed over the whole outline except the chip's routing layer, whose
-shapes stay as they are, and the supply straps, which are pins. Fails if a
-shape of the core lies on one of the chip's tracks."""
-
 import argparse
 import math
 import sys
@@ -73,7 +68,7 @@ def on_tracks(rect, offset, pitch, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="The core's abstract for the chip from an exact abstract.")
     parser.add_argument("exact_lef")
     parser.add_argument("out_lef")
     parser.add_argument("--track-layer", default="M7")

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Collect the built results of each revision and level into one folder for
-the chip team. Nothing is built here: a result that is missing or stale is
-named and the whole collection fails."""
-
 import argparse
 import datetime
 import hashlib
@@ -254,7 +250,7 @@ def commit_of():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Collect built results for the chip team into one folder.")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--revisions", nargs="+", default=list(REVISIONS), choices=list(REVISIONS))
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Pin map of a routed level from its DEF: every signal pin with its edge,
-layer and place, and a summary by interface group."""
-
 import argparse
 import csv
 import re
@@ -207,7 +204,7 @@ def summary(rows, die, units):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Pin map of a routed level from its DEF.")
     parser.add_argument("def_file")
     parser.add_argument("--csv", help="every signal pin, one a row")
     parser.add_argument("--summary", help="tables by interface group (default: standard output)")
