@@ -533,7 +533,7 @@ The SPEF and the per-corner constraints come from a sign-off run under
 handed-off files byte for byte, such as the CI layout run
 (``build/signoff/LEVEL.layout``) or a whole run. The committed constraints
 of each mode are copied too, with the files they source, and they need the
-sign-off command's SDC helper (``/opt/signoff/sdc.tcl``). The per-corner
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``). The per-corner
 files have its reference pins resolved and stand alone.
 
 A result that is missing or stale fails the whole target, which then

@@ -60,8 +60,8 @@ PROVENANCE, whose recorded inputs match the handed-off DEF and
 constraints byte for byte. ASAP7 has one set of extraction rules, so
 the three SPEF files carry the same parasitics.
 
-The committed constraints source the sign-off command's SDC helper
-({helper}) for their port budgets, which count from the mean clock
+The committed constraints source the sign-off command's SDC procedures
+({outside}) for their port budgets, which count from the mean clock
 arrival of the registers; the per-corner files have it resolved into
 -reference_pin options. The memories' timing and power models are
 typical-only, so figures that rest on them are estimates.
@@ -87,9 +87,9 @@ class Checksums:
         return self.known[real]
 
 
-def sourced_files(path, found, helpers, problems):
+def sourced_files(path, found, outside_files, problems):
     # The constraints a mode reads: its own file and whatever it sources
-    # beside itself; an absolute source is the sign-off helper.
+    # beside itself; an absolute source lies outside the project.
     if path in found:
         return
     if not os.path.isfile(path):
@@ -102,9 +102,9 @@ def sourced_files(path, found, helpers, problems):
             absolute = SOURCE_ABSOLUTE.match(line)
             if relative:
                 parts = relative.group(1).split()
-                sourced_files(os.path.normpath(os.path.join(os.path.dirname(path), *parts)), found, helpers, problems)
+                sourced_files(os.path.normpath(os.path.join(os.path.dirname(path), *parts)), found, outside_files, problems)
             elif absolute:
-                helpers.add(absolute.group(1))
+                outside_files.add(absolute.group(1))
             elif SOURCE_ANY.match(line):
                 problems.append(f"{path}:{number}: a source line that this script cannot follow")
 
@@ -210,11 +210,11 @@ def plan_level(revision, level, runs, checksums, problems):
                                         f"{path} (run {build_hint} again)")
 
     # CONSTRAINTS, COMMITTED
-    helpers = set()
+    outside_files = set()
     for mode, sdc_files in modes.items():
         found = []
         for sdc in sdc_files:
-            sourced_files(sdc, found, helpers, problems)
+            sourced_files(sdc, found, outside_files, problems)
         for path in found:
             if (path, f"sdc/source/{path}") not in copies:
                 copies.append((path, f"sdc/source/{path}"))
@@ -236,7 +236,7 @@ def plan_level(revision, level, runs, checksums, problems):
             copies.append((os.path.join(run, "parasitics", f"{name}.spef"), f"spef/{level}_{corner}.spef"))
             for mode in modes:
                 copies.append((os.path.join(run, "timing", mode, name, "effective.sdc"), f"sdc/{mode}_{corner}.sdc"))
-    return {"copies": copies, "run": run, "modes": modes, "helpers": helpers, "def": files["def"]}
+    return {"copies": copies, "run": run, "modes": modes, "outside_files": outside_files, "def": files["def"]}
 
 
 def commit_of():
@@ -272,7 +272,7 @@ def main():
         return 1
 
     commit = commit_of()
-    helpers = sorted(set().union(*(plan["helpers"] for plan in plans.values())))
+    outside_files = sorted(set().union(*(plan["outside_files"] for plan in plans.values())))
     os.makedirs(args.out, exist_ok=True)
     for revision in args.revisions:
         folder = os.path.join(args.out, revision)
@@ -310,7 +310,7 @@ def main():
 
     with open(os.path.join(args.out, "README"), "w") as handle:
         handle.write(README.format(date=datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
-                                   commit=commit, helper=", ".join(helpers) or "none"))
+                                   commit=commit, outside=", ".join(outside_files) or "none"))
     print(f"HANDOFF DONE: {', '.join(args.revisions)} in {args.out}")
     return 0
 
