@@ -62,7 +62,7 @@ the three SPEF files carry the same parasitics.
 
 The committed constraints source the sign-off command's SDC procedures
 ({outside}) for their port budgets, which count from the mean clock
-arrival of the registers; the per-corner files have it resolved into
+arrival of the registers. The per-corner files have them resolved into
 -reference_pin options. The memories' timing and power models are
 typical-only, so figures that rest on them are estimates.
 """
