@@ -564,3 +564,98 @@ core must be a whole number of sites.
      - None in the block. The integration notes give the origin rule for
        each orientation.
      - integration notes
+
+Review of the link-reset bound
+------------------------------
+
+The testbench run ``link_reset`` showed that a link reset waits for the
+discards of frames that other inputs had queued for the port, which the
+interface's bound did not count. The RTL stays as it is, and the interface
+note states the behaviour instead. The changed section was given, with the
+requirements alone, to a reviewer who worked concrete cases against it,
+and its findings changed the text as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The draft said that a link reset with N cells queued for the port
+       lasts at least 8N cycles. An input that holds frames for the port
+       and for another output can accept the other output for a whole
+       frame, the port's idle then rises after 24 cycles, and the link
+       reset ends with cells for the port still queued. If the port is
+       enabled again before their first cell issues, they are sent on the
+       new link.
+     - major
+     - The 8N sentence is removed. The bound counts only the R_RDY requests
+       of frames discarded while the link reset is in progress, and the note
+       says that frames still queued when it ends follow the discard rule
+       and are sent once the port is enabled again. Software that must not
+       send them keeps the port disabled, and no status tells it when no
+       frame for the port is left queued (left open, below).
+     - link_reset
+   * - L2
+     - "N is fixed when the link reset begins" is wrong for a frame still
+       being received at another input, whose cells are queued as they
+       arrive.
+     - major
+     - The sentence is removed. Such a frame is discarded with its R_RDY
+       like any other queued frame, and its R_RDY request is one of the
+       bound's events when it comes during the link reset.
+     - link_reset
+   * - L3
+     - With two ports in link reset together, frames that one holds for the
+       other are cleared with its own buffer, without R_RDY, and never pass
+       through the other's output.
+     - major
+     - The note says so, and those frames do not delay the other port.
+     - not run (no testbench case resets two such ports together)
+   * - L4
+     - The start of a link reset is not defined at the ports, so a frame
+       routed to the port in the cycles of the write may be dropped or
+       queued.
+     - minor
+     - Either is allowed. The note says that a frame whose route answer
+       meets the write's first cycles may be dropped or queued.
+     - not run
+   * - L5
+     - Software cannot see N or the other inputs' R_RDYs and needs a poll
+       time-out.
+     - minor
+     - The note gives the worst case as a time-out: every input's buffer
+       (256 cells) queued for the port, 15 x 256 x 8 + 300 = 31,020 cycles,
+       about 29 us at 934.5 ps. An output that holds an input ends that
+       input's discards early, so it shortens the link reset.
+     - reasoning, not run
+   * - L6
+     - The run's event times were not given, so the 582 cycles could not be
+       checked against the new text.
+     - minor
+     - The bench now takes the R_RDY request of every frame discarded for
+       the port during the link reset as an event and prints the latest.
+     - link_reset
+   * - L7
+     - "One cell per slot in all" was stated without support in the
+       scheduler's rules.
+     - minor
+     - A discard is a property of a match, and an output has at most one
+       match a slot (specification, Scheduler rules). The draft's sentence
+       is removed with the 8N claim.
+     - reasoning
+   * - L8
+     - The drop rule for frames arriving for a disabled output was repeated.
+     - minor
+     - The repeat is removed, and the events are given as a list.
+     - none needed
+
+Left open. No register tells software that no other input holds a frame
+for a port, so software that must not send old frames on a new login can
+only keep the port disabled and wait. An input that another output holds
+keeps its frames for the port until that output drains, so no wait is
+sure. A status bit would need a change to the RTL and is not made.
