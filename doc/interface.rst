@@ -334,19 +334,34 @@ its slice and keeps the scheduler's TX_CREDIT_ERR and WITHHELD. ``tx_valid`` is 
 start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame
-that the port is sending to another output is finished first.
+that the port is sending to another output is finished first. Frames that
+other inputs hold for the port are discarded as for a disabled output, and
+frames that arrive for it during the link reset are dropped
+(RX_DROP_DISABLED). The discards for the port pass through its output's
+match, one cell per slot in all, and each discarded frame's R_RDY is
+requested once its last cell has left the input's buffer.
+
 PORT_CTRL.link_reset reads 1 until the link reset is done, at most 300
-cycles after the latest of three events: the last word of the frame that
-the port was receiving, the last word on its output of each frame that the
-port was sending to another output when the link reset began (its held
-frames), and the R_RDY request of each frame that another input was
-sending to the port, which that input discards one cell per slot and
-answers with its R_RDY once the last cell has left its buffer. A write to PORT_CTRL
-while link_reset reads 1, and a link reset written with enable 1, are
-ignored and answered with reg_error. A write that meets the end of a link
-reset in one cycle is either refused or carried out, and reg_error says
-which. Software then writes the new login's
-limits and enables the port.
+cycles after the latest of these events:
+
+- the last word of the frame that the port was receiving,
+- the last word on its output of each frame that the port was sending to
+  another output when the link reset began (its held frames),
+- the R_RDY request of each frame that another input was sending to the
+  port or had queued for it, and that was discarded while the link reset
+  was in progress.
+
+A queued frame whose first cell leaves its input's buffer only after the
+link reset is done does not extend it. It follows the rule for a disabled
+output given above, so it is discarded when the port is still disabled as
+its first cell leaves, or was disabled when the scheduler matched the
+frame, and it is sent on the new link otherwise.
+
+A write to PORT_CTRL while link_reset reads 1, and a link reset written
+with enable 1, are ignored and answered with reg_error. A write that meets
+the end of a link reset in one cycle is either refused or carried out, and
+reg_error says which. Software then writes the new login's limits and
+enables the port.
 
 Resets
 ------

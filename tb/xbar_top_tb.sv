@@ -30,6 +30,10 @@ module xbar_top_tb;
   localparam int RESET_TO_QUIET = 6;
 
   localparam int INIT_CYCLES = 256;
+
+  // how far an R_RDY request may lead the last word of its frame on tx, or trail the frame's lookup
+  localparam int LR_SENT_WINDOW = 64;
+  localparam int LR_DROP_WINDOW = 32;
   localparam int REG_ACCESS_MAX = 40;
 
   // CLOCKS AND RESETS
@@ -210,7 +214,23 @@ module xbar_top_tb;
   longint lr_held_end[P];             // last word on tx of a frame the port may have been sending at the start
   longint lr_inbound_end[P];          // last word received of a frame another input was sending to the port
   int     lr_inbound_src[P];          // that input, -1 for none
-  longint lr_inbound_rdy[P];          // its first R_RDY request after the cut, the end of the discard
+  int     lr_logging;                 // link resets whose events are still being logged
+
+  // Events logged around link resets. An R_RDY request that the frames sent on other outputs
+  // and the frames dropped at their checks cannot account for is taken as a discarded frame's.
+  typedef struct {
+    longint at;
+    int port;
+    int vc;
+  } stamp_t;
+  typedef struct {
+    longint opens;
+    longint closes;
+    int vc;
+  } window_t;
+  stamp_t rdy_taken_log[$];           // R_RDY request taken: input and VC
+  stamp_t sent_log[$];                // last word on tx: input and rx_vc of the frame
+  stamp_t dropped_log[$];             // frame dropped at its checks: input, rx_vc, lookup cycle
 
   // EMPTY_GRANTS as first read after a reset, which traffic must leave unchanged
   bit [31:0] empty_base[P];
@@ -383,8 +403,11 @@ module xbar_top_tb;
       model.rx_start(p, f);
       rx_start_cycle[p] = cycle;
     end
-    if (rx_word[p] == 4 || (rx_word[p] == f.n_words - 1 && f.n_words < 5))
+    if (rx_word[p] == 4 || (rx_word[p] == f.n_words - 1 && f.n_words < 5)) begin
       model.rx_lookup(p, f);
+      if (lr_logging > 0 && (f.allowed & (F_STORE | F_CREDIT)) == 0)
+        dropped_log.push_back('{cycle, p, f.rx_vc});
+    end
     rx_word[p]++;
     if (rx_word[p] == f.n_words) begin
       model.rx_end(p, f);
@@ -411,10 +434,8 @@ module xbar_top_tb;
       note($sformatf("partner of port %0d gives up a frame cut after %0d words", p, tx_words[p].size()));
       if (tx_frame_ref[p] != null && tx_frame_ref[p].end_cycle > lr_inbound_end[p])
         lr_inbound_end[p] = tx_frame_ref[p].end_cycle;
-      if (tx_frame_ref[p] != null) begin
+      if (tx_frame_ref[p] != null)
         lr_inbound_src[p] = tx_frame_ref[p].in_port;
-        lr_inbound_rdy[p] = -1;
-      end
       model.tx_cut(p, tx_words[p]);
       tx_words[p].delete();
       tx_frame_ref[p] = null;
@@ -446,6 +467,8 @@ module xbar_top_tb;
     if (tx_last[p]) begin
       if (tx_frame_ref[p] != null)
         link_reset_frame_out(p, tx_frame_ref[p]);
+      if (tx_frame_ref[p] != null && lr_logging > 0)
+        sent_log.push_back('{cycle, tx_frame_ref[p].in_port, tx_frame_ref[p].rx_vc});
       if (turns_on && tx_frame_ref[p] != null)
         departures.push_back('{p, tx_frame_ref[p].in_port, vc});
       void'(model.tx_frame(p, vc, tx_words[p], tx_half[p]));
@@ -482,11 +505,8 @@ module xbar_top_tb;
     if (rdy_out_valid[p] && ready) begin
       model.rdy_out(p, rdy_out_vc[2 * p +: 2]);
       rdy_out_last[p] = cycle;
-      // An input sends one frame at a time, so its first R_RDY after a cut
-      // belongs to the frame discarded for the port in link reset.
-      for (int q = 0; q < P; q++)
-        if (lr_active[q] && lr_inbound_src[q] == p && lr_inbound_rdy[q] < 0)
-          lr_inbound_rdy[q] = cycle;
+      if (lr_logging > 0)
+        rdy_taken_log.push_back('{cycle, p, rdy_out_vc[2 * p +: 2]});
     end
   endfunction
 
@@ -1862,22 +1882,102 @@ module xbar_top_tb;
     lr_held_end[p] = -1;
     lr_inbound_end[p] = -1;
     lr_inbound_src[p] = -1;
-    lr_inbound_rdy[p] = -1;
     lr_sure_cycle[p] = 64'h7FFFFFFFFFFF;
     lr_active[p] = 1;
+    if (lr_logging == 0) begin
+      rdy_taken_log.delete();
+      sent_log.delete();
+      dropped_log.delete();
+    end
+    lr_logging++;
     reg_wr(slice_addr(p, 0), 32'h2);
     lr_taken_cycle[p] = cycle;
     lr_sure_cycle[p] = cycle + 2;
   endtask
 
-  // PORT_CTRL.link_reset must read 0 within 300 cycles of the latest of the last word of the frame
-  // in receive, the last word on tx of each frame the port was sending to another output, and the
-  // last word received of each frame cut on its own tx. With none, the 300 cycles count from the write.
+  // The R_RDY requests of input q that the link reset of port p leaves unexplained, from the write
+  // request to the end. A frame sent on another output explains the earliest free request on its
+  // rx_vc in the LR_SENT_WINDOW cycles before its last word, and a frame dropped at its checks the
+  // earliest in the LR_DROP_WINDOW cycles after its lookup. Items are taken by deadline, so the
+  // requests left over are the latest that the events allow, and the latest of them is returned.
+  function automatic longint unexplained_rdy(int p, int q, longint last);
+    window_t items[$];
+    longint rdy_at[$];
+    int rdy_vc[$];
+    bit used[$];
+    longint latest;
+    foreach (rdy_taken_log[k])
+      if (rdy_taken_log[k].port == q && rdy_taken_log[k].at >= lr_asked_cycle[p] && rdy_taken_log[k].at <= last) begin
+        rdy_at.push_back(rdy_taken_log[k].at);
+        rdy_vc.push_back(rdy_taken_log[k].vc);
+        used.push_back(0);
+      end
+    foreach (sent_log[k])
+      if (sent_log[k].port == q && sent_log[k].at >= lr_asked_cycle[p])
+        items.push_back('{sent_log[k].at - LR_SENT_WINDOW, sent_log[k].at, sent_log[k].vc});
+    foreach (dropped_log[k])
+      if (dropped_log[k].port == q && dropped_log[k].at + LR_DROP_WINDOW >= lr_asked_cycle[p])
+        items.push_back('{dropped_log[k].at, dropped_log[k].at + LR_DROP_WINDOW, dropped_log[k].vc});
+    items.sort(x) with (x.closes);
+    foreach (items[i])
+      foreach (rdy_at[k])
+        if (!used[k] && rdy_vc[k] == items[i].vc && rdy_at[k] >= items[i].opens && rdy_at[k] <= items[i].closes) begin
+          used[k] = 1;
+          break;
+        end
+    latest = -1;
+    foreach (rdy_at[k])
+      if (!used[k] && rdy_at[k] > latest)
+        latest = rdy_at[k];
+    return latest;
+  endfunction
+
+  // PORT_CTRL.link_reset must read 0 within 300 cycles of the latest of the last word of the frame in
+  // receive, the last word on tx of each frame the port was sending to another output, and the R_RDY
+  // request of each frame that another input was sending to the port or had queued for it and
+  // discarded in the link reset. With none, the 300 cycles count from the write.
   task automatic link_reset_finish(int p, int limit);
     longint busy_seen;
+    longint done;
     longint base;
+    longint discard_rdy;
+    int discard_src;
+    int cells[P];
+    int tail;
+    bit receiving;
     string from;
     poll_link_reset(p, limit, busy_seen);
+    done = cycle;
+    receiving = rx_cur[p] != null;
+
+    // Inputs holding frames for the port. A discard that began before the end may answer after it,
+    // so requests are taken until the longest such frame could have left.
+    tail = 0;
+    for (int q = 0; q < P; q++) begin
+      cells[q] = (q == lr_inbound_src[p]) ? 1 : 0;
+      for (int v = 0; v < MAX_VC; v++)
+        foreach (model.queues[model.queue_index(q, p, v)][k])
+          if (model.frames[model.queues[model.queue_index(q, p, v)][k]].n_cells > cells[q])
+            cells[q] = model.frames[model.queues[model.queue_index(q, p, v)][k]].n_cells;
+      if (q != p && 8 * cells[q] + 8 > tail)
+        tail = 8 * cells[q] + 8;
+    end
+    wait_cycles(tail + LR_SENT_WINDOW);
+    discard_rdy = -1;
+    discard_src = -1;
+    for (int q = 0; q < P; q++) begin
+      longint latest;
+      if (q == p || cells[q] == 0)
+        continue;
+      latest = unexplained_rdy(p, q, done + 8 * cells[q] + 8);
+      if (q == lr_inbound_src[p] && latest < 0)
+        fail($sformatf("link reset of port %0d done with no R_RDY request on port %0d for the frame it was sending to the port", p, q));
+      if (latest > discard_rdy) begin
+        discard_rdy = latest;
+        discard_src = q;
+      end
+    end
+
     base = lr_taken_cycle[p];
     from = "the write";
     if (rx_end_cycle[p] >= lr_asked_cycle[p] && rx_end_cycle[p] > base) begin
@@ -1892,20 +1992,19 @@ module xbar_top_tb;
       base = lr_inbound_end[p];
       from = "the last word received of a frame sent to the port";
     end
-    if (lr_inbound_src[p] >= 0 && lr_inbound_rdy[p] < 0)
-      fail($sformatf("link reset of port %0d done with no R_RDY request on port %0d for the frame it was sending to the port", p, lr_inbound_src[p]));
-    else if (lr_inbound_rdy[p] > base) begin
-      base = lr_inbound_rdy[p];
-      from = "the R_RDY request of the frame discarded for the port";
+    if (discard_rdy > base) begin
+      base = discard_rdy;
+      from = $sformatf("the R_RDY request on port %0d of a frame discarded for the port", discard_src);
     end
-    if (rx_cur[p] != null)
+    if (receiving)
       fail($sformatf("link reset of port %0d done before its frame in receive ended", p));
     else if (busy_seen - base > 300)
       fail($sformatf("link reset of port %0d still in progress %0d cycles after %s (cycle %0d), limit 300", p,
                      busy_seen - base, from, base));
     else
       note($sformatf("link reset of port %0d done %0d cycles after %s, last seen in progress %0d after", p,
-                     cycle - base, from, busy_seen - base));
+                     done - base, from, busy_seen - base));
+    lr_logging--;
     lr_active[p] = 0;
     model.link_reset_end(p);
     empty_base[p] = 0;
@@ -2675,6 +2774,7 @@ module xbar_top_tb;
     turns_on = 0;
     payload_gbps = 0.0;
     credit_loop_cycles = 0;
+    lr_logging = 0;
     gen_domain_base = 'h80;
     for (int p = 0; p < P; p++) begin
       rx_cur[p] = null;
@@ -2694,7 +2794,6 @@ module xbar_top_tb;
       lr_held_end[p] = -1;
       lr_inbound_end[p] = -1;
       lr_inbound_src[p] = -1;
-      lr_inbound_rdy[p] = -1;
       rx_end_cycle[p] = 0;
       enable_stable_cycle[p] = 0;
       gen_mode[p] = GEN_OFF;
