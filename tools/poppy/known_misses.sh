@@ -1,7 +1,7 @@
 #!/bin/sh
 # Testbench runs that fail on the RTL and are listed in signoff/pending.
 # Each must fail; one that passes means its row and this entry go.
-# KNOWN_MISSES names them, link_reset by default.
+# KNOWN_MISSES names them; none is listed now.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/top/known_misses
@@ -9,7 +9,11 @@ mkdir -p "$out"
 cd "$root" || exit 1
 command -v poppy > /dev/null || { echo "known misses: poppy not found" >&2; exit 1; }
 
-tests=${KNOWN_MISSES:-link_reset}
+tests=${KNOWN_MISSES:-}
+if [ -z "$tests" ]; then
+  echo "known misses: none listed"
+  exit 0
+fi
 
 status=0
 for test in $tests; do
