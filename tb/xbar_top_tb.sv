@@ -2162,6 +2162,21 @@ module xbar_top_tb;
     check_port_counters(6);
     set_enable(6, 1);
 
+    // A frame held in the egress by tx_ready keeps its output from reading idle, long after the
+    // scheduler's last grant to it.
+    note("frame held in the egress of port 2");
+    tx_ready_mode[2] = TX_LOW;
+    rx_mac_on[3] = 1;
+    void'(send(3, gen_domain_base + 2, 100, 0));
+    wait_sent(3, 500);
+    wait_cycles(200);
+    reg_rd(slice_addr(2, 1), value);
+    if (value[0])
+      fail($sformatf("PORT_STATUS of port 2 reads %h while its egress holds a frame", value));
+    tx_ready_mode[2] = TX_HIGH;
+    wait_quiet({P{1'b1}}, 3000);
+    check_idle(2, 0);
+
     // A match withheld for cell credit before its first cell is discarded when its output is
     // disabled, while the frame sent before it goes on normally.
     note("withheld match, then output disabled");
