@@ -47,6 +47,12 @@ side by side, two cores each, on a shared machine.
      - 28 of 30 (93.3%)
      - 15 of 20 (75%)
      - 1 h 33 min
+   * - mut-slice-7
+     - slice
+     - d2ddf81
+     - 24 of 30 (80%)
+     - 18 of 20 (90%)
+     - 1 h 32 min
 
 Design, bench and coverage passed in all four runs, and lock in the last
 two. The first two ran on limits files that lacked the die-area goals of
@@ -65,6 +71,24 @@ The ten runs of the partitions' bench took 17.1 s together in mut-slice-6
 pass in run top-bench-1 (``signoff run signoff/xbar_top.toml --only
 lock,design,bench -j 2``, 15 of 15 bench items, 19.8 s together).
 
+Run mut-slice-7 counts the bench of commit d2ddf81, which has the amended
+link-reset bound and the egress check of ``ports`` (see below). Lock,
+design, bench (13 of 13 items) and coverage pass, with 99.56% of lines and
+99.16% of branches, and the count is unchanged. It ran with two cores on
+a shared machine, and the ten runs took 13.6 s together.
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 5499 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+No scheduler run was made on this bench, because a run takes as long as
+the time that was left. Instead, the 43 mutants that mut-sched-5 caught were
+run again in a scratch build of the bench of commit d2ddf81 with the mutated
+scheduler that sign-off had written from the same RTL, and each still fails
+one of the ten runs. The seven survivors of mut-sched-5 pass ``link_reset``
+as well. This is no sign-off count.
+
 New tests
 ---------
 
@@ -79,8 +103,9 @@ New tests
   sends them in order, and has the receive partners refuse R_RDY requests
   for a while with several owed on each VC.
 - ``link_reset`` resets port 11 and fabric port 13 in traffic against the
-  interface's 300-cycle bound. It fails on the RTL and is a listed miss (see
-  Link reset in traffic below).
+  interface's 300-cycle bound. It failed on the RTL and was a listed miss
+  until the bound counted the discards of queued frames (see Link reset in
+  traffic below).
 - ``tb/gate_check.sv`` checks that no port's clock gate gives an edge while
   the port reports its gates closed. A script in ``tools/`` runs it with the
   simulator in ``reset_core``, ``ports`` and ``disable_idle``, and on a copy
@@ -214,6 +239,54 @@ entries are written again before they are next read (the cell's own link,
 the free push in the next cycle). This is reasoning, not proof: sign-off
 could not prove any of them equivalent at the slice's outputs.
 
+Slice survivors at the pins
+---------------------------
+
+Every slice survivor was tried once more against the core's pins, with the
+survivors built into a scratch copy of the bench (the mutated slice of a
+sign-off run, selected by its number) and with monitors on the slice's
+internal signals in a second scratch copy. Neither copy is kept. One check
+came out of it:
+
+- ``ports`` holds a frame of 17 words in the egress of port 2 with
+  ``tx_ready`` low, and 200 cycles after the frame was sent it expects
+  PORT_STATUS.idle 0, which the interface asks for while the egress is not
+  empty. No run had checked it. With the frame let out first, the check
+  fails as it must.
+
+It does not catch slice 3, whose status reads 0 there too. With
+``tx_ready`` low the three transmit registers stay full, and the mutant's
+term still needs them empty. The term differs only while a cell is being
+written into the egress or its first word fetched, and the monitor saw
+the last word of a frame on tx 13 cycles after its last grant, so those
+cycles fall inside the scheduler's 24 quiet cycles.
+
+Slice 17 needs a stored frame and a bad frame resolved two cycles apart,
+the first at slot phase 0. The first must wait for its route answer, and a
+lookup of port 3 still open at phase 3 or 7 is served there, so a long wait
+ends at a phase from which the answer cannot resolve at phase 0 (reasoning,
+not proof). A scratch search made the meeting with stored and bad 5-word
+pairs on one port of every slice, with the other three ports' lookups at
+random offsets and gaps. Over 24 seeds of 8 rounds it met on port 1 in 14
+seeds and on port 3 in none. With stored and bad frames in random order on
+port 3 it never met either (20 runs).
+
+Slice 24 needs a short frame resolved after the answer of a later frame has
+arrived. In a search with 5- and 6-word stored and bad frames and runts on
+port 1, the closest answer came 4 cycles after a short frame was resolved.
+
+Slice 101 differs only where the idle conditions hold for one or two cycles
+and then fail again. A monitor on port 0 of every slice saw that only at
+the end of an initialization, four times a port, with every port disabled.
+The mutant then reports idle a few cycles early. The interface gives no
+time in which idle must follow its conditions, so no check derived from
+it tells the two apart.
+
+Slices 4, 10, 20 and 91 keep the reasons given above. Random traffic
+(``link_reset`` and ``reset_core`` at seeds 1 to 8, and a random mix of
+stored, bad and short frames at seeds 1 to 20) caught none of slices 3,
+17, 20, 24 and 101.
+
 Link reset in traffic
 ---------------------
 
@@ -242,10 +315,93 @@ started. Port 13's reset met the bound because its two queued frames (32
 cells) were matched only after its idle had been seen, and were discarded
 during its clear.
 
-We left the RTL unchanged. The run is listed in ``signoff/pending``, and the
-listed-miss script in ``tools/`` runs it and must see it fail. Either the clear
-should not wait for discards of frames not yet started, or the interface
-should add their R_RDY requests to the events of the bound.
+We left the RTL unchanged and listed the run. Either the clear had to stop
+waiting for discards of frames not yet started, or the interface had to add
+their R_RDY requests to the events of the bound.
+
+The bound amended
+~~~~~~~~~~~~~~~~~
+
+The interface now takes the second way. Its third event is the R_RDY request
+of each frame that another input was sending to the port or had queued for
+it, and that was discarded while the link reset was in progress. A queued
+frame whose first cell leaves after the end does not count, and it is
+discarded or sent on the new link by the rule for a disabled output.
+
+At the pins the bench cannot tell which frame an R_RDY request belongs to,
+because requests wait in a count per VC. It therefore logs every request
+taken on every input from the write to the end of the link reset, together
+with the last word on tx of every frame sent on another output and the
+lookup of every frame dropped at its checks. Each sent frame then explains
+the earliest free request of its input and rx_vc in the 64 cycles before
+its last word, and each dropped frame the earliest in the 32 cycles after
+its lookup, taken in order of those deadlines. What is left on an input that
+held frames for the port counts as discard requests, and the latest of them
+is the event. Requests up to eight cycles a cell of the longest such frame
+after the end are included, since a discard that began before the end may
+answer after it. Each of these choices can only move the event later and
+so loosen the bound (reasoning, not proof). A frame whose fate the model
+leaves open (dropped or stored) explains no request, so its drop counts as
+a discard.
+
+A monitor on the scheduler's discard grants, in a scratch copy of the bench
+and not kept, gave the true last discard of each link reset in ``link_reset``
+and ``ports``. The bench found the same request within one cycle in three
+of the four, and for port 11 in ``link_reset`` a request on port 14 at cycle
+7537, where the last discard (input 3, after 27 cells of input 1 and the
+frame that input 2 was sending) asked for its R_RDY at 7509.
+
+Run link-reset-2 is the bench of commit d2ddf81, built as sign-off builds it
+but without optimization, and the simulator gives the same figures one cycle
+later. Run link-reset-3 is the bench of commit ffe7584, whose ``link_reset``
+is the same, with the new event dropped. It fails as it must.
+
+::
+
+    link-reset-2:
+    [7811] link_reset: link reset of port 11 done after 779 cycles
+    [8098] link_reset: link reset of port 11 done 274 cycles after the R_RDY request on port 14 of a frame discarded for the port, last seen in progress 214 after
+    [10385] link_reset: link reset of port 13 done after 509 cycles
+    [10624] link_reset: link reset of port 13 done 91 cycles after the R_RDY request on port 11 of a frame discarded for the port, last seen in progress 31 after
+    BENCH PASS
+
+    link-reset-3:
+    ERROR 8098: link reset of port 11 still in progress 582 cycles after the last word sent of a held frame (cycle 7169), limit 300
+    ERROR 10624: link reset of port 13 still in progress 328 cycles after the last word sent of a held frame (cycle 9997), limit 300
+    BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - link reset, last seen in progress
+     - before, old bound
+     - after, amended bound (link-reset-2)
+   * - port 11 in ``link_reset``
+     - 582 cycles after the last held word, fails (link-reset-1)
+     - 214 cycles after the last discard request, passes
+   * - port 13 in ``link_reset``
+     - 230 cycles after the last word received, passes (link-reset-1)
+     - 31 cycles after the last discard request, passes
+   * - port 10 in ``ports``
+     - passes (top-bench-1)
+     - 202 cycles after the last discard request, passes
+   * - port 11 in ``ports``
+     - passes (top-bench-1)
+     - 266 cycles after the last discard request, passes
+
+The bench now waits the 64 cycles and the longest frame's tail after each
+link reset before it judges it, so port 13 is reset about 290 cycles later
+in the run than in link-reset-1. Its queued frames were then discarded
+during its clear, and by the old bound alone it would fail at 328. Seeds 2
+to 9 of ``link_reset`` pass as well. ``link_reset`` passes, so it is no
+longer a listed miss, and the listed-miss script in ``tools/`` lists no run.
+It is still not one of sign-off's bench runs.
+
+The top's eleven sign-off runs pass with the new bench in run top-bench-2
+(commit 40e1f47, 15 of 15 bench items, 21.3 s together, 29 min wall time,
+nearly all of it building the bench).
 
 Not run: a whole sign-off of either level with the new bench (gate-level
-simulation has not seen ``buffer``), and the top's own mutant run.
+simulation has not seen ``buffer`` or the amended ``link_reset``), the
+scheduler's mutant run on it (mut-sched-6), and the top's own mutant run.
+``link_reset`` is not among sign-off's bench runs yet.
