@@ -399,7 +399,9 @@ It is still not one of sign-off's bench runs.
 
 The top's eleven sign-off runs pass with the new bench in run top-bench-2
 (commit 40e1f47, 15 of 15 bench items, 21.3 s together, 29 min wall time,
-nearly all of it building the bench).
+nearly all of it building the bench), and again with the egress check of
+``ports`` in run top-bench-3 (commit d2ddf81, 15 of 15, 13.4 s together,
+26 min wall time).
 
 Not run: a whole sign-off of either level with the new bench (gate-level
 simulation has not seen ``buffer`` or the amended ``link_reset``), the
