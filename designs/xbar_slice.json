@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_bridge",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=link_reset"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

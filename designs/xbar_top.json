@@ -79,7 +79,8 @@
       "+test=reset_reg",
       "+test=reset_bridge",
       "+test=disable_idle",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=link_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -614,7 +614,9 @@ and its findings changed the text as the table says.
        other are cleared with its own buffer, without R_RDY, and never pass
        through the other's output.
      - major
-     - The note says so, and those frames do not delay the other port.
+     - The note says so. A frame that the input was already sending to the
+       other port ends as a discard with no R_RDY request, and the bound
+       does not cover that case. It is left open.
      - not run (no testbench case resets two such ports together)
    * - L4
      - The start of a link reset is not defined at the ports, so a frame
@@ -622,7 +624,7 @@ and its findings changed the text as the table says.
        queued.
      - minor
      - Either is allowed. The note says that a frame whose route answer
-       meets the write's first cycles may be dropped or queued.
+       comes in the write's first cycles may be dropped or queued.
      - not run
    * - L5
      - Software cannot see N or the other inputs' R_RDYs and needs a poll

@@ -335,11 +335,15 @@ start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
 is sending to the port is discarded from that input with its R_RDY. A frame
 that the port is sending to another output is finished first. Frames that
-other inputs hold for the port are discarded as for a disabled output, and
-frames that arrive for it during the link reset are dropped
-(RX_DROP_DISABLED). The discards for the port pass through its output's
-match, one cell per slot in all, and each discarded frame's R_RDY is
-requested once its last cell has left the input's buffer.
+other inputs hold for the port are discarded as for a disabled output. The
+discards for the port pass through its output's match, one cell per slot in
+all, and each discarded frame's R_RDY is requested once its last cell has
+left the input's buffer. An input that is itself in link reset clears the
+frames it holds for the port with its own buffer, without R_RDY. A frame
+that it was already sending to the port then ends as a discard with no
+R_RDY request, and the bound below does not cover that case. A frame whose
+route answer comes in the first cycles of the write may be either dropped
+or queued for the port.
 
 PORT_CTRL.link_reset reads 1 until the link reset is done, at most 300
 cycles after the latest of these events:
@@ -355,7 +359,13 @@ A queued frame whose first cell leaves its input's buffer only after the
 link reset is done does not extend it. It follows the rule for a disabled
 output given above, so it is discarded when the port is still disabled as
 its first cell leaves, or was disabled when the scheduler matched the
-frame, and it is sent on the new link otherwise.
+frame, and it is sent on the new link otherwise. No register shows whether
+any input still holds frames for the port.
+
+Software needs a time-out for its poll. At most every other input's buffer
+(256 cells each) holds frames for the port, so a link reset is done within
+15 x 256 x 8 + 300 = 31,020 cycles (29 us at 934.5 ps) after the later of
+the first two events.
 
 A write to PORT_CTRL while link_reset reads 1, and a link reset written
 with enable 1, are ignored and answered with reg_error. A write that meets
