@@ -6,3 +6,4 @@ TIMING_ECO_ROUNDS = 2
 TIMING_ECO_SETUP_MARGIN = 15
 TIMING_ECO_HOLD_MARGIN = 0
 TIMING_ECO_SLEW_MARGIN = 10
+TIMING_ECO_THREADS = 2

@@ -7,3 +7,5 @@ TIMING_ECO_ROUNDS = 3
 TIMING_ECO_SETUP_MARGIN = 20
 TIMING_ECO_HOLD_MARGIN = 0
 TIMING_ECO_SLEW_MARGIN = 10
+# Three threads beside the scheduler's two keep both ECOs within five cores.
+TIMING_ECO_THREADS = 3
