@@ -9,8 +9,8 @@ foreach lef $::env(ECO_LEFS) {
 # The setup pass times the slow corner alone, as sign-off does: with both
 # corners loaded the port budgets count from another register (the one
 # nearest the mean at both), and the slice's outputs then read up to 13 ps
-# better than sign-off's. The hold pass loads both, so that hold repair
-# keeps setup.
+# better than sign-off's. The hold and shift passes load both, so that hold
+# repair keeps setup.
 set pass $::env(ECO_PASS)
 set corners [expr {$pass eq "setup" ? "slow" : "slow fast"}]
 define_corners {*}$corners
@@ -20,8 +20,15 @@ foreach corner $corners {
   }
 }
 
+# The shift pass reads the shift-mode constraints and the frozen top's
+# scope, which leaves only the scan inputs' hold to mend.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+if {$pass eq "shift"} {
+  read_sdc $::env(SHIFT_SDC_FILE)
+  source $::env(SHIFT_SCOPE_TCL)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -217,7 +224,7 @@ if {$pass eq "setup"} {
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
-  set state [count_edits hold $state]
+  set state [count_edits [expr {$pass eq "shift" ? "shift-mode hold" : "hold"}] $state]
 }
 
 # LEGALIZATION
