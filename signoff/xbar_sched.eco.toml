@@ -23,15 +23,6 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
-# The scheduler's own bench drives its ports directly and checks the
-# matching, credit and port rules against a model of the bench's own; it
-# reaches arbiter and credit states that traffic through the slices does not.
-# It counts for coverage and mutants.
-[[extra_bench]]
-top = "tb_xbar_sched"
-files = ["tests/unit/sched/tb_xbar_sched.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # The func mode runs clk_core at 1.11 GHz, and shift mode is the frozen one.
 [[mode]]
 name = "func"

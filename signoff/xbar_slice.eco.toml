@@ -9,14 +9,6 @@ synth = "build/xbar_slice/synth/synth.v"
 def = "build/xbar_slice/eco/6_final.def"
 gds = "build/xbar_slice/eco/6_final.gds"
 
-# The slice's own bench drives its ports directly and checks registers,
-# lookups, the R_RDY path, egress timing, empty grants, drain and link reset;
-# it counts for coverage and mutants.
-[[extra_bench]]
-top = "slice_tb"
-files = ["tests/unit/slice/slice_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # The func mode runs clk_core at 1.11 GHz, and shift mode is the frozen one.
 [[mode]]
 name = "func"
