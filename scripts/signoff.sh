@@ -26,12 +26,17 @@ run() {
 }
 
 # A level's layout and then its whole sign-off run, on a share of the cores.
-# Its line for the summary goes to build/logs/signoff.LEVEL.summary.
+# Its line for the summary goes to build/logs/signoff.CONFIG.summary, where
+# CONFIG names the sign-off configuration: the level itself, or LEVEL.eco
+# for its ECO revision.
 #
-#   lane         flow threads (level settings)   sign-off
-#   xbar_slice   6                               -j 10
-#   xbar_sched   2                               -j 5
-#   xbar_top     8                               -j 8, alone
+#   lane             flow threads (level settings)   sign-off
+#   xbar_slice       6                               -j 10
+#   xbar_sched       2                               -j 5
+#   xbar_top         8                               -j 8, alone
+#   xbar_slice.eco   3 (eco/xbar_slice.mk)           -j 10
+#   xbar_sched.eco   2 (eco/xbar_sched.mk)           -j 5
+#   xbar_top.eco     3 (eco/xbar_top.mk)             -j 8, alone
 #
 # The flows keep each level's own thread count, so that the layouts signed
 # off are the ones that CI builds.
@@ -40,18 +45,19 @@ run() {
 # the resident memory of the session is summed every 5 s for the run's peak;
 # /usr/bin/time gives its largest process.
 level_lane() {
-  local level=$1 target=$2 jobs=$3
-  local flow=${level#xbar_}_flow log=build/logs/signoff.$level.log
+  local level=$1 target=$2 jobs=$3 config=${4:-$1}
+  local flow=${config#xbar_} log=build/logs/signoff.$config.log
+  flow=${flow/.eco/_eco}_flow
   local begin=$(date +%s) peak=0 sample verdict
   if ! make $target LEVEL=$level > build/logs/signoff.$flow.log 2>&1; then
     tail -n 5 build/logs/signoff.$flow.log
-    printf '%-12s %6d s  layout FAIL (build/logs/signoff.%s.log)\n' $level $(( $(date +%s) - begin )) $flow \
-      > build/logs/signoff.$level.summary
+    printf '%-12s %6d s  layout FAIL (build/logs/signoff.%s.log)\n' $config $(( $(date +%s) - begin )) $flow \
+      > build/logs/signoff.$config.summary
     return 1
   fi
   local flow_seconds=$(( $(date +%s) - begin ))
 
-  /usr/bin/time -v -o build/logs/signoff.$level.time signoff run signoff/$level.toml -j $jobs ${RECORD:+--record} \
+  /usr/bin/time -v -o build/logs/signoff.$config.time signoff run signoff/$config.toml -j $jobs ${RECORD:+--record} \
     > $log 2>&1 &
   local pid=$!
   while kill -0 $pid 2> /dev/null; do
@@ -61,26 +67,27 @@ level_lane() {
   done
   wait $pid
   local code=$?
-  local seconds=$(awk -F': ' '/Elapsed \(wall clock\)/ {n = split($2, part, ":"); for (i = 1; i <= n; i++) t = t * 60 + part[i]; printf "%d", t}' build/logs/signoff.$level.time)
+  local seconds=$(awk -F': ' '/Elapsed \(wall clock\)/ {n = split($2, part, ":"); for (i = 1; i <= n; i++) t = t * 60 + part[i]; printf "%d", t}' build/logs/signoff.$config.time)
   verdict=$(grep -E "^SIGNOFF " $log | tail -n 1 | cut -d';' -f1-2)
-  local largest=$(awk -F': ' '/Maximum resident set size/ {print $2}' build/logs/signoff.$level.time)
+  local largest=$(awk -F': ' '/Maximum resident set size/ {print $2}' build/logs/signoff.$config.time)
   local memory=$(awk -v run=$peak -v largest=${largest:-0} 'BEGIN {printf "%.1f GB run, %.1f GB largest process", run / 1048576, largest / 1048576}')
   {
     echo
     echo "wall time $seconds s, peak memory $memory"
-    cat build/logs/signoff.$level.time
+    cat build/logs/signoff.$config.time
   } >> $log
-  printf '%-12s %6d s %6d s %6d s  %-40s %s\n' $level $flow_seconds ${seconds:-0} $(( flow_seconds + ${seconds:-0} )) \
-    "$memory" "${verdict:-no verdict (exit $code)}" > build/logs/signoff.$level.summary
+  printf '%-12s %6d s %6d s %6d s  %-40s %s\n' $config $flow_seconds ${seconds:-0} $(( flow_seconds + ${seconds:-0} )) \
+    "$memory" "${verdict:-no verdict (exit $code)}" > build/logs/signoff.$config.summary
   grep -E "^(FAIL|ERROR|OPEN) " $log
   return $code
 }
 
 declare -A lane_pid
 lane_start() {
-  rm -f build/logs/signoff.$1.summary
-  setsid bash -c "$(declare -f level_lane); level_lane $*" > build/logs/signoff.$1.lane.log 2>&1 &
-  lane_pid[$1]=$!
+  local config=${4:-$1}
+  rm -f build/logs/signoff.$config.summary
+  setsid bash -c "$(declare -f level_lane); level_lane $*" > build/logs/signoff.$config.lane.log 2>&1 &
+  lane_pid[$config]=$!
 }
 
 lane_end() {
@@ -145,13 +152,71 @@ for level in xbar_sched xbar_slice xbar_top; do
   run ${level}_scan_flush scripts/scan_flush.py build/$level/6_final.odb --out build/scan/$level
 done
 
+# ECO REVISION
+# The 1.11 GHz revision of every level (make eco), from the frozen layouts
+# just built: the partitions side by side, then the top, which reads their
+# ECO views and GDS, each with its whole sign-off run on LEVEL.eco.toml.
+begin=$(date +%s)
+echo "=== xbar_slice and xbar_sched ECO: layout and sign-off side by side"
+lane_start xbar_slice eco 10 xbar_slice.eco
+lane_start xbar_sched eco 5 xbar_sched.eco
+eco_layouts=0
+lane_end xbar_slice.eco || eco_layouts=1
+lane_end xbar_sched.eco || eco_layouts=1
+eco_partitions_seconds=$(( $(date +%s) - begin ))
+
+begin=$(date +%s)
+if [ $eco_layouts -eq 0 ]; then
+  echo "=== xbar_top ECO: layout and sign-off alone"
+  lane_start xbar_top eco 8 xbar_top.eco
+  lane_end xbar_top.eco || eco_layouts=1
+else
+  echo "xbar_top.eco  not run: a partition's ECO failed" > build/logs/signoff.xbar_top.eco.summary
+  status=1
+fi
+eco_top_seconds=$(( $(date +%s) - begin ))
+
+# The revision's own checks. Flat timing and the clock report read the
+# frozen constraints and the levels' own threshold voltages only
+# (scripts/flat_timing.sh), so on the revision they cannot run and are
+# counted as failures until that script takes the ECO's constraints and its
+# SLVT cells.
+unavailable() {
+  echo "FAIL $*"
+  return 1
+}
+
+if [ $eco_layouts -eq 0 ]; then
+  run top_ir_eco scripts/top_ir.py --def build/xbar_top/eco/6_final.def \
+    --lef $platform/asap7_tech_1x_201209.lef --lef $platform/asap7sc7p5t_28_R_1x_220121a.lef \
+    --lef $platform/asap7sc7p5t_28_L_1x_220121a.lef --lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef \
+    --partition build/xbar_slice/eco/views/xbar_slice.lef:build/signoff/xbar_slice.eco/report.json \
+    --partition build/xbar_sched/eco/views/xbar_sched.lef:build/signoff/xbar_sched.eco/report.json \
+    --powers build/signoff/xbar_top.eco/power/instances.tsv --feeds signoff/xbar_top.feeds.toml --out build/top_ir_eco
+  run ir_sum_eco scripts/ir_sum.py --top build/top_ir_eco/report.json \
+    --partition build/signoff/xbar_slice.eco/report.json --partition build/signoff/xbar_sched.eco/report.json
+  for report in timing clocks; do
+    run flat_${report}_eco unavailable "flat: scripts/flat_timing.sh reads neither constraints/eco nor SLVT cells"
+  done
+  for level in xbar_sched xbar_slice xbar_top; do
+    run ${level#xbar_}_eco_scan_flush scripts/scan_flush.py build/$level/eco/6_final.odb --out build/scan/$level.eco
+    run ${level#xbar_}_eco_slvt scripts/eco_count.py slvt build/$level/eco/6_final.def --limit 25
+    run ${level#xbar_}_eco_changes scripts/eco_count.py changes build/$level/6_final.def build/$level/eco/6_final.def --limit 3
+  done
+else
+  summary+=("$(printf '%-22s %8s  FAIL' "ECO own checks" "not run")")
+  status=1
+fi
+
 # SUMMARY
 {
   echo
   echo "level         layout  sign-off     total  peak memory                               verdict"
   cat build/logs/signoff.xbar_slice.summary build/logs/signoff.xbar_sched.summary build/logs/signoff.xbar_top.summary
+  cat build/logs/signoff.xbar_slice.eco.summary build/logs/signoff.xbar_sched.eco.summary build/logs/signoff.xbar_top.eco.summary
   echo
-  printf '%-22s %6d s\n' "partitions, wall" $partitions_seconds "top, wall" $top_seconds
+  printf '%-22s %6d s\n' "partitions, wall" $partitions_seconds "top, wall" $top_seconds \
+    "ECO partitions, wall" $eco_partitions_seconds "ECO top, wall" $eco_top_seconds
   printf '%s\n' "${summary[@]}"
   echo "total $(( $(date +%s) - started )) s"
 } | tee build/logs/signoff.summary.txt
