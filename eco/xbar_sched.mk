@@ -4,6 +4,7 @@
 # also bind here. The ECO keeps 15 ps in hand.
 TIMING_ECO_ROUNDS = 2
 TIMING_ECO_SETUP_MARGIN = 15
-TIMING_ECO_HOLD_MARGIN = 0
+# As at the slice, hold repair only mends misses and pads no end.
+TIMING_ECO_HOLD_MARGIN = -0.01
 TIMING_ECO_SLEW_MARGIN = 10
 TIMING_ECO_THREADS = 2

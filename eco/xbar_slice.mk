@@ -5,7 +5,12 @@
 # extraction loads the port buffers' long wires more. The ECO keeps 20 ps.
 TIMING_ECO_ROUNDS = 3
 TIMING_ECO_SETUP_MARGIN = 20
-TIMING_ECO_HOLD_MARGIN = 0
+# Hold repair pads ends that meet hold narrowly unless its margin is below
+# zero. In eco-slice-5 all 92 hold buffers were such padding, on the fabric
+# and scheduler inputs among others, and the top then read slice 3's
+# rx_data inputs 47 ps later at SS (34 ps short). A hundredth of a ps below
+# zero keeps real hold repair and drops the padding.
+TIMING_ECO_HOLD_MARGIN = -0.01
 TIMING_ECO_SLEW_MARGIN = 10
 # Three threads beside the scheduler's two keep both ECOs within five cores.
 TIMING_ECO_THREADS = 3
