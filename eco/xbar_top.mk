@@ -4,7 +4,9 @@
 # slices to the scheduler up to 15% over the slew limit where the flow read
 # them within it. Setup keeps 10 ps, since nothing has yet compared the
 # top's setup in the flow and in sign-off.
-TIMING_ECO_ROUNDS = 2
+# One round: in eco-top-2 the second round added 102 hold buffers and
+# resized 74 cells and gained nothing at either corner.
+TIMING_ECO_ROUNDS = 1
 TIMING_ECO_SETUP_MARGIN = 10
 TIMING_ECO_HOLD_MARGIN = 8
 TIMING_ECO_SLEW_MARGIN = 20
