@@ -2,9 +2,8 @@ include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.feeds.toml"]
 design = "designs/xbar_top.json"
 
 # LAYOUT
-# A draft, not yet run: the frozen top's synthesis netlist and the final
-# layout of its timing ECO at 900.9 ps, which places the partitions' ECO
-# revisions.
+# The frozen top's synthesis netlist and the final layout of its timing ECO
+# at 900.9 ps, which places the partitions' ECO revisions.
 [files]
 synth = "build/xbar_top/synth/synth.v"
 def = "build/xbar_top/eco/6_final.def"
