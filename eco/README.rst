@@ -20,9 +20,12 @@ Normal operation
 
    make eco LEVEL=xbar_sched
    make eco LEVEL=xbar_slice
+   make eco LEVEL=xbar_top
 
-``make eco`` builds the frozen level to GDS first, if it is not built, and
-then runs ``stage-eco``, which is redone only when the content of its inputs
+The top's ECO reads the partitions' ECO revisions, so the slice and the
+scheduler go first (side by side, on three and two threads). ``make eco``
+builds the frozen level to GDS first, if it is not built, and then runs
+``stage-eco``, which is redone only when the content of its inputs
 changes, as the other stages are. Those inputs are the frozen
 ``6_final.odb`` and ``6_final.def``, the ECO's constraints, this folder, the
 make files and the scripts that the stage reads.
@@ -33,8 +36,9 @@ layout and the start of the ``[frozen]`` comparison), and at the slice and
 the top ``5_route.odb`` is rewritten by the frozen routed ECO, so its date
 says nothing about which layout was signed off.
 
-Each round runs ``eco/round.tcl`` twice, as a setup pass and a hold pass,
-each in a layout session of its own. The setup pass loads the slow corner
+Each round runs ``eco/round.tcl`` as a setup pass and a hold pass, each
+in a layout session of its own, and at the top as a third pass in shift
+mode. The setup pass loads the slow corner
 alone, as sign-off times it. With both corners loaded, the port budgets
 count from another register (the one nearest the mean arrival at both
 corners), and the slice's outputs then read up to 13 ps better than in
@@ -53,6 +57,10 @@ keeps setup. A pass runs these steps:
    sizes each port buffer whose worst path is short of the setup margin,
    since the repairs leave those as they are. The hold pass runs
    ``repair_timing -hold``. The edits of each step are counted by kind.
+   The shift pass reads the frozen shift constraints and the frozen top's
+   repair scope (``flow/xbar_top/eco_shift_scope.tcl``), which leaves only
+   the scan inputs' hold, and repairs hold as the frozen route stage's
+   second round does.
 #. Every cell that kept its master is locked, so that legalization moves
    only new and resized cells. Moved cells are counted, resized or not.
 #. The wires of each net on a new or moved cell, or on a cell whose new
@@ -60,7 +68,7 @@ keeps setup. A pass runs these steps:
    ``detailed_route`` wire them again. A threshold swap keeps its wires.
 #. Fill goes back, the layout is extracted and timed again, and the pass is
    written as ``round_N.PASS.odb`` with its DEF, netlist, SDC, report and
-   log. The hold pass's result is also the round's, ``round_N.odb``.
+   log. The last pass's result is also the round's, ``round_N.odb``.
 
 Each round, and the frozen layout as round 0, is then timed at each corner
 in a session of its own by ``flow/common/report_timing.tcl``
@@ -68,7 +76,28 @@ in a session of its own by ``flow/common/report_timing.tcl``
 violations left, on a change count over 3% and on a failed equivalence
 proof of the round's netlist against the RTL. The last round then goes
 through the stock final stages (fill, final database, netlist, DEF, GDS),
-is timed at each corner, counted again, and gets its timing views.
+is timed at each corner, counted again, and gets its timing views (not at
+the top, whose views nothing reads).
+
+Top
+---
+
+At the top the partitions are placed as blocks, and their timing comes from
+their views. ``eco/xbar_top.mk`` names the partitions, and every path under
+a partition's build folder (``build/xbar_slice/views``,
+``build/xbar_slice/6_final.gds`` and the like) is taken from the same place
+under its ``eco/`` folder. The rounds and reports read the ECO views, the
+GDS merge takes the ECO GDS, and the equivalence proof compares the blocks
+at the pins of their ECO views. The stage's digest counts those views and
+GDS, so a new partition revision redoes the top's ECO.
+
+The frozen top sizes the delay buffer ahead of each block's clock pin on
+the routed layout (``flow/xbar_top/block_clocks_trim.tcl``), and then runs
+its routed ECO in functional mode and again in shift mode within a scope.
+The trim buffers drive clock nets, so every pass holds them as the tree,
+and the ECO does not size them again. The shift pass repeats the second
+routed ECO, so that a functional edit cannot leave the scan inputs' hold
+short in shift mode.
 
 Constraints
 -----------
@@ -105,7 +134,7 @@ level's settings, and must keep its values.
      - setup slack kept in hand at the slow corner
    * - ``TIMING_ECO_HOLD_MARGIN``
      - 0 ps
-     - hold slack kept in hand
+     - hold slack kept in hand (slice and scheduler -0.01 ps, top 8 ps)
    * - ``TIMING_ECO_SLEW_MARGIN``
      - 10%
      - slew and capacitance limits kept in hand
@@ -118,6 +147,16 @@ level's settings, and must keep its values.
    * - ``TIMING_ECO_THREADS``
      - 3
      - threads of every session of the stage, since results follow them
+       (slice 3, scheduler 2, top 3)
+   * - ``TIMING_ECO_PARTITIONS``
+     - none
+     - partitions whose ECO revisions the level places (top)
+   * - ``TIMING_ECO_SHIFT_SDC``, ``TIMING_ECO_SHIFT_SCOPE``
+     - none
+     - shift-mode constraints and scope of the shift pass (top)
+   * - ``TIMING_ECO_VIEWS``
+     - 1
+     - whether the revision gets timing views (0 at the top)
    * - ``TIMING_ECO_CHANGE_LIMIT``, ``TIMING_ECO_SLVT_LIMIT``
      - 3%, 25%
      - limits of the counts
@@ -151,21 +190,24 @@ at 0.9009 ns (``period_ns``) and the changed share of sign-off's own cell
 figures at 3% at most. The synthesis netlist is the frozen one, since the
 logic does not change.
 
-``signoff/xbar_top.eco.toml`` is a draft for the top's ECO, which reads the
-partitions' ECO views (``build/LEVEL/eco/views``) and GDS. The top's flow
-settings name the frozen views, so its ECO needs ``SLICE_VIEWS`` and
-``SCHED_VIEWS`` pointed at the ECO views on the command line and its GDS
-merge the partitions' ECO GDS. Neither has been run.
+``signoff/xbar_top.eco.toml`` judges the top's revision in the same way,
+with the partitions' ECO views and GDS as its blocks.
 
 What is not checked here
 ------------------------
 
-- The ECO times the layout with the flow's extraction. Sign-off read the
-  frozen levels' setup 1.2 ps (scheduler) and 5.1 ps (slice) below the
-  flow's report, and the slice's revisions 10 to 15 ps below it on the
-  scheduler's inputs, whose port buffers drive long wires. The setup margins
-  (15 ps at the scheduler, 20 ps at the slice) are meant to cover that. Only
-  sign-off decides.
+- The ECO times the layout with the flow's extraction. On the third pass's
+  layouts sign-off read the slice's revisions 10 to 15 ps below the flow on
+  the scheduler's inputs, whose port buffers drive long wires, and on the
+  closure pass's it read the top's fabric inputs into slice 3 7 ps below
+  it. The setup margins (15 ps at the scheduler, 20 ps at the slice, 10 ps
+  at the top) are meant to cover that. Only sign-off decides.
+- Hold repair pads ends that meet hold narrowly whenever its margin is zero
+  or more. With both corners loaded it cannot see what that costs a port
+  path at SS, and the slice's padding once cost the top 47 ps of setup on
+  slice 3's fabric inputs, so the partitions aim just below zero. The top
+  keeps the frozen routed ECO's 8 ps, and most of its hold buffers are
+  padding.
 - An ECO that changes no cell writes the frozen layout again, and sign-off's
   ``frozen`` check then refuses it as its own start.
 - The hold pass judges setup with both corners loaded, where the port
