@@ -14,6 +14,8 @@ TIMING_ECO_ROUNDS ?= 2
 TIMING_ECO_THREADS ?= 3
 TIMING_ECO_USE_VT ?= RVT LVT SLVT
 TIMING_ECO_SETUP_MARGIN ?= 10
+# laypnr's hold repair pads ends that meet hold narrowly (RSZ-9495) unless
+# the margin is below zero, so a level that wants no padding sets -0.01.
 TIMING_ECO_HOLD_MARGIN ?= 0
 TIMING_ECO_SLEW_MARGIN ?= 10
 TIMING_ECO_HOLD_BUFFER_PERCENT ?= 1
