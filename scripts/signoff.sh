@@ -200,7 +200,8 @@ if [ $eco_layouts -eq 0 ]; then
   done
   for level in xbar_sched xbar_slice xbar_top; do
     run ${level#xbar_}_eco_scan_flush scripts/scan_flush.py build/$level/eco/6_final.odb --out build/scan/$level.eco \
-      --stitch-log build/$level/logs/asap7/$level/base/3_3_place_gp.log
+      --stitch-log build/$level/logs/asap7/$level/base/3_3_place_gp.log \
+      --lef build/xbar_slice/eco/views/xbar_slice.lef --lef build/xbar_sched/eco/views/xbar_sched.lef
     run ${level#xbar_}_eco_slvt scripts/eco_count.py slvt build/$level/eco/6_final.def --limit 25
     run ${level#xbar_}_eco_changes scripts/eco_count.py changes build/$level/6_final.def build/$level/eco/6_final.def --limit 3
   done
