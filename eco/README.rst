@@ -206,8 +206,9 @@ What is not checked here
   or more. With both corners loaded it cannot see what that costs a port
   path at SS, and the slice's padding once cost the top 47 ps of setup on
   slice 3's fabric inputs, so the partitions aim just below zero. The top
-  keeps the frozen routed ECO's 8 ps, and most of its hold buffers are
-  padding.
+  keeps the frozen routed ECO's 8 ps. Its hold pass added 383 buffers for
+  4 ends under that margin and left one of them at +3.5 ps, for reasons not
+  yet found.
 - An ECO that changes no cell writes the frozen layout again, and sign-off's
   ``frozen`` check then refuses it as its own start.
 - The hold pass judges setup with both corners loaded, where the port

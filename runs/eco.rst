@@ -1,336 +1,479 @@
 Timing ECO at 1.11 GHz
 ======================
 
-We tried the ECO of ``eco/README.rst`` on the third pass's routed scheduler
-and slice (layouts route-sched-4 and route-slice-5), with clk_core at
-900.9 ps. Flow figures are ``flow/common/report_timing.tcl`` on the
-layout's own extraction, one corner a session; sign-off figures come from
-``signoff run signoff/LEVEL.eco.toml --only placement,macros,grid,routing,
-parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,
-frozen,goals -j 2``. Every run used 3 threads. Figures that rest on the SRAM
-macros' typical-only Liberty are estimates.
-
-At 900.9 ps the frozen scheduler already meets setup (+11.2 ps at SS in the
-flow), and the frozen slice misses it by 12.1 ps at SS on 23 endpoints
-(TNS -81.4 ps), mostly through the egress's read-start logic and the
-scheduler's inputs. Neither level has a hold, slew or capacitance miss.
-
-Scheduler
----------
-
-Run eco-sched-1 (commit 5dbc75e) timed and repaired each round in one
-session with both corners loaded and 10 ps of setup in hand. Round 1 swapped
-7 cells to SLVT on two input paths into the request block and nothing else.
-Round 2 found nothing to do. Sign-off run eco-sched-timing-1 passed all 13
-checks: setup +14.7 ps at SS, hold +9.8 ps at FF, period 0.9009 ns, changed
-share 0.025%, ``frozen`` clean on ports, logic, pins, outline and clock
-tree.
-
-Run eco-sched-2 (commit a89326e) times the setup pass at the slow corner
-alone, as sign-off does (see the slice). The scheduler then reads +11.2 ps
-at SS, more than the 10 ps margin, and neither round changes a cell. Run
-eco-sched-3 (commit 6b1a2dc, with the port buffer step) gave the same. Its
-revision is the frozen layout with fill placed again, byte for byte the
-same DEF, and sign-off run eco-sched-timing-3 passed the timing and layout
-checks (setup +10.0 ps at SS, hold +9.8 ps at FF) but refused ``frozen``:
+We ran the ECO of ``eco/README.rst`` on the closure pass's routed levels
+(route-slice-15, route-sched-12, route-top-15) with clk_core at 900.9 ps,
+first the slice and the scheduler side by side and then the top on their
+ECO revisions. Flow figures are ``flow/common/report_timing.tcl`` on the
+layout's own extraction, one corner a session. Sign-off figures come from
 
 ::
 
-    ERROR frozen       0 of 1 items passed, 3 s
-          error run: frozen.start is the final layout itself
+    signoff run signoff/LEVEL.eco.toml --only placement,macros,grid,routing,parasitics,
+      corners,slack,clocks,electrical,sdc,constrained,exceptions,frozen,goals,equiv,rtl -j 2
 
-``goals`` then missed the change figures. Since the slice's revisions read
-10 to 15 ps worse in sign-off than in the flow on their port inputs, which
-also bind at the scheduler, the scheduler now keeps 15 ps in hand. Run
-eco-sched-4 (commit efad191) swapped 12 cells to a lower threshold voltage
-in round 1 (9 of them to SLVT) and changed nothing in round 2.
+each into a folder of its own (-j 1 and split where the Sign-off section
+says so). Every round of every run below was proved equal to the RTL by
+the stage's own equivalence proof before the next began. The ECO ran on 3 threads at the slice and
+the top and on 2 at the scheduler (pinned in ``eco/LEVEL.mk``). Figures
+that rest on the SRAM macros' typical-only Liberty are estimates.
+
+Starting point
+--------------
+
+The frozen layouts were copied from a build made before the ECO branch was
+merged into main. The merge added the line that includes ``tools/eco.mk``
+to ``tools/flow.mk``, which every frozen stage counts among its inputs, so
+``make -n`` wanted to rebuild every level from synthesis. We checked that
+the copied build is up to date at the commits it was built from (995154f
+for the slice and the top, 24f3e22 for the scheduler, whose inputs differ
+from this branch's only in that line and in top-only trim lines), and that
+``make -n -B`` prints the same commands for every frozen stage at both
+commits apart from the stamp names. The stamps were then renewed with
+``make -t`` and no layout was rebuilt. The top's stamps also name the
+absolute path of the partitions' views, so a build copied from another
+work tree never matches them.
+
+At 900.9 ps the frozen slice misses setup by 2.4 ps at SS on 2 endpoints
+(TNS -4.4 ps) and the scheduler meets it (+1.7 ps). Neither has a hold,
+slew, capacitance or fanout miss (hold +7.4 and +9.2 ps at FF).
+
+Slice and scheduler
+-------------------
+
+Run eco-slice-5 (commit b8006a0) met setup in the first setup pass (+17.6
+ps at SS in the session), but every hold pass added buffers although no
+end missed hold. The repair pads ends that meet hold narrowly (337 of them
+in round 1, with 80 buffers) whenever its margin is zero or more. The
+padding went on port paths among others, where the hold pass, with
+both corners loaded, misreads setup. Each round's single-corner timing at
+SS fell after its hold pass (+3.8, +13.9, +8.0 ps after rounds 1 to 3
+against +17.6 to +20.2 ps after the setup passes). At slice 3's
+``rx_data[198]`` the buffer ``hold41135`` sits ahead of the port register,
+and the slice's slow view then asked the top for the data 47 ps earlier.
+The top's first ECO read -34.0 ps on exactly those inputs (below).
+
+Hold repair now aims at -0.01 ps (``TIMING_ECO_HOLD_MARGIN``), which mends
+misses and pads no end. Run eco-slice-6 (commit fa8144c):
 
 .. list-table::
    :header-rows: 1
 
    * - round
+     - misses before (setup SS, setup FF, hold SS, hold FF, slew, cap)
      - edits
      - setup SS (ps)
      - TNS SS (ps)
      - hold FF (ps)
      - changed
-     - SLVT
      - equivalence
-   * - frozen at 900.9 ps (no misses by any class)
+   * - frozen
+     - 2, 0, 0, 0, 0, 0
      -
-     - +8.1 (both corners), +11.2 (SS alone)
-     - 0
-     - +9.8
+     - -2.4
+     - -4.4
+     - +7.4
      -
-     - 0%
-     -
-   * - eco-sched-1 round 1
-     - 7 threshold swaps
-     - +10.8 (both corners)
-     - 0
-     - +9.8
-     - 7 (0.02%)
-     - 7 (0.02%)
-     - pass
-   * - eco-sched-1 round 2
-     - none
-     - +10.8 (both corners); final +13.9
-     - 0
-     - +9.7
-     - 7 (0.02%)
-     - 7 (0.02%)
-     - pass
-   * - eco-sched-1 sign-off
-     -
-     - +14.7
-     - 0
-     - +9.8
-     - 0.025%
-     -
-     -
-   * - eco-sched-2, eco-sched-3 rounds 1, 2
-     - none
-     - +11.2
-     - 0
-     - +9.7
-     - 0 (0%)
-     - 0 (0%)
-     - pass
-   * - eco-sched-3 sign-off
-     -
-     - +10.0
-     - 0
-     - +9.8
-     - refused
-     -
-     -
-   * - eco-sched-4 round 1
-     - 12 threshold swaps
-     - +18.1
-     - 0
-     - +9.7
-     - 12 (0.04%)
-     - 9 (0.03%)
-     - pass
-   * - eco-sched-4 round 2
-     - none
-     - +18.1
-     - 0
-     - +9.7
-     - 12 (0.04%)
-     - 9 (0.03%)
-     - pass
-   * - eco-sched-4 sign-off
-     -
-     - +17.7
-     - 0
-     - +9.8
-     - 0.04%
-     -
-     -
-
-Slice
------
-
-Run eco-slice-1 (commit 5dbc75e), one session a round with both corners,
-10 ps in hand:
-
-- Round 1 saw 43 setup misses at SS (-12.1 ps, TNS -109.6 ps) and none at
-  FF. Setup repair made 93 threshold swaps and 40 sizes, hold repair 5
-  swaps, 14 sizes and 21 buffers (padding ends that meet hold narrowly).
-  7 of the 142 resized cells moved in legalization. The session read
-  +8.0 ps at SS afterwards.
-- Rounds 2 and 3 made 9 and 2 more edits. Round 3 made things worse in the
-  session's own figures (+8.1 to +6.5 ps).
-- The final timing, one corner a session, read -2.1 ps at SS (TNS
-  -3.9 ps) on the outputs ``sch_req_wait[21]`` and ``sch_req_two[11]``,
-  which the rounds had read as met.
-
-::
-
-    session with both corners:  outside -clock clk_core -reference_pin ... CRPR 26.7 ps, slack +11.1 ps
-    slow corner alone:          outside -clock clk_core -reference_pin ... CRPR 16.4 ps, slack  -2.1 ps
-
-The cause is the port budgets. They count from the register nearest the
-mean clock arrival, and with both corners loaded that is the register
-nearest the mean at both, a different one from sign-off's single-corner
-session, so the slice's outputs read up to 13 ps better than sign-off's.
-The rounds now run a setup pass at the slow corner alone and a hold pass
-with both corners, and each round is timed one corner a session.
-
-Run eco-slice-2 (commit a89326e) with 10 ps in hand reached +10.1 ps at SS
-in the flow after three rounds (183 cells, 0.23%). Sign-off run
-eco-slice-timing-2 failed ``slack`` alone, on two scheduler grant inputs:
-
-::
-
-    FAIL  slack        35 of 36 items passed
-          fail setup/func/SS: -0.000627 ns (at least 0), sch_gnt_out[2] to gen_port[0].u_port_in.g_out[2]$_DFFE_PP_/D; 2 of 29348 endpoints miss
-
-The flow read that path at +14.1 ps. Its port buffer drives 24 fF of wire,
-and sign-off's extraction reads the wire and the gate behind it 8 ps
-slower and the capture clock 6.5 ps earlier. Run eco-slice-3 kept 20 ps in
-hand but stayed at +14.3 ps on the same path after three rounds (383 cells),
-because the repairs leave a port's buffer as it is. Sized by hand in a
-trial session, that buffer gave +38.7 ps as BUFx4 RVT and +58.1 ps as
-BUFx4 LVT. The setup pass now sizes each port buffer whose path is short of
-the margin (commit 6b1a2dc).
-
-Run eco-slice-4 (commit 6b1a2dc), 20 ps in hand:
-
-.. list-table::
-   :header-rows: 1
-
-   * - round
-     - before: misses by class
-     - edits
-     - setup SS (ps)
-     - TNS SS (ps)
-     - hold FF (ps)
-     - changed
-     - SLVT
-     - equivalence
-   * - frozen at 900.9 ps
-     -
-     -
-     - -12.1
-     - -81.4
-     - +6.3
-     -
-     - 0%
      -
    * - 1
-     - setup SS 23, setup FF 0, hold SS 0, hold FF 0, slew 0, capacitance 0
-     - setup: 258 threshold swaps, 91 sizes; port buffers: 3 swaps, 3 sizes;
-       hold: 15 swaps, 6 sizes, 11 buffers; 14 resized and 5 other cells
-       moved
-     - +17.5
+     - 2, 0, 0, 0, 0, 0
+     - setup: 133 threshold swaps, 45 sizes; port buffers: 2 swaps, 1 size;
+       hold: none; 3 resized cells moved
+     - +17.6
      - 0
-     - +3.3
-     - 374 (0.47%)
-     - 0.30%
+     - +7.0
+     - 181 (0.23%)
      - pass
    * - 2
      - none
-     - setup: 9 swaps, 9 sizes; port buffers: 1 swap; hold: 6 swaps, 1 size
-     - +17.5
+     - setup: 8 swaps, 3 sizes; port buffers: 1 swap, 1 size
+     - +18.7
      - 0
-     - +3.3
-     - 386 (0.49%)
-     - 0.30%
+     - +7.1
+     - 193 (0.25%)
      - pass
    * - 3
      - none
-     - setup: 3 swaps, 1 size; hold: 2 swaps
-     - +17.5
+     - setup: 1 swap
+     - +20.0
      - 0
-     - +3.3
-     - 388 (0.49%)
-     - 0.30%
+     - +7.1
+     - 194 (0.25%)
      - pass
-   * - sign-off eco-slice-timing-4
+
+Its final layout reads +20.0 ps at SS and +7.1 ps of hold at FF, with 194
+cells resized (146 threshold swaps, 48 sizes, 3 moved) and 139 SLVT cells
+(0.18%). It took 7 min 16 s and at most 1.7 GB.
+
+Run eco-slice-5, for the record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - edits
+     - setup SS (ps)
+     - hold FF (ps)
+     - changed
+   * - 1
+     - setup: 133 swaps, 45 sizes; port buffers: 2 swaps, 1 size; hold: 31
+       swaps, 19 sizes, 80 buffers
+     - +3.8
+     - +7.2
+     - 295 (0.38%)
+   * - 2
+     - setup: 28 swaps, 12 sizes; port buffers: 1 swap; hold: 7 swaps, 6
+       sizes, 8 buffers
+     - +13.9
+     - +7.2
+     - 328 (0.42%)
+   * - 3
+     - setup: 10 swaps, 3 sizes; port buffers: 1 size; hold: 5 swaps, 4
+       buffers
+     - +8.0
+     - +7.2
+     - 338 (0.43%)
+
+The scheduler meets setup when the ECO starts, and its 15 ps margin is
+what the round works for. Run eco-sched-5 (commit b8006a0) changed 24
+cells in round 1 (setup: 9 threshold swaps, 12 sizes; port buffers: 1
+swap; hold: 2 padding buffers) and none in round 2, to +15.2 ps at SS and
++10.2 ps at FF. Run eco-sched-6 (commit fa8144c) made the same setup edits
+and no hold edit: 22 cells (0.08%, 10 swaps, 12 sizes, 1 moved), +15.2 ps
+at SS, +9.2 ps at FF, 15 SLVT cells (0.05%), in 2 min.
+
+Top
+---
+
+The top's ECO reads the partitions' ECO views and GDS and runs a shift
+pass after each round, as ``eco/README.rst`` describes. Its margins are
+the frozen routed ECO's: 8 ps of hold and 20% of slew, with 10 ps of setup.
+
+Run eco-top-1 (commit 3a766c4), on the views of eco-slice-5 and
+eco-sched-5, started from -34.0 ps at SS on 7 of slice 3's fabric inputs
+(TNS -95.8 ps) and -1.4 ps of hold at FF:
+
+::
+
+    u_slice3/rx_data[198] (xbar_slice)   1250.9 1284.9  -34.0 (VIOLATED)
+    u_slice3/rx_data[75] (xbar_slice)    1284.6 1306.9  -22.4 (VIOLATED)
+    u_slice3/rx_data[239] (xbar_slice)   1274.2 1291.9  -17.7 (VIOLATED)
+
+Round 1 mended them (+9.1 ps at SS, +3.8 ps at FF) with 724 cells
+(2.18%). Round 2 added 109 hold buffers and resized 81 cells and gained
+nothing, to 901 cells (2.72%). Sign-off run eco-top-signoff-1 read setup
++2.1 ps at SS (``fab_rdy_out_ready[1]`` into slice 3) and hold +7.4 ps at
+FF (``fab_tx_ready[3]`` into slice 3); we stopped it once the slice views
+were revised, after placement, grid, frozen, equiv, rtl, electrical,
+parasitics, slack, corners, macros and routing had passed.
+
+With the unpadded slice, run eco-top-2 (commit fa8144c) started from +1.8
+ps at SS and -1.5 ps at FF. Round 1 gave +9.2 ps at SS and +3.8 ps at FF,
+and round 2 again added 102 hold buffers and resized 74 cells for nothing
+(796 cells, 2.40%). The top now runs one round. Run eco-top-3 (commit
+fa4e242):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - misses before
+     - edits
+     - setup SS (ps)
+     - hold FF (ps)
+   * - frozen
+     - none at SS; hold at FF -1.5 ps on ``fab_tx_ready[3]`` into slice 3
      -
+     - +1.8
+     - -1.5
+   * - setup
+     - none (10 ps margin)
+     - slew and capacitance: 38 threshold swaps, 39 sizes, 18 buffers;
+       setup: 4 swaps, 13 sizes; port buffers: 1 swap, 5 sizes; 3 resized
+       cells moved
+     - +9.2
      -
-     - +7.7
-     - 0
-     - +7.5
-     - 0.51%
+   * - hold
+     - hold FF 1 (4 under the 8 ps margin)
+     - 50 swaps, 112 sizes, 383 buffers
+     - +9.2
+     - +3.8
+   * - shift
+     - none (scan inputs +15.4 ps at FF)
+     - none
      -
      -
 
-Rounds 2 and 3 changed 14 cells for no gain in the worst figures. The 5
-cells that moved without a new master were moved by the hold repair to make
-room for its buffers. Sign-off's worst setup path is again a scheduler
-input, ``sch_out_en[12]`` into ``out_enable[12]``, at +7.7 ps where the
-flow reads +18.3 ps.
+The round counts 626 changed cells (1.89%: 225 resized, 401 added, 3
+moved), 13 SLVT cells (0.04%), no tap or clock tree cell touched, and the
+round's netlist is proved equal to the RTL. It took 3 min. The hold pass
+left ``fab_tx_ready[3]`` at +3.5 ps in its own session, short of the 8 ps
+margin, although that session reads +17.0 ps of setup on the input at SS
+(one corner alone reads +28.0 ps). The session found 4 ends under the
+margin, and at least 158 of its 383 buffers sit on paths into the crossbar
+halves' registers (146 of them ahead of a D pin). We have not found why it
+spent so many buffers, nor why it stopped there.
+
+Repeatability
+-------------
+
+A comment added to ``tools/eco.mk`` after these runs (commit f0f998b)
+changes the stage's digest but no command. At that commit the scheduler's
+and the top's ECO were run again (eco-sched-7, eco-top-4) and wrote final
+DEFs and netlists byte for byte equal to those of eco-sched-6 and
+eco-top-3. The slice's stamp was renewed with ``make -t`` instead, since
+its sign-off run was reading the revision at the time.
 
 Sign-off
 --------
 
-The current revisions are eco-sched-4 and eco-slice-4. Both end SIGNOFF
-PARTIAL with every check of the run passing:
-
-::
-
-    xbar_sched.eco (run eco-sched-timing-4): 13 passed; not applicable: macros
-      period_ns=0.9009 setup_slack_ns=0.017687 hold_slack_ns=0.009799 changed_share_pct=0.042334
-    xbar_slice.eco (run eco-slice-timing-4): 14 passed
-      period_ns=0.9009 setup_slack_ns=0.007706 hold_slack_ns=0.007483 changed_share_pct=0.50767
+The slice and the scheduler pass every check that we ran on them. The
+top passes every one but ``goals``:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - scheduler, frozen
-     - scheduler, eco-sched-4
-     - slice, frozen
-     - slice, eco-slice-4
+     - slice, eco-slice-6
+     - scheduler, eco-sched-6
+     - top, eco-top-3
    * - period of clk_core
-     - 934.5 ps
      - 900.9 ps
-     - 934.5 ps
      - 900.9 ps
-   * - setup at SS, sign-off
-     - +20.1 ps
-     - +17.7 ps
-     - +1.3 ps
-     - +7.7 ps
-   * - hold at FF, sign-off
-     - +9.8 ps
-     - +9.8 ps
-     - +8.6 ps
-     - +7.5 ps
-   * - cells changed (sign-off's figures)
-     -
+     - 900.9 ps
+   * - setup at SS, flow / sign-off
+     - +20.0 / +14.3 ps
+     - +15.2 / +15.7 ps
+     - +9.2 / +2.6 ps
+   * - hold at FF, flow / sign-off
+     - +7.1 / +8.5 ps
+     - +9.2 / +10.3 ps
+     - +3.8 / +7.3 ps
+   * - worst setup path at SS (sign-off)
+     - ``sch_gnt_out[3]`` into ``gen_port[0].u_port_in.g_out[3]``
+     - ``req_one[412]`` into ``u_request.head_one[12]``
+     - ``fab_rdy_out_ready[1]`` into slice 3
+   * - worst hold path at FF (sign-off)
+     - ``gen_port[2].u_egress.in_data[16]`` into ``in_eof``
+     - ``req_two[89]`` into ``u_request.queue_bits[89]``
+     - ``fab_tx_ready[3]`` into slice 3
+   * - cells changed, project / sign-off
+     - 0.25% / 0.252%
+     - 0.08% / 0.081%
+     - 1.89% / 1.874%
+   * - SLVT share
+     - 0.18%
+     - 0.05%
      - 0.04%
-     -
-     - 0.51%
-   * - SLVT share (``scripts/eco_count.py``)
-     - 0%
-     - 0.03%
-     - 0%
-     - 0.30%
+   * - checks passed
+     - 16 of 16
+     - 15 of 15 (macros not applicable)
+     - 15 of 16 (goals fails)
+   * - sign-off runs
+     - eco-slice-signoff-6
+     - eco-sched-signoff-8
+     - eco-top-signoff-5 (routing), eco-top-signoff-6 (the rest)
 
-The logic and deck checks ran on the same revisions at commit 50f2832
-(``--only equiv,rtl,structure,antenna,drc,lvs`` at the scheduler, runs
-eco-sched-decks-4; ``--only equiv,rtl,structure,lvs,drc`` at the slice,
-eco-slice-decks-4) and pass: ``equiv`` and ``rtl`` with scan_en and
-test_mode at 0, LVS by tracing metal to the cells' pins (the kit has no LVS
-deck), DRC on a sample of the die's windows (36 of 60, 84 of 418). At the
-slice ``rtl`` rests 128 of 44,166 compare points, the port CRC registers,
-on 20,000 random cycles rather than a proof.
+Both modes read the same hold figures, and shift mode has more than 2 ns
+of setup at every level.
 
 ::
 
-    PASS  rtl          7 of 7 items passed, 522 s
-          note: not a full proof: 128 of 44166 compare points rest on 20000 random cycles (gen_port[0].u_port_in.crc[0], ...)
+    SIGNOFF PARTIAL xbar_slice.eco (not signed off): 16 passed; not run: lock, design, bench, ...
+    SIGNOFF PARTIAL xbar_sched.eco (not signed off): 15 passed; not applicable: macros; not run: ...
+    SIGNOFF PARTIAL xbar_top.eco (not signed off): 1 passed; not run: ...         (routing alone)
+    SIGNOFF FAIL xbar_top.eco (not signed off): 14 passed; failed: goals; not run: ...
 
-After main was merged (commit e816c29) and the settings renamed (commit
-6204ac0), both ECOs were run again and wrote byte-identical final DEFs, so
-these sign-off runs stand for that commit. The frozen figures are from runs
-signoff-sched-4 and slice-timing-8, at 934.5 ps. ``frozen`` passed on ports, logic, pins, outline and clock tree
-at both levels, with no ``except`` entry. Sign-off's changed share counts a
-resized cell that also moved twice, so it reads a little above the
-project's count (0.49% at the slice).
+At the top, ``goals`` also holds the specification's bench goals (payload
+rate and credit loop), whose figures only the bench check measures, and
+that check was not in the run:
+
+::
+
+    ERROR goals        4 of 6 items passed, 0 s
+          error bench_payload_gbps: this run measured no figure bench_payload_gbps; ...
+          error bench_credit_loop_cycles: this run measured no figure bench_credit_loop_cycles; ...
+
+Its other items pass: the die area, ``period_ns`` at 0.9009 ns and
+``changed_share_pct`` at 1.874%. At the partitions the limits hold no
+bench goal. The runs took 40 min (slice), 20 min (scheduler, -j 1) and
+21 and 25 min (top).
+
+The top's run was split because its routing check alone took 10 GB beside
+the sign-off process. Run eco-top-signoff-4, with every check at -j 2, rose
+to 15.5 GB, and we stopped it in the routing check after the other timing
+and layout checks had passed (setup +2.6 ps, hold +7.3 ps). Run
+eco-top-signoff-5 then ran the routing check alone at -j 1 (5 of 5 items,
+21 min, 11.8 GB), and eco-top-signoff-6 the rest at -j 2. Run
+eco-sched-signoff-6 was stopped for memory in the same way after 10
+checks had passed (setup +15.7 ps, hold +10.3 ps).
+
+On the earlier revisions, run eco-sched-signoff-5 passed all 15 checks
+that apply (setup +15.7 ps at SS, hold +10.7 ps at FF, changed share
+0.088%). Run eco-slice-signoff-5 read +9.9 ps at SS and +7.9 ps at FF and
+had passed 11 checks when the machine ran out of memory and its sign-off
+process was killed, so it has no verdict. Run eco-top-signoff-1 is
+described above.
+
+make signoff
+------------
+
+``scripts/signoff.sh`` now builds and signs off the ECO revision after the
+frozen one: the slice's and the scheduler's ECO side by side with their
+whole sign-off runs (-j 10 and -j 5), then the top's (-j 8, alone), then
+the top's IR with the partitions' currents spread over their pins, the IR
+sum, the scan flush of each level's revision, and the SLVT share and
+changed count of each. The frozen part runs as before.
+
+Flat timing and the clock report are not run on the revision.
+``scripts/flat_timing.sh`` reads the frozen constraints folder and the
+levels' own threshold voltages, so it can time neither the ECO's clk_core
+nor its SLVT cells, and ``make signoff`` counts both as failures until that
+script takes them.
+
+We checked the script with ``bash -n`` and ran it whole in a scratch copy
+of the repository with stand-ins for make, the sign-off command and the
+own checks: once with every step passing (the ECO's flat timing and clock
+report fail as intended) and once with the scheduler's ECO failing, which
+skips the top's ECO and the revision's own checks and ends with failures.
+Of its steps on the revision we ran the scan flush by hand on all three
+final layouts. It first stopped at its inputs, because the revision's
+build folder holds neither the stitch log nor, at the top, the partitions'
+abstracts, and the script now passes both. With them every chain flushed:
+10 at the slice (139 s), 4 at the scheduler (50 s) and 49 at the top (40
+s, the partitions' chains as one stage each). The SLVT share and changed
+count are the ECO stage's own (tables above). The IR sum and the top's IR
+were not run, since they need the power and IR checks of whole sign-off
+runs. The script as a whole has not been run on the real layouts, and no
+whole sign-off run of any ECO revision exists.
+
+Runs
+----
+
+Wall time and the largest single process of each run. The sign-off runs
+judged the revision named beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit or revision
+     - wall time
+     - largest process
+     - result
+   * - eco-slice-5, eco-sched-5
+     - b8006a0
+     - 6 min 53 s, 2 min 36 s
+     - 1.9 GB, 0.9 GB
+     - padded; superseded
+   * - eco-top-1
+     - 3a766c4
+     - 4 min 28 s
+     - 2.0 GB
+     - on the padded slice; superseded
+   * - eco-slice-6, eco-sched-6
+     - fa8144c
+     - 7 min 16 s, 2 min 0 s
+     - 1.7 GB, 0.9 GB
+     - current revisions
+   * - eco-top-2
+     - fa8144c
+     - 4 min 26 s
+     - 2.0 GB
+     - two rounds; superseded
+   * - eco-top-3
+     - fa4e242
+     - 2 min 59 s
+     - 2.0 GB
+     - current revision
+   * - eco-sched-7, eco-top-4
+     - f0f998b
+     - 1 min 54 s, 3 min 6 s
+     - 0.9 GB, 2.0 GB
+     - equal to eco-sched-6 and eco-top-3
+   * - eco-sched-signoff-5
+     - eco-sched-5
+     - 17 min 32 s
+     - 3.8 GB
+     - PARTIAL, 15 passed
+   * - eco-slice-signoff-5
+     - eco-slice-5
+     - 36 min 45 s
+     - 8.1 GB
+     - killed when the machine ran out of memory, 11 passed
+   * - eco-top-signoff-1
+     - eco-top-1
+     - 37 min 23 s
+     - 9.8 GB
+     - stopped, 11 passed
+   * - eco-slice-signoff-6
+     - eco-slice-6
+     - 40 min 2 s
+     - 9.6 GB
+     - PARTIAL, 16 passed
+   * - eco-sched-signoff-6, -7
+     - eco-sched-6
+     - 9 min 7 s, 8 min 4 s
+     - 3.8 GB
+     - stopped for memory, 10 and 8 passed
+   * - eco-top-signoff-4
+     - eco-top-3
+     - 13 min 54 s
+     - 9.8 GB
+     - stopped for memory, 10 passed
+   * - eco-top-signoff-5
+     - eco-top-3
+     - 21 min 30 s
+     - 9.8 GB
+     - routing alone, PARTIAL, 1 passed
+   * - eco-top-signoff-6
+     - eco-top-3
+     - 25 min 13 s
+     - 3.5 GB
+     - FAIL on goals (bench figures), 14 passed
+   * - eco-sched-signoff-8
+     - eco-sched-6 (-j 1)
+     - 19 min 34 s
+     - 3.8 GB
+     - PARTIAL, 15 passed
 
 What is open
 ------------
 
-- Sign-off reads the slice's scheduler inputs 10 to 15 ps below the flow,
-  against 5.1 ps on the frozen slice's worst path. The 20 ps margin covers
-  it on this layout; the ECO has no view of sign-off's extraction.
-- Hold at FF on ``gen_port[3].u_port_in.g_discard`` fell from +11.9 to
-  +3.3 ps in the flow (sign-off +7.5 ps): its input path from the scheduler
-  was sped up for setup. The top's ECO must check it, as the top clocks the
-  slices later than its own registers at FF. The handshake inputs keep their
-  frozen hold slack at FF within 0.02 ps.
-- The slice's slow-corner view reads a worst hold of -9.8 ps without the
-  port driver, against -2.1 ps frozen; the top reads these views.
-- Not run on the revisions: crossings, gatesim, power, IR, the bench,
-  coverage and mutants, and a whole sign-off run, so neither level is
-  signed off at 900.9 ps. DRC ran on a sample of windows only.
-- The top's ECO is not run, and ``signoff/xbar_top.eco.toml`` is a draft.
-- The revisions start from the third pass's layouts (route-sched-4,
-  route-slice-5). Main now builds newer ones (route-sched-12,
-  route-slice-15), on which the ECO has not been run; every figure here
-  must be taken again on the closure pass's layouts.
+- No level is signed off at 900.9 ps. Not run on the revisions: lock,
+  design, bench, coverage, mutants, gatesim, size, structure, crossings,
+  antenna, power, IR, DRC, LVS, levels and the project's flat timing,
+  clock report and IR sum. The top's ``goals`` fails until the bench runs
+  with it.
+- At the top the hold pass stops at +3.5 ps on ``fab_tx_ready[3]`` into
+  slice 3, short of its 8 ps margin, and its 383 buffers for 4 ends under
+  that margin are most of the top's 626 changed cells. Neither is
+  explained. The hold pass judges setup with both corners loaded, where
+  the port budgets of the slow corner count from another register than in
+  sign-off's session (+17.0 against +28.0 ps on that input).
+- Sign-off reads the top's fabric inputs into slice 3 about 7 ps below
+  the flow at SS (+2.6 against +9.2 ps in eco-top-signoff-4), which leaves
+  the top 2.6 ps of setup where the ECO meant to keep 10.
+- At the slice, ``rtl`` rests 128 compare points (the port CRC registers)
+  on random cycles rather than a proof, as on the frozen slice.
+- The top's sign-off needs more than 14 GB when its routing check runs
+  beside the others (15.5 GB in eco-top-signoff-4), so on a shared machine
+  it runs split, as here.
+- ``tools/README.rst`` still describes the hold padding as kept by the ECO
+  and gives the ECO 3 threads at every level.
+
+Earlier pass
+------------
+
+The ECO was first tried on the third pass's scheduler and slice
+(route-sched-4, route-slice-5; runs eco-sched-1 to -4 and eco-slice-1 to
+-4, commits 5dbc75e to efad191). Those runs showed that a session with
+both corners loaded reads the slice's port paths up to 13 ps better than
+sign-off, so the setup pass now times the slow corner alone; that sign-off
+read the slice's scheduler inputs 10 to 15 ps below the flow, so the slice
+keeps 20 ps and the scheduler 15 ps in hand and the setup pass sizes port
+buffers; and that an ECO which changes no cell is refused by sign-off's
+``frozen`` check. Their last revisions passed the layout, timing, frozen
+and goal checks (eco-sched-timing-4, eco-slice-timing-4) and the logic and
+deck checks (eco-sched-decks-4, eco-slice-decks-4). Those layouts are no
+longer built.
