@@ -2,8 +2,8 @@
 # The margins are the frozen routed ECO's: sign-off read a slice input 0.8 ps
 # short of hold at FF where that ECO had read +4.1 ps, and the nets from the
 # slices to the scheduler up to 15% over the slew limit where the flow read
-# them within it. Setup keeps 10 ps, since nothing has yet compared the
-# top's setup in the flow and in sign-off.
+# them within it. Setup keeps 10 ps, and sign-off read slice 3's fabric
+# inputs 6.6 ps below the flow (eco-top-signoff-4).
 # One round: in eco-top-2 the second round added 102 hold buffers and
 # resized 74 cells and gained nothing at either corner.
 TIMING_ECO_ROUNDS = 1
