@@ -222,7 +222,9 @@ changes the stage's digest but no command. At that commit the scheduler's
 and the top's ECO were run again (eco-sched-7, eco-top-4) and wrote final
 DEFs and netlists byte for byte equal to those of eco-sched-6 and
 eco-top-3. The slice's stamp was renewed with ``make -t`` instead, since
-its sign-off run was reading the revision at the time.
+its sign-off run was reading the revision at the time. After a comment in
+``eco/xbar_top.mk`` changed (commit 3343815), eco-top-5 wrote the same
+DEF and netlist once more.
 
 Sign-off
 --------
@@ -391,6 +393,11 @@ judged the revision named beside them.
      - 1 min 54 s, 3 min 6 s
      - 0.9 GB, 2.0 GB
      - equal to eco-sched-6 and eco-top-3
+   * - eco-top-5
+     - 3343815
+     - 2 min 47 s
+     - 2.0 GB
+     - equal to eco-top-3
    * - eco-sched-signoff-5
      - eco-sched-5
      - 17 min 32 s
