@@ -303,12 +303,19 @@ bench goal. The runs took 40 min (slice), 20 min (scheduler, -j 1) and
 
 The top's run was split because its routing check alone took 10 GB beside
 the sign-off process. Run eco-top-signoff-4, with every check at -j 2, rose
-to 15.5 GB, and we stopped it in the routing check after the other timing
-and layout checks had passed (setup +2.6 ps, hold +7.3 ps). Run
+to 15.5 GB, and we stopped it in the routing check after ten checks, the
+slack check among them, had passed (setup +2.6 ps, hold +7.3 ps). Run
 eco-top-signoff-5 then ran the routing check alone at -j 1 (5 of 5 items,
 21 min, 11.8 GB), and eco-top-signoff-6 the rest at -j 2. Run
 eco-sched-signoff-6 was stopped for memory in the same way after 10
 checks had passed (setup +15.7 ps, hold +10.3 ps).
+
+DRC at the top was started as run eco-top-drc-1 (``--only drc -j 3``)
+and stopped after 35 of its 501 windows, because it would not have ended
+in the time left. Each finished window's report held about 900 to 1,400
+markers, most of them on the via rules between M5 and M8
+(``V5.M6.AUX.2``, ``V7.M8.AUX.2``). Sign-off gave no verdict, and no
+whole DRC of the frozen top exists to compare them with.
 
 On the earlier revisions, run eco-sched-signoff-5 passed all 15 checks
 that apply (setup +15.7 ps at SS, hold +10.7 ps at FF, changed share
@@ -443,10 +450,18 @@ judged the revision named beside them.
      - 19 min 34 s
      - 3.8 GB
      - PARTIAL, 15 passed
+   * - eco-top-drc-1
+     - eco-top-3
+     - 24 min, stopped
+     - 4.9 GB
+     - 35 of 501 windows, no verdict
 
 What is open
 ------------
 
+- DRC of the top's revision is unfinished (eco-top-drc-1, 35 of 501
+  windows), and its raw window reports hold many via markers between M5
+  and M8 that nothing has yet judged.
 - No level is signed off at 900.9 ps. Not run on the revisions: lock,
   design, bench, coverage, mutants, gatesim, size, structure, crossings,
   antenna, power, IR, DRC, LVS, levels and the project's flat timing,
