@@ -481,8 +481,11 @@ What is open
 - The top's sign-off needs more than 14 GB when its routing check runs
   beside the others (15.5 GB in eco-top-signoff-4), so on a shared machine
   it runs split, as here.
-- ``tools/README.rst`` still describes the hold padding as kept by the ECO
-  and gives the ECO 3 threads at every level.
+- The frozen top's grid changed after these runs: its M7 supply stripes
+  now run to the core's edge, because the whole run on the frozen top
+  found V7 at the ends of the M7 stripes without their enclosure
+  (runs, Whole sign-off runs). The top's revision eco-top-3 was made from
+  the frozen top before that change and must be made again.
 
 Earlier pass
 ------------
