@@ -44,7 +44,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch $strap_pitch -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch $strap_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.304 -offset 0.064
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.304 -offset 0.064 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 12.0
 add_pdn_connect -grid top -layers {M1 M2}
