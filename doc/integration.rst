@@ -18,13 +18,20 @@ There are two revisions of the same layout:
      - state of the figures
    * - frozen
      - 934.5 ps (1.07 GHz)
-     - route-top-15, route-slice-15, route-sched-12
-     - measured by the runs named with each figure
+     - route-top-16, route-slice-15, route-sched-12
+     - measured by the runs named with each figure, on route-top-15 where
+       a figure names a run on it
    * - ECO
      - 900.9 ps (1.11 GHz)
      - timing ECO of the frozen layouts (``make eco``)
-     - not yet measured: the ECO has not been run on these layouts, and the
-       top's ECO has never been run
+     - the ECO's timing is in the ECO record (eco-slice-6, eco-sched-6,
+       eco-top-3); the other figures are not yet measured
+
+route-top-16 differs from route-top-15 only in the top's M7 supply
+stripes, which now run to the die's south and north edges at the same x
+positions, and in the routing that followed. Its sign-off timing is setup
++7.3 ps at SS and hold +13.3 ps at FF (top-fix-1). The top's ECO
+revision eco-top-3 was made from route-top-15.
 
 Where a figure below is given for the frozen revision only, the 900.9 ps
 revision's figure is not yet measured. Budgets that are a share of the

@@ -1,44 +1,44 @@
 name,figure,value
 xbar_sched,bench_credit_loop_cycles,32
 xbar_sched,bench_payload_gbps,53.53
-xbar_sched,cell_area_um2,3523.21
+xbar_sched,cell_area_um2,3533.49
 xbar_sched,core_area_um2,5059.26
 xbar_sched,die_area_um2,5219.93
 xbar_sched,excepted_endpoints,0
 xbar_sched,exceptions,4
-xbar_sched,hold_slack_ns,0.009799
+xbar_sched,hold_slack_ns,0.010259
 xbar_sched,period_ns,0.9345
-xbar_sched,power_mw,7.24371
-xbar_sched,setup_slack_ns,0.020092
+xbar_sched,power_mw,7.23388
+xbar_sched,setup_slack_ns,0.017733
 xbar_sched,synth_cells,24725
 xbar_sched,timed_endpoints,15772
-xbar_sched,wire_length_um,156176
+xbar_sched,wire_length_um,156576
 xbar_slice,bench_credit_loop_cycles,32
 xbar_slice,bench_payload_gbps,53.53
-xbar_slice,cell_area_um2,11181.8
+xbar_slice,cell_area_um2,11083.6
 xbar_slice,core_area_um2,40200
 xbar_slice,die_area_um2,40595.6
 xbar_slice,excepted_endpoints,0
 xbar_slice,exceptions,4
-xbar_slice,hold_slack_ns,0.008582
+xbar_slice,hold_slack_ns,0.008956
 xbar_slice,period_ns,0.9345
-xbar_slice,power_mw,187.689
-xbar_slice,setup_slack_ns,0.001329
+xbar_slice,power_mw,187.517
+xbar_slice,setup_slack_ns,0.010591
 xbar_slice,synth_cells,63878
 xbar_slice,timed_endpoints,60774
-xbar_slice,wire_length_um,898502
+xbar_slice,wire_length_um,897974
 xbar_top,bench_credit_loop_cycles,32
 xbar_top,bench_payload_gbps,53.53
-xbar_top,cell_area_um2,4440.54
-xbar_top,core_area_um2,219666
-xbar_top,die_area_um2,219666
+xbar_top,cell_area_um2,4583.09
+xbar_top,core_area_um2,239703
+xbar_top,die_area_um2,241000
 xbar_top,excepted_endpoints,634
 xbar_top,exceptions,18
-xbar_top,hold_slack_ns,-0.018778
+xbar_top,hold_slack_ns,0.004785
 xbar_top,max_delays_ns,14.9345
 xbar_top,period_ns,0.9345
-xbar_top,power_mw,785.093
-xbar_top,setup_slack_ns,0.001474
-xbar_top,synth_cells,19072
+xbar_top,power_mw,778.75
+xbar_top,setup_slack_ns,0.011011
+xbar_top,synth_cells,19089
 xbar_top,timed_endpoints,31602
-xbar_top,wire_length_um,750321
+xbar_top,wire_length_um,999648

@@ -239,3 +239,72 @@ its figure is the one that the same solver so loaded had given (9.96%).
 The project's check with the partitions' pins cut into 5.4 um pieces reads
 0.884% and 0.887% on the same layout and powers (run top-ir-2), and the IR
 sum passes (run ir-sum-2, 1.53% at most).
+
+Closure pass: make signoff from a clean checkout
+------------------------------------------------
+
+Run make-signoff-1 was ``RECORD=1 make signoff`` in a fresh clone of
+commit f62991e, with nothing built. It rebuilt every level, and the DEFs
+equal those of route-slice-15, route-sched-12 and route-top-15 byte for
+byte. The partitions ran side by side and the top alone after them, as
+``scripts/signoff.sh`` plans. Other runs shared the machine, so the times
+are on the high side, and one of those other runs was ended by the system
+for want of memory.
+
+::
+
+    level         layout  sign-off     total  peak memory                               verdict
+    xbar_slice      373 s   5073 s   5446 s  21.9 GB run, 9.6 GB largest process      SIGNOFF OPEN xbar_slice: 27 passed; open: mutants
+    xbar_sched      113 s   6503 s   6616 s  10.6 GB run, 4.8 GB largest process      SIGNOFF PASS xbar_sched: 27 passed
+    xbar_top        181 s   7898 s   8079 s  28.3 GB run, 21.3 GB largest process     SIGNOFF FAIL xbar_top: 26 passed; failed: drc
+
+    partitions, wall         6617 s
+    top, wall                8081 s
+    top_ir                    286 s  pass
+    ir_sum                      0 s  pass
+    flat_timing               531 s  pass
+    flat_clocks               364 s  pass
+    xbar_sched_scan_flush      36 s  pass
+    xbar_slice_scan_flush     113 s  pass
+    xbar_top_scan_flush        35 s  pass
+    total 16063 s
+
+The level runs are signoff-slice-7, signoff-sched-5 and signoff-top-4.
+The scheduler passes every check. The slice fails only its mutant figure
+(24 of 30 by the top's bench, listed). At the top every timing, logic,
+layout and function check passes: setup +11.0 ps at SS and hold +4.8 ps at
+FF in both modes, mutants 28 of 30 (93.3%) and 19 of 20 in control logic,
+power 778.8 mW at TT (an estimate, typical-only SRAM models). ``ir`` reads
+10.02% and 10.23% and is the listed ``tool:`` row, ``levels`` is open on
+the slice, and DRC failed on a rule that no stock block breaks:
+
+::
+
+    FAIL  drc   fail rule/V7.M7.EN.1: 350 of 'Min. enclosure of V7 by M7 on at least two opposite
+                sides : 11nm' at (488.51, 399.98) in xbar_top, (486.21, 399.98) ... and 347 more
+
+The markers sit along the north edge at the M7 stripe pitch (2.304 um).
+The top's M7 supply stripes ended at the outer edge of the outermost M8
+strap of their net, and the via array of that strap puts its last cut
+4 nm inside it, so V7 had no end enclosure there. The first pass's grid,
+with another M8 offset, did not show it, and no DRC had run on the wider
+top before. The M7 stripes now run to the die's edge
+(``flow/xbar_top/pdn.tcl``), at unchanged x positions, so every cut has
+the M7 line beyond it. The mended top is route-top-16 (commit 4bf0750),
+and its flow timing moved to +11.6 ps setup at SS and +13.3 ps hold at FF.
+
+The project's own checks of the run all pass on the f62991e layouts: the
+top's drop with the partitions' current spread over their pins is 0.892%
+(VDD) and 0.893% (VSS) against 1.2% (top-ir-9), the IR sum is at most
+1.53% a rail against 2%, flat timing meets setup and hold in both modes at
+both corners (func +1.4 ps setup at SS and +9.0 ps hold at FF; flat-6),
+and every chain of every level flushes.
+
+Flat setup at SS is 1.4 ps against sign-off's 11.0 ps on the same top.
+The worst flat path is sign-off's worst too (``fab_tx_ready[2]`` into
+slice 3). Flat timing counts the input budget from the mean clock arrival
+of every register of the design (701.2 ps at SS, flat clock report), where
+sign-off counts the top's own registers (695.4 ps), which accounts for
+5.8 ps of the 9.6 ps. The rest lies between the slice's view and its
+netlist and was not traced further. The flat figure is the more
+pessimistic and still passes.

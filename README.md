@@ -19,43 +19,61 @@ and scheduler are in `runs/pictures/`.
 
 ## Status
 
-Nothing is signed off at this commit: no level has a whole run on its
-layouts. The figures below come from runs of single checks on the layouts
-that this commit builds (`route-slice-15`, `route-sched-12`, `route-top-15`)
-unless a row names another run.
+Nothing is signed off at this commit. `make signoff` from a clean checkout
+of commit f62991e (run `make-signoff-1`, 4 h 28 min, layouts
+`route-slice-15`, `route-sched-12`, `route-top-15`) gave:
 
-This commit brings the top to a rectangle of 1.495:1 (600.264 x 401.49 um)
-by a wider column, with the trunks crossing the scheduler's row over placed
-logic instead of through two 20 um cell-free bands ([record](runs/outline.rst)).
-On these layouts sign-off's placement, macros, grid, routing, parasitics,
-corners, slack, clocks, electrical, sdc and constrained checks pass at the
-top, the slice and the scheduler. The top meets setup (+11.0 ps at SS) and hold
-(+4.8 ps at FF, both modes), which closes the hold miss of the third pass
-on slice 3's fabric handshakes: the tree stage now puts back port-path
-buffers that placement repair had left 190 um away, and the routed top
-sizes the delay buffer ahead of each slice's clock pin again to balance
-its port slacks. Why the slices' views read those holds 7 ps worse than the
-layout, and flat timing 10 ps better than sign-off, is in
-[runs/hold.rst](runs/hold.rst).
+| level | verdict | open |
+|---|---|---|
+| xbar_sched | SIGNOFF PASS (`signoff-sched-5`) | |
+| xbar_slice | SIGNOFF OPEN (`signoff-slice-7`) | mutants, 24 of 30 by the top's bench (listed) |
+| xbar_top | SIGNOFF FAIL (`signoff-top-4`) | DRC (V7.M7.EN.1, mended since), IR (`tool:` row), levels |
 
-By the top's bench alone, as a release counts, the scheduler's mutants now
-pass at 28 of 30 (run `mut-sched-5`) and the slice's stay at 24 of 30
-(`mut-slice-6`), none of its six survivors showing at the core's pins
-([record](runs/mutants.rst)). CI from a clean clone passes in 53 min
-([record](runs/ci.rst)).
+Its own checks all passed: the top's drop with the partitions' current
+spread over their pins (0.892% and 0.893% against 1.2%), the IR sum (at
+most 1.53% a rail), flat timing in both modes at both corners, the flat
+clock report and the scan flush of every chain
+([record](runs/signoff.rst)).
 
-Open, each listed in `signoff/pending`: whole runs of every level on these
-layouts (and `levels` at the top); the slice's mutant figure by the top's
-bench; and the top's drop by sign-off's own check, which loads each
-partition's current onto the middle of its pin shapes (a `tool:` row, with
-the project's check standing in; not run again on the wider top). The
-testbench run `link_reset` fails on the RTL and is listed: a link reset of
-port 11 in traffic reads link_reset 1 for 582 cycles after the last word of
-its held frame, against the interface's 300, because frames queued for the
-port but not started are discarded one cell per slot first
-([record](runs/mutants.rst)). Flat timing, the IR sum and the top's IR were
-not run on the wider top. The RTL is frozen at commit 243e434 with the two
-changes named in `doc/spec.rst` (RTL freeze).
+The top's DRC failure was at the ends of its M7 supply stripes, where the
+V7 cuts of the outermost M8 straps had no M7 end enclosure. The stripes now
+run to the die's edge, and the mended top (`route-top-16`, this commit's
+top) passes sign-off's layout, timing and logic checks again by a run of
+single checks (`top-fix-1`): setup +7.3 ps at SS and hold +13.3 ps at FF in
+both modes. The partitions' layouts are unchanged. No whole run has seen
+the mended top.
+
+The link-reset bound in the interface note now counts the R_RDY request of
+every frame that another input discards for the port during its link
+reset, queued frames included, after a review of the changed text against
+the requirements ([review](doc/design_review.rst), L1 to L8). The
+testbench run `link_reset` passes and is one of the sign-off runs at every
+level (`top-bench-lr-1`: 16 of 16 bench items).
+
+The 1.11 GHz revision (clk_core at 900.9 ps) has been made by timing ECO
+on each level's frozen layout, and meets setup and hold in sign-off's
+timing checks: slice +14.3 / +8.5 ps, scheduler +15.7 / +10.3 ps, top
++2.6 / +7.3 ps, with 0.25%, 0.08% and 1.87% of cells changed and every
+round proved equal to the RTL ([record](runs/eco.rst)). The top's
+revision was made before its grid was mended and must be made again. No
+revision has a whole sign-off run. `make handoff` collects the hand-off
+views of both revisions, and `doc/integration.rst` holds the integration
+notes and the partition budgets ([record](runs/handoff.rst)).
+
+CI from a clean clone passed in 57 min at commit f62991e (3,394 s).
+
+Open, each listed in `signoff/pending`: a whole run of every level on this
+commit's layouts, and then the top's `levels`; the slice's mutant figure;
+the top's drop by sign-off's own check, which loads each partition's
+current onto the middle of its pin shapes (a `tool:` row, with
+`scripts/top_ir.py` standing in); two ports in link reset together; and
+the 1.11 GHz revision's whole runs, flat timing and the top's hold margin.
+The RTL is frozen at commit 243e434 with the two changes named in
+`doc/spec.rst` (RTL freeze).
+
+Figures come from `make-signoff-1` (commit f62991e) unless a row names
+another run. The partitions' layouts are the same at this commit, and the
+top's rows name the run on the mended top where one was made.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -63,22 +81,24 @@ changes named in `doc/spec.rst` (RTL freeze).
 | plain channels | at most 12 um | west 10.8 um, south and north 9.99 um, middle 9.96 um; widest cell-free strip between blocks 1.24 um (placed) | floorplan check, `route-top-15` |
 | starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 60.1% (67.6%, 69.8%); top 4.3% (no target) | floorplan check, `route-slice-15`, `route-sched-12` |
 | cells placed (plan 330,000) | nearest by NUM_VC | 342,900: 4 x 71,108 in the slices, 27,367 in the scheduler, 31,145 at the top (306,880 at synthesis, NUM_VC 2) | floorplan check, [sizing](runs/sizing.rst) |
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | `signoff-sched-4` (top's bench, `test=workload`) |
+| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | `signoff-sched-5`, `signoff-slice-7` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop` |
-| bench runs passing | every sign-off run | 11 of 11 at the top, 10 of 10 in the partitions' runs; `link_reset` fails and is listed | `top-bench-1`, `mut-slice-6`, `mut-sched-5` |
-| coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2% by the top's bench | `mut-sched-5`, `mut-slice-6` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 93.3% (28 of 30) and 75%; slice 80% (24 of 30, listed) and 90% | `signoff-top-3`, `mut-sched-5`, `mut-slice-6` |
+| bench runs passing | every sign-off run | 12 of 12 at the top with `link_reset` (16 of 16 items); 11 of 11 at every level in `make-signoff-1`, before `link_reset` joined | `top-bench-lr-1`, `make-signoff-1` |
+| coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2%, top 99.7% / 98.8% by the top's bench | `signoff-sched-5`, `signoff-slice-7`, `signoff-top-4` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 93.3% (28 of 30) and 75%; slice 80% (24 of 30, listed) and 90% | `signoff-top-4`, `signoff-sched-5`, `signoff-slice-7`, `mut-slice-7` |
 | macros | 100 | 25 in each of the 4 slice copies | `route-slice-15` |
-| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF | `slice-layout-15` |
-| scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF | `sched-layout-12` |
-| top setup / hold, routed | at least 0 | sign-off +11.0 ps at SS / +4.8 ps at FF, both modes | `top-timing-15`, [record](runs/outline.rst) |
-| flat timing, routed | at least 0 | third pass only: func +9.5 ps setup at SS, +8.6 ps hold at FF; shift +0.7 ps hold at FF; not run on the wider top | `flat-4`, [record](runs/flat.rst) |
-| router violations | 0 | 0 at every level (sign-off routing check) | `slice-layout-15`, `sched-layout-12`, `top-timing-15` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | third pass only: top 0.884% / 0.887% (own check; sign-off's own check a `tool:` row); slice 0.64% / 0.64%; scheduler 0.28% / 0.35%; sum at most 1.53% a rail; not run on these layouts | `top-ir-2`, `ir-sum-2`, `signoff-slice-6`, `signoff-sched-4` |
-| power, workload at TT | (estimate, typical-only SRAM models) | third pass: scheduler 7.2 mW, slice 187.7 mW, top 777.1 mW with every partition | `signoff-sched-4`, `signoff-slice-6`, `top-ir-8` |
+| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | `signoff-slice-7` |
+| scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF, both modes | `signoff-sched-5` |
+| top setup / hold, routed | at least 0 | sign-off +7.3 ps at SS / +13.3 ps at FF, both modes (f62991e's top: +11.0 / +4.8) | `top-fix-1` (`signoff-top-4`) |
+| flat timing, routed | at least 0 | func +1.4 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | `flat-6` (f62991e), [record](runs/signoff.rst) |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level; DRC passes at the slice and the scheduler; the top failed on V7.M7.EN.1 (350 markers), mended in `route-top-16` | `signoff-slice-7`, `signoff-sched-5`, `signoff-top-4`, `top-fix-1` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% (own check; sign-off's own check reads 10.0% / 10.2%, a `tool:` row); slice 0.64% / 0.64%; scheduler 0.25% / 0.30%; sum at most 1.53% a rail | `top-ir-9`, `signoff-top-4`, `signoff-slice-7`, `signoff-sched-5` |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.5 mW, top 778.8 mW with every partition | `signoff-sched-5`, `signoff-slice-7`, `signoff-top-4` |
 | SLVT share | at most 25% | 0% at every level | floorplan check |
-| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | scan flush on this commit's layouts |
-| equivalence | proved | final netlist of every level proved equal to its RTL | CI, `tools/equivalence` |
+| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | `make-signoff-1`, and on `route-top-16` |
+| 1.11 GHz revision, setup / hold | at least 0 at 900.9 ps | slice +14.3 / +8.5 ps, scheduler +15.7 / +10.3 ps, top +2.6 / +7.3 ps (made from f62991e's top) | `eco-slice-signoff-6`, `eco-sched-signoff-8`, `eco-top-signoff-6` |
+| 1.11 GHz revision, cells changed / SLVT | at most 3% / 25% | slice 0.25% / 0.18%, scheduler 0.08% / 0.05%, top 1.87% / 0.04% | `eco-slice-6`, `eco-sched-6`, `eco-top-3` |
+| equivalence | proved | final netlist of every level proved equal to its RTL; sign-off's equiv and rtl pass at every level | CI, `make-signoff-1`, `top-fix-1` |
 
 What is open is listed in `signoff/pending`, with figures, and in the
 closing sections of `runs/outline.rst`, `runs/closure.rst` and `runs/signoff.rst`.
@@ -104,17 +124,26 @@ the 15 cores are never oversubscribed, and the closing summary (also in
 `build/ci/summary.txt`) gives the seconds of every step and lane.
 
 `make signoff` (outside CI) builds the slice and the scheduler to GDS and
-runs the sign-off command on each, the two levels side by side, then does the same for the top alone, and then runs the IR sum, flat
-timing, the flat clock report and the scan flush. Its closing summary (also
-in `build/logs/signoff.summary.txt`) gives each level's layout and sign-off
-seconds, the peak memory of its sign-off run, its verdict and the total
-wall time. `RECORD=1` writes the runs' figures to
+runs the sign-off command on each, the two levels side by side, then does
+the same for the top alone, and then runs the IR sum, flat timing, the
+flat clock report and the scan flush. It then builds the 1.11 GHz
+revision of every level by timing ECO and runs the sign-off command and
+the project's checks on it in the same order. Its closing summary (also
+in `build/logs/signoff.summary.txt`) gives each level's layout and
+sign-off seconds, the peak memory of its sign-off run, its verdict and the
+total wall time. `RECORD=1` writes the runs' figures to
 `runs/signoff.csv`, and `scripts/top_ir.py` gives the top's drop with the
 partitions' current spread over their pins, which the IR sum takes. A
 script in `tools/` runs the testbench runs that fail and are listed, and
-fails if one of them passes; `link_reset` is listed. Another runs the
+fails if one of them passes; none is listed now. Another runs the
 project's check of the ports' clock gates (`tb/gate_check.sv`), which
 sign-off's bench may not hold because it looks inside the design.
+
+`make handoff` collects, for each revision and level, the GDS, LEF,
+Liberty at the slow, typical and fast corners, the final netlist, SPEF per
+corner, SDC by mode and the routed database into `build/handoff/`, and
+fails, naming what is missing, when a result is not built
+(`doc/integration.rst`).
 
 Other targets: `make synth|floorplan|scan|place|views|cts|route|final|final-views LEVEL=...`
 for one level; each stage is redone only when the content of its inputs

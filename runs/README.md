@@ -108,3 +108,11 @@ estimates.
 | eco-sched-timing-4 | xbar_sched | efad191 | sign-off layout, timing, frozen, goals | +17.7 | 0 | +9.8 | | 0 | 0.04% | layout of eco-sched-4; all 13 checks pass, period 0.9009 ns |
 | eco-sched-decks-4 | xbar_sched | 50f2832 | sign-off equiv, rtl, structure, antenna, drc, lvs | | | | | 0 | | layout of eco-sched-4; all pass (antenna N/A, DRC on 36 of 60 windows) |
 | eco-slice-decks-4 | xbar_slice | 50f2832 | sign-off equiv, rtl, structure, lvs, drc | | | | | 0 | | layout of eco-slice-4; all pass (DRC on 84 of 418 windows; rtl rests 128 CRC points on random cycles) |
+| link-reset-2 | xbar_top bench | d2ddf81 | testbench run link_reset | | | | | | | amended bound (R_RDY requests of every frame discarded for the port during the link reset): port 11 ends 214 cycles after its last such request, port 13 31; passes; link-reset-3, the same bench without the new event, fails as it must, [record](mutants.rst) |
+| mut-slice-7 | xbar_slice | d2ddf81 | sign-off lock, design, bench, coverage, mutants | | | | | | | ports checks idle 0 while tx_ready holds a frame in the egress: mutants still 24 of 30 (80%, listed), control 18 of 20 |
+| eco-slice-6 | xbar_slice | fa8144c | timing ECO at 900.9 ps, GDS | +20.0 | 0 | +7.1 | | 0 | 194 changed (0.25%) | closure-pass frozen slice (route-slice-15); hold pass margin -0.01 ps pads no end; sign-off +14.3 / +8.5 (eco-slice-signoff-6), [record](eco.rst) |
+| eco-sched-6 | xbar_sched | fa8144c | timing ECO at 900.9 ps, GDS | +15.2 | 0 | +9.2 | | 0 | 22 changed (0.08%) | frozen route-sched-12; sign-off +15.7 / +10.3 (eco-sched-signoff-8) |
+| eco-top-3 | xbar_top | fa4e242 | timing ECO at 900.9 ps, GDS | +9.2 | 0 | +3.8 | | | 626 changed (1.89%) | partitions' ECO revisions, one round; sign-off +2.6 / +7.3, goals without bench figures (eco-top-signoff-5, -6); made from the frozen top before its grid was mended |
+| make-signoff-1 | every level | f62991e | make signoff from a clean checkout | | | | | | | 16,063 s; scheduler SIGNOFF PASS (signoff-sched-5), slice SIGNOFF OPEN on mutants (signoff-slice-7), top SIGNOFF FAIL on DRC, 350 V7.M7.EN.1 markers (signoff-top-4); top-ir-9, ir-sum, flat-6, clock report and scan flush pass, [record](signoff.rst) |
+| route-top-16 | xbar_top | 4bf0750 | GDS | +11.6 | 0 | +13.3 | | 0 | | M7 supply stripes to the die's edge (the DRC of signoff-top-4) |
+| top-bench-lr-1 | xbar_top | de594f2 | sign-off lock, design, bench | | | | | | | link_reset joins the sign-off runs: 16 of 16 bench items pass |
