@@ -11,7 +11,7 @@ the slices.
 
 ![routed top](runs/pictures/xbar_top_routed.png)
 
-The routed top (run `route-top-15`), drawn from its DEF without the supply
+The routed top (run `route-top-16`), drawn from its DEF without the supply
 layers by `scripts/floorplan_picture.py`: the four slices in the quadrants
 with their MAC edges on the die edge, the scheduler at the centre of the
 column and the column logic spread around it. Pictures of the routed slice
