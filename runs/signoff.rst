@@ -308,3 +308,9 @@ sign-off counts the top's own registers (695.4 ps), which accounts for
 5.8 ps of the 9.6 ps. The rest lies between the slice's view and its
 netlist and was not traced further. The flat figure is the more
 pessimistic and still passes.
+
+Flat timing of the mended top (run flat-7: route-top-16 with the
+parasitics of top-fix-1 and the partitions' of make-signoff-1) meets setup
+and hold in both modes at both corners: func +8.6 ps setup at SS and
++9.0 ps hold at FF, shift +9.0 ps hold at FF, with 49 (func) and 32
+(shift) endpoints unconstrained as before.
