@@ -116,3 +116,5 @@ estimates.
 | make-signoff-1 | every level | f62991e | make signoff from a clean checkout | | | | | | | 16,063 s; scheduler SIGNOFF PASS (signoff-sched-5), slice SIGNOFF OPEN on mutants (signoff-slice-7), top SIGNOFF FAIL on DRC, 350 V7.M7.EN.1 markers (signoff-top-4); top-ir-9, ir-sum, flat-6, clock report and scan flush pass, [record](signoff.rst) |
 | route-top-16 | xbar_top | 4bf0750 | GDS | +11.6 | 0 | +13.3 | | 0 | | M7 supply stripes to the die's edge (the DRC of signoff-top-4) |
 | top-bench-lr-1 | xbar_top | de594f2 | sign-off lock, design, bench | | | | | | | link_reset joins the sign-off runs: 16 of 16 bench items pass |
+| top-fix-1 | xbar_top | 4bf0750 | sign-off layout, timing, logic, power, IR, DRC, LVS checks | +7.3 | 0 | +13.3 | | | | route-top-16 with the partitions' whole runs of make-signoff-1; [record](signoff.rst) |
+| flat-7 | every level, flat | 4bf0750 | flat timing, both modes | +8.6 | 0 | +9.0 | | | | route-top-16; shift +9.0 ps hold at FF |
