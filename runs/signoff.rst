@@ -314,3 +314,24 @@ parasitics of top-fix-1 and the partitions' of make-signoff-1) meets setup
 and hold in both modes at both corners: func +8.6 ps setup at SS and
 +9.0 ps hold at FF, shift +9.0 ps hold at FF, with 49 (func) and 32
 (shift) endpoints unconstrained as before.
+
+Run top-fix-1 judged the mended top with ``signoff run signoff/xbar_top.toml
+--only`` every layout, timing, logic, power, IR, DRC and LVS check, with the
+partitions' whole runs of make-signoff-1. DRC passes on 501 of the die's
+2,501 windows, with no marker of V7.M7.EN.1 left, as do LVS, routing,
+grid, macros, clocks, slack (setup +7.3 ps at SS, hold +13.3 ps at FF in
+both modes) and power. ``ir`` reads the same 10.02% and 10.23% (the listed
+``tool:`` rows; the project's check reads 0.892% and 0.893%, run
+top-ir-10), ``levels`` is open on the slice, and ``goals`` fails only
+because the bench, which measures two of its figures, was not in the run:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4008 s
+    OPEN  levels       1 of 2 items passed, 0 s
+    SIGNOFF FAIL xbar_top (not signed off): 21 passed; failed: goals; open: ir, levels;
+          not run: design, bench, coverage, mutants, gatesim, ...
+
+The bench, coverage and mutants of this commit's bench pass at the top in
+run top-mut-lr-1 (16 of 16 bench items, 28 of 30 mutants). No whole run
+has yet judged the mended top.

@@ -38,9 +38,9 @@ clock report and the scan flush of every chain
 The top's DRC failure was at the ends of its M7 supply stripes, where the
 V7 cuts of the outermost M8 straps had no M7 end enclosure. The stripes now
 run to the die's edge, and the mended top (`route-top-16`, this commit's
-top) passes sign-off's layout, timing and logic checks again by a run of
-single checks (`top-fix-1`): setup +7.3 ps at SS and hold +13.3 ps at FF in
-both modes. The partitions' layouts are unchanged. No whole run has seen
+top) passes sign-off's DRC, LVS, layout, timing and logic checks by a run
+of single checks (`top-fix-1`): setup +7.3 ps at SS and hold +13.3 ps at FF
+in both modes. The partitions' layouts are unchanged. No whole run has seen
 the mended top.
 
 The link-reset bound in the interface note now counts the R_RDY request of
@@ -91,7 +91,7 @@ top's rows name the run on the mended top where one was made.
 | scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF, both modes | `signoff-sched-5` |
 | top setup / hold, routed | at least 0 | sign-off +7.3 ps at SS / +13.3 ps at FF, both modes (f62991e's top: +11.0 / +4.8) | `top-fix-1` (`signoff-top-4`) |
 | flat timing, routed | at least 0 | func +8.6 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF (f62991e's top: func +1.4 ps setup at SS) | `flat-7` on `route-top-16`, `flat-6`, [record](runs/signoff.rst) |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level; DRC passes at the slice and the scheduler; the top failed on V7.M7.EN.1 (350 markers), mended in `route-top-16` | `signoff-slice-7`, `signoff-sched-5`, `signoff-top-4`, `top-fix-1` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level; DRC passes at the slice, the scheduler and the mended top (501 of 2,501 windows); f62991e's top failed on V7.M7.EN.1 (350 markers) | `signoff-slice-7`, `signoff-sched-5`, `top-fix-1`, `signoff-top-4` |
 | static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% (own check; sign-off's own check reads 10.0% / 10.2%, a `tool:` row); slice 0.64% / 0.64%; scheduler 0.25% / 0.30%; sum at most 1.53% a rail | `top-ir-9`, `signoff-top-4`, `signoff-slice-7`, `signoff-sched-5` |
 | power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.5 mW, top 778.8 mW with every partition | `signoff-sched-5`, `signoff-slice-7`, `signoff-top-4` |
 | SLVT share | at most 25% | 0% at every level | floorplan check |

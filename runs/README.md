@@ -118,3 +118,5 @@ estimates.
 | top-bench-lr-1 | xbar_top | de594f2 | sign-off lock, design, bench | | | | | | | link_reset joins the sign-off runs: 16 of 16 bench items pass |
 | top-fix-1 | xbar_top | 4bf0750 | sign-off layout, timing, logic, power, IR, DRC, LVS checks | +7.3 | 0 | +13.3 | | | | route-top-16 with the partitions' whole runs of make-signoff-1; [record](signoff.rst) |
 | flat-7 | every level, flat | 4bf0750 | flat timing, both modes | +8.6 | 0 | +9.0 | | | | route-top-16; shift +9.0 ps hold at FF |
+| top-mut-lr-1 | xbar_top | de594f2 | sign-off lock, design, bench, coverage, mutants | | | | | | | bench with link_reset: 16 of 16 items, lines 99.7%, branches 98.8%, mutants 28 of 30 (93.3%), control 19 of 20 |
+| top-ir-10 | xbar_top | 4bf0750 | own IR check and IR sum | | | | | | | route-top-16 with top-fix-1's power: 0.892% / 0.893%, sum at most 1.53% a rail |
