@@ -2,7 +2,14 @@
 # Full sign-off from a clean checkout, outside CI: the partitions to GDS and
 # through the sign-off command side by side, then the top alone, then the
 # project's own checks. RECORD=1 writes the runs' figures to runs/signoff.csv.
+# REVISIONS names the revisions to sign off: "frozen eco" (the default) or
+# "frozen" alone, which ends after the frozen revision's own checks.
 set -u
+REVISIONS=${REVISIONS:-frozen eco}
+case " $REVISIONS " in
+  " frozen eco "|" frozen ") ;;
+  *) echo "REVISIONS must be \"frozen eco\" or \"frozen\", not \"$REVISIONS\""; exit 2 ;;
+esac
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 status=0
@@ -150,7 +157,35 @@ for report in timing clocks; do
 done
 for level in xbar_sched xbar_slice xbar_top; do
   run ${level}_scan_flush scripts/scan_flush.py build/$level/6_final.odb --out build/scan/$level
+  run ${level}_slvt scripts/eco_count.py slvt build/$level/6_final.def --limit 25
 done
+
+# SUMMARY
+# The ECO lines stand only where the revision was run.
+finish() {
+  {
+    echo
+    echo "level         layout  sign-off     total  peak memory                               verdict"
+    cat build/logs/signoff.xbar_slice.summary build/logs/signoff.xbar_sched.summary build/logs/signoff.xbar_top.summary
+    if [ "$1" = eco ]; then
+      cat build/logs/signoff.xbar_slice.eco.summary build/logs/signoff.xbar_sched.eco.summary \
+        build/logs/signoff.xbar_top.eco.summary
+    fi
+    echo
+    printf '%-22s %6d s\n' "partitions, wall" $partitions_seconds "top, wall" $top_seconds
+    if [ "$1" = eco ]; then
+      printf '%-22s %6d s\n' "ECO partitions, wall" $eco_partitions_seconds "ECO top, wall" $eco_top_seconds
+    else
+      echo "ECO revision           not run (REVISIONS=$REVISIONS)"
+    fi
+    printf '%s\n' "${summary[@]}"
+    echo "total $(( $(date +%s) - started )) s"
+  } | tee build/logs/signoff.summary.txt
+  [ $status -eq 0 ] && echo "SIGN-OFF SCRIPT DONE: see the verdicts above" || echo "SIGN-OFF SCRIPT DONE WITH FAILURES"
+  exit $status
+}
+
+[ "$REVISIONS" = frozen ] && finish frozen
 
 # ECO REVISION
 # The 1.11 GHz revision of every level (make eco), from the frozen layouts
@@ -210,18 +245,4 @@ else
   status=1
 fi
 
-# SUMMARY
-{
-  echo
-  echo "level         layout  sign-off     total  peak memory                               verdict"
-  cat build/logs/signoff.xbar_slice.summary build/logs/signoff.xbar_sched.summary build/logs/signoff.xbar_top.summary
-  cat build/logs/signoff.xbar_slice.eco.summary build/logs/signoff.xbar_sched.eco.summary build/logs/signoff.xbar_top.eco.summary
-  echo
-  printf '%-22s %6d s\n' "partitions, wall" $partitions_seconds "top, wall" $top_seconds \
-    "ECO partitions, wall" $eco_partitions_seconds "ECO top, wall" $eco_top_seconds
-  printf '%s\n' "${summary[@]}"
-  echo "total $(( $(date +%s) - started )) s"
-} | tee build/logs/signoff.summary.txt
-
-[ $status -eq 0 ] && echo "SIGN-OFF SCRIPT DONE: see the verdicts above" || echo "SIGN-OFF SCRIPT DONE WITH FAILURES"
-exit $status
+finish eco
