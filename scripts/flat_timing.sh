@@ -18,6 +18,7 @@ case $report in
     ;;
 esac
 corners=${CORNERS:-slow fast}
+revision=${REVISION:-frozen}
 out=${OUT_DIR:-build/flat/$report}
 sta=${STA:-sta}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -25,6 +26,32 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 fail() {
   echo "FAIL flat: $*"
   exit 1
+}
+
+# REVISION
+# The ECO revision times func mode at 900.9 ps with its own constraints and
+# shift mode with the frozen ones, as its sign-off configurations do, and
+# its cells come in every threshold voltage that the ECO rounds may use.
+case $revision in
+  frozen)
+    vt_override=()
+    ;;
+  eco)
+    eco_vt=$(sed -n 's/^TIMING_ECO_USE_VT ?= *//p' tools/eco.mk)
+    [ -n "$eco_vt" ] || fail "no threshold voltages of the ECO rounds in tools/eco.mk"
+    vt_override=("ASAP7_USE_VT=$eco_vt")
+    ;;
+  *)
+    fail "REVISION is $revision, not frozen or eco"
+    ;;
+esac
+
+constraints_for() {
+  if [ $revision = eco ] && [ $1 = func ]; then
+    echo $PWD/constraints/eco
+  else
+    echo $PWD/constraints
+  fi
 }
 
 # INPUTS
@@ -56,7 +83,8 @@ fi
 settings() {
   local level
   for level in xbar_top xbar_slice xbar_sched; do
-    make -s --no-print-directory -f - PLATFORM_DIR=$platform LEVEL_CONFIG=flow/$level/config.mk "print-$1" <<'EOF'
+    make -s --no-print-directory -f - PLATFORM_DIR=$platform LEVEL_CONFIG=flow/$level/config.mk "${vt_override[@]}" \
+      "print-$1" <<'EOF'
 include $(LEVEL_CONFIG)
 include $(PLATFORM_DIR)/config.mk
 MEMORY_LIBS = $(filter $(PLATFORM_DIR)/%,$(ADDITIONAL_LIBS))
@@ -99,7 +127,7 @@ for mode in $modes; do
       name=$([ $corner = slow ] && echo "${SLOW_SPEF:-SS.spef}" || echo "${FAST_SPEF:-FF.spef}")
       spef=(TOP_SPEF=$TOP_SPEF_DIR/$name SLICE_SPEF=$SLICE_SPEF_DIR/$name SCHED_SPEF=$SCHED_SPEF_DIR/$name)
     fi
-    env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$run FLAT_CONSTRAINTS=$PWD/constraints \
+    env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$run FLAT_CONSTRAINTS=$(constraints_for $mode) \
       FLAT_PARASITICS=$parasitics FLAT_CLOCKS=$clock_network \
       FLAT_LIBS="${corner_libs[$corner]}" FLAT_MEMORY_LIBS="$memory_libs" \
       TOP_MODULE=xbar_top SLICE_MODULE=xbar_slice SCHED_MODULE=xbar_sched "${spef[@]}" \
@@ -158,6 +186,7 @@ for run in "${runs[@]}"; do
     cat "$run/clocks.txt"
   fi
 done
+echo "revision $revision, constraints: $(for mode in $modes; do echo -n "$mode $(constraints_for $mode | sed "s|^$PWD/||") "; done)"
 [ "$parasitics" = none ] && echo "note: parasitics absent in every session, so the figures hold no wire delay"
 [ "$clock_network" = ideal ] && [ $report = timing ] && echo "note: clocks ideal in every session"
 exit $status

@@ -211,16 +211,7 @@ else
 fi
 eco_top_seconds=$(( $(date +%s) - begin ))
 
-# The revision's own checks. Flat timing and the clock report read the
-# frozen constraints and the levels' own threshold voltages only
-# (scripts/flat_timing.sh), so on the revision they cannot run and are
-# counted as failures until that script takes the ECO's constraints and its
-# SLVT cells.
-unavailable() {
-  echo "FAIL $*"
-  return 1
-}
-
+# The revision's own checks, as for the frozen one.
 if [ $eco_layouts -eq 0 ]; then
   run top_ir_eco scripts/top_ir.py --def build/xbar_top/eco/6_final.def \
     --lef $platform/asap7_tech_1x_201209.lef --lef $platform/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -231,7 +222,10 @@ if [ $eco_layouts -eq 0 ]; then
   run ir_sum_eco scripts/ir_sum.py --top build/top_ir_eco/report.json \
     --partition build/signoff/xbar_slice.eco/report.json --partition build/signoff/xbar_sched.eco/report.json
   for report in timing clocks; do
-    run flat_${report}_eco unavailable "flat: scripts/flat_timing.sh reads neither constraints/eco nor SLVT cells"
+    run flat_${report}_eco env REVISION=eco OUT_DIR=build/flat/$report.eco TOP_NETLIST=build/xbar_top/eco/6_final.v \
+      SLICE_NETLIST=build/xbar_slice/eco/6_final.v SCHED_NETLIST=build/xbar_sched/eco/6_final.v \
+      TOP_SPEF_DIR=build/signoff/xbar_top.eco/parasitics SLICE_SPEF_DIR=build/signoff/xbar_slice.eco/parasitics \
+      SCHED_SPEF_DIR=build/signoff/xbar_sched.eco/parasitics scripts/flat_timing.sh $report
   done
   for level in xbar_sched xbar_slice xbar_top; do
     run ${level#xbar_}_eco_scan_flush scripts/scan_flush.py build/$level/eco/6_final.odb --out build/scan/$level.eco \

@@ -26,6 +26,10 @@ expect_failure() {
 # BAD NETLISTS
 sed 's/^module xbar_slice /module xbar_slice_old /' "$SLICE_NETLIST" > $work/renamed_module.v
 sed -E 's/\bscan_en\b/scan_enable/g' "$SLICE_NETLIST" > $work/renamed_port.v
+# One buffer of the scheduler in SLVT, as an ECO round may leave it.
+awk '!done && sub(/BUFx([0-9]+)[a-z]*_ASAP7_75t_[RL] /, "BUFx4_ASAP7_75t_SL ") {done = 1} {print}' "$SCHED_NETLIST" \
+  > $work/slvt_cell.v
+grep -q "BUFx4_ASAP7_75t_SL " $work/slvt_cell.v || { echo "FAIL cases: no buffer to swap in $SCHED_NETLIST"; exit 1; }
 
 # A parasitics file of one net that no netlist has.
 mkdir -p $work/unknown_net
@@ -63,5 +67,9 @@ expect_failure clocks_missing_spef "TOP_SPEF: no file $work/none/SS.spef" \
 expect_failure timing_unknown_net "messages from the SPEF reader" \
   TOP_SPEF_DIR=$work/unknown_net SLICE_SPEF_DIR=$work/unknown_net SCHED_SPEF_DIR=$work/unknown_net PARASITICS=spef \
   CLOCKS=ideal scripts/flat_timing.sh timing
+expect_failure timing_slvt_frozen "(BUFx4_ASAP7_75t_SL) has no timing view" \
+  SCHED_NETLIST=$work/slvt_cell.v PARASITICS=none scripts/flat_timing.sh timing
+expect_failure timing_unknown_revision "REVISION is final, not frozen or eco" \
+  REVISION=final PARASITICS=none scripts/flat_timing.sh timing
 
 exit $failed
