@@ -126,9 +126,12 @@ the 15 cores are never oversubscribed, and the closing summary (also in
 `make signoff` (outside CI) builds the slice and the scheduler to GDS and
 runs the sign-off command on each, the two levels side by side, then does
 the same for the top alone, and then runs the IR sum, flat timing, the
-flat clock report and the scan flush. It then builds the 1.11 GHz
-revision of every level by timing ECO and runs the sign-off command and
-the project's checks on it in the same order. Its closing summary (also
+flat clock report, the scan flush and the SLVT share. It then builds the
+1.11 GHz revision of every level by timing ECO and runs the sign-off
+command and the project's checks on it in the same order, flat timing with
+the revision's own constraints and cells (`REVISION=eco`).
+`REVISIONS=frozen make signoff` stops after the frozen revision, which
+takes about 4.5 hours. Its closing summary (also
 in `build/logs/signoff.summary.txt`) gives each level's layout and
 sign-off seconds, the peak memory of its sign-off run, its verdict and the
 total wall time. `RECORD=1` writes the runs' figures to
