@@ -86,37 +86,61 @@ stage-top-views:
 
 # Clock arrival at the top's registers and the partitions' clock pins, from a
 # sign-off run of the routed top (its netlist and parasitics), at each corner.
-CLOCK_ENTRY_RUN ?= build/signoff/xbar_top
+# QUERY_REVISION=eco reads the ECO revision's sign-off runs, views,
+# constraints and SLVT cells.
+QUERY_REVISION ?= frozen
+ifeq ($(QUERY_REVISION),eco)
+QUERY_SUFFIX := .eco
+QUERY_CELLS_SS = $(call eco_libs,$(WC_NLDM_LIB_FILES),$(WC_NLDM_LIB_FILES_T))
+QUERY_CELLS_TT = $(call eco_libs,$(TC_NLDM_LIB_FILES),$(TC_NLDM_LIB_FILES_T))
+QUERY_CELLS_FF = $(call eco_libs,$(BC_NLDM_LIB_FILES),$(BC_NLDM_LIB_FILES_T))
+query_sdc = $(if $(filter func,$(2)),constraints/eco/$(1).func.sdc,constraints/$(1).$(2).sdc)
+else
+QUERY_SUFFIX :=
+QUERY_CELLS_SS = $(WC_NLDM_LIB_FILES)
+QUERY_CELLS_TT = $(TC_NLDM_LIB_FILES)
+QUERY_CELLS_FF = $(BC_NLDM_LIB_FILES)
+query_sdc = constraints/$(1).$(2).sdc
+endif
+CLOCK_ENTRY_RUN ?= build/signoff/xbar_top$(QUERY_SUFFIX)
 .PHONY: clock-entry stage-clock-entry
 clock-entry:
+ifeq ($(QUERY_REVISION),eco)
+	@$(MAKE) --no-print-directory stage-clock-entry LEVEL=xbar_top \
+	  SLICE_VIEWS=$(abspath build/xbar_slice/eco/views) SCHED_VIEWS=$(abspath build/xbar_sched/eco/views)
+else
 	@$(MAKE) --no-print-directory stage-clock-entry LEVEL=xbar_top
+endif
 
 stage-clock-entry:
-	@mkdir -p build/clock_entry
+	@mkdir -p build/clock_entry$(QUERY_SUFFIX)
 	@for corner in SS TT FF; do \
-	  case $$corner in SS) cells='$(WC_NLDM_LIB_FILES)' view=slow;; TT) cells='$(TC_NLDM_LIB_FILES)' view=typical;; FF) cells='$(BC_NLDM_LIB_FILES)' view=fast;; esac; \
+	  case $$corner in SS) cells='$(QUERY_CELLS_SS)' view=slow;; TT) cells='$(QUERY_CELLS_TT)' view=typical;; FF) cells='$(QUERY_CELLS_FF)' view=fast;; esac; \
 	  LIB_FILES="$$cells $(SLICE_VIEWS)/xbar_slice_$$view.lib $(SCHED_VIEWS)/xbar_sched_$$view.lib" \
 	  NETLIST=$(CLOCK_ENTRY_RUN)/layout/final.v SPEF_FILE=$(CLOCK_ENTRY_RUN)/parasitics/$$corner.spef \
-	  SDC_FILE=$(SDC_FILE) DESIGN_NAME=xbar_top CORNER=$$corner \
-	  sta -no_splash -exit scripts/clock_entry.tcl > build/clock_entry/$$corner.log 2>&1 \
-	    || { tail -n 20 build/clock_entry/$$corner.log; exit 1; }; \
-	  grep -E "^clock entry:" build/clock_entry/$$corner.log; \
+	  SDC_FILE=$(call query_sdc,xbar_top,func) DESIGN_NAME=xbar_top CORNER=$$corner \
+	  sta -no_splash -exit scripts/clock_entry.tcl > build/clock_entry$(QUERY_SUFFIX)/$$corner.log 2>&1 \
+	    || { tail -n 20 build/clock_entry$(QUERY_SUFFIX)/$$corner.log; exit 1; }; \
+	  grep -E "^clock entry:" build/clock_entry$(QUERY_SUFFIX)/$$corner.log; \
 	done
 
 # Worst setup and hold slack of each port group of a partition, from a
 # sign-off run of it (its netlist and parasitics), in each mode at SS and FF.
-PORT_SLACK_RUN ?= build/signoff/$(LEVEL)
+PORT_SLACK_RUN ?= build/signoff/$(LEVEL)$(QUERY_SUFFIX)
 .PHONY: port-slack
 port-slack:
 	@mkdir -p build/port_slack
 	@for mode in func shift; do for corner in SS FF; do \
-	  case $$corner in SS) cells='$(WC_NLDM_LIB_FILES)';; FF) cells='$(BC_NLDM_LIB_FILES)';; esac; \
+	  case $$mode.$$corner in func.SS) sdc=$(call query_sdc,$(LEVEL),func) cells='$(QUERY_CELLS_SS)';; \
+	    func.FF) sdc=$(call query_sdc,$(LEVEL),func) cells='$(QUERY_CELLS_FF)';; \
+	    shift.SS) sdc=$(call query_sdc,$(LEVEL),shift) cells='$(QUERY_CELLS_SS)';; \
+	    shift.FF) sdc=$(call query_sdc,$(LEVEL),shift) cells='$(QUERY_CELLS_FF)';; esac; \
 	  LIB_FILES="$$cells $(ADDITIONAL_LIBS)" NETLIST=$(PORT_SLACK_RUN)/layout/final.v \
-	  SPEF_FILE=$(PORT_SLACK_RUN)/parasitics/$$corner.spef SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	  SPEF_FILE=$(PORT_SLACK_RUN)/parasitics/$$corner.spef SDC_FILE=$$sdc \
 	  DESIGN_NAME=$(LEVEL) MODE=$$mode CORNER=$$corner \
-	  sta -no_splash -exit scripts/port_slack.tcl > build/port_slack/$(LEVEL).$$mode.$$corner.log 2>&1 \
-	    || { tail -n 20 build/port_slack/$(LEVEL).$$mode.$$corner.log; exit 1; }; \
-	  grep -E "^port slack:" build/port_slack/$(LEVEL).$$mode.$$corner.log; \
+	  sta -no_splash -exit scripts/port_slack.tcl > build/port_slack/$(LEVEL)$(QUERY_SUFFIX).$$mode.$$corner.log 2>&1 \
+	    || { tail -n 20 build/port_slack/$(LEVEL)$(QUERY_SUFFIX).$$mode.$$corner.log; exit 1; }; \
+	  grep -E "^port slack:" build/port_slack/$(LEVEL)$(QUERY_SUFFIX).$$mode.$$corner.log; \
 	done; done
 
 # Every revision's and level's results for the chip team, in build/handoff,
