@@ -33,7 +33,10 @@ eco_partition_paths = $(if $(2),$(call eco_partition_paths,$(subst $(abspath bui
 eco_paths = $(call eco_partition_paths,$(1),$(TIMING_ECO_PARTITIONS))
 TIMING_ECO_VIEW_FILES := $(call eco_paths,$(VIEW_FILES))
 TIMING_ECO_GDS := $(call eco_paths,$(ADDITIONAL_GDS))
-TIMING_ECO_ORFS_PARTITIONS := $(if $(TIMING_ECO_PARTITIONS),ADDITIONAL_LEFS='$(call eco_paths,$(ADDITIONAL_LEFS))' \
+# The partitions' paths replace the platform's list, which then lacks the LEFs
+# of the extra threshold voltages. Without them the GDS merge places flipped
+# SLVT cells one row low (LVS failed on 212 such cells at the top).
+TIMING_ECO_ORFS_PARTITIONS = $(if $(TIMING_ECO_PARTITIONS),ADDITIONAL_LEFS='$(call eco_paths,$(ADDITIONAL_LEFS)) $(TIMING_ECO_LEFS)' \
   ADDITIONAL_LIBS='$(call eco_paths,$(ADDITIONAL_LIBS))' ADDITIONAL_GDS='$(TIMING_ECO_GDS)')
 
 # Libraries, LEFs and fill of the threshold voltages that the frozen level
@@ -147,6 +150,7 @@ stage-eco-final:
 	cp $(TIMING_ECO_DIR)/round_$(TIMING_ECO_ROUNDS).odb $(TIMING_ECO_RESULTS)/5_route.odb
 	cp $(TIMING_ECO_DIR)/round_$(TIMING_ECO_ROUNDS).sdc $(TIMING_ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	rm -f $(TIMING_ECO_DIR)/objects/asap7/$(LEVEL)/base/klayout*.lyt
 	$(ORFS_ECO) do-gds
 	cp $(TIMING_ECO_RESULTS)/6_final.odb $(TIMING_ECO_RESULTS)/6_final.v $(TIMING_ECO_RESULTS)/6_final.gds $(TIMING_ECO_DIR)/
 	$(call eco_session,$(COMMON_DIR)/write_def.tcl,$(TIMING_ECO_DIR)/6_final.def.log,DB_FILE=$(TIMING_ECO_DIR)/6_final.odb DEF_FILE=$(TIMING_ECO_DIR)/6_final.def)
