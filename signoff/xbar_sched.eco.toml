@@ -9,6 +9,12 @@ synth = "build/xbar_sched/synth/synth.v"
 def = "build/xbar_sched/eco/6_final.def"
 gds = "build/xbar_sched/eco/6_final.gds"
 
+# POWER
+# The workload runs clk_core at the revision's period, which the bench
+# takes from its first period_ns argument.
+[power]
+workload = "test=workload +period_ns=0.9009"
+
 # The top's bench, which tests the scheduler where it stands, builds the
 # slices and their memories too.
 [[macro]]

@@ -18,6 +18,12 @@ sdc = ["constraints/eco/xbar_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_top.shift.sdc"]
 
+# POWER
+# The workload runs clk_core at the revision's period, which the bench
+# takes from its first period_ns argument.
+[power]
+workload = "test=workload +period_ns=0.9009"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
