@@ -135,7 +135,7 @@ Survivors
    * - slice 17: pending link write taken in a chain return's cycle (gen_port[3])
      - survives
      - survives
-     - cannot meet at port 3, see below
+     - no meeting at port 3 in the 40 cycles after an initialization (bounded proof), see below
    * - slice 20: link memory write enable held outside its writes (gen_port[2])
      - survives
      - survives
@@ -143,7 +143,7 @@ Survivors
    * - slice 24: route answer taken by a short frame (gen_port[1])
      - survives
      - survives
-     - no run reaches it, see below
+     - never reached on port 1 (unbounded proof), see below
    * - slice 3: egress empty without its order count (gen_port[2])
      - survives
      - survives
@@ -286,6 +286,113 @@ Slices 4, 10, 20 and 91 keep the reasons given above. Random traffic
 (``link_reset`` and ``reset_core`` at seeds 1 to 8, and a random mix of
 stored, bad and short frames at seeds 1 to 20) caught none of slices 3,
 17, 20, 24 and 101.
+
+Slice survivors by proof
+------------------------
+
+Slices 17 and 24 were then taken to proofs on one port of a slice, with the
+slice's slot counter and route table around it. The model and its checks
+are in ``tests/formal`` and run with ``tests/formal/run.sh``. The port and
+the route table leave reset together, the inputs are held quiet for 300
+cycles, and every check starts from the state reached then, with both
+initializations done. From there the port's stream pins, the scheduler's
+grants, rx_enable, the output enables, RX_CREDIT and the register bus's
+route accesses are free in every cycle. The other three ports' lookups are
+free as well, but at least five cycles apart, as their word 4 comes. The
+CRC unit and the memories are cut, so a frame's CRC result, a route entry
+and a word read from the link memory can take any value. The bounded
+checks also free the queues' empty flags, the pending write's bypass
+match, the free list's flag of a cell left, the receive credit room, a
+chain's cell count and the long-frame check. Each cut only adds behaviour,
+so a condition that no trace of the model reaches within a bound is not
+reached in the slice within as many cycles of the end of an initialization
+either. A link reset returns the port to the state after its
+initialization, and the slot phase at which it does so does not matter,
+because the inputs may stay quiet for any number of cycles. The port's clock
+gate is left out, since it closes only while the port is idle.
+
+The searches for a trace keep the queue logic whole. They hold the grants
+and the register bus off and the data, credits and enables fixed instead,
+as a testbench can. Step 0 is the first cycle after the quiet ones. The
+conditions are the cycles in which the mutants act: slice 17 then writes
+the pending link word in place of the chain return's, and slice 24 pops the
+answer of a later frame. Run formal-1 (commit f50f57d, 6 min on one core)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - condition
+     - port
+     - result
+   * - ``chain_p1_bmc``
+     - a pending link write and a chain return in one cycle
+     - 1
+     - trace at step 24, as it must (the meeting that ``buffer`` makes)
+   * - ``chain_p1_deep``
+     - the same, bounded check
+     - 1
+     - trace at step 24, as it must
+   * - ``chain_p3_deep``
+     - the same (slice 17)
+     - 3
+     - none in steps 0 to 39
+   * - ``short_near_p1_bmc``
+     - a short frame resolved while a later frame's lookup is open
+     - 1
+     - trace at step 13, as it must
+   * - ``short_near_p1_deep``
+     - the same, bounded check
+     - 1
+     - trace at step 13, as it must
+   * - ``short_pop_p1_deep``
+     - a short frame resolved with a later frame's answer queued (slice 24)
+     - 1
+     - none in steps 0 to 31
+
+Longer runs of the two bounded checks, stopped by hand, found nothing up to
+step 42 on port 3 and up to step 34 for the short frame. The searches with
+the queue logic whole found no meeting up to step 35 on port 3 and no
+short-frame pop up to step 28 on port 1. The same search found no meeting
+on port 0 or port 2 up to step 41, which agrees with the earlier finding
+that only port 1 makes it, as far as that bound goes.
+
+An unbounded proof with ABC's PDR, on the bounded checks' model, settled
+the short frame. Run formal-2 (task ``short_pop_p1`` of commit f50f57d,
+which ``TASKS=short_pop_p1 tests/formal/run.sh`` runs) proved in 29 minutes
+on one core that no short frame is ever resolved on port 1 with a later
+frame's answer queued. In no cycle does slice 24's route_pop then differ
+from the RTL's, so the mutant changes no output of the slice under the
+inputs stated above. It still counts as a survivor in sign-off, whose own
+proof of it did not finish. The same proof
+of the meeting on port 3 did not finish. We stopped it after 16 minutes
+(frame 18) and again after 22 minutes (frame 21), so slice 17 rests on
+its bound. A 16-step induction on the short frame, with invariants on the
+queues' counts and on the number of route answers owed, had failed before
+on a state with seven frames waiting for resolution and four answers
+queued. Those invariants were not kept. This work changed no testbench
+run, and sign-off's count stays at 24 of 30.
+
+Why neither condition is reached (reasoning, not proof). Counted from
+the cycle in which a word is in the port's input register, a route answer
+comes 5 to 8 cycles after word 4, and two answers of one port come at least
+2 cycles apart. A short frame takes a later frame's answer only after
+waiting 8 cycles, so the last frame with a lookup ahead of it must be
+applied 11 or more cycles after its own last word. That frame must then
+stall 2 cycles or more with its answer at the latest, or follow a frame
+that was later still. A stall needs a pending write or a full chain queue
+left by the frames applied just before, and a write waits only for phases 2
+and 3 and for chain returns, so those frames were late as well. The
+meeting needs a stored frame and a bad frame applied within three cycles of
+each other. Port 3's latest answers fall at phases 2 and 6, and from there
+the stored frame's write is flushed, or the bad frame's cells are returned,
+before the other frame is applied. We found no other arrangement of its
+answers that lines up without a late frame, but did not go through all of
+them. In both cases lateness has to be carried from frame to frame, and
+the first frame after a quiet input is never late. For the short frame the
+proof above covers this step, and for the meeting the bound covers six to
+eight 5-word frames.
 
 Link reset in traffic
 ---------------------

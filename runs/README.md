@@ -120,3 +120,5 @@ estimates.
 | flat-7 | every level, flat | 4bf0750 | flat timing, both modes | +8.6 | 0 | +9.0 | | | | route-top-16; shift +9.0 ps hold at FF |
 | top-mut-lr-1 | xbar_top | de594f2 | sign-off lock, design, bench, coverage, mutants | | | | | | | bench with link_reset: 16 of 16 items, lines 99.7%, branches 98.8%, mutants 28 of 30 (93.3%), control 19 of 20 |
 | top-ir-10 | xbar_top | 4bf0750 | own IR check and IR sum | | | | | | | route-top-16 with top-fix-1's power: 0.892% / 0.893%, sum at most 1.53% a rail |
+| formal-1 | port of a slice | f50f57d | bounded proofs of two slice survivors | | | | | | | no meeting of a pending link write and a chain return on port 3 in 40 cycles (slice 17), no short frame taking a later answer on port 1 in 32 (slice 24); both searches that must find a trace do, [record](mutants.rst) |
+| formal-2 | port of a slice | f50f57d | unbounded proof of slice 24's condition | | | | | | | PDR proves in 29 min that no short frame on port 1 is resolved with a later answer queued, so slice 24 changes no slice output; the same proof for slice 17 on port 3 undecided, stopped, [record](mutants.rst) |
