@@ -23,15 +23,17 @@ There are two revisions of the same layout:
        a figure names a run on it
    * - ECO
      - 900.9 ps (1.11 GHz)
-     - timing ECO of the frozen layouts (``make eco``)
-     - the ECO's timing is in the ECO record (eco-slice-6, eco-sched-6,
-       eco-top-3); the other figures are not yet measured
+     - eco-top-7, eco-slice-6, eco-sched-6: timing ECO of the frozen
+       layouts (``make eco``)
+     - timing, flat timing, clock entry and the core's views measured
+       (eco-top-signoff-7, flat-eco-1, clock-entry-eco-1, top-views-eco-1);
+       no whole sign-off run
 
 route-top-16 differs from route-top-15 only in the top's M7 supply
 stripes, which now run to the die's south and north edges at the same x
 positions, and in the routing that followed. Its sign-off timing is setup
 +7.3 ps at SS and hold +13.3 ps at FF (top-fix-1). The top's ECO
-revision eco-top-3 was made from route-top-15.
+revision eco-top-7 was made from route-top-16.
 
 Where a figure below is given for the frozen revision only, the 900.9 ps
 revision's figure is not yet measured. Budgets that are a share of the
@@ -254,8 +256,38 @@ their arcs. They are written without a driver on clk_core, and their
 505.1 and 405.7 ps at slow, typical and fast on the flow's extraction
 (top-views-1), 14 to 17 ps below the table, which includes the BUFx4.
 
-For the 900.9 ps revision the tree is the frozen one (the ECO keeps every
-clock net and tree cell), but its insertion delay has not been measured.
+For the 900.9 ps revision the tree is the frozen one, since the ECO keeps
+every clock net and tree cell, but the top under it is route-top-16. Its
+insertion delay, from sign-off's parasitics of the revision
+(clock-entry-eco-1, ``make clock-entry QUERY_REVISION=eco`` on
+eco-top-signoff-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - SS early / mean / late (ps)
+     - TT mean (ps)
+     - FF early / mean / late (ps)
+   * - clk_core, top's 4,987 registers
+     - 647.5 / 699.3 / 749.8
+     - 524.5
+     - 389.3 / 423.2 / 461.7
+   * - clk_reg, top's 92 registers
+     - 127.1 / 136.3 / 145.7
+     - 98.2
+     - 70.8 / 76.8 / 82.9
+   * - clk_core, slice clock pins (u_slice0 to 3)
+     - mean 308.9 to 315.4
+     - 238.8 to 243.0
+     - mean 197.8 to 200.6
+   * - clk_core, scheduler clock pin
+     - mean 568.6
+     - 426.7
+     - mean 344.6
+
+The core's views of the revision give 688.6, 514.5 and 414.2 ps at slow,
+typical and fast in their ``.latency`` files (top-views-eco-1).
 
 Port budgets
 ------------
@@ -305,7 +337,10 @@ keeps every scan flop on its D input. Sign-off met these budgets on the
 frozen top (top-timing-15): setup +11.0 ps at SS (``fab_tx_ready[2]`` into
 slice 3), hold +4.8 ps at FF (``fab_tx_ready[3]``), in both modes, and
 output setup +119.2 ps at SS and output hold +59.5 ps at FF
-(``scan_out[48]`` in shift mode). The ECO revision has not been timed.
+(``scan_out[48]`` in shift mode). On the ECO revision sign-off meets them
+with setup +6.7 ps at SS and hold +13.3 ps at FF in both modes
+(eco-top-signoff-7), and flat timing reads +8.4 ps and +8.5 ps
+(flat-eco-1).
 
 Resets
 ------
@@ -507,10 +542,12 @@ scheduler +17.7 ps and +10.3 ps).
      - +4540.1 / +4428.3
      - +15.7 / +80.8
 
-The partitions' ECO revisions were made, and passed sign-off's layout and
-timing checks, only on the third pass's layouts (runs eco-sched-4 and
-eco-slice-4), and neither is signed off at 900.9 ps. Their figures against
-the 900.9 ps budgets, on the frozen layouts above, are pending measurement.
+The partitions' ECO revisions (eco-slice-6, eco-sched-6), made from the
+frozen layouts above, meet the 900.9 ps budgets in sign-off's timing
+checks: the slice with +14.3 ps of setup at SS and +8.5 ps of hold at FF
+(eco-slice-signoff-6), the scheduler with +15.7 ps and +10.3 ps
+(eco-sched-signoff-8). Their slack by port group was not measured, and
+neither revision has a whole sign-off run.
 
 Handoff
 -------

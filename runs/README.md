@@ -122,3 +122,6 @@ estimates.
 | top-ir-10 | xbar_top | 4bf0750 | own IR check and IR sum | | | | | | | route-top-16 with top-fix-1's power: 0.892% / 0.893%, sum at most 1.53% a rail |
 | formal-1 | port of a slice | f50f57d | bounded proofs of two slice survivors | | | | | | | no meeting of a pending link write and a chain return on port 3 in 40 cycles (slice 17), no short frame taking a later answer on port 1 in 32 (slice 24); both searches that must find a trace do, [record](mutants.rst) |
 | formal-2 | port of a slice | f50f57d | unbounded proof of slice 24's condition | | | | | | | PDR proves in 29 min that no short frame on port 1 is resolved with a later answer queued, so slice 24 changes no slice output; the same proof for slice 17 on port 3 undecided, stopped, [record](mutants.rst) |
+| eco-top-6 | xbar_top | 5d09f07 | timing ECO at 900.9 ps, GDS | +10.2 | 0 | +13.3 | | 0 | 754 changed (2.25%) | made again on route-top-16 with eco-slice-6 and eco-sched-6; hold pass reaches its margin; sign-off +6.7 / +13.3 (eco-top-signoff-7); LVS failed on SLVT cells placed one row low in the GDS, [record](eco.rst) |
+| eco-top-7 | xbar_top | 5ea33ea | timing ECO at 900.9 ps, GDS | +10.2 | 0 | +13.3 | | 0 | 754 changed (2.25%) | DEF and netlist equal to eco-top-6; the GDS merge reads the SLVT LEF |
+| flat-eco-1 | every level, flat | 5ea33ea | flat timing of the ECO revision, both modes | +8.4 | 0 | +8.5 | | | | eco-top-7 with eco-slice-6 and eco-sched-6 at 900.9 ps; shift +8.5 ps hold at FF; clock report: clk_core mean 699.3 ps at SS at the top's registers |
