@@ -587,32 +587,25 @@ nothing.
 Open items
 ----------
 
-- No level has a whole sign-off run on the frozen layouts. Each level's
-  layout and timing checks pass by runs of single checks (top-timing-15,
-  slice-layout-15, sched-layout-12), the top's ``levels`` check is not run,
-  and the slice's last whole run (signoff-slice-6) ended open on its
-  mutant figure (24 of 30 mutants caught by the top's bench, mut-slice-6).
-- The top's drop by sign-off's own IR check reads 9.79% VDD and 10.28% VSS
-  (top-ir-8), because that check loads each partition's whole current onto
-  the middle of its supply pin shapes. The project's check with the current
-  spread over the pins stands in (0.884% / 0.887%, top-ir-2). Neither was
-  run on the frozen layouts of this note.
-- The testbench run ``link_reset`` fails on the RTL: a link reset of port
-  11 in traffic reads PORT_CTRL.link_reset 1 for 582 cycles after the last
-  word of its held frame, against the interface note's 300 (runs, Mutants
-  by the top's testbench).
-- Flat timing and sign-off's DRC and LVS checks were not run on the frozen
-  layouts. They last passed on the third pass's partitions
-  (signoff-slice-6, signoff-sched-4).
-- The 900.9 ps revision: the partitions' ECO has not been run on the frozen
-  layouts, the top's ECO has never been run (its sign-off configuration is
-  a draft), and none of its figures is measured.
+- Nothing is signed off at 934.5 ps or at 900.9 ps. The whole runs of the
+  frozen revision and their verdicts are in the sign-off record (runs,
+  Whole sign-off runs). The slice stays open on its mutant figure (24 of
+  30 mutants caught by the top's bench, 85% wanted), and the top's
+  ``levels`` check stays open with it.
+- The top's drop by sign-off's own IR check reads about 10% on each rail,
+  because that check loads each partition's whole current onto the middle
+  of its supply pin shapes. The project's check with the current spread
+  over the pins stands in (0.892% / 0.893% on route-top-16, top-ir-10).
+- No level's 900.9 ps revision has a whole sign-off run. Its bench,
+  coverage, mutants, gate-level simulation, IR and levels checks were not
+  run, nor DRC, LVS and power at the slice, nor the slack of each
+  partition's port groups.
+- Two ports in link reset together, one sending a frame to the other, end
+  that frame as a discard with no R_RDY request, which the interface
+  note's link-reset bound does not cover, and no testbench run makes it.
 - The core's views (``make top-views``) are written by a project script
   and nothing checks them against the layout. Sign-off judges the top with
-  the partitions as models, but has no check of the top's own models. On
-  the flow's extraction and without the port driver, the fast session
-  reads a worst hold of +2.7 ps where sign-off reads +4.8 ps (top-views-1).
-  The ECO branch of ``make top-views`` has not been run.
+  the partitions as models, but has no check of the top's own models.
 - In shift mode ``make port-slack`` reads the slice's registers behind its
   port clock gates as unclocked, because the timer passes no clock edge
   through a gate whose test enable is held at 1 (runs, Flat timing), while
