@@ -186,24 +186,25 @@ chip's own grid down to the bumps is outside this budget.
      - run
    * - top grid
      - 1.2%
-     - 0.884% / 0.887% (the project's check, partitions' current spread over
-       their pins), where sign-off's own check reads 9.79% / 10.28% (Open items)
-     - top-ir-2, top-ir-8
+     - @@TOPIR@@ (the project's check, partitions' current spread over
+       their pins), where sign-off's own check reads 10.02% / 10.23% (Open
+       items)
+     - make-signoff-2, signoff-top-5
    * - each slice
      - 0.8%
      - 0.64% / 0.64%
-     - signoff-slice-6
+     - signoff-slice-8
    * - scheduler
      - 0.8%
-     - 0.28% / 0.35%
-     - signoff-sched-4
+     - 0.25% / 0.30%
+     - signoff-sched-6
    * - sum per rail
      - 2%
-     - at most 1.53%
-     - ir-sum-2
+     - @@IRSUM@@
+     - make-signoff-2
 
-These runs are of the third pass's layouts. No IR check was run on the
-frozen layouts of this note, nor on the ECO revision.
+These runs are of the frozen layouts of this note (route-top-16). No IR
+check was run on the ECO revision.
 
 Clocks
 ------

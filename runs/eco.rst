@@ -441,6 +441,24 @@ which the bench takes before the period that sign-off appends. Run
 eco-sched-signoff-10 (power alone) passes with the workload at 900.9 ps:
 7.50 mW at TT (an estimate, typical-only SRAM models).
 
+Run eco-top-signoff-8 then judged eco-top-7 with ``--only lvs,power,drc
+-j 4``. All three pass:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1290 s
+    PASS  power        4 of 4 items passed, 1799 s
+    PASS  drc          3 of 3 items passed, 7411 s
+          note: the deck ran on 501 of the die's 2501 windows; --seed draws others
+          note: 345334 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Its power, 22.3 mW at TT with the workload at 900.9 ps, is the top's own
+cells alone: without the partitions' whole runs of the revision the
+command counts their power only as their Liberty states it, which is
+nothing. The frozen top's 778.8 mW holds its partitions' own figures. A
+first attempt at this run was ended by the system for want of memory
+beside the frozen whole run and flat timing, with no verdict.
+
 Flat timing of the revision (run flat-eco-1: the final netlists of
 eco-slice-6, eco-sched-6 and eco-top-7, with the parasitics of sign-off
 runs eco-slice-signoff-7, eco-sched-signoff-9 and eco-top-signoff-7, each
@@ -462,6 +480,9 @@ frozen one. The unconstrained endpoints are the same 49 and 32 as on the
 frozen top. A first attempt ran all four sessions at once beside other
 work, and the system ended one of them for want of memory; the figures
 above come from the repeat, one mode at a time.
+
+The scan flush of eco-top-7 (run scan-flush-eco-2) passes on all 49
+chains, the partitions' chains as one stage each (38 s).
 
 Runs
 ----
@@ -587,6 +608,11 @@ judged the revision named beside them.
      - 39 min
      -
      - power alone, PASS at 900.9 ps
+   * - eco-top-signoff-8
+     - eco-top-7 (-j 4)
+     - 2 h 4 min
+     - 18.9 GB
+     - PARTIAL: LVS, power and DRC pass
    * - flat-eco-1
      - eco-top-7 and partitions
      - 20 min (func), 9 min (shift), 7 min (clocks)
@@ -597,9 +623,9 @@ What is open
 ------------
 
 - No level has a whole sign-off run of its revision. The top's revision
-  (eco-top-7) has passed every layout, timing and logic check that was
-  run (eco-top-signoff-7), and its LVS, power and DRC are in run
-  eco-top-signoff-8. Not yet run on any revision: bench, coverage,
+  (eco-top-7) has passed every check that was run on it: every layout,
+  timing and logic check (eco-top-signoff-7) and LVS, power and DRC
+  (eco-top-signoff-8). Not yet run on any revision: bench, coverage,
   mutants, gate-level simulation, IR and levels, and at the partitions
   power (but the scheduler's), LVS and DRC. The top's ``goals`` needs the
   bench in the same run.

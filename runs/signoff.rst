@@ -335,3 +335,40 @@ because the bench, which measures two of its figures, was not in the run:
 The bench, coverage and mutants of this commit's bench pass at the top in
 run top-mut-lr-1 (16 of 16 bench items, 28 of 30 mutants). No whole run
 has yet judged the mended top.
+
+Mended top: make signoff from a clean checkout
+----------------------------------------------
+
+Run make-signoff-2 was ``RECORD=1 REVISIONS=frozen make signoff`` in a
+fresh clone of commit 5d09f07, with nothing built. It rebuilt every level;
+the slice's and the scheduler's DEFs equal those of make-signoff-1 byte for
+byte, and the top's equals route-top-16. The bench is the one with
+``link_reset`` among its runs. Other runs shared the machine (the top's ECO
+revision and its sign-off checks, flat timing of that revision), so the
+times are on the high side.
+
+@@TABLE@@
+
+The level runs are signoff-slice-8, signoff-sched-6 and signoff-top-5.
+
+The scheduler passes every check, as in make-signoff-1: setup +17.7 ps at
+SS and hold +10.3 ps at FF in both modes, mutants 28 of 30 and 15 of 20 in
+control logic, drop 0.30% against its 0.8% share, power 7.23 mW at TT (an
+estimate). No mutant changed its verdict.
+
+The slice is open on its mutant figure alone, as before. The command
+counted 25 of 30 (83.3%), one more than make-signoff-1, but that one is not
+a catch. Mutant 3 (the egress's empty term without its order count) is
+marked ``hung`` in run ``test=buffer``, whose log stops at cycle 5,824.
+That run ended at 12:16:52, while the machine ran out of memory: at
+12:11:45 and 12:17 the system ended two of our other processes (the first
+attempt at flat timing of the ECO revision, four sessions at once, and a
+sign-off run of the ECO top). Each run is held to 19 s of processor time,
+and reclaiming memory is charged to it. Run again alone with the same
+command, mutant 3 passes ``test=buffer`` in 2.9 s and every other run of
+the bench, so it still survives, and the true figure stays at 24 of 30
+(80%). Mutant 16, also marked ``hung`` at that moment, fails nine of the
+eleven runs alone, as it did in make-signoff-1. The scheduler's and the
+top's mutant verdicts equal those of make-signoff-1.
+
+@@TOP@@

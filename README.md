@@ -19,89 +19,88 @@ and scheduler are in `runs/pictures/`.
 
 ## Status
 
-Nothing is signed off at this commit. `make signoff` from a clean checkout
-of commit f62991e (run `make-signoff-1`, 4 h 28 min, layouts
-`route-slice-15`, `route-sched-12`, `route-top-15`) gave:
+Nothing is signed off at this commit, and release 1.0 is not declared.
+Two revisions of one layout are built: the frozen design at 934.5 ps
+(1.07 GHz) and the 1.11 GHz revision at 900.9 ps, made from it by timing
+ECO on each level's routed database.
 
-| level | verdict | open |
-|---|---|---|
-| xbar_sched | SIGNOFF PASS (`signoff-sched-5`) | |
-| xbar_slice | SIGNOFF OPEN (`signoff-slice-7`) | mutants, 24 of 30 by the top's bench (listed) |
-| xbar_top | SIGNOFF FAIL (`signoff-top-4`) | DRC (V7.M7.EN.1, mended since), IR (`tool:` row), levels |
+`REVISIONS=frozen make signoff` from a clean checkout of commit 5d09f07
+(run `make-signoff-2`, @@WALL@@, layouts `route-slice-15`,
+`route-sched-12`, `route-top-16`) gave:
 
-Its own checks all passed: the top's drop with the partitions' current
-spread over their pins (0.892% and 0.893% against 1.2%), the IR sum (at
-most 1.53% a rail), flat timing in both modes at both corners, the flat
-clock report and the scan flush of every chain
+| level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
+|---|---|---|---|
+| xbar_sched | SIGNOFF PASS (`signoff-sched-6`) | | layout, timing, logic and power checks pass (`eco-sched-signoff-8`, `-10`); no whole run |
+| xbar_slice | SIGNOFF OPEN (`signoff-slice-8`) | mutants: 24 of 30 by the top's bench (listed) | layout, timing and logic checks pass (`eco-slice-signoff-6`); no whole run |
+| xbar_top | @@TOPVERDICT@@ | @@TOPOPEN@@ | layout, timing, logic, LVS and power checks pass (`eco-top-signoff-7`, `-8`) and DRC; no whole run |
+
+@@OWNCHECKS@@
+
+The slice's mutant figure is 24 of 30 (80%) against 85%. Six survivors
+were each tried by directed and random runs at the core's pins, by a
+search with monitors inside the slice, and by proofs on one port of a
+slice: one of them (a short frame taking a later frame's route answer) is
+now proved unreachable, one (a pending link write meeting a chain return
+on port 3) is bounded at 40 cycles after an initialization, and the others
+rest on reasoning ([record](runs/mutants.rst)). Sign-off proves none of
+them equivalent, so they count as survivors. The command counted 25 of 30
+in `make-signoff-2`, because one survivor's run exceeded its processor
+time while the machine was out of memory; run alone, it passes every run
 ([record](runs/signoff.rst)).
 
-The top's DRC failure was at the ends of its M7 supply stripes, where the
-V7 cuts of the outermost M8 straps had no M7 end enclosure. The stripes now
-run to the die's edge, and the mended top (`route-top-16`, this commit's
-top) passes sign-off's DRC, LVS, layout, timing and logic checks by a run
-of single checks (`top-fix-1`): setup +7.3 ps at SS and hold +13.3 ps at FF
-in both modes. The partitions' layouts are unchanged. No whole run has seen
-the mended top.
+The top's drop by sign-off's own IR check reads about 10% on each rail,
+because that check loads each partition's whole current onto the middle of
+its supply pin shapes. The `tool:` rows in `signoff/pending` stand for it,
+and `scripts/top_ir.py`, which spreads the current over the pins, stands
+in.
 
-The link-reset bound in the interface note now counts the R_RDY request of
-every frame that another input discards for the port during its link
-reset, queued frames included, after a review of the changed text against
-the requirements ([review](doc/design_review.rst), L1 to L8). The
-testbench run `link_reset` passes and is one of the sign-off runs at every
-level (`top-bench-lr-1`: 16 of 16 bench items).
-
-The 1.11 GHz revision (clk_core at 900.9 ps) has been made by timing ECO
-on each level's frozen layout, and meets setup and hold in sign-off's
-timing checks: slice +14.3 / +8.5 ps, scheduler +15.7 / +10.3 ps, top
-+2.6 / +7.3 ps, with 0.25%, 0.08% and 1.87% of cells changed and every
-round proved equal to the RTL ([record](runs/eco.rst)). The top's
-revision was made before its grid was mended and must be made again. No
-revision has a whole sign-off run. `make handoff` collects the hand-off
+The 1.11 GHz revision was made again on the mended top (`eco-top-7`,
+2.25% of the top's cells changed). Every level meets setup and hold at
+900.9 ps in sign-off's timing checks, and flat timing of the revision
+passes in both modes (`flat-eco-1`). Its whole sign-off runs (bench,
+coverage, mutants, gate-level simulation, IR and levels among them) are
+not yet run ([record](runs/eco.rst)). `make handoff` collects the hand-off
 views of both revisions, and `doc/integration.rst` holds the integration
 notes and the partition budgets ([record](runs/handoff.rst)).
 
-CI from a clean clone passed in 57 min at commit f62991e (3,394 s).
+CI from a clean clone passed in 58 min at commit dc12539 (3,509 s).
 
-Open, each listed in `signoff/pending`: a whole run of every level on this
-commit's layouts, and then the top's `levels`; the slice's mutant figure;
-the top's drop by sign-off's own check, which loads each partition's
-current onto the middle of its pin shapes (a `tool:` row, with
-`scripts/top_ir.py` standing in); two ports in link reset together; and
-the 1.11 GHz revision's whole runs, flat timing and the top's hold margin.
+Open, each listed in `signoff/pending`: the slice's mutant figure and with
+it the top's `levels`; the top's IR by sign-off's own check (`tool:`);
+two ports in link reset together; and the 1.11 GHz revision's whole runs.
 The RTL is frozen at commit 243e434 with the two changes named in
 `doc/spec.rst` (RTL freeze).
 
-Figures come from `make-signoff-1` (commit f62991e) unless a row names
-another run. The partitions' layouts are the same at this commit, and the
-top's rows name the run on the mended top where one was made.
+Figures come from `make-signoff-2` (commit 5d09f07) and, for the 1.11 GHz
+revision, from the ECO runs named in each row. Figures that rest on the
+SRAM macros' typical-only models are estimates.
 
-| target | goal | measured | run |
-|---|---|---|---|
-| outline | rectangle of about 1.5:1; top 224,000 to 250,000 um2, slice at most 41,000, scheduler at most 5,300 | top 600.264 x 401.49 um, 1.495:1, 241,000 um2; slice 218.538 x 185.76 um (40,596 um2); scheduler 55.08 x 94.77 um (5,220 um2) | floorplan check, `route-top-15` |
-| plain channels | at most 12 um | west 10.8 um, south and north 9.99 um, middle 9.96 um; widest cell-free strip between blocks 1.24 um (placed) | floorplan check, `route-top-15` |
-| starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 60.1% (67.6%, 69.8%); top 4.3% (no target) | floorplan check, `route-slice-15`, `route-sched-12` |
-| cells placed (plan 330,000) | nearest by NUM_VC | 342,900: 4 x 71,108 in the slices, 27,367 in the scheduler, 31,145 at the top (306,880 at synthesis, NUM_VC 2) | floorplan check, [sizing](runs/sizing.rst) |
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | `signoff-sched-5`, `signoff-slice-7` (top's bench, `test=workload`) |
-| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | bench `test=credit_loop` |
-| bench runs passing | every sign-off run | 12 of 12 at the top with `link_reset` (16 of 16 items); 11 of 11 at every level in `make-signoff-1`, before `link_reset` joined | `top-bench-lr-1`, `make-signoff-1` |
-| coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2%, top 99.7% / 98.8% by the top's bench | `signoff-sched-5`, `signoff-slice-7`, `signoff-top-4` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 93.3% (28 of 30) and 75%; slice 80% (24 of 30, listed) and 90% | `signoff-top-4`, `signoff-sched-5`, `signoff-slice-7`, `mut-slice-7` |
-| macros | 100 | 25 in each of the 4 slice copies | `route-slice-15` |
-| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | `signoff-slice-7` |
-| scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF, both modes | `signoff-sched-5` |
-| top setup / hold, routed | at least 0 | sign-off +7.3 ps at SS / +13.3 ps at FF, both modes (f62991e's top: +11.0 / +4.8) | `top-fix-1` (`signoff-top-4`) |
-| flat timing, routed | at least 0 | func +8.6 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF (f62991e's top: func +1.4 ps setup at SS) | `flat-7` on `route-top-16`, `flat-6`, [record](runs/signoff.rst) |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level; DRC passes at the slice, the scheduler and the mended top (501 of 2,501 windows); f62991e's top failed on V7.M7.EN.1 (350 markers) | `signoff-slice-7`, `signoff-sched-5`, `top-fix-1`, `signoff-top-4` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% (own check; sign-off's own check reads 10.0% / 10.2%, a `tool:` row); slice 0.64% / 0.64%; scheduler 0.25% / 0.30%; sum at most 1.53% a rail | `top-ir-9`, `signoff-top-4`, `signoff-slice-7`, `signoff-sched-5` |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.5 mW, top 778.8 mW with every partition | `signoff-sched-5`, `signoff-slice-7`, `signoff-top-4` |
-| SLVT share | at most 25% | 0% at every level | floorplan check |
-| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | `make-signoff-1`, and on `route-top-16` |
-| 1.11 GHz revision, setup / hold | at least 0 at 900.9 ps | slice +14.3 / +8.5 ps, scheduler +15.7 / +10.3 ps, top +2.6 / +7.3 ps (made from f62991e's top) | `eco-slice-signoff-6`, `eco-sched-signoff-8`, `eco-top-signoff-6` |
-| 1.11 GHz revision, cells changed / SLVT | at most 3% / 25% | slice 0.25% / 0.18%, scheduler 0.08% / 0.05%, top 1.87% / 0.04% | `eco-slice-6`, `eco-sched-6`, `eco-top-3` |
-| equivalence | proved | final netlist of every level proved equal to its RTL; sign-off's equiv and rtl pass at every level | CI, `make-signoff-1`, `top-fix-1` |
+| target | goal | frozen, 934.5 ps | 1.11 GHz revision, 900.9 ps | runs |
+|---|---|---|---|---|
+| outline | rectangle of about 1.5:1; top 224,000 to 250,000 um2, slice at most 41,000, scheduler at most 5,300 | top 600.264 x 401.49 um, 1.495:1, 241,000 um2; slice 218.538 x 185.76 um (40,596 um2); scheduler 55.08 x 94.77 um (5,220 um2) | the same | floorplan check, `route-top-16` |
+| plain channels | at most 12 um | west 10.8 um, south and north 9.99 um, middle 9.96 um; widest cell-free strip between blocks 1.24 um (placed) | the same | floorplan check, `route-top-15` (same floorplan) |
+| starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 60.1% (67.6%, 69.8%); top 4.3% (no target) | the same | floorplan check, `route-slice-15`, `route-sched-12` |
+| cells placed (plan 330,000) | nearest by NUM_VC | 342,900: 4 x 71,108 in the slices, 27,367 in the scheduler, 31,145 at the top (306,880 at synthesis, NUM_VC 2) | the ECO changes 754 cells at the top (494 of them added), 194 in the slice and 22 in the scheduler | floorplan check, [sizing](runs/sizing.rst), `eco-top-7` |
+| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-6`, `signoff-slice-8` (top's bench, `test=workload`) |
+| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `signoff-slice-8` |
+| bench runs passing | every sign-off run | 11 of 11 at every level (14 of 14 items at the partitions, @@TOPBENCH@@ at the top) | RTL shared | `make-signoff-2` |
+| coverage (bench) | at least 90% of lines and branches | @@COVERAGE@@ | RTL shared | `make-signoff-2` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | @@MUTANTS@@ | RTL shared | `make-signoff-2`, [record](runs/signoff.rst) |
+| macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
+| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-8`, `eco-slice-signoff-6` |
+| scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF, both modes | +15.7 / +10.3 ps | `signoff-sched-6`, `eco-sched-signoff-8` |
+| top setup / hold, routed | at least 0 | @@TOPSLACK@@ | +6.7 / +13.3 ps | `signoff-top-5`, `eco-top-signoff-7` |
+| flat timing, routed | at least 0 | @@FLAT@@ | func +8.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `make-signoff-2`, `flat-eco-1` |
+| router violations and DRC | 0, no class beyond a stock block's | @@DRC@@ | DRC and LVS pass at the top (501 windows); not run at the partitions | `make-signoff-2`, `eco-top-signoff-8` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | @@IR@@ | not run | `make-signoff-2` |
+| power, workload at TT | (estimate, typical-only SRAM models) | @@POWER@@ | scheduler 7.50 mW; top 22.3 mW for its own cells (partitions not counted) | `make-signoff-2`, `eco-sched-signoff-10`, `eco-top-signoff-8` |
+| SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0.05%, top 0.17% | `make-signoff-2`, `eco-slice-6`, `eco-sched-6`, `eco-top-7` |
+| cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0.08%, top 2.25% | `eco-slice-6`, `eco-sched-6`, `eco-top-7` |
+| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | every chain flushed at every level | `make-signoff-2`, `scan-flush-eco-2` on `eco-top-7`, [ECO record](runs/eco.rst) |
+| equivalence | proved | final netlist of every level proved equal to its RTL; sign-off's equiv and rtl pass at every level | every ECO round proved equal to the RTL; sign-off's equiv and rtl pass at every level | CI, `make-signoff-2`, ECO runs |
 
 What is open is listed in `signoff/pending`, with figures, and in the
-closing sections of `runs/outline.rst`, `runs/closure.rst` and `runs/signoff.rst`.
+closing sections of `runs/signoff.rst` and `runs/eco.rst`.
 
 ## Use
 

@@ -125,3 +125,4 @@ estimates.
 | eco-top-6 | xbar_top | 5d09f07 | timing ECO at 900.9 ps, GDS | +10.2 | 0 | +13.3 | | 0 | 754 changed (2.25%) | made again on route-top-16 with eco-slice-6 and eco-sched-6; hold pass reaches its margin; sign-off +6.7 / +13.3 (eco-top-signoff-7); LVS failed on SLVT cells placed one row low in the GDS, [record](eco.rst) |
 | eco-top-7 | xbar_top | 5ea33ea | timing ECO at 900.9 ps, GDS | +10.2 | 0 | +13.3 | | 0 | 754 changed (2.25%) | DEF and netlist equal to eco-top-6; the GDS merge reads the SLVT LEF |
 | flat-eco-1 | every level, flat | 5ea33ea | flat timing of the ECO revision, both modes | +8.4 | 0 | +8.5 | | | | eco-top-7 with eco-slice-6 and eco-sched-6 at 900.9 ps; shift +8.5 ps hold at FF; clock report: clk_core mean 699.3 ps at SS at the top's registers |
+| eco-top-signoff-8 | xbar_top | 5ea33ea | sign-off LVS, power, DRC of the ECO revision | | | | | pass | | eco-top-7: LVS 7 of 7, DRC on 501 windows, power 22.3 mW (top's own cells; partitions not counted without their revision's whole runs) |
