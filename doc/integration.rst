@@ -19,8 +19,9 @@ There are two revisions of the same layout:
    * - frozen
      - 934.5 ps (1.07 GHz)
      - route-top-16, route-slice-15, route-sched-12
-     - measured by the runs named with each figure, on route-top-15 where
-       a figure names a run on it
+     - whole sign-off runs of make-signoff-2 on these layouts; a figure
+       that names a run on route-top-15 comes from the same floorplan
+       before the top's M7 stripes were mended
    * - ECO
      - 900.9 ps (1.11 GHz)
      - eco-top-7, eco-slice-6, eco-sched-6: timing ECO of the frozen
@@ -186,7 +187,7 @@ chip's own grid down to the bumps is outside this budget.
      - run
    * - top grid
      - 1.2%
-     - @@TOPIR@@ (the project's check, partitions' current spread over
+     - 0.892% / 0.893% (the project's check, partitions' current spread over
        their pins), where sign-off's own check reads 10.02% / 10.23% (Open
        items)
      - make-signoff-2, signoff-top-5
@@ -200,7 +201,7 @@ chip's own grid down to the bumps is outside this budget.
      - signoff-sched-6
    * - sum per rail
      - 2%
-     - @@IRSUM@@
+     - at most 1.53% a rail
      - make-signoff-2
 
 These runs are of the frozen layouts of this note (route-top-16). No IR
@@ -217,10 +218,10 @@ asynchronous to each other.
 
 Insertion delay from the clk_core and clk_reg pins, measured on the routed
 top with sign-off's parasitics and the committed constraints (run
-clock-entry-1, ``make clock-entry`` on top-timing-15). Early and late
-arrivals carry the 5% derates. The mean is taken of each register's
-mid-point between early and late arrival, as the port budgets count it,
-and it equals sign-off's own figure at every corner.
+clock-entry-2, ``make clock-entry`` on signoff-top-5, route-top-16). Early
+and late arrivals carry the 5% derates. The mean is taken of each
+register's mid-point between early and late arrival, as the port budgets
+count it.
 
 .. list-table::
    :header-rows: 1
@@ -230,36 +231,35 @@ and it equals sign-off's own figure at every corner.
      - TT mean (ps)
      - FF early / mean / late (ps)
    * - clk_core, top's 4,987 registers
-     - 644.8 / 695.4 / 745.1
-     - 520.5
-     - 387.6 / 419.7 / 456.8
+     - 647.5 / 699.3 / 749.6
+     - 524.5
+     - 389.2 / 423.2 / 461.7
    * - clk_reg, top's 92 registers
-     - 110.0 / 119.3 / 129.3
-     - 83.9
-     - 58.0 / 64.2 / 70.3
+     - 127.1 / 136.3 / 145.7
+     - 98.1
+     - 70.8 / 76.8 / 82.9
    * - clk_core, slice clock pins (u_slice0 to 3)
-     - mean 317.7 to 321.1
-     - 246.0 to 249.2
-     - mean 204.0 to 207.5
+     - mean 308.9 to 315.4
+     - 238.7 to 242.9
+     - mean 197.8 to 200.6
    * - clk_core, scheduler clock pin
-     - mean 591.5
-     - 449.3
-     - mean 366.2
+     - mean 568.5
+     - 426.6
+     - mean 344.5
 
-Sign-off (top-timing-15) reads a clock skew of 18.3 ps among the top's
-registers, a port register skew of 7.9 ps and a clock slew of 23.8 ps at
-TT. The clock pin is timed with a BUFx4_ASAP7_75t_R driving it, as every
-input. The chip should balance the clocks of the MACs' and the fabric
+Sign-off (signoff-top-5) reads a clock skew of 21.6 ps among the top's
+registers and a port register skew of 8.6 ps. The clock pin is timed
+with a BUFx4_ASAP7_75t_R driving it, as every input. The chip should balance the clocks of the MACs' and the fabric
 links' registers to the mean arrival above, because every port budget
 counts from it. The core's Liberty models carry the insertion delay in
 their arcs. They are written without a driver on clk_core, and their
-``.latency`` files give the mean arrival at the top's registers as 678.0,
-505.1 and 405.7 ps at slow, typical and fast on the flow's extraction
-(top-views-1), 14 to 17 ps below the table, which includes the BUFx4.
+``.latency`` files gave the mean arrival at the top's registers as 678.0,
+505.1 and 405.7 ps at slow, typical and fast on the flow's extraction of
+route-top-15 (top-views-1), which the table's BUFx4 does not include.
 
 For the 900.9 ps revision the tree is the frozen one, since the ECO keeps
-every clock net and tree cell, but the top under it is route-top-16. Its
-insertion delay, from sign-off's parasitics of the revision
+every clock net and tree cell, and its insertion delay is within 0.2 ps
+of the table above. From sign-off's parasitics of the revision
 (clock-entry-eco-1, ``make clock-entry QUERY_REVISION=eco`` on
 eco-top-signoff-7):
 
@@ -335,13 +335,14 @@ earlier than it.
 
 In func mode the scan ports are false paths, because scan_en held at 0
 keeps every scan flop on its D input. Sign-off met these budgets on the
-frozen top (top-timing-15): setup +11.0 ps at SS (``fab_tx_ready[2]`` into
-slice 3), hold +4.8 ps at FF (``fab_tx_ready[3]``), in both modes, and
-output setup +119.2 ps at SS and output hold +59.5 ps at FF
-(``scan_out[48]`` in shift mode). On the ECO revision sign-off meets them
-with setup +6.7 ps at SS and hold +13.3 ps at FF in both modes
-(eco-top-signoff-7), and flat timing reads +8.4 ps and +8.5 ps
-(flat-eco-1).
+frozen top (signoff-top-5, route-top-16): setup +7.3 ps at SS
+(``fab_tx_ready[2]`` into slice 3) and hold +13.3 ps at FF (inside the
+register bridge) in both modes, output setup +105.2 ps at SS
+(``fab_tx_data[239]``) and output hold +77.5 ps at FF in func mode
+(``reg_ack``) and +62.5 ps in shift mode (``scan_out[48]``). On the ECO
+revision sign-off meets them with setup +6.7 ps at SS and hold +13.3 ps at
+FF in both modes (eco-top-signoff-7), and flat timing reads +8.4 ps and
++8.5 ps (flat-eco-1).
 
 Resets
 ------
@@ -463,7 +464,7 @@ partition's registers on port paths within 5% of the period of their mean
 3.0 ps at SS (slice-layout-15, sched-layout-12), and the tree builder holds
 skew inside each partition to 25 ps.
 
-On the frozen top, the slices' clock pins (clock-entry-1) plus their view
+On route-top-15, the slices' clock pins (clock-entry-1) plus their view
 latencies (380.0 ps at SS, 226.6 ps at FF, route-slice-15) put the slices'
 registers 2.3 to 5.7 ps after the top's at SS and 10.9 to 14.4 ps after
 them at FF, because the slices' trees scale more steeply from FF to SS

@@ -347,7 +347,27 @@ byte, and the top's equals route-top-16. The bench is the one with
 revision and its sign-off checks, flat timing of that revision), so the
 times are on the high side.
 
-@@TABLE@@
+::
+
+    level         layout  sign-off     total  peak memory                               verdict
+    xbar_slice      425 s   5953 s   6378 s  22.5 GB run, 9.5 GB largest process      SIGNOFF OPEN xbar_slice: 27 passed; open: mutants
+    xbar_sched      114 s   7828 s   7942 s  10.4 GB run, 5.0 GB largest process      SIGNOFF PASS xbar_sched: 27 passed
+    xbar_top        143 s   8329 s   8472 s  27.3 GB run, 19.8 GB largest process     SIGNOFF OPEN xbar_top: 27 passed; open: ir, levels
+
+    partitions, wall         7946 s
+    top, wall                8474 s
+    ECO revision           not run (REVISIONS=frozen)
+    top_ir                    374 s  pass
+    ir_sum                      0 s  pass
+    flat_timing               650 s  pass
+    flat_clocks               434 s  pass
+    xbar_sched_scan_flush      43 s  pass
+    xbar_sched_slvt             1 s  pass
+    xbar_slice_scan_flush     130 s  pass
+    xbar_slice_slvt             2 s  pass
+    xbar_top_scan_flush        46 s  pass
+    xbar_top_slvt               2 s  pass
+    total 18102 s
 
 The level runs are signoff-slice-8, signoff-sched-6 and signoff-top-5.
 
@@ -371,4 +391,37 @@ the bench, so it still survives, and the true figure stays at 24 of 30
 eleven runs alone, as it did in make-signoff-1. The scheduler's and the
 top's mutant verdicts equal those of make-signoff-1.
 
-@@TOP@@
+The top is open on ``ir`` and ``levels`` alone, both listed, and every
+other check passes: DRC on 501 of the die's 2,501 windows (its markers
+lie only in rules that stock blocks break too, which it does not judge), LVS, routing, setup +7.3 ps at SS
+(``fab_tx_ready[2]`` into slice 3) and hold +13.3 ps at FF in both modes,
+clock skew 21.6 ps, the bench's 16 items, lines 99.7% and branches 98.8%,
+mutants 28 of 30 and 19 of 20 in control logic (the same verdicts as in
+make-signoff-1), gate-level simulation, and power 778.8 mW at TT with each
+partition's figure from its own run (an estimate). Its peak of 27.3 GB
+came with nothing else heavy beside it but the ECO top's DRC.
+
+::
+
+    OPEN  ir      fail drop/VDD: 10.018 % (at most 1.2), 70.1 mV at u_slice3 (490.995, 302.156) [open: tool: ...]
+                  fail drop/VSS: 10.232 % (at most 1.2), 71.6 mV at u_slice1 (490.995, 98.972) [open: tool: ...]
+    OPEN  levels  1 of 2 items passed
+    SIGNOFF OPEN xbar_top (not signed off): 27 passed; open: ir, levels
+
+``ir`` is the listed ``tool:`` row, tried again with sign-off 1.6d and the
+same figures as before. ``levels`` follows the slice.
+
+The project's own checks all pass on these layouts: the top's drop with
+the partitions' current spread over their pins is 0.892% (VDD) and 0.893%
+(VSS) against 1.2%, the IR sum is at most 1.53% a rail against 2%, flat
+timing meets both modes at both corners (func +8.6 ps setup at SS and
++9.0 ps hold at FF, shift +9.0 ps hold at FF, with 49 and 32 endpoints
+unconstrained as before), the flat clock report gives clk_core's mean
+arrival at the top's registers as 699.3 ps at SS and 423.2 ps at FF,
+every chain of every level flushes, and no level holds an SLVT cell. The
+whole script took 5 h 2 min (18,102 s), about half an hour more than
+make-signoff-1, most of it in the scheduler's run beside the other work.
+
+No level is signed off: the slice's mutant figure is a true miss, and the
+top's ``levels`` follows it. Everything else that fails is the listed
+``tool:`` row of the top's IR.

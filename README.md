@@ -25,24 +25,30 @@ Two revisions of one layout are built: the frozen design at 934.5 ps
 ECO on each level's routed database.
 
 `REVISIONS=frozen make signoff` from a clean checkout of commit 5d09f07
-(run `make-signoff-2`, @@WALL@@, layouts `route-slice-15`,
+(run `make-signoff-2`, 5 h 2 min, layouts `route-slice-15`,
 `route-sched-12`, `route-top-16`) gave:
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
 | xbar_sched | SIGNOFF PASS (`signoff-sched-6`) | | layout, timing, logic and power checks pass (`eco-sched-signoff-8`, `-10`); no whole run |
 | xbar_slice | SIGNOFF OPEN (`signoff-slice-8`) | mutants: 24 of 30 by the top's bench (listed) | layout, timing and logic checks pass (`eco-slice-signoff-6`); no whole run |
-| xbar_top | @@TOPVERDICT@@ | @@TOPOPEN@@ | layout, timing, logic, LVS and power checks pass (`eco-top-signoff-7`, `-8`) and DRC; no whole run |
+| xbar_top | SIGNOFF OPEN (`signoff-top-5`) | IR (`tool:` rows), levels (the slice is open) | layout, timing, logic, LVS, DRC and power checks pass (`eco-top-signoff-7`, `-8`); no whole run |
 
-@@OWNCHECKS@@
+Its own checks all passed: the top's drop with the partitions' current
+spread over their pins (0.892% and 0.893% against 1.2%), the IR sum (at
+most 1.53% a rail), flat timing in both modes at both corners, the flat
+clock report, the scan flush of every chain and the SLVT share
+([record](runs/signoff.rst)). The slice and the scheduler ran side by
+side and the top alone after them, as `scripts/signoff.sh` plans.
 
-The slice's mutant figure is 24 of 30 (80%) against 85%. Six survivors
-were each tried by directed and random runs at the core's pins, by a
-search with monitors inside the slice, and by proofs on one port of a
-slice: one of them (a short frame taking a later frame's route answer) is
-now proved unreachable, one (a pending link write meeting a chain return
-on port 3) is bounded at 40 cycles after an initialization, and the others
-rest on reasoning ([record](runs/mutants.rst)). Sign-off proves none of
+The slice's mutant figure is 24 of 30 (80%) against 85%. The six
+survivors were tried by directed and random runs at the core's pins and
+by a search with monitors inside the slice, and two of them by proofs on
+one port of a slice: the condition of one (a short frame taking a later
+frame's route answer) is proved unreachable, that of the other (a pending
+link write meeting a chain return on port 3) is bounded at 40 cycles after
+an initialization, and the other four rest on reasoning
+([record](runs/mutants.rst)). Sign-off proves none of
 them equivalent, so they count as survivors. The command counted 25 of 30
 in `make-signoff-2`, because one survivor's run exceeded its processor
 time while the machine was out of memory; run alone, it passes every run
@@ -83,17 +89,17 @@ SRAM macros' typical-only models are estimates.
 | cells placed (plan 330,000) | nearest by NUM_VC | 342,900: 4 x 71,108 in the slices, 27,367 in the scheduler, 31,145 at the top (306,880 at synthesis, NUM_VC 2) | the ECO changes 754 cells at the top (494 of them added), 194 in the slice and 22 in the scheduler | floorplan check, [sizing](runs/sizing.rst), `eco-top-7` |
 | payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-6`, `signoff-slice-8` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `signoff-slice-8` |
-| bench runs passing | every sign-off run | 11 of 11 at every level (14 of 14 items at the partitions, @@TOPBENCH@@ at the top) | RTL shared | `make-signoff-2` |
-| coverage (bench) | at least 90% of lines and branches | @@COVERAGE@@ | RTL shared | `make-signoff-2` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | @@MUTANTS@@ | RTL shared | `make-signoff-2`, [record](runs/signoff.rst) |
+| bench runs passing | every sign-off run | 11 of 11 at every level (14 of 14 items at the partitions, 16 of 16 at the top) | RTL shared | `make-signoff-2` |
+| coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2%, top 99.7% / 98.8% by the top's bench | RTL shared | `make-signoff-2` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95%; scheduler 93.3% (28 of 30) and 75%; slice 80% (24 of 30, listed; the command counted 25 after a time-out under memory pressure) and 90% | RTL shared | `make-signoff-2`, [record](runs/signoff.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
 | slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-8`, `eco-slice-signoff-6` |
 | scheduler setup / hold, routed | at least 0 | sign-off +17.7 ps at SS / +10.3 ps at FF, both modes | +15.7 / +10.3 ps | `signoff-sched-6`, `eco-sched-signoff-8` |
-| top setup / hold, routed | at least 0 | @@TOPSLACK@@ | +6.7 / +13.3 ps | `signoff-top-5`, `eco-top-signoff-7` |
-| flat timing, routed | at least 0 | @@FLAT@@ | func +8.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `make-signoff-2`, `flat-eco-1` |
-| router violations and DRC | 0, no class beyond a stock block's | @@DRC@@ | DRC and LVS pass at the top (501 windows); not run at the partitions | `make-signoff-2`, `eco-top-signoff-8` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | @@IR@@ | not run | `make-signoff-2` |
-| power, workload at TT | (estimate, typical-only SRAM models) | @@POWER@@ | scheduler 7.50 mW; top 22.3 mW for its own cells (partitions not counted) | `make-signoff-2`, `eco-sched-signoff-10`, `eco-top-signoff-8` |
+| top setup / hold, routed | at least 0 | sign-off +7.3 ps at SS / +13.3 ps at FF, both modes | +6.7 / +13.3 ps | `signoff-top-5`, `eco-top-signoff-7` |
+| flat timing, routed | at least 0 | func +8.6 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +8.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `make-signoff-2`, `flat-eco-1` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level; DRC passes at every level (501 windows at the top) | DRC and LVS pass at the top (501 windows); not run at the partitions | `make-signoff-2`, `eco-top-signoff-8` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% (own check; sign-off's own check reads 10.02% / 10.23%, a `tool:` row); slice 0.64% / 0.64%; scheduler 0.25% / 0.30%; sum at most 1.53% a rail | not run | `make-signoff-2` |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.5 mW, top 778.8 mW with every partition | scheduler 7.50 mW; top 22.3 mW for its own cells (partitions not counted) | `make-signoff-2`, `eco-sched-signoff-10`, `eco-top-signoff-8` |
 | SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0.05%, top 0.17% | `make-signoff-2`, `eco-slice-6`, `eco-sched-6`, `eco-top-7` |
 | cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0.08%, top 2.25% | `eco-slice-6`, `eco-sched-6`, `eco-top-7` |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | every chain flushed at every level | `make-signoff-2`, `scan-flush-eco-2` on `eco-top-7`, [ECO record](runs/eco.rst) |

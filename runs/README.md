@@ -126,3 +126,6 @@ estimates.
 | eco-top-7 | xbar_top | 5ea33ea | timing ECO at 900.9 ps, GDS | +10.2 | 0 | +13.3 | | 0 | 754 changed (2.25%) | DEF and netlist equal to eco-top-6; the GDS merge reads the SLVT LEF |
 | flat-eco-1 | every level, flat | 5ea33ea | flat timing of the ECO revision, both modes | +8.4 | 0 | +8.5 | | | | eco-top-7 with eco-slice-6 and eco-sched-6 at 900.9 ps; shift +8.5 ps hold at FF; clock report: clk_core mean 699.3 ps at SS at the top's registers |
 | eco-top-signoff-8 | xbar_top | 5ea33ea | sign-off LVS, power, DRC of the ECO revision | | | | | pass | | eco-top-7: LVS 7 of 7, DRC on 501 windows, power 22.3 mW (top's own cells; partitions not counted without their revision's whole runs) |
+| make-signoff-2 | every level | 5d09f07 | REVISIONS=frozen make signoff from a clean checkout | +7.3 | 0 | +13.3 | | pass | | 18,102 s; layouts equal to route-slice-15, route-sched-12, route-top-16; scheduler SIGNOFF PASS (signoff-sched-6), slice SIGNOFF OPEN on mutants (signoff-slice-8; 24 of 30, the command's 25 counts a time-out under memory pressure), top SIGNOFF OPEN on the IR tool rows and levels (signoff-top-5); top_ir 0.892% / 0.893%, IR sum, flat timing (+8.6 / +9.0), clock report, scan flush and SLVT share pass, [record](signoff.rst) |
+| clock-entry-2 | xbar_top | 5d09f07 | clock entry at SS, TT, FF | | | | | | | signoff-top-5: clk_core mean 699.3 / 524.5 / 423.2 ps at the top's registers |
+| scan-flush-eco-2 | xbar_top | 5ea33ea | scan flush of the ECO revision | | | | | | | eco-top-7: 49 chains pass |
