@@ -136,7 +136,7 @@ flat clock report, the scan flush and the SLVT share. It then builds the
 command and the project's checks on it in the same order, flat timing with
 the revision's own constraints and cells (`REVISION=eco`).
 `REVISIONS=frozen make signoff` stops after the frozen revision, which
-takes about 4.5 hours. Its closing summary (also
+took 4.5 to 5 hours from a clean checkout (`make-signoff-1`, `make-signoff-2`). Its closing summary (also
 in `build/logs/signoff.summary.txt`) gives each level's layout and
 sign-off seconds, the peak memory of its sign-off run, its verdict and the
 total wall time. `RECORD=1` writes the runs' figures to
