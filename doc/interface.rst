@@ -509,9 +509,8 @@ Slice registers, at ``reg_addr[11:0]``; p is the port within the slice (0 to
 
 Counters wrap at 16 bits and are cleared by a core reset and by the port's
 link reset. A frame is granted only while it is queued and not yet started,
-so traffic leaves EMPTY_GRANTS unchanged. Its value just after a reset is not
-specified. The route table is one memory shared by the four ports' lookups
-and the register port. A lookup and a register access to it in one cycle
+so traffic leaves EMPTY_GRANTS unchanged. The route table is one memory
+shared by the four ports' lookups and the register port. A lookup and a register access to it in one cycle
 are both served, and their order is free: a lookup in the cycle of an entry
 write sees either the old or the new entry. Reads of the route table during
 the 256 cycles of initialization wait.

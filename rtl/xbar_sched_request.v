@@ -80,7 +80,9 @@ module xbar_sched_request (
   // A frame started by the grant leaving at the capture edge still shows in
   // its queue's wait bit, so that queue is taken from two instead. The
   // select is settled from registers before the edge, and the pins see one
-  // multiplexer.
+  // multiplexer. The request bits are cleared in reset, so that the slot
+  // that follows a reset, which starts before the first capture edge,
+  // iterates on no request.
   wire                 capture_edge = (phase == 3'd7);
   reg  [256*NUM_VC-1:0] queue_bits;
   reg  [256*NUM_VC-1:0] queue_next;
@@ -99,7 +101,9 @@ module xbar_sched_request (
   end
 
   always @(posedge clk) begin
-    if (capture_edge)
+    if (!rst_n)
+      queue_bits <= {256*NUM_VC{1'b0}};
+    else if (capture_edge)
       queue_bits <= queue_next;
   end
 
