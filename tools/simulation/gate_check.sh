@@ -24,7 +24,7 @@ run() {
 
 status=0
 for test in reset_core ports disable_idle; do
-  if run tools/poppy/bench.f $test "$out/$test.log"; then
+  if run tools/simulation/bench.f $test "$out/$test.log"; then
     echo "gate check: $test passes, $(grep -c '^GATES' "$out/$test.log") ports watched"
     # every port is idle and disabled for a while after the core reset of reset_core
     if [ $test = reset_core ] && { [ "$(grep -c '^GATES' "$out/$test.log")" -ne 16 ] ||
@@ -45,7 +45,7 @@ if cmp -s rtl/xbar_port_ctrl.v "$out/bad/xbar_port_ctrl.v"; then
   echo "gate check: bad case not made, the receive gate's enable was not found"
   exit 1
 fi
-sed "s#^rtl/xbar_port_ctrl.v#$out/bad/xbar_port_ctrl.v#" tools/poppy/bench.f > "$out/bad/bench.f"
+sed "s#^rtl/xbar_port_ctrl.v#$out/bad/xbar_port_ctrl.v#" tools/simulation/bench.f > "$out/bad/bench.f"
 if run "$out/bad/bench.f" reset_core "$out/bad/reset_core.log"; then
   echo "gate check: bad case passes, the check sees no open gate"
   status=1

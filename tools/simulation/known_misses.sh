@@ -18,7 +18,7 @@ fi
 status=0
 for test in $tests; do
   log=$out/$test.log
-  poppy sim -f tools/poppy/bench.f --top xbar_top_tb --seed 1 --threads 4 --build-threads 4 \
+  poppy sim -f tools/simulation/bench.f --top xbar_top_tb --seed 1 --threads 4 --build-threads 4 \
     --cache "$out/cache" --timescale 1ns/1ps +test=$test > "$log" 2>&1
   if grep -q "^BENCH PASS" "$log"; then
     echo "known misses: $test now passes: remove it and its pending row"

@@ -26,8 +26,8 @@ rtl/xbar_sched_regs.v
 rtl/xbar_sched_request.v
 rtl/xbar_sched_rr16.v
 rtl/xbar_sched_xsel.v
-rtl/models/fakeram_256x128.v
-rtl/models/fakeram7_256x32.v
-rtl/models/fakeregfile_128x64.v
+tests/xcheck/sram_models.v
 tb/models/asap7_icg.v
+-Imodel
+model/xbar_model.sv
 tests/xcheck/xcheck_tb.sv
