@@ -207,6 +207,12 @@ own_lane() {
   done
   echo "--- scan flush bad inputs"
   tests/scan/run.sh || status=1
+  echo "--- four-state reset check"
+  XCHECK_THREADS=2 tools/simulation/xcheck.sh > build/ci/xcheck.log 2>&1 || status=1
+  grep -E "^xcheck:|^ERROR" build/ci/xcheck.log | head -n 20
+  echo "--- port clock-gate check"
+  THREADS=2 tools/simulation/gate_check.sh > build/ci/gate_check.log 2>&1 || status=1
+  grep -E "^gate check:|^ERROR" build/ci/gate_check.log | head -n 10
   # The partitions' own benches are not counted by sign-off, and run here.
   echo "--- scheduler unit bench"
   for seed in 1 2; do

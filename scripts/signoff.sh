@@ -159,6 +159,11 @@ for level in xbar_sched xbar_slice xbar_top; do
   run ${level}_scan_flush scripts/scan_flush.py build/$level/6_final.odb --out build/scan/$level
   run ${level}_slvt scripts/eco_count.py slvt build/$level/6_final.def --limit 25
 done
+# The four-state reset check (RTL and a gate netlist of it, with its bad
+# cases) and the port clock-gate check run on the RTL, which both revisions
+# share.
+run xcheck env XCHECK_THREADS=4 tools/simulation/xcheck.sh
+run gate_check env THREADS=4 tools/simulation/gate_check.sh
 
 # SUMMARY
 # The ECO lines stand only where the revision was run.
