@@ -180,8 +180,10 @@ Receive
 
 ``rx_ready`` is high while the port is enabled and not initializing. It never
 falls inside a frame, and the core accepts one word in every cycle, so a MAC
-at any rate is never throttled. When the port is disabled, ``rx_ready``
-falls after the last word of the frame in progress.
+at any rate is never throttled. A PORT_CTRL write that enables the port
+raises ``rx_ready`` before the write's ``reg_ack`` rises. When the port is
+disabled, ``rx_ready`` falls after the last word of the frame in progress,
+and with no frame in progress before the write's ``reg_ack`` rises.
 
 Each frame is checked and either stored or dropped. Checks in priority order:
 
@@ -193,8 +195,8 @@ Each frame is checked and either stored or dropped. Checks in priority order:
      - counter
      - R_RDY returned
    * - credit violation
-     - ``rx_vc`` is ``NUM_VC`` or above, or the frames of ``rx_vc`` held in the
-       port's buffer are at or above that VC's receive credit
+     - ``rx_vc`` is ``NUM_VC`` or above, or the frames of ``rx_vc`` counted
+       against that VC's receive credit (below) are at or above it
      - RX_DROP_CREDIT
      - no
    * - short frame
@@ -227,10 +229,10 @@ The cells of a dropped frame are back on the free list at most 16 cycles
 after its last word, so a frame that starts in that window can find no
 buffer as well.
 A frame is counted under the first cause that applies. The credit check
-and the disabled check are made at word 0. The route entry is read once the
-frame has reached its fifth word, with the domain byte of word 0, so a
-short frame never needs one. A route write between word 0 and that read may
-or may not apply to the frame. A dropped frame
+and the disabled check are made at word 0. The route entry is read, with the domain
+byte of word 0, at most 6 cycles after the fifth word is taken, so a short
+frame never needs one. A route write between word 0 and that read may or
+may not apply to the frame. A dropped frame
 is still accepted word by word to its last word. A stored frame is counted
 in RX_FRAMES and appended to the queue of its output port and of the VC
 given by the route entry. Frames of one queue leave in the order in which they
@@ -243,9 +245,11 @@ later, so a frame that arrives in that window for an output being disabled
 is either dropped (RX_DROP_DISABLED) or stored and then discarded
 (RX_DISCARDED), and returns its R_RDY either way.
 
-Receive credit. The buffer holds at most RX_CREDIT[v] frames of VC ``v``,
-counted from word 0 of a stored frame until its last cell has been read out
-of the buffer (sent or discarded). Software must keep the sum of RX_CREDIT
+Receive credit. The port counts at most RX_CREDIT[v] frames of VC ``v``. A
+frame counts from its word 0 until its R_RDY or VC_RDY request is made: for
+a stored frame when its last cell has been read out of the buffer (sent or
+discarded), for a dropped frame when its drop is decided, a few cycles after
+its last word. A frame dropped for credit is not counted. Software must keep the sum of RX_CREDIT
 over the VCs at 7 or below, so that every credited frame of the largest size
 (34 cells) fits the 256 cells. A larger sum is accepted, and then frames can
 be dropped for no buffer.
@@ -254,7 +258,9 @@ R_RDY and VC_RDY requests. Each time a stored frame leaves the buffer and
 each time a frame is dropped for a cause marked "yes" above, the port
 requests one R_RDY or VC_RDY on the frame's ``rx_vc`` by ``rdy_out_valid``
 with ``rdy_out_vc``. Requests wait in a count per VC and are offered one at a
-time. The order among VCs is free. ``rdy_out_valid`` is low while the port is
+time. The order among VCs is free. A request on offer is held, with its
+``rdy_out_vc``, until ``rdy_out_ready``; only a link reset or a core reset
+withdraws it. ``rdy_out_valid`` is low while the port is
 disabled and idle, in link reset or in reset.
 
 Transmit
@@ -330,10 +336,14 @@ PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
 without R_RDY, clears its pending R_RDY requests, empties its egress, sets
 its frames outstanding to zero on every VC and rebuilds its free list. It
 leaves RX_CREDIT and TX_CREDIT as they are, clears the port's counters in
-its slice and keeps the scheduler's TX_CREDIT_ERR and WITHHELD. ``tx_valid`` is low from the
+its slice once the port's frames in progress have ended, so that they read
+0 when PORT_CTRL.link_reset reads 0, and keeps the scheduler's TX_CREDIT_ERR and WITHHELD. ``tx_valid`` is low from the
 start of the link reset, so a frame cut in transmission has no last word,
 and the MAC must abort it, as for a core reset. A frame that another input
-is sending to the port is discarded from that input with its R_RDY. A frame
+is sending to the port is discarded from that input with its R_RDY. If its
+last cell had already left that input, it is lost in the port's egress
+instead: its R_RDY has been requested as for a sent frame, and it counts in
+neither RX_DISCARDED nor TX_FRAMES. A frame
 that the port is sending to another output is finished first. Frames that
 other inputs hold for the port are discarded as for a disabled output. The
 discards for the port pass through its output's match, one cell per slot in
@@ -381,7 +391,8 @@ reset is a link reset of every port, and resets every register of the core
 side to its reset value. After the core reset ends the core initializes for
 256 cycles (free lists built, route table cleared to invalid). During reset
 and initialization ``rx_ready``, ``tx_valid``, ``rdy_out_valid`` and
-``rdy_in_ready`` are low. The MACs must see the core reset and abort a frame
+``rdy_in_ready`` are low. ``rdy_in_ready`` rises 265 clk_core cycles after
+``rst_core_n`` rises. The MACs must see the core reset and abort a frame
 in transmission.
 
 A register reset alone returns the register side of the bridge to idle
@@ -546,9 +557,6 @@ Scheduler registers, at ``reg_addr[11:0]``; j is the output port (0 to 15).
      - 0
      - [15:0] grants withheld for cell credit
 
-Registers of VCs at or above ``NUM_VC`` read 0 and ignore writes without
-reg_error.
-
 Top registers, at ``reg_addr[11:0]``:
 
 .. list-table::
@@ -574,3 +582,7 @@ Top registers, at ``reg_addr[11:0]``:
      - rw
      - 0
      - [31:0] free for software
+
+In every unit, a register of a VC at or above ``NUM_VC`` (RX_CREDIT[v],
+TX_CREDIT[j][v], TX_OUTSTANDING[j][v]) reads 0 and ignores writes. A write
+to one is answered with reg_error only where the register is read-only.

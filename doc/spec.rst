@@ -633,7 +633,10 @@ writes, 1.78 pops and one return.
 Throughput. Every output moves one cell every 8 cycles, 68.5 Gb/s. The
 largest frame (2112 bytes of payload in 34 cells) gives 66.5 Gb/s of payload
 at the crossbar, against 51.2 Gb/s required and 56 Gb/s offered by a 64GFC
-link, and the sustained workload uses frames of the largest size. Frames
+link. The workload run measures the lowest output's payload rate with
+every input offered the 64GFC line rate, four frames in five of the
+largest size and the fifth of any size, sent to the other fifteen ports
+in turn so that every output is offered the same load. Frames
 that fill their last cell badly run below the line rate at the output. The
 worst is the 9-word (68-byte) frame, two cells for 8.5 words, which a 64GFC
 link sends every 14.4 ns against 15.0 ns for two slots, so such an output

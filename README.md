@@ -87,7 +87,7 @@ SRAM macros' typical-only models are estimates.
 | plain channels | at most 12 um | west 10.8 um, south and north 9.99 um, middle 9.96 um; widest cell-free strip between blocks 1.24 um (placed) | the same | floorplan check, `route-top-15` (same floorplan) |
 | starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 60.1% (67.6%, 69.8%); top 4.3% (no target) | the same | floorplan check, `route-slice-15`, `route-sched-12` |
 | cells placed (plan 330,000) | nearest by NUM_VC | 342,900: 4 x 71,108 in the slices, 27,367 in the scheduler, 31,145 at the top (306,880 at synthesis, NUM_VC 2) | the ECO changes 754 cells at the top (494 of them added), 194 in the slice and 22 in the scheduler | floorplan check, [sizing](runs/sizing.rst), `eco-top-7` |
-| payload rate, lowest output (bench) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-6`, `signoff-slice-8` (top's bench, `test=workload`) |
+| payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-6`, `signoff-slice-8` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `signoff-slice-8` |
 | bench runs passing | every sign-off run | 11 of 11 at every level (14 of 14 items at the partitions, 16 of 16 at the top) | RTL shared | `make-signoff-2` |
 | coverage (bench) | at least 90% of lines and branches | scheduler 100% / 100%, slice 99.6% / 99.2%, top 99.7% / 98.8% by the top's bench | RTL shared | `make-signoff-2` |
