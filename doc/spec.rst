@@ -795,7 +795,7 @@ RTL freeze
 
 The RTL is frozen at commit 243e434, the last change to ``rtl/``. A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, and names it in its commit message. Two such changes have
+failing test, and names it in its commit message. Three such changes have
 been made since:
 
 1. Idle disable. A port that was enabled with no traffic and then disabled
@@ -811,6 +811,14 @@ been made since:
    different from the RTL there). The per-VC arrays are now indexed at the
    width that NUM_VC needs and sized to a power of two; the memory's unused
    address bit is tied low.
+3. Request bits in reset. The scheduler's captured request bits had no
+   reset, so the slot after a reset iterated on what they held: unknown
+   contents after power-on, or the requests from before a core reset,
+   which became grants that found no cell (reason: the four-state reset
+   check, run on a gate netlist, kept the scheduler's match state and the
+   ports' control outputs unknown after reset, and on the RTL read
+   EMPTY_GRANTS 1 after a core reset in traffic). The scheduler's reset now
+   clears them. The slice and the top's own logic are unchanged.
 
 The misses left open at the top are in the clock balance across the levels,
 the partitions' constraints and the top's supply grid, and none of them
