@@ -185,6 +185,9 @@ module xcheck_tb;
   end
 
   // REGISTER ACCESS
+  // rx_ready as it stood when reg_ack rose, for the enable latency
+  logic [P-1:0] rx_ready_at_ack;
+
   task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     integer cycles;
@@ -201,6 +204,7 @@ module xcheck_tb;
     end
     rdata = reg_rdata;
     error = reg_error;
+    rx_ready_at_ack = rx_ready;
     if (reg_ack !== 1'b1) begin
       errors++;
       $error("no reg_ack for address %h", addr);
@@ -279,8 +283,51 @@ module xcheck_tb;
         reg_write_ok({4'h4, 12'(4 * p + v)}, TX_LIMIT);
       end
       reg_write_ok(slice_addr(p, 0), 32'h1);
+      if (rx_ready_at_ack[p] !== 1'b1) begin
+        errors++;
+        $error("rx_ready of port %0d was not high when the reg_ack of its enable rose", p);
+      end
     end
   endtask
+
+  // Each idle port disabled: rx_ready is low when the write's reg_ack rises.
+  task automatic close_ports();
+    for (int p = 0; p < P; p++) begin
+      reg_write_ok(slice_addr(p, 0), 32'h0);
+      if (rx_ready_at_ack[p] !== 1'b0) begin
+        errors++;
+        $error("rx_ready of idle port %0d was not low when the reg_ack of its disable rose", p);
+      end
+    end
+  endtask
+
+  // rdy_in_ready of every port rises at the 265th rising clk_core edge
+  // after rst_core_n rises.
+  localparam int READY_EDGES = 265;
+  int edges_since_release = -1;
+  int releases_timed = 0;
+
+  always @(posedge rst_core_n)
+    edges_since_release = 0;
+
+  always @(posedge clk_core) begin
+    if (edges_since_release >= 0 && rst_core_n === 1'b1) begin
+      edges_since_release++;
+      #0.01;
+      if (rdy_in_ready === {P{1'b1}} || edges_since_release > READY_EDGES + 2) begin
+        if (edges_since_release != READY_EDGES) begin
+          errors++;
+          $error("rdy_in_ready is %b at rising edge %0d after rst_core_n rose, expected all high from edge %0d",
+                 rdy_in_ready, edges_since_release, READY_EDGES);
+        end
+        releases_timed++;
+        edges_since_release = -1;
+      end else if (rdy_in_ready !== {P{1'b0}}) begin
+        errors++;
+        $error("rdy_in_ready is %b at rising edge %0d after rst_core_n rose", rdy_in_ready, edges_since_release);
+      end
+    end
+  end
 
   xbar_frame rx_q[P][$];
   xbar_frame rx_cur[P];
@@ -421,6 +468,7 @@ module xcheck_tb;
              frames_sent - sent_before, frames_out - out_before, rdys_out - rdys_before);
     end
     check_empty_grants();
+    close_ports();
   endtask
 
   // The bench's frames and R_RDYs are dropped while the core is in reset.
@@ -508,6 +556,10 @@ module xcheck_tb;
     start_traffic(frames);
     finish_traffic();
 
+    if (releases_timed != 2) begin
+      errors++;
+      $error("%0d core reset releases timed, expected 2", releases_timed);
+    end
     if (core_checks < 1000 || reg_checks < 100) begin
       errors++;
       $error("too few checks: %0d core, %0d register", core_checks, reg_checks);
