@@ -4,11 +4,16 @@
 # slices to the scheduler up to 15% over the slew limit where the flow read
 # them within it. Setup keeps 10 ps, and sign-off read slice 3's fabric
 # inputs 6.6 ps below the flow (eco-top-signoff-4).
+# The hold margin is 7 ps: on the top laid out with the scheduler's
+# request-bit reset, the hold pass lifted fab_tx_ready[0] into slice 3 to
+# +7.56 ps at FF and could pad it no further, and at 8 ps it then ran out
+# of buffers (RSZ-0060) on ends that already met hold. 7 ps still covers the
+# 4.9 ps by which sign-off once read a slice input below the flow.
 # One round: in eco-top-2 the second round added 102 hold buffers and
 # resized 74 cells and gained nothing at either corner.
 TIMING_ECO_ROUNDS = 1
 TIMING_ECO_SETUP_MARGIN = 10
-TIMING_ECO_HOLD_MARGIN = 8
+TIMING_ECO_HOLD_MARGIN = 7
 TIMING_ECO_SLEW_MARGIN = 20
 TIMING_ECO_THREADS = 3
 
