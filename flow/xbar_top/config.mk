@@ -95,7 +95,11 @@ export HOLD_SLACK_MARGIN = 10
 # (GRT-0232). The last hold misses are mended on the routed top instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 ROUTE_ECO = 1
-ECO_SETUP_MARGIN = 0
+# Sign-off's extraction puts clk_core at the register that the fabric
+# inputs' budgets count from 18 ps later than the flow's, and at slice 3's
+# clock pin 6 ps later, so it read fab_tx_ready[3] into slice 3 at -3.6 ps
+# where the flow read +7.9 ps (route-top-17): the ECO keeps 15 ps of setup.
+ECO_SETUP_MARGIN = 15
 # Sign-off read one slice input 0.8 ps short of hold at FF where the ECO
 # had read +4.1 ps (route-top-13, and the same with 4 ps in hand): 8 ps.
 ECO_HOLD_MARGIN = 8
