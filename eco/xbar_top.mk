@@ -1,19 +1,20 @@
 # TOP AT 900.9 PS
-# The margins are the frozen routed ECO's: sign-off read a slice input 0.8 ps
-# short of hold at FF where that ECO had read +4.1 ps, and the nets from the
-# slices to the scheduler up to 15% over the slew limit where the flow read
-# them within it. Setup keeps 10 ps, and sign-off read slice 3's fabric
-# inputs 6.6 ps below the flow (eco-top-signoff-4).
-# The hold margin is 7 ps: on the top laid out with the scheduler's
-# request-bit reset, the hold pass lifted fab_tx_ready[0] into slice 3 to
-# +7.56 ps at FF and could pad it no further, and at 8 ps it then ran out
-# of buffers (RSZ-0060) on ends that already met hold. 7 ps still covers the
-# 4.9 ps by which sign-off once read a slice input below the flow.
+# Setup keeps 13 ps: sign-off read slice 3's fabric inputs 6.6 ps below the
+# flow in eco-top-signoff-4 and 11.1 ps below it in eco-top-signoff-10
+# (fab_rdy_out_ready[0] at -0.35 ps where the flow read +10.7 ps), since its
+# extraction puts clk_core later at the register that those inputs' budgets
+# count from. Those same inputs cannot be padded for hold: at setup margins
+# of 10 and 15 ps the hold pass left fab_tx_ready[0] at +7.56 ps and
+# fab_tx_ready[2] at +4.74 ps at FF and then ran out of buffers (RSZ-0060)
+# at its 8 and 7 ps margins. Hold therefore keeps 4 ps; sign-off read hold
+# 1.3 ps below the flow's final report in eco-top-signoff-10 (+10.3 ps).
+# The nets from the slices to the scheduler were read up to 15% over the
+# slew limit by sign-off where the flow read them within it: 20% in hand.
 # One round: in eco-top-2 the second round added 102 hold buffers and
 # resized 74 cells and gained nothing at either corner.
 TIMING_ECO_ROUNDS = 1
-TIMING_ECO_SETUP_MARGIN = 10
-TIMING_ECO_HOLD_MARGIN = 7
+TIMING_ECO_SETUP_MARGIN = 13
+TIMING_ECO_HOLD_MARGIN = 4
 TIMING_ECO_SLEW_MARGIN = 20
 TIMING_ECO_THREADS = 3
 
