@@ -7,6 +7,18 @@ the scheduler as hardened partitions. It is fed on M9, clocked from its
 west edge and tested through 49 scan chains, and it leaves every third M7
 track over its outline to the chip.
 
+The figures of this note are of the layouts before the scheduler's
+request bits were cleared in reset (commit 57e0c7b): route-top-16,
+route-slice-15, route-sched-12 and their ECO revisions. The layouts of the
+current commit are the slice rebuilt from unchanged inputs (every sign-off
+figure equal to route-slice-15's), the scheduler with
+the reset, route-top-18 and the ECO revision eco-top-11. On them only the
+sign-off runs recorded in the README were made; the clock entry, the
+core's views, the port slack by group, the IR figures and the hand-off
+package of this note were not measured again, so this note's figures do
+not yet describe them (listed in ``signoff/pending``). The ports of the
+RTL and the floorplan, pin and grid scripts are unchanged.
+
 There are two revisions of the same layout:
 
 .. list-table::

@@ -107,10 +107,10 @@ New tests
   until the bound counted the discards of queued frames (see Link reset in
   traffic below).
 - ``tb/gate_check.sv`` checks that no port's clock gate gives an edge while
-  the port reports its gates closed. A script in ``tools/`` runs it with the
-  simulator in ``reset_core``, ``ports`` and ``disable_idle``, and on a copy
+  the port reports its gates closed. ``tools/simulation/gate_check.sh``
+  runs it in ``reset_core``, ``ports`` and ``disable_idle``, and on a copy
   of the port control with its receive gate held open, which fails as it
-  must.
+  must; ``make signoff`` and CI run the script.
 
 The model also stopped counting an undelivered frame as surely discarded
 when it may have been dropped at its checks instead. Frames that reached
@@ -514,3 +514,22 @@ Not run: a whole sign-off of either level with the new bench (gate-level
 simulation has not seen ``buffer`` or the amended ``link_reset``), the
 scheduler's mutant run on it (mut-sched-6), and the top's own mutant run.
 ``link_reset`` is not among sign-off's bench runs yet.
+
+Scheduler after the request-bit reset
+-------------------------------------
+
+With the scheduler's captured request bits cleared in reset (commit
+57e0c7b), its whole run signoff-sched-7 (in make-signoff-3) catches 27 of
+30 mutants (90%, at least 85) and 15 of 20 in control logic (75%, at least
+70), against 28 of 30 in make-signoff-2. The survivors are 1 (the empty
+output term without ``out_live``), 5 (a grant keeps port 2 busy longer)
+and 24 (frame credit returned by an empty grant at a zero count). Mutant
+24 needs a grant that finds no cell. Before the fix, the bench's core
+resets in traffic left stale request bits, which make such grants after
+the reset (EMPTY_GRANTS read 1 in the four-state check), and that is the
+likely way it was caught in make-signoff-2; its run logs of that time are
+not kept. With the fix no bench run is known to make an empty grant. Whether any legal sequence still
+makes an empty grant (a queue emptied by its input's link reset between a
+request capture and its grant is one candidate) has not been analysed, and
+no run tries it. The scheduler passes both mutant limits.
+
