@@ -639,6 +639,74 @@ What is open
 - The top's sign-off needs more than 14 GB when its routing check runs
   beside the others, so on a shared machine it runs split, as here.
 
+After the request-bit reset
+---------------------------
+
+The scheduler's request bits are cleared in reset since commit 57e0c7b,
+so every revision was made again from the new frozen layouts (``make eco``
+in a work tree of that commit and later, 3 threads at the slice and the
+top, 2 at the scheduler):
+
+- eco-sched-7: the new frozen scheduler meets 900.9 ps as it stands
+  (+15.6 ps at SS, +8.2 ps at FF in the flow), so both rounds change no
+  cell and the revision's DEF is the frozen DEF byte for byte. Sign-off run
+  eco-sched-signoff-11 (the layout, timing and logic checks and power,
+  -j 2) passes 14 checks: setup +15.5 ps at SS and hold +8.8 ps at FF,
+  power 7.51 mW at TT with the workload at 900.9 ps (an estimate).
+  ``frozen`` refuses a revision whose layout is its start (``run:
+  frozen.start is the final layout itself``), and ``goals`` then has no
+  count of changed cells; both stand as a ``tool:`` row, and the ECO's own
+  count (0 of 28,236 cells) stands in.
+- eco-slice-7: the frozen slice's inputs did not change, and the ECO
+  starts (-2.4 ps on 2 ends at SS) and ends (+20.0 / +7.1 ps, 194 cells
+  changed, 139 SLVT) as eco-slice-6 did; eco-slice-signoff-6's checks were
+  not run again.
+- The top on route-top-17 (eco-top-8, eco-top-9): at the 8 ps hold
+  margin the hold pass lifted ``fab_tx_ready[0]`` into slice 3 to +7.56 ps
+  at FF, could pad it no further, and ran out of buffers (RSZ-0060) on ends
+  that already met hold, which stops the stage. At 7 ps the revision closed
+  at +10.7 / +11.6 ps in the flow (778 cells changed, 2.40%), but sign-off
+  (eco-top-signoff-10) read setup -0.35 ps at SS on ``fab_rdy_out_ready[0]``
+  into slice 3, 11.1 ps below the flow, for the reason given for the frozen
+  top in the sign-off record (clk_core reaches the register that the fabric
+  inputs' budgets count from later in sign-off's extraction). A first
+  attempt at that run (eco-top-signoff-9) was stopped beside the
+  partitions' whole runs for want of memory.
+- The top on route-top-18 (frozen routed ECO with 15 ps of setup): at
+  margins of 15 ps setup and 7 ps hold the hold pass stopped the same way
+  on ``fab_tx_ready[2]`` at +4.74 ps (eco-top-10). These fabric inputs
+  cannot be padded for hold, so the hold margin is now 4 ps (sign-off read
+  hold 1.3 ps below the flow's final report in eco-top-signoff-10) and the
+  setup margin 13 ps. eco-top-11 closes at +16.6 ps at SS and +11.1 ps at
+  FF in the flow, changes 867 cells (2.68%: 289 resized, 578 added, 12
+  moved), holds 76 SLVT cells (0.23%), touches no tap or clock tree cell
+  and is proved equal to the RTL.
+
+Sign-off run eco-top-signoff-11 (``--only`` the layout, timing and logic
+checks with LVS and power, -j 2) judged eco-top-11:
+
+::
+
+    PASS  frozen, equiv, placement, rtl, grid, lvs (7 of 7), parasitics, electrical,
+          slack (42 of 42), corners, macros, power (4 of 4), routing, clocks,
+          constrained, exceptions, sdc
+    figures: setup_slack_ns=0.00516 hold_slack_ns=0.0096 power_mw=21.998 period_ns=0.9009
+    SIGNOFF PARTIAL xbar_top.eco (not signed off): 17 passed
+
+Setup is +5.2 ps at SS and hold +9.6 ps at FF in both modes; the power,
+22.0 mW at TT, is the top's own cells alone, as in eco-top-signoff-8.
+
+The scan flush of eco-top-11 (run scan-flush-eco-3) passes on all 49
+chains. Flat timing of the revision (run flat-eco-2: the final netlists of
+eco-slice-7, eco-sched-7 and eco-top-11 with the parasitics of
+eco-slice-par-2, eco-sched-signoff-11 and eco-top-signoff-11, one mode and
+corner a session) meets both modes: func +7.7 ps setup at SS and +8.5 ps
+hold at FF, shift +8.5 ps hold at FF, with 49 and 32 endpoints
+unconstrained as on the frozen layouts. Not run on the revisions of these
+layouts: DRC at the top, the partitions' LVS and DRC, the clock entry, the
+core's views, the IR checks, and the whole runs (bench, coverage, mutants,
+gate-level simulation, levels), which were not run on any revision.
+
 Earlier pass
 ------------
 

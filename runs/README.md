@@ -129,3 +129,20 @@ estimates.
 | make-signoff-2 | every level | 5d09f07 | REVISIONS=frozen make signoff from a clean checkout | +7.3 | 0 | +13.3 | | pass | | 18,102 s; layouts equal to route-slice-15, route-sched-12, route-top-16; scheduler SIGNOFF PASS (signoff-sched-6), slice SIGNOFF OPEN on mutants (signoff-slice-8; 24 of 30, the command's 25 counts a time-out under memory pressure), top SIGNOFF OPEN on the IR tool rows and levels (signoff-top-5); top_ir 0.892% / 0.893%, IR sum, flat timing (+8.6 / +9.0), clock report, scan flush and SLVT share pass, [record](signoff.rst) |
 | clock-entry-2 | xbar_top | 5d09f07 | clock entry at SS, TT, FF | | | | | | | signoff-top-5: clk_core mean 699.3 / 524.5 / 423.2 ps at the top's registers |
 | scan-flush-eco-2 | xbar_top | 5ea33ea | scan flush of the ECO revision | | | | | | | eco-top-7: 49 chains pass |
+| xcheck-net-1 | every level, RTL and generic gate netlist | 44c50f7 RTL, bench of 08d377d | four-state reset check, order 0 | | | | | | | RTL passes; the netlist keeps the scheduler's match state, every port's idle flag and clock-gate enables unknown from the first slot after reset and delivers 0 of 64 frames a round: the captured request bits had no reset, [record](xcheck.rst) |
+| fix-sched-1 | xbar_sched | 57e0c7b (trial clone) | GDS | +25.7 | 0 | +8.2 | | 0 | | request bits cleared in reset; was +11.8 / +9.2 |
+| xcheck-2 | every level, RTL and generic gate netlist | 5a9b9f1 | four-state reset check, three orders, three bad cases | | | | | | | RTL and netlist pass every order with the same cycle counts (220 frames, 34,294 core cycles at order 0); the three bad cases fail; port clock-gate check passes, [record](xcheck.rst) |
+| eco-sched-7 | xbar_sched | 57e0c7b | timing ECO at 900.9 ps, GDS | +15.6 | 0 | +8.2 | | 0 | 0 changed | the frozen scheduler with the reset meets 900.9 ps as it stands; the revision is its layout unchanged |
+| eco-slice-7 | xbar_slice | 57e0c7b | timing ECO at 900.9 ps, GDS | +20.0 | 0 | +7.1 | | 0 | 194 changed (0.25%) | the same start (-2.4 ps on 2 ends) and result as eco-slice-6 |
+| eco-top-8 | xbar_top | 57e0c7b | timing ECO at 900.9 ps, stopped | | | | | | | hold pass at an 8 ps margin lifts fab_tx_ready[0] into slice 3 to +7.56 ps, pads it no further and runs out of buffers (RSZ-0060) |
+| eco-sched-signoff-11 | xbar_sched | 57e0c7b | sign-off layout, timing, logic and power checks of the ECO revision | +15.5 | 0 | +8.8 | | | | eco-sched-7: 14 pass (power 7.51 mW at TT, an estimate); frozen and goals cannot judge a revision whose DEF is the frozen DEF itself (listed tool: row) |
+| route-top-17 | xbar_top | 57e0c7b | GDS | +7.9 | 0 | +11.1 | | 0 | | top with the scheduler's request-bit reset; its whole run signoff-top-6 (in make-signoff-3) read setup -3.6 ps at SS on fab_tx_ready[3] into slice 3 (4 ends, -8.5 ps) and was stopped |
+| eco-top-9 | xbar_top | 82ee663 | timing ECO at 900.9 ps, GDS | +10.7 | 0 | +11.6 | | 0 | 778 changed (2.40%) | on route-top-17, hold margin 7 ps; 562 buffers added, 53 SLVT (0.16%), proved equal to the RTL; sign-off setup -0.35 ps on fab_rdy_out_ready[0] into slice 3, hold +10.3 ps (eco-top-signoff-10) |
+| route-top-18 | xbar_top | 90e3c5d | GDS | +16.8 | 0 | +11.1 | | 0 | | routed ECO keeps 15 ps of setup; sign-off slack passes, +5.3 ps setup at SS, +9.6 ps hold at FF (top-slack-1) |
+| eco-top-10 | xbar_top | 90e3c5d (work tree) | timing ECO at 900.9 ps, stopped | | | | | | | on route-top-18 at margins of 15 ps setup and 7 ps hold: the hold pass leaves fab_tx_ready[2] at +4.74 ps and runs out of buffers |
+| eco-top-11 | xbar_top | fc3faf0 | timing ECO at 900.9 ps, GDS | +16.6 | 0 | +11.1 | | 0 | 867 changed (2.68%) | on route-top-18, margins 13 ps setup and 4 ps hold; 578 buffers added, 76 SLVT (0.23%), proved equal to the RTL |
+| eco-top-signoff-11 | xbar_top | fc3faf0 | sign-off layout, timing, logic, LVS and power checks of the ECO revision | +5.2 | 0 | +9.6 | | | | eco-top-11: 17 checks pass (LVS 7 of 7; power 22.0 mW for the top's own cells); DRC not run |
+| scan-flush-eco-3 | xbar_top | fc3faf0 | scan flush of the ECO revision | | | | | | | eco-top-11: 49 chains pass |
+| eq-3 | every level | 90e3c5d | equivalence of the final netlists to the RTL | | | | | | | route-slice-15's rebuild, the scheduler with the request-bit reset, route-top-18: 1054, 274 and 1218 outputs proved |
+| flat-8 | every level, flat | 90e3c5d | flat timing, both modes, one mode and corner a session | +7.1 | 0 | +9.0 | | | | route-top-18 with signoff-top-7's parasitics; shift +9.0 ps hold at FF; clock report: clk_core mean 700.7 ps at SS at the top's registers |
+| flat-eco-2 | every level, flat | fc3faf0 | flat timing of the ECO revision, both modes, one mode and corner a session | +7.7 | 0 | +8.5 | | | | eco-top-11 with eco-slice-7 and eco-sched-7 at 900.9 ps, parasitics of eco-top-signoff-11, eco-sched-signoff-11 and eco-slice-par-2 (``--only parasitics``); shift +8.5 ps hold at FF |
