@@ -425,3 +425,106 @@ make-signoff-1, most of it in the scheduler's run beside the other work.
 No level is signed off: the slice's mutant figure is a true miss, and the
 top's ``levels`` follows it. Everything else that fails is the listed
 ``tool:`` row of the top's IR.
+
+Request bits in reset: make signoff again
+-----------------------------------------
+
+The scheduler's captured request bits are cleared in reset since commit
+57e0c7b (see the four-state reset check's record). Run make-signoff-3 was
+``RECORD=1 REVISIONS=frozen make signoff`` in a fresh clone of that
+commit, with nothing built. The partitions ran side by side as planned:
+
+::
+
+    level         layout  sign-off     total  peak memory                               verdict
+    xbar_slice      451 s   6422 s   6873 s  22.2 GB run, 9.5 GB largest process      SIGNOFF OPEN xbar_slice: 26 passed; open: mutants
+    xbar_sched      133 s   8054 s   8187 s  10.8 GB run, 5.0 GB largest process      SIGNOFF PASS xbar_sched: 26 passed
+
+(``record`` is not applicable with ``--record``, which writes the figures
+instead of comparing them, so each level counts one pass fewer than in
+make-signoff-2.) The level runs are signoff-slice-9 and signoff-sched-7.
+
+The slice's inputs did not change, and its figures in
+``runs/signoff.csv`` are those of signoff-slice-8 to the last digit; it is
+open on its mutant figure alone, 24 of 30 with the same six survivors.
+
+The scheduler passes every check: setup +25.6 ps at SS and hold +8.8 ps
+at FF (+17.7 and +10.3 before), drop 0.30% / 0.31% against 0.8%, power
+7.24 mW at TT (an estimate), 24,474 cells at synthesis (24,725 before).
+Its bench coverage falls from 100% to 98.9% of lines and 99.0% of
+branches: the branch that ends a match whose grant found no cell
+(``xbar_sched_match.v`` lines 307 and 308) is no longer reached, because
+the only grants that found no cell in the bench came from the stale
+request bits. Its mutant figure falls from 28 to 27 of 30 (90%) and stays
+at 15 of 20 in control logic (75%); both limits pass. The new survivor is
+mutant 24, which needs such a grant (runs, Mutants by the top's testbench,
+Scheduler after the request-bit reset).
+
+The top, rebuilt on the new scheduler's views (route-top-17), failed slack
+in its whole run (signoff-top-6), which was then stopped:
+
+::
+
+    FAIL  slack   fail setup/func/SS: -0.003588 ns (at least 0), fab_tx_ready[3] to u_slice3/tx_ready[3];
+                  4 of 14530 endpoints miss, by 0.008454 ns in all
+
+The flow read that path at +7.9 ps. The fabric inputs' budgets count from
+the clock at a register of the north crossbar half
+(``u_xbar_north.delay_reg[429]``); sign-off's extraction puts clk_core
+there 18 ps later than the flow's (743.8 against 725.9 ps) and at slice 3's
+clock pin 6 ps later, so it reads these paths 11.5 ps below the flow. The
+top's routed ECO now keeps 15 ps of setup (commit 90e3c5d), which resizes
+the slices' input buffers: route-top-18 reads +16.8 ps at SS and +11.1 ps
+at FF in the flow, and sign-off's slack check (run top-slack-1, ``--only
+parasitics,slack,corners,electrical``) passes with +5.3 ps setup and
++9.6 ps hold. The top's whole run was started again on route-top-18 in the
+same clone, pulled to commit 90e3c5d, whose partitions' inputs are those
+of 57e0c7b, so their runs stand; the own checks ran beside it as
+``scripts/signoff.sh`` would have run them after it, flat timing one mode
+and corner a session to keep memory in bounds.
+
+The second whole run of the top (signoff-top-7, route-top-18, -j 8) had
+not ended when this record was written: it was on its DRC (113 of its
+windows done) and its mutants. By then 23 checks had passed and ``ir``
+was open on its listed ``tool:`` rows:
+
+::
+
+    PASS  size, structure, placement, design, equiv, crossings, lvs (7 of 7), parasitics,
+          electrical, slack (42 of 42), corners, rtl, grid, macros, coverage, bench (16 of 16),
+          clocks, constrained, exceptions, sdc, power (4 of 4), gatesim (24 of 24), routing
+    OPEN  ir      fail drop/VDD: 10.018 % (at most 1.2) ... [open: tool: ...]
+                  fail drop/VSS: 10.232 % (at most 1.2) ... [open: tool: ...]
+
+Setup is +5.3 ps at SS and hold +9.6 ps at FF; power is 778.5 mW at TT
+with each partition's figure from its own run and 21.3 mW in the top's
+own cells (an estimate). DRC, mutants, ``levels`` (open while the slice
+is) and ``goals`` were not judged, and the run's figures were not written
+to ``runs/signoff.csv``, so that file holds the partitions' rows of this
+run and the top's of make-signoff-2.
+
+The own checks, run beside it in the same clone:
+
+::
+
+    xcheck                    235 s  pass
+    gate_check                 10 s  pass
+    xbar_sched_scan_flush      60 s  pass
+    xbar_sched_slvt             0 s  pass
+    xbar_slice_scan_flush     174 s  pass
+    xbar_slice_slvt             4 s  pass
+    xbar_top_scan_flush        57 s  pass
+    xbar_top_slvt               4 s  pass
+    flat_timing_func_slow     930 s  pass
+    flat_timing_func_fast     909 s  pass
+    flat_timing_shift_slow    818 s  pass
+    flat_timing_shift_fast    780 s  pass
+    flat_clocks_slow          521 s  pass
+    flat_clocks_fast          561 s  pass
+
+Flat timing (run flat-8) meets func with +7.1 ps setup at SS and +9.0 ps
+hold at FF, and shift with +9.0 ps hold at FF; clk_core's mean arrival at
+the top's registers is 700.7 ps at SS and 422.4 ps at FF. Once the top's power check had ended, the top's drop with
+the partitions' current spread over their pins read 0.892% (VDD) and
+0.893% (VSS) against 1.2%, and the IR sum at most 1.53% a rail against
+2% (run top-ir-11), as on route-top-16.

@@ -146,3 +146,5 @@ estimates.
 | eq-3 | every level | 90e3c5d | equivalence of the final netlists to the RTL | | | | | | | route-slice-15's rebuild, the scheduler with the request-bit reset, route-top-18: 1054, 274 and 1218 outputs proved |
 | flat-8 | every level, flat | 90e3c5d | flat timing, both modes, one mode and corner a session | +7.1 | 0 | +9.0 | | | | route-top-18 with signoff-top-7's parasitics; shift +9.0 ps hold at FF; clock report: clk_core mean 700.7 ps at SS at the top's registers |
 | flat-eco-2 | every level, flat | fc3faf0 | flat timing of the ECO revision, both modes, one mode and corner a session | +7.7 | 0 | +8.5 | | | | eco-top-11 with eco-slice-7 and eco-sched-7 at 900.9 ps, parasitics of eco-top-signoff-11, eco-sched-signoff-11 and eco-slice-par-2 (``--only parasitics``); shift +8.5 ps hold at FF |
+| make-signoff-3 | every level | 57e0c7b, top at 90e3c5d | REVISIONS=frozen make signoff from a clean checkout; the top's lane and own checks again on route-top-18 | +5.3 | 0 | +9.6 | | pass at the partitions | | scheduler SIGNOFF PASS (signoff-sched-7), slice SIGNOFF OPEN on its listed mutants (signoff-slice-9); top on route-top-17 failed slack (signoff-top-6, stopped); top on route-top-18 (signoff-top-7) unfinished at landing: 23 checks pass, ir open on its tool: rows, DRC and mutants not judged; own checks pass, [record](signoff.rst) |
+| top-ir-11 | xbar_top | 90e3c5d | own IR check and IR sum | | | | | | | route-top-18 with signoff-top-7's power: 0.892% / 0.893%, sum at most 1.53% a rail |
