@@ -50,7 +50,7 @@ for one cycle (``+inject=1``), and a copy of the scheduler whose request
 bits keep their value through reset, on the RTL and on its netlist.
 
 Not covered: the netlist is Yosys's generic netlist of the RTL, not the
-laid-out netlists (gatesyn's cells, scan chains, the ECO's buffers); those
+laid-out netlists (the synthesized cells, scan chains, the ECO's buffers); those
 are proved equal to the RTL by the equivalence runs, which take every
 register as a known value. Scan shift and capture are not simulated here
 (the scan flush does that on the routed databases). The SRAM models are
