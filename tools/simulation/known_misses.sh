@@ -1,7 +1,6 @@
 #!/bin/sh
 # Testbench runs that fail on the RTL and are listed in signoff/pending.
 # Each must fail; one that passes means its row and this entry go.
-# KNOWN_MISSES names them; none is listed now.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/top/known_misses
@@ -9,7 +8,9 @@ mkdir -p "$out"
 cd "$root" || exit 1
 command -v poppy > /dev/null || { echo "known misses: poppy not found" >&2; exit 1; }
 
-tests=${KNOWN_MISSES:-}
+# link_reset_idle: signoff/pending, link-reset-idle-empty-grant
+tests=${KNOWN_MISSES-link_reset_idle}
+threads=${THREADS:-4}
 if [ -z "$tests" ]; then
   echo "known misses: none listed"
   exit 0
@@ -18,7 +19,7 @@ fi
 status=0
 for test in $tests; do
   log=$out/$test.log
-  poppy sim -f tools/simulation/bench.f --top xbar_top_tb --seed 1 --threads 4 --build-threads 4 \
+  poppy sim -f tools/simulation/bench.f --top xbar_top_tb --seed 1 --threads $threads --build-threads $threads \
     --cache "$out/cache" --timescale 1ns/1ps +test=$test > "$log" 2>&1
   if grep -q "^BENCH PASS" "$log"; then
     echo "known misses: $test now passes: remove it and its pending row"
