@@ -528,8 +528,68 @@ and 24 (frame credit returned by an empty grant at a zero count). Mutant
 resets in traffic left stale request bits, which make such grants after
 the reset (EMPTY_GRANTS read 1 in the four-state check), and that is the
 likely way it was caught in make-signoff-2; its run logs of that time are
-not kept. With the fix no bench run is known to make an empty grant. Whether any legal sequence still
-makes an empty grant (a queue emptied by its input's link reset between a
-request capture and its grant is one candidate) has not been analysed, and
-no run tries it. The scheduler passes both mutant limits.
+not kept.
 
+We then worked through the legal sequences at the core's pins with a
+directed bench of our own, outside the project's bench (run m24-1,
+one clk_core and clk_reg alignment per case). One race still makes an
+empty grant. A PORT_CTRL link reset of an input that the scheduler sees
+as idle (no match or grant for 24 cycles) reaches the port control in the
+cycle before, or the cycle of, the scheduler's first request capture of a
+frame just queued on that input. The scheduler learns of the link reset
+two cycles later, so it still matches the input in that slot, while the
+port's drain sees the port idle and clears its buffer. The grant then
+finds no cell, and EMPTY_GRANTS reads 1 once PORT_CTRL.link_reset reads 0,
+against the interface note (Register port, and Port enable, disable and
+link reset). In a sweep of 32 write timings by 15 frame timings, 72 of 480
+cases made the empty grant. The project's ``link_reset`` test resets only
+busy ports, so it never meets the race. The race is listed in
+``signoff/pending`` (``link-reset-idle-empty-grant``) and is not fixed.
+
+The directed bench of run m24-1 is not kept in the repository. The
+project's bench now has the test ``link_reset_idle``, which sends one
+frame to an idle port 1 and writes its link reset 1 to 3 clk_reg cycles
+later, at every phase of the slot (24 offsets). On the RTL it fails at 4
+of them (run known-misses-1)::
+
+    ERROR 20185: EMPTY_GRANTS of port 1 went from 0 to 1
+
+The other 20 offsets pass every check, and the other tests give the same
+results with the new test in the bench. It is not among sign-off's bench
+runs. ``tools/simulation/known_misses.sh`` runs it in CI and in ``make
+signoff`` and fails if it passes, which we saw once with a passing test
+(``disable_idle``) listed in its place.
+
+The empty grant still does not expose mutant 24. The return of an empty
+first cell finds the frame count raised by that cell's own start, so the
+count is at least 1 on the mutated line in the RTL and the mutant alike.
+It can be 0 there only if an R_RDY lowers it in phase 2 or 3 of the
+grant's slot, and no frame has left that output for the R_RDY to answer.
+With one such R_RDY that the partner does not owe, the mutant leaves
+TX_OUTSTANDING at 255 and stops the output, while the RTL reads 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep (run m24-1)
+     - cases
+     - RTL fails
+     - mutant 24 fails
+   * - link reset and frame timing, no extra R_RDY
+     - 480
+     - 0
+     - 0
+   * - the same with one R_RDY that is not owed
+     - 512
+     - 0
+     - 64
+
+The 64 are the two R_RDY cycles of each of 32 timing pairs. A bounded
+model check of the credit unit against its mutant, under legal R_RDYs
+only, passed 15 steps and was stopped in step 16 after 25 minutes (the
+case needs about 28), and an unbounded proof stopped at its 10-minute
+limit. Whether a legal sequence kills mutant 24 is therefore undecided,
+and reasoning says it needs an R_RDY that the interface treats as an
+error. Sign-off's own proof of the mutant stopped at 7 steps, before any
+grant can issue, so its "survived" rests on no proof either. The
+scheduler passes both mutant limits with it counted as a survivor.

@@ -213,6 +213,8 @@ own_lane() {
   echo "--- port clock-gate check"
   THREADS=2 tools/simulation/gate_check.sh > build/ci/gate_check.log 2>&1 || status=1
   grep -E "^gate check:|^ERROR" build/ci/gate_check.log | head -n 10
+  echo "--- listed testbench misses"
+  THREADS=2 tools/simulation/known_misses.sh || status=1
   # The partitions' own benches are not counted by sign-off, and run here.
   echo "--- scheduler unit bench"
   for seed in 1 2; do

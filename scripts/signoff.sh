@@ -160,10 +160,11 @@ for level in xbar_sched xbar_slice xbar_top; do
   run ${level}_slvt scripts/eco_count.py slvt build/$level/6_final.def --limit 25
 done
 # The four-state reset check (RTL and a gate netlist of it, with its bad
-# cases) and the port clock-gate check run on the RTL, which both revisions
-# share.
+# cases), the port clock-gate check and the listed testbench misses run on
+# the RTL, which both revisions share.
 run xcheck env XCHECK_THREADS=4 tools/simulation/xcheck.sh
 run gate_check env THREADS=4 tools/simulation/gate_check.sh
+run known_misses env THREADS=4 tools/simulation/known_misses.sh
 
 # SUMMARY
 # The ECO lines stand only where the revision was run.

@@ -2324,6 +2324,35 @@ module xbar_top_tb;
     check_counters({P{1'b1}});
   endtask
 
+  // LINK RESET OF AN IDLE INPUT
+  // The write is swept over three leads after the frame and over every phase of the slot, because it
+  // meets the scheduler's first request capture of the frame at only a few of these offsets.
+  task automatic test_link_reset_idle();
+    bit [31:0] withheld;
+    power_on(CORE_RESET_MIN_NS);
+    program_load_routes();
+    open_all_ports(8);
+    rx_mac_on[1] = 1;
+    for (int lead = 1; lead <= 3; lead++)
+      for (int phase = 0; phase < 8; phase++) begin
+        note($sformatf("link reset of idle port 1, frame sent at phase %0d, write %0d clk_reg cycles later", phase,
+                       lead));
+        @(negedge clk_reg);
+        while ((cycle - core_release_cycle) % 8 != phase)
+          @(negedge clk_reg);
+        void'(send(1, gen_domain_base + 6, 0, 0));
+        repeat (lead - 1) @(negedge clk_reg);
+        link_reset_start(1);
+        reg_rd(sched_addr('h90 + 1), withheld);
+        link_reset_finish(1, 1000);
+        model.settle_discards(1);
+        check_after_link_reset(1, withheld);
+        open_port(1, 2, 2, 2, 1, 8);
+        wait_quiet({P{1'b1}}, 2000);
+      end
+    check_counters({P{1'b1}});
+  endtask
+
   // BUFFER
   // Link memory slots. In every slice, port 1 receives 5-word frames back to back, stored and bad-CRC in turn, while
   // ports 0, 2 and 3 receive bad-CRC 5-word frames, one every 10 cycles from the same cycle. Their
@@ -2860,6 +2889,7 @@ module xbar_top_tb;
       "reset_bridge": test_reset_bridge();
       "disable_idle": test_disable_idle();
       "link_reset": test_link_reset();
+      "link_reset_idle": test_link_reset_idle();
       "buffer": test_buffer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -148,3 +148,11 @@ estimates.
 | flat-eco-2 | every level, flat | fc3faf0 | flat timing of the ECO revision, both modes, one mode and corner a session | +7.7 | 0 | +8.5 | | | | eco-top-11 with eco-slice-7 and eco-sched-7 at 900.9 ps, parasitics of eco-top-signoff-11, eco-sched-signoff-11 and eco-slice-par-2 (``--only parasitics``); shift +8.5 ps hold at FF |
 | make-signoff-3 | every level | 57e0c7b, top at 90e3c5d | REVISIONS=frozen make signoff from a clean checkout; the top's lane and own checks again on route-top-18 | +5.3 | 0 | +9.6 | | pass at the partitions | | scheduler SIGNOFF PASS (signoff-sched-7), slice SIGNOFF OPEN on its listed mutants (signoff-slice-9); top on route-top-17 failed slack (signoff-top-6, stopped); top on route-top-18 (signoff-top-7) unfinished at landing: 23 checks pass, ir open on its tool: rows, DRC and mutants not judged; own checks pass, [record](signoff.rst) |
 | top-ir-11 | xbar_top | 90e3c5d | own IR check and IR sum | | | | | | | route-top-18 with signoff-top-7's power: 0.892% / 0.893%, sum at most 1.53% a rail |
+| clock-entry-eco-2 | xbar_top | c59f2e9 | clock entry at SS, TT, FF of the ECO revision | | | | | | | eco-top-signoff-11: clk_core mean 700.5 / 524.1 / 422.2 ps at the top's registers; slice pins 308.3 to 318.8 ps at SS |
+| top-views-eco-2 | xbar_top | c59f2e9 | the core's views of the ECO revision | +11.0 | | +6.8 | | | | eco-top-11: latency 691.8 / 515.7 / 414.4 ps at slow, typical, fast; abstract with 8,041 M7 shapes clear of the chip's tracks |
+| clock-entry-3 | xbar_top | c59f2e9 | clock entry at SS, TT, FF | | | | | | | signoff-top-8 on route-top-18: clk_core mean 700.7 / 524.3 / 422.4 ps at the top's registers; slice pins 308.4 to 318.9 ps, scheduler pin 566.8 ps at SS |
+| top-views-2 | xbar_top | c59f2e9 | the core's views | +9.3 | | +6.8 | | | | route-top-18: latency 691.8 / 515.7 / 414.4 ps at slow, typical, fast; abstract with 8,030 M7 shapes clear of the chip's tracks |
+| port-slack-2 | xbar_slice, xbar_sched | c59f2e9 | slack by port group, both modes, SS and FF | +10.5 | 0 | +8.8 | | | | signoff-slice-9 equal to port-slack-1 in every func figure; scheduler (signoff-sched-7) +25.6 ps setup on req_one[428], +10.9 ps hold on crd_cell_vc[11] |
+| port-slack-eco-1 | xbar_slice, xbar_sched | c59f2e9 | slack by port group of the ECO revisions at 900.9 ps | +14.1 | 0 | +10.9 | | | | eco-slice-7 (parasitics eco-slice-par-2) and eco-sched-7 (eco-sched-signoff-11); the slice's scan ports unclocked in shift mode by the script |
+| m24-1 | xbar_sched in the core | c59f2e9 | directed sweeps of link reset, frame and R_RDY timing on the RTL and on mutant 24, bounded proof | | | | | | | 72 of 480 timing cases make an empty grant after a link reset of an idle input (listed); mutant 24 differs only with an R_RDY that is not owed (64 of 512 cases); the proof under legal R_RDYs stopped at step 16 of about 28, undecided; its bench is not kept, [record](mutants.rst) |
+| known-misses-1 | xbar_top bench | a784559 work tree | listed testbench misses | | | | | | | link_reset_idle fails as listed at 4 of 24 offsets (EMPTY_GRANTS of port 1 went from 0 to 1); the script fails with a passing test listed in its place |
