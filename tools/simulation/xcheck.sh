@@ -1,11 +1,12 @@
 #!/bin/sh
 # Four-state reset check of the top (tests/xcheck/xcheck_tb.sv) in Poppy:
 # three orders of reset release, each followed by traffic and by a core and
-# a register reset alone, on the RTL and on the generic gate netlist that
-# tests/xcheck/netlist.sh writes with Yosys. Then three bad cases, each of
-# which must fail: an unknown forced onto one control output (+inject=1),
-# and a copy of the RTL whose scheduler keeps its captured request bits
-# through reset, on the RTL and on its netlist.
+# a register reset alone, on the RTL, on the generic gate netlist that
+# tests/xcheck/netlist.sh writes with Yosys and on the frozen layouts' final
+# netlists. Then four bad cases, each of which must fail: an unknown forced
+# onto one control output (+inject=1) on the RTL and on the laid-out
+# netlists, and a copy of the RTL whose scheduler keeps its captured request
+# bits through reset, on the RTL and on its netlist.
 # XCHECK_THREADS sets the simulator's threads (4).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -86,6 +87,43 @@ if netlist tools/simulation/xcheck.f "$out/netlist"; then
   done
 else
   echo "xcheck: the generic netlist was not written"
+  status=1
+fi
+
+# LAID-OUT NETLISTS
+# The frozen layouts' final netlists, with four-state models of their cells
+# written from the kit's typical Liberty. +stitched=1 leaves scan_out out of
+# the check, because the chains end on data registers without reset.
+layouts="build/xbar_top/6_final.v build/xbar_slice/6_final.v build/xbar_sched/6_final.v"
+liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+layout_ready=1
+for file in $layouts; do
+  [ -f "$file" ] || { echo "xcheck: $file not found"; layout_ready=0; }
+done
+mkdir -p "$out/layout"
+if [ $layout_ready -eq 1 ] &&
+   python3 tests/xcheck/cell_models.py --liberty-dir "$liberty" --output "$out/layout/cells.v" $layouts \
+     > "$out/layout/cells.log" 2>&1; then
+  {
+    echo "-Irtl"
+    echo "-Imodel"
+    echo "$out/layout/cells.v"
+    echo "build/xbar_slice/6_final.v"
+    echo "build/xbar_sched/6_final.v"
+    echo "build/xbar_top/6_final.v"
+    echo "tests/xcheck/sram_models.v"
+    echo "model/xbar_model.sv"
+    echo "tests/xcheck/xcheck_tb.sv"
+  } > "$out/layout.f"
+  for order in 0 1 2; do
+    sim "$out/layout.f" "$out/cache_layout" "$out/layout_order$order.log" +order=$order +stitched=1
+    check "laid-out netlists, order $order" "$out/layout_order$order.log"
+  done
+  sim "$out/layout.f" "$out/cache_layout" "$out/bad/layout_inject.log" +order=2 +inject=1 +stitched=1
+  must_fail "inject, laid-out netlists" "$out/bad/layout_inject.log" "unknown core control output"
+else
+  echo "xcheck: the laid-out netlists were not checked"
+  cat "$out/layout/cells.log" 2> /dev/null
   status=1
 fi
 
