@@ -123,3 +123,52 @@ The port clock-gate check (``tools/simulation/gate_check.sh``) runs beside
 it in the same places: ``reset_core``, ``ports`` and ``disable_idle`` pass
 with all 16 ports watched, and its bad case (a receive gate held open)
 fails.
+
+Laid-out netlists
+-----------------
+
+The check now also runs on the frozen layouts' final netlists (route-top-18
+and the slice and scheduler of make-signoff-3), with four-state models of
+their 243 cell types that ``tests/xcheck/cell_models.py`` writes from the
+kit's typical Liberty. Flops start unknown, an edge that may or may not
+have happened keeps only what the old and the sampled value agree on, and
+an unknown clock gate enable reaches the gated clock. The combinational
+models were compared with Yosys's own reading of the same Liberty, and
+all 231 were equal (a one-off check, not kept).
+
+On the first runs every order failed in every checked cycle, always on
+``scan_out`` and never on a functional output. The RTL ties the
+partitions' ``scan_out`` to 0, while the layouts drive each bit from the
+last flop of its chain, and several chains end on data registers without
+reset (``u_reg_bridge.hold_wdata[26]`` at the top, and in each slice
+``st_desc``, ``st_cause``, ``st_queue``, ``p_addr``,
+``g_queue_state[28].tail`` and ``u_route.reg_wdata`` bits). In the RTL the
+same registers stay unknown to the end of the run as well, so this is
+neither a design fault nor pessimism of the gate models. ``scan_out`` is a
+test output, and in functional mode it is not judged on the laid-out
+netlists (``+stitched=1``); the scan flush checks the chains.
+
+Run xcheck-3 (``tools/simulation/xcheck.sh`` on 2 threads, 12 min 44 s, 3.8 GB at most):
+
+::
+
+    xcheck: RTL, order 0: pass, order 0: 34294 core and 8008 register cycles checked, 220 frames
+    xcheck: RTL, order 1: pass, order 1: 34282 core and 8005 register cycles checked, 220 frames
+    xcheck: RTL, order 2: pass, order 2: 34252 core and 7998 register cycles checked, 220 frames
+    xcheck: netlist, order 0: pass, order 0: 34294 core and 8008 register cycles checked, 220 frames
+    xcheck: netlist, order 1: pass, order 1: 34282 core and 8005 register cycles checked, 220 frames
+    xcheck: netlist, order 2: pass, order 2: 34252 core and 7998 register cycles checked, 220 frames
+    xcheck: laid-out netlists, order 0: pass, order 0: 34294 core and 8008 register cycles checked, 220 frames
+    xcheck: laid-out netlists, order 1: pass, order 1: 34282 core and 8005 register cycles checked, 220 frames
+    xcheck: laid-out netlists, order 2: pass, order 2: 34252 core and 7998 register cycles checked, 220 frames
+    xcheck: bad case inject, laid-out netlists fails as it must: ... unknown core control output ...
+    xcheck: bad case inject fails as it must: ... unknown core control output ...
+    xcheck: bad case request bits kept through reset, RTL fails as it must: ... read 0119 gave 00000001 ...
+    xcheck: bad case request bits kept through reset, netlist fails as it must: ... unknown enable of clock gate ...
+    xcheck: PASS
+
+The laid-out netlists take the same number of cycles as the RTL in every
+round of every order. Each layout run takes about 3 minutes and 2.8 GB.
+The runs are zero delay, without SDF, and scan mode is not run. The bad
+case of the request bits kept through reset is run on the RTL and the
+generic netlist only, because it needs a layout of the faulty RTL.

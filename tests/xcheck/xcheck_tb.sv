@@ -8,13 +8,17 @@
 // release the bench programs the routes and ports and runs frames on every
 // input, grants on every output and R_RDYs both ways, and from 16 clk_core
 // cycles after power-on every control output must be known in every cycle.
-// It runs on the RTL and on a generic gate netlist of it, in which an
-// unknown enable or reset reaches its register as an unknown.
+// It runs on the RTL, on a generic gate netlist of it, in which an unknown
+// enable or reset reaches its register as an unknown, and on the laid-out
+// netlists.
 //
 // +order=0: core reset released first, 1: register reset first, 2: together
 // +frames=N: frames sent by each port after each reset (default 4)
 // +inject=1: a bad case, which forces one control output of port 0 to an
 //            unknown in one cycle of the traffic and must fail
+// +stitched=1: the laid-out netlists, whose scan_out bits are the last flops
+//            of the chains, some of them data registers without reset, so
+//            scan_out is not judged
 module xcheck_tb;
   import xbar_model_pkg::*;
 
@@ -135,6 +139,7 @@ module xcheck_tb;
   integer core_checks = 0;
   integer reg_checks = 0;
   integer inject = 0;
+  integer stitched = 0;
 
   // CHECKS
   // Core outputs are judged from 16 clk_core cycles after power-on, register
@@ -143,11 +148,15 @@ module xcheck_tb;
   logic core_armed = 1'b0;
   logic reg_armed = 1'b0;
   wire [P-1:0] rdy_out_seen = rdy_out_valid;
+  wire [48:0] scan_seen = stitched != 0 ? 49'd0 : scan_out;
+
+  initial
+    void'($value$plusargs("stitched=%d", stitched));
 
   always @(negedge clk_core) begin
     if (core_armed) begin
       core_checks++;
-      if ($isunknown({rx_ready, tx_valid, rdy_out_seen, rdy_in_ready, scan_out})) begin
+      if ($isunknown({rx_ready, tx_valid, rdy_out_seen, rdy_in_ready, scan_seen})) begin
         errors++;
         if (errors < 20)
           $error("unknown core control output at %0t: rx_ready %b tx_valid %b rdy_out_valid %b rdy_in_ready %b scan_out %b",

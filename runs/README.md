@@ -156,3 +156,5 @@ estimates.
 | port-slack-eco-1 | xbar_slice, xbar_sched | c59f2e9 | slack by port group of the ECO revisions at 900.9 ps | +14.1 | 0 | +10.9 | | | | eco-slice-7 (parasitics eco-slice-par-2) and eco-sched-7 (eco-sched-signoff-11); the slice's scan ports unclocked in shift mode by the script |
 | m24-1 | xbar_sched in the core | c59f2e9 | directed sweeps of link reset, frame and R_RDY timing on the RTL and on mutant 24, bounded proof | | | | | | | 72 of 480 timing cases make an empty grant after a link reset of an idle input (listed); mutant 24 differs only with an R_RDY that is not owed (64 of 512 cases); the proof under legal R_RDYs stopped at step 16 of about 28, undecided; its bench is not kept, [record](mutants.rst) |
 | known-misses-1 | xbar_top bench | a784559 work tree | listed testbench misses | | | | | | | link_reset_idle fails as listed at 4 of 24 offsets (EMPTY_GRANTS of port 1 went from 0 to 1); the script fails with a passing test listed in its place |
+| scan-flush-eco-4 | xbar_slice, xbar_sched | c59f2e9 | scan flush of the partitions' ECO revisions | | | | | | | eco-slice-7: 10 chains pass (206 s); eco-sched-7: 4 chains pass (76 s) |
+| xcheck-3 | every level | 572fb6e work tree | four-state reset check on the RTL, the generic netlist and the laid-out netlists | | | | | | | route-top-18 and the partitions of make-signoff-3: every order passes on all three, scan_out not judged on the laid-out netlists; four bad cases fail; 12 min 44 s on 2 threads, [record](xcheck.rst) |
