@@ -7,17 +7,10 @@ the scheduler as hardened partitions. It is fed on M9, clocked from its
 west edge and tested through 49 scan chains, and it leaves every third M7
 track over its outline to the chip.
 
-The figures of this note are of the layouts before the scheduler's
-request bits were cleared in reset (commit 57e0c7b): route-top-16,
-route-slice-15, route-sched-12 and their ECO revisions. The layouts of the
-current commit are the slice rebuilt from unchanged inputs (every sign-off
-figure equal to route-slice-15's), the scheduler with
-the reset, route-top-18 and the ECO revision eco-top-11. On them only the
-sign-off runs recorded in the README were made; the clock entry, the
-core's views, the port slack by group, the IR figures and the hand-off
-package of this note were not measured again, so this note's figures do
-not yet describe them (listed in ``signoff/pending``). The ports of the
-RTL and the floorplan, pin and grid scripts are unchanged.
+The figures of this note are of the layouts of make-signoff-3: the top
+route-top-18, the slice (route-slice-15 rebuilt from the same inputs) and
+the scheduler, and of their ECO revisions eco-top-11, eco-slice-7 and
+eco-sched-7.
 
 There are two revisions of the same layout:
 
@@ -30,23 +23,20 @@ There are two revisions of the same layout:
      - state of the figures
    * - frozen
      - 934.5 ps (1.07 GHz)
-     - route-top-16, route-slice-15, route-sched-12
-     - whole sign-off runs of make-signoff-2 on these layouts; a figure
-       that names a run on route-top-15 comes from the same floorplan
-       before the top's M7 stripes were mended
+     - route-top-18 and the slice and scheduler of make-signoff-3
+     - whole sign-off runs signoff-top-8, signoff-slice-9 and
+       signoff-sched-7
    * - ECO
      - 900.9 ps (1.11 GHz)
-     - eco-top-7, eco-slice-6, eco-sched-6: timing ECO of the frozen
+     - eco-top-11, eco-slice-7, eco-sched-7: timing ECO of the frozen
        layouts (``make eco``)
-     - timing, flat timing, clock entry and the core's views measured
-       (eco-top-signoff-7, flat-eco-1, clock-entry-eco-1, top-views-eco-1);
-       no whole sign-off run
+     - sign-off's layout, timing, logic and power checks, flat timing,
+       clock entry, the core's views and port slack measured
+       (eco-top-signoff-11, flat-eco-2, clock-entry-eco-2,
+       top-views-eco-2, port-slack-eco-1); no whole sign-off run
 
-route-top-16 differs from route-top-15 only in the top's M7 supply
-stripes, which now run to the die's south and north edges at the same x
-positions, and in the routing that followed. Its sign-off timing is setup
-+7.3 ps at SS and hold +13.3 ps at FF (top-fix-1). The top's ECO
-revision eco-top-7 was made from route-top-16.
+The scheduler's revision eco-sched-7 is its frozen layout unchanged,
+because the frozen scheduler already meets 900.9 ps.
 
 Where a figure below is given for the frozen revision only, the 900.9 ps
 revision's figure is not yet measured. Budgets that are a share of the
@@ -87,7 +77,7 @@ Pins
 
 Every signal pin is a shape 0.024 um wide and 0.3 um deep on the die
 edge. The tables were produced by ``scripts/pin_map.py`` from the routed
-top's DEF (route-top-15), which ``make handoff`` runs again to write the
+top's DEF (route-top-18), which ``make handoff`` runs again to write the
 full map of 2,572 pins as ``pins.csv``. Coordinates are pin centres along
 the edge, from the block's origin.
 
@@ -202,21 +192,21 @@ chip's own grid down to the bumps is outside this budget.
      - 0.892% / 0.893% (the project's check, partitions' current spread over
        their pins), where sign-off's own check reads 10.02% / 10.23% (Open
        items)
-     - make-signoff-2, signoff-top-5
+     - top-ir-11, signoff-top-8
    * - each slice
      - 0.8%
      - 0.64% / 0.64%
-     - signoff-slice-8
+     - signoff-slice-9
    * - scheduler
      - 0.8%
-     - 0.25% / 0.30%
-     - signoff-sched-6
+     - 0.30% / 0.31%
+     - signoff-sched-7
    * - sum per rail
      - 2%
      - at most 1.53% a rail
-     - make-signoff-2
+     - top-ir-11
 
-These runs are of the frozen layouts of this note (route-top-16). No IR
+These runs are of the frozen layouts of this note (route-top-18). No IR
 check was run on the ECO revision.
 
 Clocks
@@ -230,7 +220,7 @@ asynchronous to each other.
 
 Insertion delay from the clk_core and clk_reg pins, measured on the routed
 top with sign-off's parasitics and the committed constraints (run
-clock-entry-2, ``make clock-entry`` on signoff-top-5, route-top-16). Early
+clock-entry-3, ``make clock-entry`` on signoff-top-8, route-top-18). Early
 and late arrivals carry the 5% derates. The mean is taken of each
 register's mid-point between early and late arrival, as the port budgets
 count it.
@@ -243,37 +233,37 @@ count it.
      - TT mean (ps)
      - FF early / mean / late (ps)
    * - clk_core, top's 4,987 registers
-     - 647.5 / 699.3 / 749.6
-     - 524.5
-     - 389.2 / 423.2 / 461.7
+     - 651.0 / 700.7 / 752.9
+     - 524.3
+     - 389.9 / 422.4 / 457.0
    * - clk_reg, top's 92 registers
-     - 127.1 / 136.3 / 145.7
-     - 98.1
-     - 70.8 / 76.8 / 82.9
+     - 125.1 / 134.7 / 144.5
+     - 97.7
+     - 71.1 / 76.8 / 82.9
    * - clk_core, slice clock pins (u_slice0 to 3)
-     - mean 308.9 to 315.4
-     - 238.7 to 242.9
-     - mean 197.8 to 200.6
+     - mean 308.4 to 318.9
+     - 237.7 to 243.9
+     - mean 196.4 to 200.3
    * - clk_core, scheduler clock pin
-     - mean 568.5
-     - 426.6
-     - mean 344.5
+     - mean 566.8
+     - 425.9
+     - mean 344.3
 
-Sign-off (signoff-top-5) reads a clock skew of 21.6 ps among the top's
-registers and a port register skew of 8.6 ps. The clock pin is timed
-with a BUFx4_ASAP7_75t_R driving it, as every input. The chip should balance the clocks of the MACs' and the fabric
-links' registers to the mean arrival above, because every port budget
-counts from it. The core's Liberty models carry the insertion delay in
-their arcs. They are written without a driver on clk_core, and their
-``.latency`` files gave the mean arrival at the top's registers as 678.0,
-505.1 and 405.7 ps at slow, typical and fast on the flow's extraction of
-route-top-15 (top-views-1), which the table's BUFx4 does not include.
+Sign-off (signoff-top-8) reads a clock skew of 17.3 ps among the top's
+registers and a port register skew of 8.2 ps. The clock pin is timed with a BUFx4_ASAP7_75t_R driving it,
+as every input. The chip should balance the clocks of the MACs' and the
+fabric links' registers to the mean arrival above, because every port
+budget counts from it. The core's Liberty models carry the insertion delay
+in their arcs. They are written without a driver on clk_core, and their
+``.latency`` files give the mean arrival at the top's registers as 691.8,
+515.7 and 414.4 ps at slow, typical and fast on the flow's extraction of
+route-top-18 (top-views-2), which the table's BUFx4 does not include.
 
 For the 900.9 ps revision the tree is the frozen one, since the ECO keeps
 every clock net and tree cell, and its insertion delay is within 0.2 ps
 of the table above. From sign-off's parasitics of the revision
-(clock-entry-eco-1, ``make clock-entry QUERY_REVISION=eco`` on
-eco-top-signoff-7):
+(clock-entry-eco-2, ``make clock-entry QUERY_REVISION=eco`` on
+eco-top-signoff-11):
 
 .. list-table::
    :header-rows: 1
@@ -283,24 +273,24 @@ eco-top-signoff-7):
      - TT mean (ps)
      - FF early / mean / late (ps)
    * - clk_core, top's 4,987 registers
-     - 647.5 / 699.3 / 749.8
-     - 524.5
-     - 389.3 / 423.2 / 461.7
+     - 650.8 / 700.5 / 752.7
+     - 524.1
+     - 389.8 / 422.2 / 456.9
    * - clk_reg, top's 92 registers
-     - 127.1 / 136.3 / 145.7
-     - 98.2
-     - 70.8 / 76.8 / 82.9
+     - 125.1 / 134.7 / 144.5
+     - 97.7
+     - 71.1 / 76.8 / 82.9
    * - clk_core, slice clock pins (u_slice0 to 3)
-     - mean 308.9 to 315.4
-     - 238.8 to 243.0
-     - mean 197.8 to 200.6
+     - mean 308.3 to 318.8
+     - 237.5 to 243.8
+     - mean 196.2 to 200.1
    * - clk_core, scheduler clock pin
-     - mean 568.6
-     - 426.7
-     - mean 344.6
+     - mean 566.6
+     - 425.7
+     - mean 344.1
 
-The core's views of the revision give 688.6, 514.5 and 414.2 ps at slow,
-typical and fast in their ``.latency`` files (top-views-eco-1).
+The core's views of the revision give the same 691.8, 515.7 and 414.4 ps
+in their ``.latency`` files (top-views-eco-2).
 
 Port budgets
 ------------
@@ -347,14 +337,14 @@ earlier than it.
 
 In func mode the scan ports are false paths, because scan_en held at 0
 keeps every scan flop on its D input. Sign-off met these budgets on the
-frozen top (signoff-top-5, route-top-16): setup +7.3 ps at SS
-(``fab_tx_ready[2]`` into slice 3) and hold +13.3 ps at FF (inside the
-register bridge) in both modes, output setup +105.2 ps at SS
-(``fab_tx_data[239]``) and output hold +77.5 ps at FF in func mode
-(``reg_ack``) and +62.5 ps in shift mode (``scan_out[48]``). On the ECO
-revision sign-off meets them with setup +6.7 ps at SS and hold +13.3 ps at
-FF in both modes (eco-top-signoff-7), and flat timing reads +8.4 ps and
-+8.5 ps (flat-eco-1).
+frozen top (signoff-top-8, route-top-18): setup +5.3 ps at SS
+(``fab_tx_ready[3]`` into slice 3) and hold +9.6 ps at FF
+(``reg_wdata[20]`` into the register bridge) in both modes, output setup
++136.5 ps at SS (``fab_tx_data[203]``) and output hold +80.1 ps at FF in
+func mode (``reg_rdata[11]``) and +73.8 ps in shift mode
+(``scan_out[48]``). On the ECO revision sign-off meets them with setup
++5.2 ps at SS and hold +9.6 ps at FF in both modes (eco-top-signoff-11),
+and flat timing reads +7.7 ps and +8.5 ps (flat-eco-2).
 
 Resets
 ------
@@ -402,20 +392,21 @@ chains.
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 10 ns. ``test_mode`` opens every port clock gate and holds every memory's
-enables off. In functional use both pins must be tied to 0. Every chain was
-flushed on the routed netlists of the frozen layouts by the project's scan
-flush (run scan-flush-h1). The ECO keeps the logic and the chains' order
-(sign-off's frozen check), but no scan flush has been run on it.
+enables off. In functional use both pins must be tied to 0. Every chain
+was flushed by the project's scan flush on the routed netlists of the
+frozen layouts (make-signoff-3) and of the top's ECO revision
+(scan-flush-eco-3), and of the partitions' revisions eco-slice-7 and
+eco-sched-7 (scan-flush-eco-4).
 
 Power
 -----
 
-No power report exists on the frozen layouts of this note. The last
-measurement is of the third pass's layouts, on the top's workload at TT:
-777.1 mW for the whole core (run top-ir-8), of which 187.7 mW for each slice
-(signoff-slice-6), 7.2 mW for the scheduler (signoff-sched-4) and 19.1 mW
-for the top's own cells. It rests on the SRAM macros' typical-only models
-and is an estimate. Power of the ECO revision has not been measured.
+On the top's workload at TT the whole core takes 778.6 mW (signoff-top-8),
+of which 187.5 mW for each slice (signoff-slice-9), 7.2 mW for
+the scheduler (signoff-sched-7) and 21.3 mW for the top's own cells. It
+rests on the SRAM macros' typical-only models and is an estimate. On the
+ECO revision only the top's own cells (22.0 mW, eco-top-signoff-11) and
+the scheduler (7.5 mW, eco-sched-signoff-11) were measured.
 
 Partition budgets
 -----------------
@@ -476,15 +467,12 @@ partition's registers on port paths within 5% of the period of their mean
 3.0 ps at SS (slice-layout-15, sched-layout-12), and the tree builder holds
 skew inside each partition to 25 ps.
 
-On route-top-15, the slices' clock pins (clock-entry-1) plus their view
-latencies (380.0 ps at SS, 226.6 ps at FF, route-slice-15) put the slices'
-registers 2.3 to 5.7 ps after the top's at SS and 10.9 to 14.4 ps after
-them at FF, because the slices' trees scale more steeply from FF to SS
-than the top's (runs, Hold at the fast corner). The scheduler (pin at
-591.5 ps, latency 131.8 ps at SS, route-sched-12) stands 27.9 ps after the
-top's registers at SS and 23.5 ps at FF. Its pin is reached late from the
-die centre, and the top, which can only delay a pin, puts no buffer ahead
-of it.
+On route-top-18, the slices' clock pins (clock-entry-3) plus their view
+latencies (380.0 ps at SS, 226.6 ps at FF) put the slices' registers 1.8
+to 12.3 ps before the top's at SS and 0.6 to 4.5 ps after them at FF. The
+scheduler (pin at 566.8 ps, latency 127.4 ps at SS, 344.3 and 75.3 ps at
+FF) stands 6.5 ps before the top's registers at SS and 2.8 ps before them
+at FF.
 
 Hold. Because the top times a partition input from its own reference
 register's early arrival to the partition pin's late arrival, the lateness
@@ -510,58 +498,78 @@ Other budgets:
   15) edges, and clock, reset, register bus and scan on M4 in the middle of
   its west edge.
 
-Measured against the budgets on the frozen partitions: worst slack of the
-paths from each input group and to each output group, in func mode, setup
-at SS and hold at FF (run port-slack-1, ``make port-slack`` with
-sign-off's netlists and parasitics of slice-layout-15 and sched-layout-12),
-and the scan ports in shift mode from sign-off's own path tables of the
-same runs. The worst of each agrees with sign-off's slack check (slice
-+10.6 ps setup and +9.0 ps hold, the latter on an internal path, and the
-scheduler +17.7 ps and +10.3 ps).
+Measured against the budgets: worst slack of the paths from each input
+group and to each output group, in func mode, setup at SS and hold at FF
+(runs port-slack-2 on signoff-slice-9 and signoff-sched-7, and
+port-slack-eco-1 on the revisions' sign-off parasitics, eco-slice-par-2
+and eco-sched-signoff-11, ``make port-slack``), and the scan ports in
+shift mode. The slice's scan figures come from sign-off's own path tables
+of slice-layout-15, the same layout, because the script reads the slice's
+scan registers as unclocked in shift mode (Open items). The worst of each
+agrees with sign-off's slack check (slice +10.6 ps setup and +9.0 ps hold,
+the latter on an internal path, and the scheduler +25.6 ps and +8.8 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - partition, group
-     - setup at SS (ps)
-     - hold at FF (ps)
+     - frozen setup at SS (ps)
+     - frozen hold at FF (ps)
+     - ECO setup at SS (ps)
+     - ECO hold at FF (ps)
    * - slice, stream inputs
      - +22.6 (``tx_ready[3]``)
      - +13.9 (``rx_data[215]``)
+     - +23.1 (``tx_ready[2]``)
+     - +14.5 (``rx_data[215]``)
    * - slice, stream outputs
      - +116.4 (``rdy_in_ready[3]``)
      - +68.3 (``tx_data[89]``)
+     - +100.0 (``rdy_in_ready[3]``)
+     - +67.6 (``tx_data[89]``)
    * - slice, ``xi_cell``
      - +25.8 (``xi_cell[280]``)
      - +13.3 (``xi_cell[286]``)
+     - +22.2 (``xi_cell[116]``)
+     - +13.9 (``xi_cell[286]``)
    * - slice, ``xo_cell``
      - +70.5 (``xo_cell[51]``)
      - +54.2 (``xo_cell[211]``)
+     - +58.1 (``xo_cell[72]``)
+     - +53.4 (``xo_cell[211]``)
    * - slice, partition inputs
      - +10.5 (``rb_req``)
      - +13.9 (``sch_gnt_out[4]``)
+     - +14.1 (``sch_gnt_out[3]``)
+     - +10.9 (``sch_gnt_out[4]``)
    * - slice, partition outputs
      - +66.0 (``sch_frame_vc[2]``)
      - +52.7 (``rb_ack``)
+     - +63.0 (``sch_req_one[17]``)
+     - +51.7 (``rb_ack``)
    * - slice, ``scan_in`` / ``scan_out``, shift
      - +4351.1 / +4353.3
      - +28.9 / +82.5
+     - not measured
+     - not measured
    * - scheduler, partition inputs
-     - +17.7 (``req_wait[323]``)
-     - +10.3 (``req_two[89]``)
+     - +25.6 (``req_one[428]``)
+     - +10.9 (``crd_cell_vc[11]``)
+     - +15.5 (``req_one[428]``)
+     - +10.9 (``crd_cell_vc[11]``)
    * - scheduler, partition outputs
-     - +108.3 (``xsel_in[45]``)
-     - +57.1 (``gnt_out[9]``)
+     - +96.0 (``xsel_in[27]``)
+     - +57.2 (``xsel_in[8]``)
+     - +82.6 (``xsel_in[27]``)
+     - +57.2 (``xsel_in[8]``)
    * - scheduler, ``scan_in`` / ``scan_out``, shift
-     - +4540.1 / +4428.3
-     - +15.7 / +80.8
+     - +4550.8 / +4413.1
+     - +8.8 / +93.3
+     - as frozen
+     - as frozen
 
-The partitions' ECO revisions (eco-slice-6, eco-sched-6), made from the
-frozen layouts above, meet the 900.9 ps budgets in sign-off's timing
-checks: the slice with +14.3 ps of setup at SS and +8.5 ps of hold at FF
-(eco-slice-signoff-6), the scheduler with +15.7 ps and +10.3 ps
-(eco-sched-signoff-8). Their slack by port group was not measured, and
-neither revision has a whole sign-off run.
+The scheduler's revision is its frozen layout, so its ECO column differs
+only by the shorter period.
 
 Handoff
 -------
@@ -609,11 +617,17 @@ Open items
 - The top's drop by sign-off's own IR check reads about 10% on each rail,
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
-  over the pins stands in (0.892% / 0.893% on route-top-16, top-ir-10).
+  over the pins stands in (0.892% / 0.893% on route-top-18, top-ir-11).
 - No level's 900.9 ps revision has a whole sign-off run. Its bench,
   coverage, mutants, gate-level simulation, IR and levels checks were not
   run, nor DRC, LVS and power at the slice, nor the slack of each
   partition's port groups.
+- A link reset of an idle input that reaches the port in the cycle before
+  or the cycle of the scheduler's first request capture of a frame just
+  queued on it makes a grant that finds no cell, so EMPTY_GRANTS reads 1
+  after the link reset. The frame is discarded without R_RDY, as the
+  link reset asks, and the credits stay right. The testbench's
+  ``link_reset_idle`` shows it and is a listed miss.
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it.

@@ -142,11 +142,39 @@ and refused all three runs, since the design files gained a bench run
 after them. It now compares the layouts, views and constraints alone,
 which are what the parasitics and constraints depend on.
 
+Layouts of make-signoff-3
+-------------------------
+
+``make handoff`` was run on the layouts of make-signoff-3 and their ECO
+revisions, each revision in the build folder that holds its sign-off
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision, build
+     - result
+   * - handoff-5
+     - frozen: route-top-18 and the partitions of make-signoff-3, with
+       signoff-top-8, signoff-slice-9 and signoff-sched-7 and the core's
+       views top-views-2
+     - ``HANDOFF DONE``: 23, 22 and 22 files for the slice, the scheduler
+       and the top; ``pins.csv`` holds 2,572 pins
+   * - handoff-6
+     - ECO: eco-top-11, eco-slice-7 and eco-sched-7, with
+       eco-top-signoff-11, eco-slice-par-2, eco-sched-signoff-11 and the
+       core's views top-views-eco-2
+     - ``HANDOFF DONE``: 24, 23 and 23 files
+
+A first try of the frozen revision in the work tree failed on the slice:
+its GDS there is a second build of the same layout, whose time stamps
+differ from those that the release clone's sign-off run recorded
+(``recorded inputs changed since``).
+
 Not run, and open
 -----------------
 
-- The ECO revision: nothing is built, the ECO branch of ``make top-views``
-  has not been run, and neither has the top's ECO.
 - No check compares the core's views with its layout, and no chip-level
   tool has read the abstract. The abstract's M7 shapes were checked against
   the chip's tracks only.

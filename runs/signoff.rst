@@ -528,3 +528,39 @@ the top's registers is 700.7 ps at SS and 422.4 ps at FF. Once the top's power c
 the partitions' current spread over their pins read 0.892% (VDD) and
 0.893% (VSS) against 1.2%, and the IR sum at most 1.53% a rail against
 2% (run top-ir-11), as on route-top-16.
+
+The top's whole run on route-top-18
+-----------------------------------
+
+Run signoff-top-8 is the top's whole run on route-top-18, made again in
+the same clone pulled to commit c59f2e9, whose top inputs equal those of
+90e3c5d (``make final LEVEL=xbar_top`` had nothing to do), at -j 10 and
+with nothing else of the release beside it. It took 2 h 15 min and 22.7 GB
+at most:
+
+::
+
+    PASS  size, structure, placement, equiv, crossings, design, parasitics, electrical,
+          slack (42 of 42), corners, grid, clocks, exceptions, constrained, sdc, lvs (7 of 7),
+          rtl, coverage, macros, bench (16 of 16), power (4 of 4), gatesim (24 of 24),
+          routing, mutants (2 of 2), drc (3 of 3), goals (4 of 4)
+    OPEN  ir      fail drop/VDD: 10.018 % (at most 1.2) ... [open: tool: ...]
+                  fail drop/VSS: 10.232 % (at most 1.2) ... [open: tool: ...]
+    OPEN  levels  fail xbar_slice: build/signoff/xbar_slice/report.json says OPEN [open: ...]
+    SIGNOFF OPEN xbar_top (not signed off): 26 passed; open: ir, levels
+
+DRC ran on 501 of the die's 2,501 windows with no violation (341,109
+markers in the 15 rules that stock blocks break too). The top's bench
+catches 28 of 30 mutants (93.3%) and 19 of 20 in control logic (95%);
+coverage is 99.4% of lines and 98.6% of branches. Setup is +5.3 ps at SS
+(``fab_tx_ready[3]`` into slice 3) and hold +9.6 ps at FF
+(``reg_wdata[20]`` into the register bridge), the clock skew among the
+top's registers 17.3 ps and the port register skew 8.2 ps. Power is
+778.6 mW at TT with each partition's figure from its own run, 21.3 mW of
+it in the top's own cells (an estimate). The run wrote the top's figures
+to ``runs/signoff.csv``.
+
+With this run every level of the frozen revision has a whole run of
+make-signoff-3's layouts: the scheduler passes, and the slice and the top
+are open on listed items only.
+

@@ -158,3 +158,7 @@ estimates.
 | known-misses-1 | xbar_top bench | a784559 work tree | listed testbench misses | | | | | | | link_reset_idle fails as listed at 4 of 24 offsets (EMPTY_GRANTS of port 1 went from 0 to 1); the script fails with a passing test listed in its place |
 | scan-flush-eco-4 | xbar_slice, xbar_sched | c59f2e9 | scan flush of the partitions' ECO revisions | | | | | | | eco-slice-7: 10 chains pass (206 s); eco-sched-7: 4 chains pass (76 s) |
 | xcheck-3 | every level | 572fb6e work tree | four-state reset check on the RTL, the generic netlist and the laid-out netlists | | | | | | | route-top-18 and the partitions of make-signoff-3: every order passes on all three, scan_out not judged on the laid-out netlists; four bad cases fail; 12 min 44 s on 2 threads, [record](xcheck.rst) |
+| signoff-top-8 | xbar_top | c59f2e9 (top inputs of 90e3c5d) | whole sign-off run, -j 10 | +5.3 | 0 | +9.6 | | pass | | route-top-18: SIGNOFF OPEN, 26 passed, open only ir (tool: rows, 10.02% / 10.23%) and levels (the slice); DRC 0 violations, mutants 28 of 30 and 19 of 20, coverage 99.4% / 98.6%, power 778.6 mW; 2 h 15 min, 22.7 GB, [record](signoff.rst) |
+| eco-top-drc-2 | xbar_top | c59f2e9 | sign-off DRC of the ECO revision, -j 4 | | | | | pass | | eco-top-11: 3 of 3 items, 0 violations, 341,111 markers in the stock rules; 7,556 s |
+| handoff-5 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=frozen | | | | | | | layouts of make-signoff-3 with signoff-top-8: done, [record](handoff.rst) |
+| handoff-6 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=eco | | | | | | | eco-top-11, eco-slice-7, eco-sched-7: done |
