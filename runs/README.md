@@ -162,3 +162,4 @@ estimates.
 | eco-top-drc-2 | xbar_top | c59f2e9 | sign-off DRC of the ECO revision, -j 4 | | | | | pass | | eco-top-11: 3 of 3 items, 0 violations, 341,111 markers in the stock rules; 7,556 s |
 | handoff-5 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=frozen | | | | | | | layouts of make-signoff-3 with signoff-top-8: done, [record](handoff.rst) |
 | handoff-6 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=eco | | | | | | | eco-top-11, eco-slice-7, eco-sched-7: done |
+| bench-check-1 | xbar_top | 72e0031 | sign-off lock, design and bench with link_reset_idle in the testbench | | | | | | | 16 of 16 bench items pass, payload 53.53 Gb/s, credit loop 32 cycles: the new test changes none of sign-off's bench runs |
