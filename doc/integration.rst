@@ -618,10 +618,11 @@ Open items
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
   over the pins stands in (0.892% / 0.893% on route-top-18, top-ir-11).
-- No level's 900.9 ps revision has a whole sign-off run. Its bench,
-  coverage, mutants, gate-level simulation, IR and levels checks were not
-  run, nor DRC, LVS and power at the slice, nor the slack of each
-  partition's port groups.
+- No level's 900.9 ps revision has a finished whole sign-off run. The
+  revision's DRC and LVS pass at the top and the slice, its gate-level
+  simulation at both, and the slice's drop is 0.659% / 0.651%, but the
+  top's drop with the partitions' current, the IR sum and the slice's
+  power were not measured on it (runs, Timing ECO at 1.11 GHz).
 - A link reset of an idle input that reaches the port in the cycle before
   or the cycle of the scheduler's first request capture of a frame just
   queued on it makes a grant that finds no cell, so EMPTY_GRANTS reads 1

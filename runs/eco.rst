@@ -702,10 +702,59 @@ eco-slice-7, eco-sched-7 and eco-top-11 with the parasitics of
 eco-slice-par-2, eco-sched-signoff-11 and eco-top-signoff-11, one mode and
 corner a session) meets both modes: func +7.7 ps setup at SS and +8.5 ps
 hold at FF, shift +8.5 ps hold at FF, with 49 and 32 endpoints
-unconstrained as on the frozen layouts. Not run on the revisions of these
-layouts: DRC at the top, the partitions' LVS and DRC, the clock entry, the
-core's views, the IR checks, and the whole runs (bench, coverage, mutants,
-gate-level simulation, levels), which were not run on any revision.
+unconstrained as on the frozen layouts.
+
+The revisions' physical checks were then run in ``--only`` runs of their
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision, checks
+     - result
+   * - eco-top-drc-2
+     - eco-top-11, ``--only drc -j 4``
+     - pass in 7,556 s: 0 violations on 501 windows, 341,111 markers in
+       the stock rules
+   * - eco-slice-phys-1
+     - eco-slice-7, ``--only drc,lvs,ir -j 2``
+     - pass: DRC 0 violations on 84 windows; LVS 7 of 7; drop 0.659% VDD
+       and 0.651% VSS against 0.8%
+   * - scan-flush-eco-4
+     - eco-slice-7 and eco-sched-7, the project's scan flush
+     - 10 and 4 chains pass
+
+The clock entry, the core's views, the port slack by group and the
+hand-off package of the revision were measured too (clock-entry-eco-2,
+top-views-eco-2, port-slack-eco-1, handoff-6), and the integration notes
+give their figures. The revision's clock tree is the frozen one, and its
+insertion delay is within 0.2 ps of the frozen top's.
+
+The whole runs of the revision were started once the frozen top's run had
+ended, and this record gives them as far as they had come when the work
+landed:
+
+- eco-slice-gatesim-1 (``--only gatesim -j 2``): the bench on the slice
+  revision's synthesis and final netlists, 22 of 22 pass. With
+  eco-slice-signoff-6 and eco-slice-phys-1 every check of the slice's
+  revision that does not rest on the RTL alone has now passed; the RTL's
+  checks (bench, coverage, mutants) are the frozen slice's, whose mutant
+  figure is listed. No whole run of the slice's revision was made.
+- eco-top-whole-1 (whole run, -j 8): 26 checks had passed, among them
+  frozen, slack (42 of 42), LVS, bench (16 of 16), coverage, gate-level
+  simulation (24 of 24) and routing. DRC (which eco-top-drc-2 passed on
+  the same layout) and mutants had not ended, so the run has no verdict.
+  Its ``ir`` passed only because the partitions' power is not in it: the
+  partitions' ECO runs that it reads hold no power check, so sign-off
+  counts them with what their Liberty states, which is nothing. That pass
+  says nothing of the top's drop, and the ``tool:`` rows for the
+  revision's IR stay listed.
+- eco-sched-whole-1 (whole run, -j 3): 13 checks had passed, LVS
+  (which no earlier run of the scheduler's revision made) and slack among
+  them, and ``frozen`` was open on its listed ``tool:`` row. Its bench,
+  coverage, mutants, gate-level simulation, power, IR, DRC and goals had
+  not ended.
 
 Earlier pass
 ------------

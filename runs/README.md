@@ -163,3 +163,7 @@ estimates.
 | handoff-5 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=frozen | | | | | | | layouts of make-signoff-3 with signoff-top-8: done, [record](handoff.rst) |
 | handoff-6 | every level | c59f2e9 | make handoff HANDOFF_REVISIONS=eco | | | | | | | eco-top-11, eco-slice-7, eco-sched-7: done |
 | bench-check-1 | xbar_top | 72e0031 | sign-off lock, design and bench with link_reset_idle in the testbench | | | | | | | 16 of 16 bench items pass, payload 53.53 Gb/s, credit loop 32 cycles: the new test changes none of sign-off's bench runs |
+| eco-slice-phys-1 | xbar_slice | c59f2e9 | sign-off DRC, LVS and IR of the ECO revision, -j 2 | | | | | pass | | eco-slice-7: DRC 0 violations on 84 windows, LVS 7 of 7, drop 0.659% / 0.651% |
+| eco-slice-gatesim-1 | xbar_slice | c59f2e9 | sign-off gate-level simulation of the ECO revision | | | | | | | eco-slice-7: 22 of 22 |
+| eco-top-whole-1 | xbar_top | f208b16 | whole sign-off run of the ECO revision, -j 8 | +5.2 | 0 | +9.6 | | | | eco-top-11: 26 checks passed (gatesim 24 of 24, LVS, bench, coverage) when the work landed; DRC and mutants unfinished; ir passed without the partitions' power, [record](eco.rst) |
+| eco-sched-whole-1 | xbar_sched | f208b16 | whole sign-off run of the ECO revision, -j 3 | +15.5 | 0 | +8.8 | | | | eco-sched-7: 13 checks passed (LVS among them), frozen open on its tool: row; bench, mutants and the rest unfinished when the work landed |
