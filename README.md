@@ -105,7 +105,7 @@ on the SRAM macros' typical-only models are estimates.
 | cells placed (plan 330,000) | nearest by NUM_VC | 4 x 78,056 in the slices and 28,236 in the scheduler by sign-off's count, taps included (the earlier count without taps gave 342,900 over all levels on route-top-16); the scheduler has 24,474 cells at synthesis, 251 fewer than before the fix | the ECO changes 867 cells at the top (578 of them added), 194 in the slice and none in the scheduler | sign-off's placed cells, [sizing](runs/sizing.rst), `eco-top-11` |
 | payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-7`, `signoff-slice-9` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `signoff-slice-9` |
-| bench runs passing | every sign-off run | 11 of 11 at every level (14 of 14 items at the partitions, 16 of 16 at the top), gate-level runs 24 of 24 at the top | RTL shared | `make-signoff-3`, `signoff-top-8` |
+| bench runs passing | every sign-off run | 11 of 11 at the partitions and 12 of 12 at the top (14 of 14 items at the partitions, 16 of 16 at the top), gate-level runs 24 of 24 at the top | RTL shared | `make-signoff-3`, `signoff-top-8` |
 | coverage (bench) | at least 90% of lines and branches | scheduler 98.9% / 99.0%, slice 99.6% / 99.2%, top 99.4% / 98.6% by the top's bench | RTL shared | `make-signoff-3`, `signoff-top-8` |
 | mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75%; slice 80% (24 of 30, listed) and 90% | RTL shared | `make-signoff-3`, `signoff-top-8`, [record](runs/mutants.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
