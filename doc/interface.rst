@@ -333,7 +333,9 @@ idle and disabled.
 A frame that the port holds for an output that never drains (a dead link)
 keeps the port from going idle. A link reset clears it: writing
 PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
-without R_RDY, clears its pending R_RDY requests, empties its egress, sets
+without R_RDY (a frame is either sent whole, when its first cell left before
+the link reset took hold, or discarded without ever being granted), clears
+its pending R_RDY requests, empties its egress, sets
 its frames outstanding to zero on every VC and rebuilds its free list. It
 leaves RX_CREDIT and TX_CREDIT as they are, clears the port's counters in
 its slice once the port's frames in progress have ended, so that they read

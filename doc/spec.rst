@@ -389,8 +389,9 @@ Scheduler rules
   that grant, and releases the match.
 * Port control. A disabled input (``crd_port_en`` low) goes on taking part
   in matches, so that its buffer drains. An input in link reset
-  (``crd_port_rst`` high) takes part in no new match, and its frame in
-  progress to another output finishes normally. Discard is a property of a
+  (``crd_port_rst`` high) takes part in no new match, the request capture
+  takes none of its request bits, and its frame in progress to another
+  output finishes normally. Discard is a property of a
   match. It is decided when the match's first cell issues (a match withheld
   before its first cell is not yet decided): the match is a discard when its
   output is then disabled or in link reset, or was disabled or in link reset
@@ -406,6 +407,13 @@ Scheduler rules
   zero and its cell credits at 4, and its received R_RDYs are ignored.
   ``crd_port_idle[i]`` is high when no match holds port i as input or output
   and no grant for it as input or output was issued in the last 24 cycles.
+  While ``crd_port_rst[i]`` is high it is also held low until the cycle after
+  the first phase 0 that follows a request capture made with the link reset
+  already registered, so that every grant made from requests captured before
+  the link reset is issued, and seen as a grant, before the port reads idle.
+  The slice's drain can then clear the input's queues with no grant left to
+  come for them. ``crd_port_idle`` stays a register output; it reads the
+  ``crd_port_rst`` pin as well.
   ``crd_out_en`` is ``crd_port_en`` registered.
 * Credits. Cell credits are 4 per output and VC after reset, returned by
   ``crd_cell_free``. Frames outstanding fall at ``crd_frame_free`` for a VC
@@ -795,7 +803,7 @@ RTL freeze
 
 The RTL is frozen at commit 243e434, the last change to ``rtl/``. A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, and names it in its commit message. Three such changes have
+failing test, and names it in its commit message. Four such changes have
 been made since:
 
 1. Idle disable. A port that was enabled with no traffic and then disabled
@@ -819,6 +827,16 @@ been made since:
    ports' control outputs unknown after reset, and on the RTL read
    EMPTY_GRANTS 1 after a core reset in traffic). The scheduler's reset now
    clears them. The slice and the top's own logic are unchanged.
+4. Idle in link reset. A link reset written to an idle input just as the
+   scheduler captured the request of a frame newly queued there let the
+   scheduler match the input in the slot that iterated on that capture,
+   after the slice's drain had already cleared the input's queues: the grant
+   found no cell, EMPTY_GRANTS read 1 after the link reset, and an R_RDY
+   that the output's partner did not owe could be taken as credit (reason:
+   the testbench's ``link_reset_idle`` sweep failed at 4 of its 24 offsets).
+   The scheduler now captures no request bit of an input in link reset and
+   reports such a port idle only once every grant from earlier captures has
+   issued (Scheduler rules). The slice and the top are unchanged.
 
 The misses left open at the top are in the clock balance across the levels,
 the partitions' constraints and the top's supply grid, and none of them

@@ -258,14 +258,17 @@ module xbar_sched (
   );
 
   xbar_sched_port u_port (
-    .clk       (clk_core),
-    .rst_n     (rst_entry_n),
-    .gnt_valid (gnt_valid),
-    .issue_any (issue_any),
-    .capture   (phase == 3'd0),
-    .held_in   (held_in),
-    .held_out  (held_out),
-    .port_idle (crd_port_idle)
+    .clk             (clk_core),
+    .rst_n           (rst_entry_n),
+    .gnt_valid       (gnt_valid),
+    .issue_any       (issue_any),
+    .capture         (phase == 3'd0),
+    .held_in         (held_in),
+    .held_out        (held_out),
+    .request_capture (phase == 3'd7),
+    .port_rst_in     (crd_port_rst),
+    .port_rst        (port_rst),
+    .port_idle       (crd_port_idle)
   );
 
   xbar_sched_regs u_regs (

@@ -82,7 +82,9 @@ module xbar_sched_request (
   // select is settled from registers before the edge, and the pins see one
   // multiplexer. The request bits are cleared in reset, so that the slot
   // that follows a reset, which starts before the first capture edge,
-  // iterates on no request.
+  // iterates on no request. An input in link reset is captured with no
+  // request, since the link reset's drain may clear its queues before the
+  // slot that iterates on them ends.
   wire                 capture_edge = (phase == 3'd7);
   reg  [256*NUM_VC-1:0] queue_bits;
   reg  [256*NUM_VC-1:0] queue_next;
@@ -93,9 +95,9 @@ module xbar_sched_request (
       one_next[i] = |(req_one[i*16*NUM_VC +: 16*NUM_VC] & held_queue[i*16*NUM_VC +: 16*NUM_VC]);
       for (j = 0; j < 16*NUM_VC; j = j + 1) begin
         if (start_next[i] && held_queue[i*16*NUM_VC + j])
-          queue_next[i*16*NUM_VC + j] = req_two[i*16*NUM_VC + j];
+          queue_next[i*16*NUM_VC + j] = input_ok[i] & req_two[i*16*NUM_VC + j];
         else
-          queue_next[i*16*NUM_VC + j] = req_wait[i*16*NUM_VC + j];
+          queue_next[i*16*NUM_VC + j] = input_ok[i] & req_wait[i*16*NUM_VC + j];
       end
     end
   end

@@ -2285,7 +2285,8 @@ module xbar_top_tb;
 
   // LINK RESET IN TRAFFIC
   // Port 11 and fabric port 13 are each reset while every port sends and receives. PORT_CTRL.link_reset
-  // must read 0 within 300 cycles of the latest of the events that the interface names.
+  // must read 0 within 300 cycles of the latest of the events that the interface names. The link reset
+  // of an idle input follows, in the same run (link_reset_idle_sweep).
   task automatic test_link_reset();
     int ports[2];
     bit [31:0] withheld;
@@ -2322,26 +2323,36 @@ module xbar_top_tb;
     traffic_off({P{1'b1}});
     wait_quiet({P{1'b1}}, 8000);
     check_counters({P{1'b1}});
+    // the link reset of an idle input, swept over the slot, in the same run
+    link_reset_idle_sweep();
+    check_counters({P{1'b1}});
   endtask
 
   // LINK RESET OF AN IDLE INPUT
-  // The write is swept over three leads after the frame and over every phase of the slot, because it
-  // meets the scheduler's first request capture of the frame at only a few of these offsets.
-  task automatic test_link_reset_idle();
+  // A 5-word frame from idle input 1 to output 6, and the link reset of port 1 written 1 to 3 clk_reg
+  // cycles after it, at every phase of the slot, because the write meets the scheduler's first request
+  // capture of the frame at only a few of these offsets. From the write on, the partner of output 6
+  // gives 48 R_RDYs that it does not owe, one a cycle. The frame is either sent whole or discarded
+  // without a grant, so EMPTY_GRANTS of port 1 reads 0 after the link reset, TX_CREDIT_ERR of output 6
+  // rises by 48 and no frame stays outstanding there. Ports 1 and 6 must be open with their routes.
+  task automatic link_reset_idle_sweep();
+    localparam int SURPLUS = 48;
     bit [31:0] withheld;
-    power_on(CORE_RESET_MIN_NS);
-    program_load_routes();
-    open_all_ports(8);
+    bit [31:0] err_before;
+    bit [31:0] value;
     rx_mac_on[1] = 1;
     for (int lead = 1; lead <= 3; lead++)
       for (int phase = 0; phase < 8; phase++) begin
         note($sformatf("link reset of idle port 1, frame sent at phase %0d, write %0d clk_reg cycles later", phase,
                        lead));
+        reg_rd(sched_addr('h80 + 6), err_before);
         @(negedge clk_reg);
         while ((cycle - core_release_cycle) % 8 != phase)
           @(negedge clk_reg);
         void'(send(1, gen_domain_base + 6, 0, 0));
         repeat (lead - 1) @(negedge clk_reg);
+        for (int k = 0; k < SURPLUS; k++)
+          rdy_due[6].push_back('{cycle + k, 0, 1'b1});
         link_reset_start(1);
         reg_rd(sched_addr('h90 + 1), withheld);
         link_reset_finish(1, 1000);
@@ -2349,7 +2360,23 @@ module xbar_top_tb;
         check_after_link_reset(1, withheld);
         open_port(1, 2, 2, 2, 1, 8);
         wait_quiet({P{1'b1}}, 2000);
+        reg_rd(sched_addr('h80 + 6), value);
+        if (value[15:0] - err_before[15:0] != 16'(SURPLUS))
+          fail($sformatf("TX_CREDIT_ERR of port 6 rose by %0d over %0d R_RDYs not owed (phase %0d, lead %0d)",
+                         16'(value[15:0] - err_before[15:0]), SURPLUS, phase, lead));
+        for (int v = 0; v < NUM_VC; v++) begin
+          reg_rd(sched_addr('h40 + 4 * 6 + v), value);
+          if (value != 0)
+            fail($sformatf("TX_OUTSTANDING of port 6, VC %0d reads %0d after the link reset of port 1", v, value));
+        end
       end
+  endtask
+
+  task automatic test_link_reset_idle();
+    power_on(CORE_RESET_MIN_NS);
+    program_load_routes();
+    open_all_ports(8);
+    link_reset_idle_sweep();
     check_counters({P{1'b1}});
   endtask
 

@@ -134,6 +134,12 @@ module tb_xbar_sched;
   int last_grant_cycle [16];
   int last_grant_any = 0;
 
+  // link reset drain of the slice: an input in link reset has its queues
+  // cleared once the scheduler has reported it idle for 4 cycles in a row,
+  // and must get no grant after that
+  int idle_run [16];
+  int drained [16];
+
   // forced credit pins from a scenario
   int force_read_start = -1;
   int force_rrdy_cycle = -1;
@@ -307,8 +313,28 @@ module tb_xbar_sched;
       end
 
       for (i = 0; i < 16; i++) begin
+        if (gnt_valid[i] && drained[i])
+          fail($sformatf("grant to input %0d output %0d after the drain of its link reset", i, gnt_out[4*i +: 4]));
         if (gnt_valid[i])
           take_grant(i, gnt_out[4*i +: 4], gnt_vc[2*i +: 2], gnt_discard[i]);
+      end
+
+      // the drain of a link reset, after the grants of this cycle
+      for (i = 0; i < 16; i++) begin
+        if (!crd_port_rst[i]) begin
+          idle_run[i] = 0;
+          drained[i] = 0;
+        end else if (!crd_port_idle[i]) begin
+          idle_run[i] = 0;
+        end else begin
+          idle_run[i]++;
+          if (idle_run[i] >= 4 && !drained[i]) begin
+            drained[i] = 1;
+            for (j = 0; j < 16; j++)
+              for (v = 0; v < 4; v++)
+                queue_frames[i][j][v].delete();
+          end
+        end
       end
 
       // xsel of the grant issued 5 to 12 cycles ago
@@ -613,6 +639,8 @@ module tb_xbar_sched;
       tx_ready[a] = 1;
       credit_err[a] = 0;
       empty_due[a] = -1;
+      idle_run[a] = 0;
+      drained[a] = 0;
       last_grant_cycle[a] = -100;
       for (int b = 0; b < 3; b++)
         xsel_slot[a][b] = -1;
@@ -1034,6 +1062,51 @@ module tb_xbar_sched;
     check_counters("port reset");
   endtask
 
+  // L1: link reset of idle input 1 written d cycles after a one-cell frame to
+  // output 6 is queued at slot phase a. The frame must be sent whole or
+  // dropped by the drain without a grant; a grant after the drain, or one
+  // that finds no cell, is an error of the cycle model.
+  int l1_cases = 0;
+  int l1_sent = 0;
+
+  task automatic link_reset_idle(int a, int d);
+    int from;
+    int waited;
+    string name;
+    name = $sformatf("L1 frame at phase %0d, link reset %0d cycles later", a, d);
+    wait_phase(a);
+    from = grants.size();
+    add_frame(1, 6, 0, 1);
+    tick(d);
+    crd_port_en[1] = 1'b0;
+    crd_port_rst[1] = 1'b1;
+    waited = 0;
+    while (!drained[1] && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    if (!drained[1])
+      fail($sformatf("%s: input 1 not idle for 4 cycles in %0d cycles of link reset", name, waited));
+    tick(40);
+    if (count_grants(from, 1, 6) > 1)
+      fail($sformatf("%s: %0d grants for a one-cell frame", name, count_grants(from, 1, 6)));
+    l1_sent += count_grants(from, 1, 6);
+    crd_port_rst[1] = 1'b0;
+    tick(1);
+    crd_port_en[1] = 1'b1;
+    tick(4);
+    drain(300, name);
+    l1_cases++;
+  endtask
+
+  task automatic scenario_link_reset_idle();
+    for (int a = 0; a < 8; a++)
+      for (int d = 0; d < 24; d++)
+        link_reset_idle(a, d);
+    check_counters("L1");
+    $display("L1: %0d cases, %0d frames sent before the drain", l1_cases, l1_sent);
+  endtask
+
   // grant that finds no cell
   task automatic scenario_empty();
     int from;
@@ -1270,6 +1343,7 @@ module tb_xbar_sched;
     scenario_disabled();
     scenario_port_reset();
     scenario_empty();
+    scenario_link_reset_idle();
     check_counters("directed");
     scenario_random(20000, 0);
     scenario_random(20000, 1);
