@@ -8,8 +8,8 @@ mkdir -p "$out"
 cd "$root" || exit 1
 command -v poppy > /dev/null || { echo "known misses: poppy not found" >&2; exit 1; }
 
-# link_reset_idle: signoff/pending, link-reset-idle-empty-grant
-tests=${KNOWN_MISSES-link_reset_idle}
+# none listed at present
+tests=${KNOWN_MISSES-}
 threads=${THREADS:-4}
 if [ -z "$tests" ]; then
   echo "known misses: none listed"
