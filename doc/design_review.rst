@@ -661,3 +661,127 @@ for a port, so software that must not send old frames on a new login can
 only keep the port disabled and wait. An input that another output holds
 keeps its frames for the port until that output drains, so no wait is
 sure. A status bit would need a change to the RTL and is not made.
+
+Review of the idle report in link reset
+---------------------------------------
+
+The testbench's ``link_reset_idle`` sweep showed a grant that found no cell
+after the link reset of an idle input (RTL freeze, change 4). The scheduler
+now captures no ``wait`` or ``two`` bit of an input in link reset and holds
+the port busy until the grants of earlier captures have issued. The changed
+sections of the specification and the interface note were given, with the
+requirements alone, to a reviewer who worked concrete cases against them.
+It reported five faults and two cases it could not decide from the text. We
+checked each against the RTL and the bench. None needs the RTL to change
+again, and the text was made precise where the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - I1
+     - The write at every phase of the slot against the first capture of
+       a new one-cell frame. A write seen before the capture masks the
+       frame, a later one lets it be granted at the next phase 0, and the
+       24-cycle quiet count then keeps the port busy.
+     - none
+     - No fault. Whether the capture in the write's own cycle reads the pin
+       or the register was open in the text. It reads the register, which
+       is safe either way.
+     - link_reset_idle (24 offsets), unit bench L1 (192 cases)
+   * - I2
+     - The slice could see the idle report from before the link reset
+       reached the scheduler and drain early.
+     - none
+     - Not decidable from the text. In the RTL ``sch_port_rst`` reaches the
+       scheduler in the cycle after the write with no register on the way,
+       and ``crd_port_idle`` falls one cycle later, so the slice sees one
+       stale cycle against the three quiet cycles its drain needs. The
+       specification now says so.
+     - link_reset_idle
+   * - I3
+     - A frame matched before the link reset reached the scheduler is sent
+       whole although its first cell leaves after the write, which the
+       new sentence of the interface note did not allow.
+     - minor
+     - Behaviour unchanged from before the fix and expected. The interface
+       note now says that a frame is sent whole when the scheduler had
+       matched it before the link reset reached the scheduler.
+     - link_reset_idle, link_reset
+   * - I4
+     - The same with a frame of 34 cells. The bound's events did not name
+       such a frame, so the link reset could last past 300 cycles.
+     - minor
+     - The bench already counts such a frame as a held frame and measures
+       the bound from its last word. The interface note's list of events
+       now names frames that the scheduler had matched when the link reset
+       began.
+     - link_reset (held frames in traffic)
+   * - I5
+     - A first cell withheld for credit. If the match did not count until
+       its first cell, the drain could clear the queue before it issued.
+     - none
+     - No fault. The match counts from its accept (``held_in`` is the match
+       state), so the port stays busy until the cell issues. A dead output
+       keeps such an input's link reset waiting, as before the change. The
+       specification now says that a match counts from its accept.
+     - reasoning on the RTL, not run
+   * - I6
+     - Which captured bits are masked decides whether a frame in progress
+       ends at its last cell.
+     - none
+     - Not decidable from the text. Only the queues' ``wait`` and ``two``
+       bits are masked, and ``one`` and ``last`` are read as before. The
+       specification now says so.
+     - link_reset (frames in progress)
+   * - I7
+     - The port as an output during its own link reset.
+     - none
+     - No fault. The discards and their R_RDY requests are unchanged.
+     - link_reset
+   * - I8
+     - Two ports in link reset. A frame captured before the second link
+       reset as a discard to the first port is discarded without an R_RDY
+       request, so the first port's bound has no event for it.
+     - major
+     - The case of the listed open item (two ports in link reset together,
+       review row L3), which the change does not alter. Left open.
+     - not run
+   * - I9
+     - A link reset that ends and a new one soon after.
+     - none
+     - No fault. The hold registers clear while ``crd_port_rst`` is low,
+       so the hold starts again with every link reset. The specification
+       now says so.
+     - reasoning on the RTL, not run
+   * - I10
+     - A core reset during a link reset.
+     - none
+     - No fault. The reset clears the hold and the port control alike.
+     - reasoning, not run
+   * - I11
+     - The bound of a link reset with nothing queued counts from the write,
+       and the hold adds 9 to 16 cycles to it.
+     - minor
+     - Measured. In the sweep the link reset was last seen in progress at
+       most 240 cycles after the write (bench run lr-idle-2), against 300.
+     - link_reset_idle
+   * - I12
+     - Credit loop, payload rate and the timing of the new pin path.
+     - none
+     - The mask is one gate at the capture and the loop is unchanged. The
+       bench's credit loop and payload figures and the scheduler's layout
+       checks give the figures (runs, Sign-off).
+     - credits, workload, layout checks
+   * - I13
+     - Whether the idle report can stay low for ever.
+     - none
+     - Only behind a dead output that holds the input's match (I5), as
+       before the change. A capture comes every slot, so the hold itself
+       ends within two slots.
+     - reasoning

@@ -623,12 +623,6 @@ Open items
   simulation at both, and the slice's drop is 0.659% / 0.651%, but the
   top's drop with the partitions' current, the IR sum and the slice's
   power were not measured on it (runs, Timing ECO at 1.11 GHz).
-- A link reset of an idle input that reaches the port in the cycle before
-  or the cycle of the scheduler's first request capture of a frame just
-  queued on it makes a grant that finds no cell, so EMPTY_GRANTS reads 1
-  after the link reset. The frame is discarded without R_RDY, as the
-  link reset asks, and the credits stay right. The testbench's
-  ``link_reset_idle`` shows it and is a listed miss.
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it.

@@ -333,8 +333,9 @@ idle and disabled.
 A frame that the port holds for an output that never drains (a dead link)
 keeps the port from going idle. A link reset clears it: writing
 PORT_CTRL.link_reset with enable 0 discards the frames in the port's buffer
-without R_RDY (a frame is either sent whole, when its first cell left before
-the link reset took hold, or discarded without ever being granted), clears
+without R_RDY (a frame is either sent whole, when the scheduler had matched
+it before the link reset reached the scheduler, or discarded without ever
+being granted), clears
 its pending R_RDY requests, empties its egress, sets
 its frames outstanding to zero on every VC and rebuilds its free list. It
 leaves RX_CREDIT and TX_CREDIT as they are, clears the port's counters in
@@ -362,7 +363,8 @@ cycles after the latest of these events:
 
 - the last word of the frame that the port was receiving,
 - the last word on its output of each frame that the port was sending to
-  another output when the link reset began (its held frames),
+  another output when the link reset began, or that the scheduler had
+  already matched then (its held frames),
 - the R_RDY request of each frame that another input was sending to the
   port or had queued for it, and that was discarded while the link reset
   was in progress.

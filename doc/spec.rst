@@ -389,8 +389,9 @@ Scheduler rules
   that grant, and releases the match.
 * Port control. A disabled input (``crd_port_en`` low) goes on taking part
   in matches, so that its buffer drains. An input in link reset
-  (``crd_port_rst`` high) takes part in no new match, the request capture
-  takes none of its request bits, and its frame in progress to another
+  (``crd_port_rst`` high) takes part in no new match, and the request
+  capture takes none of its queues' ``wait`` and ``two`` bits. Its ``one``
+  and ``last`` bits are still read, so its frame in progress to another
   output finishes normally. Discard is a property of a
   match. It is decided when the match's first cell issues (a match withheld
   before its first cell is not yet decided): the match is a discard when its
@@ -405,15 +406,19 @@ Scheduler rules
   sent normally goes on normally to its end when its output is disabled.
   While ``crd_port_rst`` is high the port's frames outstanding are held at
   zero and its cell credits at 4, and its received R_RDYs are ignored.
-  ``crd_port_idle[i]`` is high when no match holds port i as input or output
+  ``crd_port_idle[i]`` is high when port i has no match as input or output
   and no grant for it as input or output was issued in the last 24 cycles.
-  While ``crd_port_rst[i]`` is high it is also held low until the cycle after
-  the first phase 0 that follows a request capture made with the link reset
-  already registered, so that every grant made from requests captured before
-  the link reset is issued, and seen as a grant, before the port reads idle.
-  The slice's drain can then clear the input's queues with no grant left to
-  come for them. ``crd_port_idle`` stays a register output; it reads the
-  ``crd_port_rst`` pin as well.
+  A match counts from its accept, so a first cell withheld for credit keeps
+  both ports busy. While ``crd_port_rst[i]`` is high the port is also held
+  busy until the cycle after the first phase 0 that follows a request
+  capture made with the link reset already registered, and the hold starts
+  again with every link reset. Every grant made from requests captured
+  before the link reset is then issued, and seen as a grant, before the port
+  reads idle, so the slice's drain can clear the input's queues with no grant
+  left to come for them. ``crd_port_idle`` is a register that reads the
+  ``crd_port_rst`` pin directly, so it falls in the cycle after the pin
+  rises and the slice sees at most one stale idle cycle, against the three
+  quiet cycles that its drain needs.
   ``crd_out_en`` is ``crd_port_en`` registered.
 * Credits. Cell credits are 4 per output and VC after reset, returned by
   ``crd_cell_free``. Frames outstanding fall at ``crd_frame_free`` for a VC

@@ -543,8 +543,9 @@ finds no cell, and EMPTY_GRANTS reads 1 once PORT_CTRL.link_reset reads 0,
 against the interface note (Register port, and Port enable, disable and
 link reset). In a sweep of 32 write timings by 15 frame timings, 72 of 480
 cases made the empty grant. The project's ``link_reset`` test resets only
-busy ports, so it never meets the race. The race is listed in
-``signoff/pending`` (``link-reset-idle-empty-grant``) and is not fixed.
+busy ports, so it never meets the race. The race was listed in
+``signoff/pending`` (``link-reset-idle-empty-grant``) until the RTL was
+changed (see the end of this record).
 
 The directed bench of run m24-1 is not kept in the repository. The
 project's bench now has the test ``link_reset_idle``, which sends one
@@ -593,3 +594,23 @@ and reasoning says it needs an R_RDY that the interface treats as an
 error. Sign-off's own proof of the mutant stopped at 7 steps, before any
 grant can issue, so its "survived" rests on no proof either. The
 scheduler passes both mutant limits with it counted as a survivor.
+
+After the link-reset fix
+------------------------
+
+The scheduler now captures no request of an input in link reset and holds
+the port busy until the grants of earlier captures have issued (RTL freeze,
+change 4). The sweep became ``link_reset_idle_sweep``, which also gives
+output 6 48 R_RDYs that its partner does not owe from the write on, and
+checks TX_CREDIT_ERR (+48), TX_OUTSTANDING (0) and EMPTY_GRANTS (0). It
+runs at the end of sign-off's ``link_reset`` run and as
+``+test=link_reset_idle``. On the RTL before the change it fails at 4 of
+its 24 offsets (run lr-idle-1)::
+
+    ERROR 22061: TX_CREDIT_ERR of port 6 rose by 47 over 48 R_RDYs not owed (phase 4, lead 2)
+
+With the change it passes (lr-idle-2), and the list of known misses is
+empty. The scheduler's unit bench gained a model of the slice's drain and
+the 192 cases of scenario L1, which fail 9 times on the old RTL (unit-l1-1)
+and pass at NUM_VC 1 to 4 (unit-l1-2).
+

@@ -167,3 +167,7 @@ estimates.
 | eco-slice-gatesim-1 | xbar_slice | c59f2e9 | sign-off gate-level simulation of the ECO revision | | | | | | | eco-slice-7: 22 of 22 |
 | eco-top-whole-1 | xbar_top | f208b16 | whole sign-off run of the ECO revision, -j 8 | +5.2 | 0 | +9.6 | | | | eco-top-11: 26 checks passed (gatesim 24 of 24, LVS, bench, coverage) when the work landed; DRC and mutants unfinished; ir passed without the partitions' power, [record](eco.rst) |
 | eco-sched-whole-1 | xbar_sched | f208b16 | whole sign-off run of the ECO revision, -j 3 | +15.5 | 0 | +8.8 | | | | eco-sched-7: 13 checks passed (LVS among them), frozen open on its tool: row; bench, mutants and the rest unfinished when the work landed |
+| lr-idle-1 | xbar_top bench | RTL of a18fc22, testbench of bbe0d0a | +test=link_reset_idle, seed 1, NUM_VC 2 | | | | | | | the sweep fails at 4 of 24 offsets: EMPTY_GRANTS of port 1 reads 1 after its link reset and TX_CREDIT_ERR of port 6 rises by 47 over 48 R_RDYs not owed (phase 4 and 5 at lead 2, phase 0 and 1 at lead 3) |
+| lr-idle-2 | xbar_top bench | bbe0d0a | +test=link_reset_idle, seed 1, NUM_VC 2 | | | | | | | passes at all 24 offsets; link reset last seen in progress at most 240 cycles after the write (209 to 240) |
+| unit-l1-1 | scheduler unit bench | RTL of a18fc22, unit bench of bbe0d0a | make sweep, seed 1 | | | | | | | NUM_VC 1: 9 of the 192 L1 cases grant input 1 after the drain of its link reset, each grant finding no cell (18 errors); the sweep stops there |
+| unit-l1-2 | scheduler unit bench | bbe0d0a | make sweep, seed 1 | | | | | | | passes at NUM_VC 1 to 4; L1 sends 122 to 124 of the 192 frames before the drain and drops the rest without a grant |
