@@ -7,10 +7,13 @@ the scheduler as hardened partitions. It is fed on M9, clocked from its
 west edge and tested through 49 scan chains, and it leaves every third M7
 track over its outline to the chip.
 
-The figures of this note are of the layouts of make-signoff-3: the top
-route-top-18, the slice (route-slice-15 rebuilt from the same inputs) and
-the scheduler, and of their ECO revisions eco-top-11, eco-slice-7 and
-eco-sched-7.
+The figures of this note are of the layouts built from commit a9961d9 in
+a clean clone: the top route-top-19, the scheduler fix-sched-2 with its
+link-reset change, and the slice, which is route-slice-15 rebuilt
+unchanged, and of their ECO revisions eco-top-12, eco-sched-8 and
+eco-slice-8. A figure marked as measured before the change comes from the
+layouts of make-signoff-3 (route-top-18, eco-top-11) and was not measured
+again.
 
 There are two revisions of the same layout:
 
@@ -23,19 +26,24 @@ There are two revisions of the same layout:
      - state of the figures
    * - frozen
      - 934.5 ps (1.07 GHz)
-     - route-top-18 and the slice and scheduler of make-signoff-3
-     - whole sign-off runs signoff-top-8, signoff-slice-9 and
-       signoff-sched-7
+     - route-top-19, fix-sched-2 and route-slice-15
+     - the scheduler SIGNOFF PASS (signoff-sched-8); the top's whole run
+       signoff-top-9 with every check that had ended passed (24) but
+       no verdict when these figures were taken; the slice's
+       signoff-slice-10 stopped before its verdict; flat timing, clock entry, the core's views and
+       port slack measured (flat-9, clock-entry-4, top-views-3,
+       port-slack-3)
    * - ECO
      - 900.9 ps (1.11 GHz)
-     - eco-top-11, eco-slice-7, eco-sched-7: timing ECO of the frozen
+     - eco-top-12, eco-slice-8, eco-sched-8: timing ECO of the frozen
        layouts (``make eco``)
-     - sign-off's layout, timing, logic and power checks, flat timing,
-       clock entry, the core's views and port slack measured
-       (eco-top-signoff-11, flat-eco-2, clock-entry-eco-2,
-       top-views-eco-2, port-slack-eco-1); no whole sign-off run
+     - sign-off's layout, timing and logic checks (eco-sched-signoff-12,
+       eco-slice-signoff-7, eco-top-signoff-12), flat timing, clock entry,
+       the core's views and port slack measured (flat-eco-3,
+       clock-entry-eco-3, top-views-eco-3, port-slack-eco-2); no whole
+       sign-off run
 
-The scheduler's revision eco-sched-7 is its frozen layout unchanged,
+The scheduler's revision eco-sched-8 is its frozen layout unchanged,
 because the frozen scheduler already meets 900.9 ps.
 
 Where a figure below is given for the frozen revision only, the 900.9 ps
@@ -77,7 +85,7 @@ Pins
 
 Every signal pin is a shape 0.024 um wide and 0.3 um deep on the die
 edge. The tables were produced by ``scripts/pin_map.py`` from the routed
-top's DEF (route-top-18), which ``make handoff`` runs again to write the
+top's DEF (route-top-19), which ``make handoff`` runs again to write the
 full map of 2,572 pins as ``pins.csv``. Coordinates are pin centres along
 the edge, from the block's origin.
 
@@ -199,15 +207,19 @@ chip's own grid down to the bumps is outside this budget.
      - signoff-slice-9
    * - scheduler
      - 0.8%
-     - 0.30% / 0.31%
-     - signoff-sched-7
+     - 0.31% / 0.38% (fix-sched-2)
+     - signoff-sched-8
    * - sum per rail
      - 2%
      - at most 1.53% a rail
      - top-ir-11
 
-These runs are of the frozen layouts of this note (route-top-18). No IR
-check was run on the ECO revision.
+The scheduler's row is of fix-sched-2. The other rows are of the layouts
+before the scheduler's link-reset change (route-top-18 and the slice of
+make-signoff-3, whose layout is the same). They were not made again on
+route-top-19, because the top's
+drop and the IR sum take the slice's power from a whole run, which
+signoff-slice-10 did not reach. No IR check was run on the ECO revision.
 
 Clocks
 ------
@@ -220,7 +232,7 @@ asynchronous to each other.
 
 Insertion delay from the clk_core and clk_reg pins, measured on the routed
 top with sign-off's parasitics and the committed constraints (run
-clock-entry-3, ``make clock-entry`` on signoff-top-8, route-top-18). Early
+clock-entry-4, ``make clock-entry`` on signoff-top-9, route-top-19). Early
 and late arrivals carry the 5% derates. The mean is taken of each
 register's mid-point between early and late arrival, as the port budgets
 count it.
@@ -233,37 +245,38 @@ count it.
      - TT mean (ps)
      - FF early / mean / late (ps)
    * - clk_core, top's 4,987 registers
-     - 651.0 / 700.7 / 752.9
-     - 524.3
-     - 389.9 / 422.4 / 457.0
+     - 651.4 / 703.3 / 753.6
+     - 522.4
+     - 385.7 / 417.8 / 455.7
    * - clk_reg, top's 92 registers
-     - 125.1 / 134.7 / 144.5
-     - 97.7
-     - 71.1 / 76.8 / 82.9
+     - 116.0 / 124.9 / 134.0
+     - 90.3
+     - 65.5 / 71.0 / 76.5
    * - clk_core, slice clock pins (u_slice0 to 3)
-     - mean 308.4 to 318.9
-     - 237.7 to 243.9
-     - mean 196.4 to 200.3
+     - mean 312.7 to 322.4
+     - 240.6 to 245.2
+     - mean 195.4 to 201.8
    * - clk_core, scheduler clock pin
-     - mean 566.8
-     - 425.9
-     - mean 344.3
+     - mean 564.4
+     - 421.0
+     - mean 337.9
 
-Sign-off (signoff-top-8) reads a clock skew of 17.3 ps among the top's
-registers and a port register skew of 8.2 ps. The clock pin is timed with a BUFx4_ASAP7_75t_R driving it,
+Sign-off's clock checks pass on route-top-19 (signoff-top-9), and the flat
+clock report puts the slices' registers at a mean of 692.6 to 706.4 ps and
+the scheduler's at 697.6 ps at SS (flat-9). The clock pin is timed with a BUFx4_ASAP7_75t_R driving it,
 as every input. The chip should balance the clocks of the MACs' and the
 fabric links' registers to the mean arrival above, because every port
 budget counts from it. The core's Liberty models carry the insertion delay
 in their arcs. They are written without a driver on clk_core, and their
-``.latency`` files give the mean arrival at the top's registers as 691.8,
-515.7 and 414.4 ps at slow, typical and fast on the flow's extraction of
-route-top-18 (top-views-2), which the table's BUFx4 does not include.
+``.latency`` files give the mean arrival at the top's registers as 692.4,
+512.9 and 409.6 ps at slow, typical and fast on the flow's extraction of
+route-top-19 (top-views-3), which the table's BUFx4 does not include.
 
 For the 900.9 ps revision the tree is the frozen one, since the ECO keeps
-every clock net and tree cell, and its insertion delay is within 0.2 ps
+every clock net and tree cell, and its insertion delay is within 0.1 ps
 of the table above. From sign-off's parasitics of the revision
-(clock-entry-eco-2, ``make clock-entry QUERY_REVISION=eco`` on
-eco-top-signoff-11):
+(clock-entry-eco-3, ``make clock-entry QUERY_REVISION=eco`` on
+eco-top-signoff-12):
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +286,24 @@ eco-top-signoff-11):
      - TT mean (ps)
      - FF early / mean / late (ps)
    * - clk_core, top's 4,987 registers
-     - 650.8 / 700.5 / 752.7
-     - 524.1
-     - 389.8 / 422.2 / 456.9
+     - 651.4 / 703.4 / 753.6
+     - 522.4
+     - 385.7 / 417.8 / 455.8
    * - clk_reg, top's 92 registers
-     - 125.1 / 134.7 / 144.5
-     - 97.7
-     - 71.1 / 76.8 / 82.9
+     - 116.0 / 124.9 / 134.0
+     - 90.3
+     - 65.5 / 71.0 / 76.5
    * - clk_core, slice clock pins (u_slice0 to 3)
-     - mean 308.3 to 318.8
-     - 237.5 to 243.8
-     - mean 196.2 to 200.1
+     - mean 312.8 to 322.5
+     - 240.7 to 245.3
+     - mean 195.5 to 201.9
    * - clk_core, scheduler clock pin
-     - mean 566.6
-     - 425.7
-     - mean 344.1
+     - mean 564.4
+     - 421.0
+     - mean 337.9
 
-The core's views of the revision give the same 691.8, 515.7 and 414.4 ps
-in their ``.latency`` files (top-views-eco-2).
+The core's views of eco-top-12 give 692.3, 512.8 and 409.6 ps in their
+``.latency`` files (top-views-eco-3).
 
 Port budgets
 ------------
@@ -380,7 +393,7 @@ chains.
    * - 40 to 43
      - scheduler
      - clk_core
-     - 951
+     - 959
    * - 44 to 47
      - top, crossbar halves
      - clk_core
@@ -394,19 +407,23 @@ Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 10 ns. ``test_mode`` opens every port clock gate and holds every memory's
 enables off. In functional use both pins must be tied to 0. Every chain
 was flushed by the project's scan flush on the routed netlists of the
-frozen layouts (make-signoff-3) and of the top's ECO revision
-(scan-flush-eco-3), and of the partitions' revisions eco-slice-7 and
-eco-sched-7 (scan-flush-eco-4).
+frozen layouts (ci-dry-10) and of every level's ECO revision
+(scan-flush-eco-5).
 
 Power
 -----
 
-On the top's workload at TT the whole core takes 778.6 mW (signoff-top-8),
+Measured before the scheduler's link-reset change, on the layouts of
+make-signoff-3 (the slice's is the same), on the top's workload at TT the
+whole core takes 778.6 mW (signoff-top-8),
 of which 187.5 mW for each slice (signoff-slice-9), 7.2 mW for
 the scheduler (signoff-sched-7) and 21.3 mW for the top's own cells. It
 rests on the SRAM macros' typical-only models and is an estimate. On the
-ECO revision only the top's own cells (22.0 mW, eco-top-signoff-11) and
-the scheduler (7.5 mW, eco-sched-signoff-11) were measured.
+ECO revision of that time only the top's own cells (22.0 mW,
+eco-top-signoff-11) and the scheduler (7.5 mW, eco-sched-signoff-11) were
+measured. On the layouts of this note the scheduler's power check passes
+in signoff-sched-8 (7.33 mW) and reads 7.61 mW on its ECO revision
+(eco-sched-signoff-12); the rest was not measured again.
 
 Partition budgets
 -----------------
@@ -467,11 +484,11 @@ partition's registers on port paths within 5% of the period of their mean
 3.0 ps at SS (slice-layout-15, sched-layout-12), and the tree builder holds
 skew inside each partition to 25 ps.
 
-On route-top-18, the slices' clock pins (clock-entry-3) plus their view
-latencies (380.0 ps at SS, 226.6 ps at FF) put the slices' registers 1.8
-to 12.3 ps before the top's at SS and 0.6 to 4.5 ps after them at FF. The
-scheduler (pin at 566.8 ps, latency 127.4 ps at SS, 344.3 and 75.3 ps at
-FF) stands 6.5 ps before the top's registers at SS and 2.8 ps before them
+On route-top-19, the slices' clock pins (clock-entry-4) plus their view
+latencies (380.0 ps at SS, 226.6 ps at FF) put the slices' registers 0.9
+to 10.6 ps before the top's at SS and 4.2 to 10.6 ps after them at FF. The
+scheduler (pin at 564.4 ps, latency 128.8 ps at SS, 337.9 and 76.1 ps at
+FF) stands 10.1 ps before the top's registers at SS and 3.8 ps before them
 at FF.
 
 Hold. Because the top times a partition input from its own reference
@@ -500,14 +517,16 @@ Other budgets:
 
 Measured against the budgets: worst slack of the paths from each input
 group and to each output group, in func mode, setup at SS and hold at FF
-(runs port-slack-2 on signoff-slice-9 and signoff-sched-7, and
-port-slack-eco-1 on the revisions' sign-off parasitics, eco-slice-par-2
-and eco-sched-signoff-11, ``make port-slack``), and the scan ports in
+(runs port-slack-3 on the parasitics of signoff-slice-10 and
+signoff-sched-8, and port-slack-eco-2 on those of eco-slice-signoff-7 and
+eco-sched-signoff-12, ``make port-slack``), and the scan ports in
 shift mode. The slice's scan figures come from sign-off's own path tables
 of slice-layout-15, the same layout, because the script reads the slice's
 scan registers as unclocked in shift mode (Open items). The worst of each
 agrees with sign-off's slack check (slice +10.6 ps setup and +9.0 ps hold,
-the latter on an internal path, and the scheduler +25.6 ps and +8.8 ps).
+the latter on an internal path, and the scheduler +35.6 ps and +9.4 ps).
+The slice's figures equal those measured before the scheduler's change,
+since its layout did not change.
 
 .. list-table::
    :header-rows: 1
@@ -553,18 +572,18 @@ the latter on an internal path, and the scheduler +25.6 ps and +8.8 ps).
      - not measured
      - not measured
    * - scheduler, partition inputs
-     - +25.6 (``req_one[428]``)
-     - +10.9 (``crd_cell_vc[11]``)
-     - +15.5 (``req_one[428]``)
-     - +10.9 (``crd_cell_vc[11]``)
+     - +35.6 (``req_one[42]``)
+     - +9.4 (``gnt_empty[0]``)
+     - +25.5 (``req_one[42]``)
+     - +9.4 (``gnt_empty[0]``)
    * - scheduler, partition outputs
-     - +96.0 (``xsel_in[27]``)
-     - +57.2 (``xsel_in[8]``)
-     - +82.6 (``xsel_in[27]``)
-     - +57.2 (``xsel_in[8]``)
+     - +116.9 (``xsel_in[38]``)
+     - +56.7 (``crd_port_idle[14]``)
+     - +103.4 (``xsel_in[38]``)
+     - +56.7 (``crd_port_idle[14]``)
    * - scheduler, ``scan_in`` / ``scan_out``, shift
-     - +4550.8 / +4413.1
-     - +8.8 / +93.3
+     - +4549.8 / +4443.1
+     - +11.2 / +73.2
      - as frozen
      - as frozen
 
@@ -618,14 +637,18 @@ Open items
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
   over the pins stands in (0.892% / 0.893% on route-top-18, top-ir-11).
-- No level's 900.9 ps revision has a finished whole sign-off run. The
-  revision's DRC and LVS pass at the top and the slice, its gate-level
-  simulation at both, and the slice's drop is 0.659% / 0.651%, but the
-  top's drop with the partitions' current, the IR sum and the slice's
-  power were not measured on it (runs, Timing ECO at 1.11 GHz).
+- The layouts of this note have no finished whole sign-off run at the
+  slice and no verdict yet at the scheduler and the top (runs, Whole
+  sign-off runs, After the link-reset change). Their power, the top's
+  drop and the IR sum were not measured on them, so the Power and Supply
+  sections give the figures of the layouts before the change.
+- No level's 900.9 ps revision has a whole sign-off run. On these layouts
+  its layout, timing and logic checks pass, but DRC, LVS, IR and power
+  were not run at the slice and the top (runs, Timing ECO at 1.11 GHz).
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
-  note's link-reset bound does not cover, and no testbench run makes it.
+  note's link-reset bound does not cover, and no testbench run makes it
+  (design review L3 and I8).
 - The core's views (``make top-views``) are written by a project script
   and nothing checks them against the layout. Sign-off judges the top with
   the partitions as models, but has no check of the top's own models.

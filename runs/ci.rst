@@ -37,3 +37,43 @@ from: the DEFs of route-slice-15, route-sched-12 and route-top-15 match CI's
 byte for byte, since each level's thread count is pinned in its settings.
 The ECO stages of the 1.11 GHz revision are not in CI yet; at about 65 min
 to spare against the 120 min aim, they fit if they stay under an hour.
+
+After the link-reset fix
+------------------------
+
+Run ci-dry-10 ran ``.ci/run`` from a clean clone of commit 02bd11f, with an
+empty home folder and nothing but ``PATH`` and the kit's variables in the
+environment. Every step passed in 5,310 s (89 min). Two whole sign-off runs
+of the release clone (the scheduler and the slice) and the release clone's
+layouts ran beside it, so the bench lane, whose testbench compile alone
+took about an hour, set the total. The clone stood where no
+specification lock is found, so its lock check read N/A. The lock was
+compared from the work tree instead, and passed.
+
+::
+
+    step                            time    result
+    partitions to GDS                 374 s  pass
+      xbar_slice                      374 s  pass
+      xbar_sched                      113 s  pass
+    xbar_top to GDS                   223 s  pass
+    xbar_slice equivalence             26 s  pass
+    xbar_sched equivalence             10 s  pass
+    xbar_top equivalence                9 s  pass
+    equivalence bad case               38 s  pass
+    sign-off and own checks          3443 s  pass
+      early                          1140 s  pass
+      layout_slice                   3061 s  pass
+      layout_sched                   1609 s  pass
+      layout_top                     2589 s  pass
+      own                            3443 s  pass
+    bench lanes                      1186 s  pass
+      function                       5310 s  pass
+      mutants                        3972 s  pass
+    total 5310 s
+
+The layouts CI built give the same flow figures as the release clone's
+(scheduler +34.7 ps setup at SS, top +7.4 ps setup at SS and +9.9 ps hold
+at FF). The top's mutants read 28 of 30 (93.3%) and 19 of 20 in control
+logic, and the bench passed 16 of 16 items (payload 53.53 Gb/s, credit loop
+32 cycles). The full build folder held about 14 GB.

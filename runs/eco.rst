@@ -756,6 +756,53 @@ landed:
   coverage, mutants, gate-level simulation, power, IR, DRC and goals had
   not ended.
 
+After the link-reset change
+---------------------------
+
+The scheduler's link-reset change (RTL freeze, change 4) gave a new
+scheduler layout (fix-sched-2) and a top laid out again on its views
+(route-top-19), so every revision was made again by ``make eco`` in the
+release clone of commit a9961d9, with the ECO scripts and settings
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - cells changed
+     - SLVT
+     - sign-off setup at SS / hold at FF
+   * - scheduler
+     - eco-sched-8
+     - 0 of 28,438
+     - 0
+     - +25.5 / +9.4 ps (eco-sched-signoff-12)
+   * - slice
+     - eco-slice-8
+     - 194 of 78,081 (0.25%)
+     - 139 (0.18%)
+     - +14.3 / +8.5 ps (eco-slice-signoff-7)
+   * - top
+     - eco-top-12
+     - 618 of 32,624 (1.89%)
+     - 24 (0.07%)
+     - +15.5 / +5.7 ps (eco-top-signoff-12)
+
+The scheduler meets 900.9 ps as it stands, so its revision is fix-sched-2
+unchanged, and sign-off's ``frozen`` check refuses it as before
+(``frozen.start is the final layout itself``). The other 19 checks of
+eco-sched-signoff-12 pass, power among them (7.61 mW at TT). The slice's
+revision equals eco-slice-7, since the slice and its inputs did not change.
+At the top the ECO changed 618 cells where eco-top-11 changed 867, and the
+flow reads +4.4 ps setup at SS and +7.9 ps hold at FF after it. The scan
+flush of every chain of the three revisions passes (scan-flush-eco-5).
+
+Not run on these revisions: any whole sign-off run, DRC, LVS and IR at the
+slice and the top, the top's power, the IR sum, flat timing and the clock
+entry. The figures of those in the sections above are of the layouts before
+the change.
+
 Earlier pass
 ------------
 

@@ -199,3 +199,57 @@ as in flat-2: 49 endpoints in func mode (the scan chain heads) and 32 in
 shift mode (the clock gates' SE pins). 3,171 drivers carry no parasitics,
 so these figures are not complete for the nets of those drivers. Each run
 took about 12 minutes and 6 GB.
+
+After the link-reset change
+---------------------------
+
+Flat timing ran again on the layouts of the release clone (commit a9961d9:
+route-top-19, fix-sched-2 and the unchanged slice, with sign-off's
+parasitics of signoff-top-9, signoff-sched-8 and signoff-slice-10), one
+mode and corner a session, and on the ECO revisions (eco-top-12,
+eco-sched-8, eco-slice-8, with the partial sign-off runs' parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - flat-9
+     - func
+     - slow
+     - +15.1
+     - +27.5
+   * - flat-9
+     - func
+     - fast
+     - +212.1
+     - +9.0
+   * - flat-9
+     - shift
+     - fast
+     - +3,657.3
+     - +9.0
+   * - flat-eco-3
+     - func
+     - slow
+     - +13.4
+     - +27.1
+   * - flat-eco-3
+     - func
+     - fast
+     - +195.6
+     - +8.5
+   * - flat-eco-3
+     - shift
+     - fast
+     - +3,648.0
+     - +8.5
+
+Unconstrained as before: 49 endpoints in func mode and 32 in shift mode.
+The flat clock report of route-top-19 puts the top's registers at a mean of
+703.3 ps at SS and the slices' at 692.6 to 706.4 ps, the scheduler's at
+697.6 ps. Shift mode was timed at the fast corner only, for hold; its setup
+at the slow corner was not run.

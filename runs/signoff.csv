@@ -1,18 +1,18 @@
 name,figure,value
 xbar_sched,bench_credit_loop_cycles,32
 xbar_sched,bench_payload_gbps,53.53
-xbar_sched,cell_area_um2,3516.11
+xbar_sched,cell_area_um2,3536.32
 xbar_sched,core_area_um2,5059.26
 xbar_sched,die_area_um2,5219.93
 xbar_sched,excepted_endpoints,0
 xbar_sched,exceptions,4
-xbar_sched,hold_slack_ns,0.008835
+xbar_sched,hold_slack_ns,0.009361
 xbar_sched,period_ns,0.9345
-xbar_sched,power_mw,7.23588
-xbar_sched,setup_slack_ns,0.025595
-xbar_sched,synth_cells,24474
-xbar_sched,timed_endpoints,15772
-xbar_sched,wire_length_um,162434
+xbar_sched,power_mw,7.33079
+xbar_sched,setup_slack_ns,0.035615
+xbar_sched,synth_cells,25147
+xbar_sched,timed_endpoints,15900
+xbar_sched,wire_length_um,158073
 xbar_slice,bench_credit_loop_cycles,32
 xbar_slice,bench_payload_gbps,53.53
 xbar_slice,cell_area_um2,11083.6

@@ -564,3 +564,78 @@ With this run every level of the frozen revision has a whole run of
 make-signoff-3's layouts: the scheduler passes, and the slice and the top
 are open on listed items only.
 
+
+After the link-reset change
+---------------------------
+
+The scheduler's link-reset change (RTL freeze, change 4) gave a new
+scheduler layout and a top laid out again on its views. Every level was
+built from a clean clone of commit a9961d9 (the release clone), whose RTL,
+constraints and scripts equal the landing commit's, and run through the
+whole sign-off command level by level with ``--record``, rather than by
+``make signoff``, so that the runs could start as their layouts were
+ready. The layouts are fix-sched-2, route-top-19 and the slice, which
+equals route-slice-15. The release clone stands where no specification
+lock is found, so every run's lock check reads N/A; the lock was compared
+from the work tree and passed.
+
+The three whole runs did not fit beside each other in the machine's
+47 GB. The top's first start (-j 6) was ended by the kernel for memory
+while it extracted the top (20 GB in one process), beside the slice's and
+the scheduler's runs. The slice's run was then stopped, and the top
+started again at -j 8 beside the scheduler's run alone.
+
+Scheduler (run signoff-sched-8, -j 4). The run ended SIGNOFF PASS after 4 h 43 min,
+at most 5.4 GB in one process::
+
+    PASS  placement, grid, size, structure, design, equiv, lvs, electrical, parasitics,
+          corners, slack (30 of 30), crossings, routing, power, bench, rtl, ir,
+          coverage, gatesim, drc, exceptions, clocks, constrained, sdc, mutants, goals
+    SIGNOFF PASS xbar_sched: 26 passed; not applicable: lock, frozen, macros, antenna,
+          rebuilt, levels, faults, record
+
+Setup is +35.6 ps at SS (``req_one[42]``) and hold +9.4 ps at FF
+(``gnt_empty[0]``) in both modes. The bench passes its 11 runs at the
+scheduler's pins, and gate-level simulation all 22 runs from four start
+states. Coverage is 98.87% of lines and 98.97% of branches, mutants 27 of
+30 (90%) and 15 of 20 in control logic (75%), with survivor 24 as before.
+The drop is 0.31% (VDD) and 0.38% (VSS) against 0.8%, and power 7.33 mW at
+TT (an estimate). The run wrote the scheduler's figures to
+``runs/signoff.csv``.
+
+Slice (run signoff-slice-10, -j 6). The slice's layout and RTL did not
+change, so its layout checks read as in signoff-slice-9. When it was
+stopped, 14 checks had passed and none had failed, the bench among them
+with the new testbench (14 of 14 items). Its mutants, coverage, gate-level
+simulation, power, IR, DRC and clocks did not run, so the figures of those
+are signoff-slice-9's on the same layout::
+
+    PASS  placement, size, design, grid, structure, crossings, lvs (7 of 7), equiv,
+          parasitics, electrical, slack (36 of 36), corners, bench (14 of 14), macros
+
+Top (run signoff-top-9, -j 8). When the work landed 24 checks had passed and none had
+failed::
+
+    PASS  size, structure, placement, crossings, design, equiv, parasitics, electrical,
+          slack (42 of 42), corners, lvs (7 of 7), rtl, grid, clocks, exceptions, constrained,
+          sdc, macros, coverage, power, bench (16 of 16), routing, ir, gatesim (24 of 24)
+
+Setup is +18.2 ps at SS and hold +7.6 ps at FF in both modes. Mutants, DRC, goals and levels had not
+ended, so the run has no verdict. Its power check passed with the
+partitions counted at nothing, because neither partition's run had
+written its power when it ran (sign-off notes that the figure is then an
+estimate): 21.4 mW at TT for the top's own cells. Its ir passed for the
+same reason, with the note that nothing fails under the pending rows
+``xbar_top:ir:drop/VDD`` and ``drop/VSS``. That pass does not measure the
+top's drop with the partitions' current, so the rows stay. Its levels
+check reads the slice's run, which has no verdict.
+
+Beside the whole runs, the ECO revisions' layout, timing and logic checks
+ran as partial runs (eco-sched-signoff-12, eco-slice-signoff-7,
+eco-top-signoff-12, runs, Timing ECO at 1.11 GHz), and flat timing
+(flat-9, flat-eco-3), the clock entry (clock-entry-4, clock-entry-eco-3),
+the core's views (top-views-3) and the port slack (port-slack-3,
+port-slack-eco-2) were measured on these layouts. The top's drop by the
+project's check and the IR sum need the slice's power from a whole run,
+which signoff-slice-10 did not reach, so they were not measured on these
+layouts.

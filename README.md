@@ -11,7 +11,7 @@ the slices.
 
 ![routed top](runs/pictures/xbar_top_routed.png)
 
-The routed top (run `route-top-18`), drawn from its DEF without the supply
+The routed top (run `route-top-19`), drawn from its DEF without the supply
 layers by `scripts/floorplan_picture.py`: the four slices in the quadrants
 with their MAC edges on the die edge, the scheduler at the centre of the
 column and the column logic spread around it. Pictures of the routed slice
@@ -19,37 +19,46 @@ and scheduler are in `runs/pictures/`.
 
 ## Status
 
-Nothing is signed off at this commit, and release 1.0 is not declared.
+At this commit the scheduler's frozen layout is signed off (SIGNOFF
+PASS). The slice, the top and every 1.11 GHz revision are not, and
+release 1.0 is not declared.
+
 Two revisions of one layout are built: the frozen design at 934.5 ps
 (1.07 GHz) and the 1.11 GHz revision at 900.9 ps, made from it by timing
 ECO on each level's routed database. The RTL is frozen at commit 243e434
-with the three changes named in `doc/spec.rst` (RTL freeze).
+with the four changes named in `doc/spec.rst` (RTL freeze). The fourth,
+in the scheduler alone, ends the empty grant after the link reset of an
+idle input: the request capture takes no request of an input in link
+reset, and the port reads idle only once the grants of earlier captures
+have issued.
 
-The frozen figures come from run `make-signoff-3`, `REVISIONS=frozen make
-signoff` from a clean checkout of commit 57e0c7b, in which the top was laid
-out again as `route-top-18` (commit 90e3c5d) and signed off by the whole
-run `signoff-top-8` in the same clone at commit c59f2e9, whose top inputs
-are those of 90e3c5d ([record](runs/signoff.rst)).
+The scheduler was laid out again with that change (`fix-sched-2`), and the
+top again on its new views (`route-top-19`). The slice's RTL and inputs are
+unchanged, and its layout equals `route-slice-15` byte for byte. The ECO
+revisions were made again from these layouts by the unchanged ECO scripts
+(`eco-sched-8`, `eco-slice-8`, `eco-top-12`); no ECO script or patch was
+dropped, and the ECO settings that the layouts before the change took are
+at commit 44c50f7. Every figure below comes from a clean clone of commit
+a9961d9 (the release clone), whose RTL, constraints and scripts equal
+this commit's, unless a row names another run ([record](runs/signoff.rst)).
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
-| xbar_sched | SIGNOFF PASS (`signoff-sched-7`) | | the frozen layout unchanged (`eco-sched-7`); layout, timing, logic and power checks pass (`eco-sched-signoff-11`) but `frozen` and `goals`, which cannot judge a revision equal to its start (`tool:` row); the whole run `eco-sched-whole-1` had passed 13 checks, LVS among them, and had not ended when this landed |
-| xbar_slice | SIGNOFF OPEN (`signoff-slice-9`) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-7`: layout, timing and logic checks (`eco-slice-signoff-6`, on the same layout), DRC, LVS and IR (`eco-slice-phys-1`) and gate-level simulation (`eco-slice-gatesim-1`) pass; no whole run |
-| xbar_top | SIGNOFF OPEN (`signoff-top-8`): 26 checks pass, DRC and mutants among them | IR (`tool:` rows), levels (the slice is open) | `eco-top-11`: layout, timing, logic, LVS and power checks (`eco-top-signoff-11`) and DRC (`eco-top-drc-2`) pass; the whole run `eco-top-whole-1` had passed 26 checks, gate-level simulation among them, and had not ended (DRC and mutants) when this landed |
+| xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: 19 checks pass, LVS and power among them (`eco-sched-signoff-12`), but `frozen` and `goals`, which cannot judge a revision equal to its start (`tool:` row); no whole run |
+| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on this layout before the change (`signoff-slice-9`); after it the whole run `signoff-slice-10` passed 14 checks, the bench (14 of 14 items), LVS and slack among them, and was stopped for memory before its verdict | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
+| xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 24 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks and coverage among them; mutants, DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
-The project's own checks pass on the frozen layouts: flat timing in both
-modes at both corners (func +7.1 ps setup at SS, +9.0 ps hold at FF, run
-`flat-8`), the flat clock report, the scan flush of every chain, the SLVT
-share, the four-state reset check, the port clock-gate check, the top's
-drop with the partitions' current spread over their pins (0.892% and
-0.893% against 1.2%, `top-ir-11`) and the IR sum (at most 1.53% a rail).
-On the 1.11 GHz revision flat timing (`flat-eco-2`) and the scan flush of
-every level (`scan-flush-eco-3`, `scan-flush-eco-4`) pass. The integration
-notes (`doc/integration.rst`) give the clock entry, the core's views, the
-port slack by group and the hand-off package of both revisions of these
-layouts. No ECO script or patch was dropped when the
-scheduler's request bits gained their reset: the ECO settings that the
-layouts before it took are at commit 44c50f7.
+The project's own checks on these layouts pass: flat timing in both
+modes (func +15.1 ps setup at SS, +9.0 ps hold at FF, shift +9.0 ps hold
+at FF, run `flat-9`), the flat clock report, and in CI (`ci-dry-10`) the
+scan flush of every chain, the floorplan and layout rules with their bad
+inputs, the port clock-gate check and both unit benches. On the 1.11 GHz
+revision flat timing (`flat-eco-3`: func +13.4 ps setup at SS, +8.5 ps
+hold at FF) and the scan flush of every level (`scan-flush-eco-5`) pass.
+The integration notes (`doc/integration.rst`) give the clock entry, the
+core's views and the port slack by group of both revisions of these
+layouts. Their power and IR figures, like the table's, are of the layouts
+before the change where no run on these is named.
 
 Open, each listed in `signoff/pending`:
 
@@ -58,71 +67,72 @@ Open, each listed in `signoff/pending`:
   directed and random runs and a search with monitors inside the slice;
   one of them is proved unreachable on one port and one bounded, and
   sign-off proves none equivalent ([record](runs/mutants.rst)).
-- The top's drop by sign-off's own IR check reads about 10% a rail,
-  because that check loads each partition's whole current onto the middle
+- The top's drop by sign-off's own IR check read about 10% a rail on the
+  layouts before the change, because that check loads each partition's whole current onto the middle
   of its supply pin shapes (`tool:` rows). `scripts/top_ir.py`, which
   spreads the current over the pins, stands in.
-- A link reset of an idle input that reaches the port in the cycle before
-  or the cycle of the scheduler's first request capture of a frame just
-  queued on it makes a grant that finds no cell, so EMPTY_GRANTS reads 1
-  after the link reset, against the interface note. The testbench's
-  `link_reset_idle` fails on it at 4 of its 24 offsets and runs in CI and
-  `make signoff` as a listed miss. It is not fixed, because the RTL is
-  frozen and a fix needs every level laid out and signed off again.
 - Two ports in link reset together, one sending a frame to the other, end
   that frame with no R_RDY request, which the interface's bound does not
-  cover.
-- The 1.11 GHz revision has no finished whole sign-off run at any level.
-  The top's and the scheduler's whole runs (`eco-top-whole-1`,
-  `eco-sched-whole-1`) were still running when this landed, and the
+  cover (design review L3 and I8).
+- The top's whole run on these layouts had not ended when this landed,
+  and the slice's was stopped for memory. A whole run compiles the
+  testbench several times, about an hour each here, and the three runs do
+  not fit in memory side by side ([record](runs/signoff.rst)).
+- The 1.11 GHz revision has no whole sign-off run at any level, and the
   scheduler's revision cannot pass `frozen` and `goals` (`tool:` rows).
-  The top's drop on the revision and the IR sum were not measured
-  ([record](runs/eco.rst)).
+  DRC, LVS, power and IR were not run on the slice's and the top's
+  revisions of these layouts ([record](runs/eco.rst)).
+- The top's drop by the project's check, the IR sum and the core's power
+  were not measured on these layouts, because they take the slice's power
+  from a whole run. The table gives the figures of the layouts before the
+  change.
 
 The four-state reset check passes on the RTL, on Yosys's generic netlist
-of it and on the frozen layouts' final netlists, in three reset orders,
-each with traffic after every reset, and its four bad cases fail
-([record](runs/xcheck.rst)). On the laid-out netlists `scan_out` is not
-judged, because the chains end on data registers without reset.
-The scheduler's mutant figure, 27 of 30, counts one survivor (24) whose
-condition needs an R_RDY that the partner does not owe; a bounded proof
-under legal R_RDYs did not finish.
+of it and on the final netlists of these layouts, in three reset orders
+each, and its bad cases fail (run `ci-dry-10`, [record](runs/xcheck.rst)).
+On the laid-out netlists `scan_out` is not judged, because the chains end
+on data registers without reset. The scheduler's
+mutant figure counts one survivor (24) whose condition needs an R_RDY that
+the partner does not owe; a bounded proof under legal R_RDYs did not
+finish.
 
-CI from a clean clone passed in 66 min at commit c59f2e9 (3,947 s). Its
-own checks have since gained the four-state check on the laid-out
-netlists and the listed testbench misses, about 10 minutes on their 2
-threads.
+CI from a clean clone with an empty home folder passed in 89 min at commit
+02bd11f (run `ci-dry-10`, [record](runs/ci.rst)), with two whole sign-off
+runs beside it.
 
-Figures come from `make-signoff-3` and `signoff-top-8` and, for the
-1.11 GHz revision, from the ECO runs named in each row. Figures that rest
-on the SRAM macros' typical-only models are estimates.
+Figures come from the runs named in each row. Figures that rest on the
+SRAM macros' typical-only models are estimates, and a run of
+`make-signoff-3` or `signoff-top-8` is of the layouts before the change
+(`route-top-18`, the same slice, the scheduler before its change).
 
 | target | goal | frozen, 934.5 ps | 1.11 GHz revision, 900.9 ps | runs |
 |---|---|---|---|---|
-| outline | rectangle of about 1.5:1; top 224,000 to 250,000 um2, slice at most 41,000, scheduler at most 5,300 | top 600.264 x 401.49 um, 1.495:1, 241,000 um2; slice 218.538 x 185.76 um (40,596 um2); scheduler 55.08 x 94.77 um (5,220 um2) | the same | floorplan check, `route-top-18` |
+| outline | rectangle of about 1.5:1; top 224,000 to 250,000 um2, slice at most 41,000, scheduler at most 5,300 | top 600.264 x 401.49 um, 1.495:1, 241,000 um2; slice 218.538 x 185.76 um (40,596 um2); scheduler 55.08 x 94.77 um (5,220 um2) | the same | floorplan check, `route-top-19` |
 | plain channels | at most 12 um | west 10.8 um, south and north 9.99 um, middle 9.96 um; widest cell-free strip between blocks 1.24 um (placed) | the same | floorplan check, `route-top-15` (same floorplan) |
-| starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 60.1% (routed 69.5%); top 4.3% (no target) | the same | floorplan check, `route-slice-15`, `make-signoff-3` |
-| cells placed (plan 330,000) | nearest by NUM_VC | 4 x 78,056 in the slices and 28,236 in the scheduler by sign-off's count, taps included (the earlier count without taps gave 342,900 over all levels on route-top-16); the scheduler has 24,474 cells at synthesis, 251 fewer than before the fix | the ECO changes 867 cells at the top (578 of them added), 194 in the slice and none in the scheduler | sign-off's placed cells, [sizing](runs/sizing.rst), `eco-top-11` |
-| payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `signoff-sched-7`, `signoff-slice-9` (top's bench, `test=workload`) |
-| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `signoff-slice-9` |
-| bench runs passing | every sign-off run | 11 of 11 at the partitions and 12 of 12 at the top (14 of 14 items at the partitions, 16 of 16 at the top), gate-level runs 24 of 24 at the top | RTL shared | `make-signoff-3`, `signoff-top-8` |
-| coverage (bench) | at least 90% of lines and branches | scheduler 98.9% / 99.0%, slice 99.6% / 99.2%, top 99.4% / 98.6% by the top's bench | RTL shared | `make-signoff-3`, `signoff-top-8` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75%; slice 80% (24 of 30, listed) and 90% | RTL shared | `make-signoff-3`, `signoff-top-8`, [record](runs/mutants.rst) |
+| starting utilization | slice 62%, scheduler 60% (within one point) | slice 61.3% (placed 69.9%, routed 74.6%), scheduler 61.0%; top 4.3% (no target) | the same | floorplan check, `route-slice-15`, `fix-sched-2` |
+| cells placed (plan 330,000) | nearest by NUM_VC | 4 x 78,056 in the slices and 28,438 in the scheduler, taps included; the scheduler has 25,147 cells at synthesis | the ECO changes 618 cells at the top (502 of them added), 194 in the slice and none in the scheduler | sign-off's placed cells, `eco-top-12`, `eco-slice-8`, `eco-sched-8`, [sizing](runs/sizing.rst) |
+| payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `ci-dry-10` (top's bench, `test=workload`) |
+| credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `ci-dry-10` |
+| link-reset bound (bench) | at most 300 cycles | an idle input's link reset last seen in progress at most 240 cycles after the write | RTL shared | `lr-idle-2` |
+| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler | RTL shared | `ci-dry-10`, `signoff-top-9`, `signoff-sched-8`, `signoff-slice-10` |
+| coverage (bench) | at least 90% of lines and branches | scheduler 98.87% / 98.97%; coverage passes at the top (`ci-dry-10`, `signoff-top-9`); before the change slice 99.6% / 99.2%, top 99.4% / 98.6% | RTL shared | `signoff-sched-8`, `ci-dry-10`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); before the change slice 80% (24 of 30, listed) and 90% | RTL shared | `ci-dry-10`, `signoff-sched-8`, `make-signoff-3`, [record](runs/mutants.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
-| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-9`, `eco-slice-signoff-6` |
-| scheduler setup / hold, routed | at least 0 | sign-off +25.6 ps at SS / +8.8 ps at FF, both modes | +15.5 / +8.8 ps | `signoff-sched-7`, `eco-sched-signoff-11` |
-| top setup / hold, routed | at least 0 | sign-off +5.3 ps at SS / +9.6 ps at FF, both modes | +5.2 / +9.6 ps | `signoff-top-8`, `eco-top-signoff-11` |
-| flat timing, routed | at least 0 | func +7.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +7.7 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `make-signoff-3`, `flat-eco-2` |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations and DRC passes at every level | DRC and LVS pass at the top and the slice, LVS at the scheduler | `make-signoff-3`, `signoff-top-8`, `eco-top-drc-2`, `eco-top-signoff-11`, `eco-slice-phys-1` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% (own check; sign-off's own check reads 10.02% / 10.23%, a `tool:` row); sum at most 1.53% a rail; slice 0.64% / 0.64%; scheduler 0.30% / 0.31% | slice 0.659% / 0.651%; the top's and the sum not measured | `make-signoff-3`, `signoff-top-8`, `top-ir-11`, `eco-slice-phys-1` |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.2 mW, slice 187.5 mW, top 778.6 mW with every partition (the top's own cells 21.3 mW) | scheduler 7.51 mW; top 22.0 mW for its own cells (partitions not counted) | `make-signoff-3`, `signoff-top-8`, `eco-sched-signoff-11`, `eco-top-signoff-11` |
-| SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.23% | `make-signoff-3`, `eco-slice-7`, `eco-sched-7`, `eco-top-11` |
-| cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0%, top 2.68% | `eco-slice-7`, `eco-sched-7`, `eco-top-11` |
-| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (951), top 5 (1,246); every chain flushed on the routed netlists | every chain of every level flushed | `make-signoff-3`, `scan-flush-eco-3`, `scan-flush-eco-4` |
-| equivalence | proved | final netlist of every level proved equal to its RTL (`eq-3`); sign-off's equiv and rtl pass at every level | every ECO round proved equal to the RTL; sign-off's equiv and rtl pass at every level where run | `eq-3`, `make-signoff-3`, ECO runs |
+| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-10`, `eco-slice-signoff-7` |
+| scheduler setup / hold, routed | at least 0 | sign-off +35.6 ps at SS / +9.4 ps at FF, both modes | +25.5 / +9.4 ps | `signoff-sched-8`, `eco-sched-signoff-12` |
+| top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
+| flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); DRC passes at the scheduler; DRC of `route-top-19` had not ended in `signoff-top-9`; the slice's DRC passed on the same layout before the change | before the change DRC and LVS passed at the top and the slice | `ci-dry-10`, `signoff-sched-8`, `signoff-top-9`, `make-signoff-3`, `eco-top-drc-2`, `eco-slice-phys-1` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | scheduler 0.31% / 0.38% (`signoff-sched-8`); the top's and the sum not measured on these layouts; before the change top 0.892% / 0.893% (own check; sign-off's own check 10.02% / 10.23%, a `tool:` row), sum at most 1.53% a rail, slice 0.64% / 0.64% | before the change slice 0.659% / 0.651%; the top's and the sum not measured | `make-signoff-3`, `signoff-top-8`, `top-ir-11`, `eco-slice-phys-1` |
+| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.33 mW; the top's power check passes, its own cells 21.4 mW with the partitions not counted (`signoff-top-9`); before the change slice 187.5 mW, top 778.6 mW with every partition (the top's own cells 21.3 mW) | scheduler 7.61 mW; top not measured | `signoff-sched-8`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8`, `eco-sched-signoff-12` |
+| SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.07% | `eco-slice-8`, `eco-sched-8`, `eco-top-12` |
+| cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0%, top 1.89% (sign-off 1.87%) | `eco-slice-8`, `eco-sched-8`, `eco-top-12`, `eco-top-signoff-12` |
+| scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (959), top 5 (1,246); every chain flushed on the routed netlists | every chain of every level flushed | `ci-dry-10`, `scan-flush-eco-5` |
+| equivalence | proved | final netlist of every level proved equal to its RTL, and the bad case refused; sign-off's equiv passes at every level, rtl at the scheduler and the top | sign-off's equiv passes at every level | `ci-dry-10`, `signoff-sched-8`, `signoff-top-9`, ECO sign-off runs |
 
 What is open is listed in `signoff/pending`, with figures, and in the
 closing sections of `runs/signoff.rst` and `runs/eco.rst`.
+
 
 ## Use
 
@@ -164,7 +174,7 @@ total wall time. `RECORD=1` writes the runs' figures to
 `runs/signoff.csv`, and `scripts/top_ir.py` gives the top's drop with the
 partitions' current spread over their pins, which the IR sum takes. A
 script in `tools/` runs the testbench runs that fail and are listed
-(`link_reset_idle`), and fails if one of them passes. Another runs the
+(none at present), and fails if one of them passes. Another runs the
 project's check of the ports' clock gates (`tb/gate_check.sv`), which
 sign-off's bench may not hold because it looks inside the design.
 

@@ -171,3 +171,23 @@ estimates.
 | lr-idle-2 | xbar_top bench | bbe0d0a | +test=link_reset_idle, seed 1, NUM_VC 2 | | | | | | | passes at all 24 offsets; link reset last seen in progress at most 240 cycles after the write (209 to 240) |
 | unit-l1-1 | scheduler unit bench | RTL of a18fc22, unit bench of bbe0d0a | make sweep, seed 1 | | | | | | | NUM_VC 1: 9 of the 192 L1 cases grant input 1 after the drain of its link reset, each grant finding no cell (18 errors); the sweep stops there |
 | unit-l1-2 | scheduler unit bench | bbe0d0a | make sweep, seed 1 | | | | | | | passes at NUM_VC 1 to 4; L1 sends 122 to 124 of the 192 frames before the drain and drops the rest without a grant |
+| ci-dry-10 | every level | 02bd11f | .ci/run from a clean clone, empty home folder | +7.4 | 0 | +9.9 | | 0 | | CI PASSED in 5,310 s; mutants 28 of 30, bench 16 of 16; two whole runs beside it, [record](ci.rst) |
+| fix-sched-2 | xbar_sched | a9961d9 (release clone) | GDS | +34.7 | 0 | +10.7 | | 0 | 25,147 (synthesis), 28,438 placed | the link-reset change; sign-off +35.6 / +9.4 ps (signoff-sched-8) |
+| route-top-19 | xbar_top | a9961d9 (release clone) | GDS | +7.4 | 0 | +9.9 | | 0 | | laid out again on fix-sched-2's views; sign-off +18.2 ps setup at SS, +7.6 ps hold at FF (signoff-top-9) |
+| eco-sched-8 | xbar_sched | a9961d9 (release clone) | make eco | +25.5 | 0 | +9.4 | | | | 0 cells changed: the revision is fix-sched-2 unchanged; sign-off figures from eco-sched-signoff-12 |
+| eco-slice-8 | xbar_slice | a9961d9 (release clone) | make eco | +14.3 | 0 | +8.5 | | | | 194 of 78,081 cells changed (0.25%), 139 SLVT (0.18%), equal to eco-slice-7; sign-off figures from eco-slice-signoff-7 |
+| eco-top-12 | xbar_top | a9961d9 (release clone) | make eco | +4.4 | 0 | +7.9 | | | | on route-top-19 and the partitions' revisions: 618 of 32,624 cells changed (1.89%: 116 resized, 502 added), 24 SLVT (0.07%); the flow's figures |
+| eco-sched-signoff-12 | xbar_sched | a9961d9 (release clone) | sign-off of the ECO revision without bench, mutants, gatesim, IR and DRC, -j 2 | +25.5 | 0 | +9.4 | | | | eco-sched-8: 19 passed, power 7.61 mW at TT; frozen and goals open on their tool: rows (frozen.start is the final layout itself) |
+| eco-slice-signoff-7 | xbar_slice | a9961d9 (release clone) | sign-off layout, timing and logic checks of the ECO revision, -j 2 | +14.3 | 0 | +8.5 | | | | eco-slice-8: 17 passed, frozen and goals among them (0.25% changed); power, IR, DRC, LVS, clocks and the bench not run on this revision here |
+| scan-flush-eco-5 | every level | a9961d9 (release clone) | scan flush of the ECO revisions | | | | | | | eco-sched-8 4 chains, eco-slice-8 10 chains, eco-top-12 49 chains: every chain passes |
+| top-views-3 | xbar_top | a9961d9 (release clone) | make top-views, both revisions | | | | | | | route-top-19: mean arrival 692.4 / 512.9 / 409.6 ps at slow, typical, fast; eco-top-12 (top-views-eco-3): 692.3 / 512.8 / 409.6 ps |
+| clock-entry-4 | xbar_top | a9961d9 (release clone) | make clock-entry on signoff-top-9 | | | | | | | top's registers 703.3 ps mean at SS, 417.8 ps at FF; slice pins 312.7 to 322.4 ps, scheduler pin 564.4 ps at SS |
+| port-slack-3 | xbar_slice, xbar_sched | a9961d9 (release clone) | make port-slack on the frozen whole runs' parasitics | | | | | | | scheduler inputs +35.6 ps setup at SS, +9.4 ps hold at FF; slice figures equal to port-slack-2 |
+| flat-9 | every level | a9961d9 (release clone) | flat timing and clock report, one mode and corner a session | +15.1 | 0 | +9.0 | | | | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF; 49 unconstrained endpoints in func mode (the scan chain heads) and 32 in shift mode; 12 min and 6.1 GB a corner |
+| eco-top-signoff-12 | xbar_top | a9961d9 (release clone) | sign-off layout, timing and logic checks of the ECO revision, -j 2 | +15.5 | 0 | +5.7 | | | | eco-top-12: 16 checks pass, frozen among them (1.87% changed by sign-off's count); goals stops with an error on the bench figures, which a run without the bench does not measure; power, IR, DRC, LVS, clocks and the bench not run on this revision |
+| clock-entry-eco-3 | xbar_top | a9961d9 (release clone) | make clock-entry QUERY_REVISION=eco on eco-top-signoff-12 | | | | | | | within 0.1 ps of clock-entry-4 |
+| port-slack-eco-2 | xbar_slice, xbar_sched | a9961d9 (release clone) | make port-slack QUERY_REVISION=eco on eco-slice-signoff-7 and eco-sched-signoff-12 | | | | | | | scheduler inputs +25.5 ps setup at SS, +9.4 ps hold at FF; slice figures equal to port-slack-eco-1 |
+| flat-eco-3 | every level | a9961d9 (release clone) | flat timing and clock report of the ECO revisions, one mode and corner a session | +13.4 | 0 | +8.5 | | | | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF |
+| signoff-sched-8 | xbar_sched | a9961d9 (release clone) | whole sign-off run, -j 4, --record | +35.6 | 0 | +9.4 | | pass | | fix-sched-2: SIGNOFF PASS, 26 checks; mutants 27 of 30 and 15 of 20, coverage 98.87% / 98.97%, drop 0.31% / 0.38%, 7.33 mW; 4 h 43 min, 5.4 GB largest process; lock N/A in the clone, compared from the work tree (pass) |
+| signoff-slice-10 | xbar_slice | a9961d9 (release clone) | whole sign-off run, -j 6, --record | +10.6 | 0 | +9.0 | | | | route-slice-15 rebuilt unchanged: 14 checks passed (bench 14 of 14, LVS 7 of 7, slack 36 of 36), none failed; stopped for memory after about 1 h 50 min, before mutants, coverage, gate-level simulation, power, IR, DRC and clocks |
+| signoff-top-9 | xbar_top | a9961d9 (release clone) | whole sign-off run, -j 8, --record | +18.2 | 0 | +7.6 | | | | route-top-19: 24 checks passed, none failed (LVS 7 of 7, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage); power and ir passed with the partitions counted at nothing (top's own cells 21.4 mW); mutants, DRC, goals and levels unfinished when the work landed |
