@@ -421,9 +421,10 @@ the scheduler (signoff-sched-7) and 21.3 mW for the top's own cells. It
 rests on the SRAM macros' typical-only models and is an estimate. On the
 ECO revision of that time only the top's own cells (22.0 mW,
 eco-top-signoff-11) and the scheduler (7.5 mW, eco-sched-signoff-11) were
-measured. On the layouts of this note the scheduler's power check passes
-in signoff-sched-8 (7.33 mW) and reads 7.61 mW on its ECO revision
-(eco-sched-signoff-12); the rest was not measured again.
+measured. On the layouts of this note the scheduler takes 7.33 mW
+(signoff-sched-8) and 7.61 mW on its ECO revision (eco-sched-signoff-12),
+and the top's own cells 21.4 mW (signoff-top-9, with the partitions not
+counted). The core's total was not measured again.
 
 Partition budgets
 -----------------
