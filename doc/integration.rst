@@ -28,7 +28,7 @@ There are two revisions of the same layout:
      - 934.5 ps (1.07 GHz)
      - route-top-19, fix-sched-2 and route-slice-15
      - the scheduler SIGNOFF PASS (signoff-sched-8); the top's whole run
-       signoff-top-9 with every check that had ended passed (24) but
+       signoff-top-9 with every check that had ended passed (25) but
        no verdict when these figures were taken; the slice's
        signoff-slice-10 stopped before its verdict; flat timing, clock entry, the core's views and
        port slack measured (flat-9, clock-entry-4, top-views-3,

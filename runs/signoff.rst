@@ -613,15 +613,17 @@ are signoff-slice-9's on the same layout::
     PASS  placement, size, design, grid, structure, crossings, lvs (7 of 7), equiv,
           parasitics, electrical, slack (36 of 36), corners, bench (14 of 14), macros
 
-Top (run signoff-top-9, -j 8). When the work landed 24 checks had passed and none had
+Top (run signoff-top-9, -j 8). When the work landed 25 checks had passed and none had
 failed::
 
     PASS  size, structure, placement, crossings, design, equiv, parasitics, electrical,
           slack (42 of 42), corners, lvs (7 of 7), rtl, grid, clocks, exceptions, constrained,
-          sdc, macros, coverage, power, bench (16 of 16), routing, ir, gatesim (24 of 24)
+          sdc, macros, coverage, power, bench (16 of 16), routing, ir, gatesim (24 of 24),
+          mutants (2 of 2)
 
-Setup is +18.2 ps at SS and hold +7.6 ps at FF in both modes. Mutants, DRC, goals and levels had not
-ended, so the run has no verdict. Its power check passed with the
+Setup is +18.2 ps at SS and hold +7.6 ps at FF in both modes. The mutants read 28 of 30 (93.3%) and
+19 of 20 in control logic (95%). DRC, goals and levels had not ended, so
+the run has no verdict. Its power check passed with the
 partitions counted at nothing, because neither partition's run had
 written its power when it ran (sign-off notes that the figure is then an
 estimate): 21.4 mW at TT for the top's own cells. Its ir passed for the

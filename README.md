@@ -46,7 +46,7 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 |---|---|---|---|
 | xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: 19 checks pass, LVS and power among them (`eco-sched-signoff-12`), but `frozen` and `goals`, which cannot judge a revision equal to its start (`tool:` row); no whole run |
 | xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on this layout before the change (`signoff-slice-9`); after it the whole run `signoff-slice-10` passed 14 checks, the bench (14 of 14 items), LVS and slack among them, and was stopped for memory before its verdict | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
-| xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 24 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks and coverage among them; mutants, DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
+| xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 25 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks, coverage and mutants (28 of 30) among them; DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
 The project's own checks on these layouts pass: flat timing in both
 modes (func +15.1 ps setup at SS, +9.0 ps hold at FF, shift +9.0 ps hold
