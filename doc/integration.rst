@@ -629,20 +629,21 @@ nothing.
 Open items
 ----------
 
-- Nothing is signed off at 934.5 ps or at 900.9 ps. The whole runs of the
-  frozen revision and their verdicts are in the sign-off record (runs,
-  Whole sign-off runs). The slice stays open on its mutant figure (24 of
-  30 mutants caught by the top's bench, 85% wanted), and the top's
-  ``levels`` check stays open with it.
+- The frozen scheduler is signed off (SIGNOFF PASS, signoff-sched-8). The
+  design is not signed off at every level: the top's whole run
+  (signoff-top-9) has no verdict, and the slice's (signoff-slice-10) was
+  stopped before its verdict (runs, Whole sign-off runs, After the
+  link-reset change). The slice stays open on its mutant figure (24 of 30
+  mutants caught by the top's bench, 85% wanted), and the top's ``levels``
+  check stays open with it. No level of the 900.9 ps revision is signed
+  off.
 - The top's drop by sign-off's own IR check reads about 10% on each rail,
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
   over the pins stands in (0.892% / 0.893% on route-top-18, top-ir-11).
-- The layouts of this note have no finished whole sign-off run at the
-  slice and no verdict yet at the scheduler and the top (runs, Whole
-  sign-off runs, After the link-reset change). Their power, the top's
-  drop and the IR sum were not measured on them, so the Power and Supply
-  sections give the figures of the layouts before the change.
+- The power of the layouts of this note, the top's drop and the IR sum
+  were not measured on them, so the Power and Supply sections give the
+  figures of the layouts before the change.
 - No level's 900.9 ps revision has a whole sign-off run. On these layouts
   its layout, timing and logic checks pass, but DRC, LVS, IR and power
   were not run at the slice and the top (runs, Timing ECO at 1.11 GHz).

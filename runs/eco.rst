@@ -798,10 +798,11 @@ At the top the ECO changed 618 cells where eco-top-11 changed 867, and the
 flow reads +4.4 ps setup at SS and +7.9 ps hold at FF after it. The scan
 flush of every chain of the three revisions passes (scan-flush-eco-5).
 
-Not run on these revisions: any whole sign-off run, DRC, LVS and IR at the
-slice and the top, the top's power, the IR sum, flat timing and the clock
-entry. The figures of those in the sections above are of the layouts before
-the change.
+Flat timing (flat-eco-3, runs, Flat timing) and the clock entry
+(clock-entry-eco-3, on eco-top-signoff-12) were measured on these
+revisions. Not run on them: any whole sign-off run, DRC, LVS and IR at the
+slice and the top, the top's power and the IR sum. The figures of those in
+the sections above are of the layouts before the change.
 
 Earlier pass
 ------------
