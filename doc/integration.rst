@@ -29,8 +29,8 @@ There are two revisions of the same layout:
      - route-top-19, fix-sched-2 and route-slice-15
      - the scheduler SIGNOFF PASS (signoff-sched-8); the top's whole run
        signoff-top-9 with every check that had ended passed (25) but
-       no verdict when these figures were taken; the slice's
-       signoff-slice-10 stopped before its verdict; flat timing, clock entry, the core's views and
+       no verdict when these figures were taken; the slice SIGNOFF OPEN
+       on its listed mutant figure alone (signoff-slice-11); flat timing, clock entry, the core's views and
        port slack measured (flat-9, clock-entry-4, top-views-3,
        port-slack-3)
    * - ECO
@@ -203,8 +203,8 @@ chip's own grid down to the bumps is outside this budget.
      - top-ir-11, signoff-top-8
    * - each slice
      - 0.8%
-     - 0.64% / 0.64%
-     - signoff-slice-9
+     - 0.643% / 0.636%
+     - signoff-slice-11
    * - scheduler
      - 0.8%
      - 0.31% / 0.38% (fix-sched-2)
@@ -214,12 +214,10 @@ chip's own grid down to the bumps is outside this budget.
      - at most 1.53% a rail
      - top-ir-11
 
-The scheduler's row is of fix-sched-2. The other rows are of the layouts
-before the scheduler's link-reset change (route-top-18 and the slice of
-make-signoff-3, whose layout is the same). They were not made again on
-route-top-19, because the top's
-drop and the IR sum take the slice's power from a whole run, which
-signoff-slice-10 did not reach. No IR check was run on the ECO revision.
+The slice's and the scheduler's rows are of the layouts of this note.
+The top's and the sum's are of the layouts before the scheduler's
+link-reset change (route-top-18), and were not made again on
+route-top-19. No IR check was run on the ECO revision.
 
 Clocks
 ------
@@ -630,12 +628,11 @@ Open items
 ----------
 
 - The frozen scheduler is signed off (SIGNOFF PASS, signoff-sched-8). The
-  design is not signed off at every level: the top's whole run
-  (signoff-top-9) has no verdict, and the slice's (signoff-slice-10) was
-  stopped before its verdict (runs, Whole sign-off runs, After the
-  link-reset change). The slice stays open on its mutant figure (24 of 30
-  mutants caught by the top's bench, 85% wanted), and the top's ``levels``
-  check stays open with it. No level of the 900.9 ps revision is signed
+  design is not signed off at every level: the slice ends SIGNOFF OPEN on
+  its mutant figure alone (24 of 30 mutants caught by the top's bench, 85%
+  wanted; signoff-slice-11), the top's ``levels`` check stays open with
+  it, and the top's whole run has no verdict (runs, Whole sign-off runs,
+  After the link-reset change). No level of the 900.9 ps revision is signed
   off.
 - The top's drop by sign-off's own IR check reads about 10% on each rail,
   because that check loads each partition's whole current onto the middle

@@ -613,6 +613,28 @@ are signoff-slice-9's on the same layout::
     PASS  placement, size, design, grid, structure, crossings, lvs (7 of 7), equiv,
           parasitics, electrical, slack (36 of 36), corners, bench (14 of 14), macros
 
+Slice (run signoff-slice-11, -j 6, the next session, in the same clone,
+beside the scheduler revision's whole run and the top's). The run ended
+SIGNOFF OPEN on its listed mutant figure alone after 2 h 28 min, at most
+9.3 GB in one process::
+
+    PASS  placement, size, grid, structure, design, crossings, equiv, lvs (7 of 7),
+          parasitics, electrical, slack (36 of 36), corners, macros, bench (14 of 14),
+          rtl, exceptions, constrained, clocks, sdc, coverage, power, routing, ir,
+          gatesim (22 of 22), drc, goals
+    OPEN  mutants   fail all: 80 % (at least 85), 24 of 30 caught [open: ...]
+    SIGNOFF OPEN xbar_slice (not signed off): 26 passed; open: mutants
+
+Setup is +10.6 ps at SS and hold +9.0 ps at FF, coverage 99.56% of lines
+and 99.16% of branches, the drop 0.643% (VDD) and 0.636% (VSS) against
+0.8%, power 187.52 mW at TT (an estimate), the DRC deck ran on 84 of the die's 418 windows, and its
+markers lie only in the 12 rules that stock blocks break too. The six
+survivors are those of signoff-slice-9 (``xbar_egress.v:284``,
+``xbar_port_ctrl.v:272``, the receive clock gate's enable,
+``xbar_port_in.v:693``, ``:713`` and ``:447``), and 18 of 20 in control
+logic. The figures it wrote to ``runs/signoff.csv`` equal those already
+there.
+
 Top (run signoff-top-9, -j 8). When the work landed 25 checks had passed and none had
 failed::
 

@@ -45,7 +45,7 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
 | xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: 19 checks pass, LVS and power among them (`eco-sched-signoff-12`), but `frozen` and `goals`, which cannot judge a revision equal to its start (`tool:` row); no whole run |
-| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on this layout before the change (`signoff-slice-9`); after it the whole run `signoff-slice-10` passed 14 checks, the bench (14 of 14 items), LVS and slack among them, and was stopped for memory before its verdict | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
+| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
 | xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 25 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks, coverage and mutants (28 of 30) among them; DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
 The project's own checks on these layouts pass: flat timing in both
@@ -114,11 +114,11 @@ SRAM macros' typical-only models are estimates, and a run of
 | payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `ci-dry-10` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `ci-dry-10` |
 | link-reset bound (bench) | at most 300 cycles | an idle input's link reset last seen in progress at most 240 cycles after the write | RTL shared | `lr-idle-2` |
-| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler | RTL shared | `ci-dry-10`, `signoff-top-9`, `signoff-sched-8`, `signoff-slice-10` |
+| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler and the slice | RTL shared | `ci-dry-10`, `signoff-top-9`, `signoff-sched-8`, `signoff-slice-11` |
 | coverage (bench) | at least 90% of lines and branches | scheduler 98.87% / 98.97%; coverage passes at the top (`ci-dry-10`, `signoff-top-9`); before the change slice 99.6% / 99.2%, top 99.4% / 98.6% | RTL shared | `signoff-sched-8`, `ci-dry-10`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8` |
 | mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); before the change slice 80% (24 of 30, listed) and 90% | RTL shared | `ci-dry-10`, `signoff-sched-8`, `make-signoff-3`, [record](runs/mutants.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
-| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-10`, `eco-slice-signoff-7` |
+| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-11`, `eco-slice-signoff-7` |
 | scheduler setup / hold, routed | at least 0 | sign-off +35.6 ps at SS / +9.4 ps at FF, both modes | +25.5 / +9.4 ps | `signoff-sched-8`, `eco-sched-signoff-12` |
 | top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
 | flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
