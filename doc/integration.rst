@@ -40,8 +40,9 @@ There are two revisions of the same layout:
      - sign-off's layout, timing and logic checks (eco-sched-signoff-12,
        eco-slice-signoff-7, eco-top-signoff-12), flat timing, clock entry,
        the core's views and port slack measured (flat-eco-3,
-       clock-entry-eco-3, top-views-eco-3, port-slack-eco-2); no whole
-       sign-off run
+       clock-entry-eco-3, top-views-eco-3, port-slack-eco-2); the
+       scheduler's whole run eco-sched-whole-2 SIGNOFF OPEN on its two
+       ``tool:`` rows alone; no whole run of the slice's and the top's
 
 The scheduler's revision eco-sched-8 is its frozen layout unchanged,
 because the frozen scheduler already meets 900.9 ps.
@@ -420,7 +421,7 @@ rests on the SRAM macros' typical-only models and is an estimate. On the
 ECO revision of that time only the top's own cells (22.0 mW,
 eco-top-signoff-11) and the scheduler (7.5 mW, eco-sched-signoff-11) were
 measured. On the layouts of this note the scheduler takes 7.33 mW
-(signoff-sched-8) and 7.61 mW on its ECO revision (eco-sched-signoff-12),
+(signoff-sched-8) and 7.61 mW on its ECO revision (eco-sched-whole-2),
 and the top's own cells 21.4 mW (signoff-top-9, with the partitions not
 counted). The core's total was not measured again.
 
@@ -641,9 +642,11 @@ Open items
 - The power of the layouts of this note, the top's drop and the IR sum
   were not measured on them, so the Power and Supply sections give the
   figures of the layouts before the change.
-- No level's 900.9 ps revision has a whole sign-off run. On these layouts
-  its layout, timing and logic checks pass, but DRC, LVS, IR and power
-  were not run at the slice and the top (runs, Timing ECO at 1.11 GHz).
+- The slice's and the top's 900.9 ps revisions have no whole sign-off
+  run, and the scheduler's (eco-sched-whole-2) is open on its two
+  ``tool:`` rows. On these layouts the revisions' layout, timing and logic
+  checks pass, but DRC, LVS, IR and power were not run at the slice and
+  the top (runs, Timing ECO at 1.11 GHz).
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it

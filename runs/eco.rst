@@ -798,11 +798,31 @@ At the top the ECO changed 618 cells where eco-top-11 changed 867, and the
 flow reads +4.4 ps setup at SS and +7.9 ps hold at FF after it. The scan
 flush of every chain of the three revisions passes (scan-flush-eco-5).
 
+The scheduler's revision had a whole run, eco-sched-whole-2 (-j 4, in
+the release clone at commit 3c4541b with the layouts of a9961d9, beside
+the frozen slice's and top's whole runs). It ended SIGNOFF OPEN on its two
+listed ``tool:`` rows alone after 3 h 52 min, at most 5.4 GB in one
+process::
+
+    OPEN  frozen   error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  placement, grid, size, structure, design, lvs, crossings, parasitics, electrical,
+          slack (30 of 30), corners, equiv, routing, power, rtl, bench (14 of 14), coverage,
+          ir, exceptions, clocks, constrained, sdc, gatesim (22 of 22), drc, mutants
+    OPEN  goals    error changed_share_pct: this run measured no figure cells_added [open: tool: ...]
+    SIGNOFF OPEN xbar_sched.eco (not signed off): 25 passed; open: frozen, goals
+
+Setup is +25.5 ps at SS and hold +9.4 ps at FF, coverage 98.87% of lines
+and 98.97% of branches, mutants 27 of 30 and 15 of 20 in control logic
+(the frozen scheduler's survivors), the drop 0.323% (VDD) and 0.397%
+(VSS), and power 7.605 mW at TT on the workload at 900.9 ps (an
+estimate). It wrote the revision's figures to ``runs/signoff.csv``.
+
 Flat timing (flat-eco-3, runs, Flat timing) and the clock entry
 (clock-entry-eco-3, on eco-top-signoff-12) were measured on these
-revisions. Not run on them: any whole sign-off run, DRC, LVS and IR at the
-slice and the top, the top's power and the IR sum. The figures of those in
-the sections above are of the layouts before the change.
+revisions. Not run on them: a whole sign-off run of the slice's and the
+top's revisions, DRC, LVS and IR at the slice and the top, the top's power
+and the IR sum. The figures of those in the sections above are of the
+layouts before the change.
 
 Earlier pass
 ------------

@@ -13,6 +13,20 @@ xbar_sched,setup_slack_ns,0.035615
 xbar_sched,synth_cells,25147
 xbar_sched,timed_endpoints,15900
 xbar_sched,wire_length_um,158073
+xbar_sched.eco,bench_credit_loop_cycles,32
+xbar_sched.eco,bench_payload_gbps,53.53
+xbar_sched.eco,cell_area_um2,3536.32
+xbar_sched.eco,core_area_um2,5059.26
+xbar_sched.eco,die_area_um2,5219.93
+xbar_sched.eco,excepted_endpoints,0
+xbar_sched.eco,exceptions,4
+xbar_sched.eco,hold_slack_ns,0.009361
+xbar_sched.eco,period_ns,0.9009
+xbar_sched.eco,power_mw,7.60515
+xbar_sched.eco,setup_slack_ns,0.025535
+xbar_sched.eco,synth_cells,25147
+xbar_sched.eco,timed_endpoints,15900
+xbar_sched.eco,wire_length_um,158073
 xbar_slice,bench_credit_loop_cycles,32
 xbar_slice,bench_payload_gbps,53.53
 xbar_slice,cell_area_um2,11083.6

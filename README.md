@@ -44,7 +44,7 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
-| xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: 19 checks pass, LVS and power among them (`eco-sched-signoff-12`), but `frozen` and `goals`, which cannot judge a revision equal to its start (`tool:` row); no whole run |
+| xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: SIGNOFF OPEN on `frozen` and `goals` alone, which cannot judge a revision equal to its start (`tool:` rows), 25 checks passed (`eco-sched-whole-2`) |
 | xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
 | xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 25 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks, coverage and mutants (28 of 30) among them; DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
@@ -78,10 +78,11 @@ Open, each listed in `signoff/pending`:
   and the slice's was stopped for memory. A whole run compiles the
   testbench several times, about an hour each here, and the three runs do
   not fit in memory side by side ([record](runs/signoff.rst)).
-- The 1.11 GHz revision has no whole sign-off run at any level, and the
-  scheduler's revision cannot pass `frozen` and `goals` (`tool:` rows).
-  DRC, LVS, power and IR were not run on the slice's and the top's
-  revisions of these layouts ([record](runs/eco.rst)).
+- The slice's and the top's 1.11 GHz revisions have no whole sign-off
+  run. The scheduler's whole run (`eco-sched-whole-2`) ends open on
+  `frozen` and `goals` alone, which cannot judge a revision equal to its
+  start (`tool:` rows). DRC, LVS, power and IR were not run on the slice's
+  and the top's revisions of these layouts ([record](runs/eco.rst)).
 - The top's drop by the project's check, the IR sum and the core's power
   were not measured on these layouts, because they take the slice's power
   from a whole run. The table gives the figures of the layouts before the
