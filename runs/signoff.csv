@@ -43,16 +43,16 @@ xbar_slice,timed_endpoints,60774
 xbar_slice,wire_length_um,897974
 xbar_top,bench_credit_loop_cycles,32
 xbar_top,bench_payload_gbps,53.53
-xbar_top,cell_area_um2,4501.78
+xbar_top,cell_area_um2,4512.31
 xbar_top,core_area_um2,239703
 xbar_top,die_area_um2,241000
 xbar_top,excepted_endpoints,634
 xbar_top,exceptions,18
-xbar_top,hold_slack_ns,0.0096
+xbar_top,hold_slack_ns,0.007601
 xbar_top,max_delays_ns,14.9345
 xbar_top,period_ns,0.9345
-xbar_top,power_mw,778.555
-xbar_top,setup_slack_ns,0.005266
-xbar_top,synth_cells,19073
+xbar_top,power_mw,28.7032
+xbar_top,setup_slack_ns,0.018219
+xbar_top,synth_cells,19071
 xbar_top,timed_endpoints,31602
-xbar_top,wire_length_um,989535
+xbar_top,wire_length_um,992452

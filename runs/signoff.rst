@@ -654,6 +654,37 @@ same reason, with the note that nothing fails under the pending rows
 top's drop with the partitions' current, so the rows stay. Its levels
 check reads the slice's run, which has no verdict.
 
+Top (run signoff-top-10, -j 12, the next session, in the release clone
+at commit 3c4541b with the layouts of a9961d9). A first start at -j 6,
+beside the slice's run and the scheduler revision's, was stopped after
+2 h: the testbench's builds held all six of its job slots, and its DRC had
+reached 22 of 501 windows. Started again at -j 12, the run ended SIGNOFF
+OPEN on the listed ``levels`` alone after 1 h 45 min, at most 21.5 GB in
+one process::
+
+    PASS  structure, size, placement, crossings, design, lvs (7 of 7), equiv,
+          parasitics, electrical, slack (42 of 42), corners, rtl, grid, bench (16 of 16),
+          macros, coverage, clocks, constrained, exceptions, sdc, power, gatesim (24 of 24),
+          routing, ir, mutants, drc, goals (4 of 4)
+    OPEN  levels   fail xbar_slice: no run of its own has judged this GDS [open: ...]
+    SIGNOFF OPEN xbar_top (not signed off): 27 passed; open: levels
+
+Setup is +18.2 ps at SS and hold +7.6 ps at FF in both modes. The DRC deck
+ran on 501 of the die's 2,501 windows, and its markers lie only in the 15
+rules that stock blocks break too. Coverage is 99.42% of lines and 98.64%
+of branches, mutants 28 of 30 (93.3%) and 19 of 20 in control logic (95%),
+and the goals of payload rate (53.53 Gb/s), credit loop (32 cycles) and
+die area pass.
+
+The run started while the slice's run was still going, and sign-off reads
+each partition's run as the top's run starts. So its ``levels`` found no
+run of the slice for this GDS, and its power and drop count the slices at
+nothing: 28.7 mW at TT (the top's own cells and the scheduler's 7.33 mW)
+and 0.628% / 0.457%, with the note that nothing fails under the pending
+IR rows. Those two figures do not measure the core, although the run
+wrote the 28.7 mW into ``runs/signoff.csv``. Had the slice's run ended
+first, ``levels`` would still be open, since that run ends SIGNOFF OPEN.
+
 Beside the whole runs, the ECO revisions' layout, timing and logic checks
 ran as partial runs (eco-sched-signoff-12, eco-slice-signoff-7,
 eco-top-signoff-12, runs, Timing ECO at 1.11 GHz), and flat timing

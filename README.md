@@ -20,8 +20,10 @@ and scheduler are in `runs/pictures/`.
 ## Status
 
 At this commit the scheduler's frozen layout is signed off (SIGNOFF
-PASS). The slice, the top and every 1.11 GHz revision are not, and
-release 1.0 is not declared.
+PASS). The slice's and the top's whole runs end SIGNOFF OPEN on listed
+items alone: the slice on its mutant figure, the top on `levels`, which
+the slice's open verdict keeps open. No 1.11 GHz revision is signed off,
+and release 1.0 is not declared.
 
 Two revisions of one layout are built: the frozen design at 934.5 ps
 (1.07 GHz) and the 1.11 GHz revision at 900.9 ps, made from it by timing
@@ -46,7 +48,7 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 |---|---|---|---|
 | xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: SIGNOFF OPEN on `frozen` and `goals` alone, which cannot judge a revision equal to its start (`tool:` rows), 25 checks passed (`eco-sched-whole-2`) |
 | xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
-| xbar_top | `route-top-19`: the whole run `signoff-top-9` had passed 25 checks and failed none when this landed, slack (+18.2 / +7.6 ps in both modes), LVS, clocks, coverage and mutants (28 of 30) among them; DRC, goals and levels had not ended, so it has no verdict | IR (`tool:` rows; this run's ir passed only because it counted the partitions' current at nothing) and levels (the slice has no whole run that passes); the whole run's verdict | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
+| xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
 The project's own checks on these layouts pass: flat timing in both
 modes (func +15.1 ps setup at SS, +9.0 ps hold at FF, shift +9.0 ps hold
@@ -74,10 +76,6 @@ Open, each listed in `signoff/pending`:
 - Two ports in link reset together, one sending a frame to the other, end
   that frame with no R_RDY request, which the interface's bound does not
   cover (design review L3 and I8).
-- The top's whole run on these layouts had not ended when this landed,
-  and the slice's was stopped for memory. A whole run compiles the
-  testbench several times, about an hour each here, and the three runs do
-  not fit in memory side by side ([record](runs/signoff.rst)).
 - The slice's and the top's 1.11 GHz revisions have no whole sign-off
   run. The scheduler's whole run (`eco-sched-whole-2`) ends open on
   `frozen` and `goals` alone, which cannot judge a revision equal to its
@@ -115,21 +113,21 @@ SRAM macros' typical-only models are estimates, and a run of
 | payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `ci-dry-10` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `ci-dry-10` |
 | link-reset bound (bench) | at most 300 cycles | an idle input's link reset last seen in progress at most 240 cycles after the write | RTL shared | `lr-idle-2` |
-| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler and the slice | RTL shared | `ci-dry-10`, `signoff-top-9`, `signoff-sched-8`, `signoff-slice-11` |
-| coverage (bench) | at least 90% of lines and branches | scheduler 98.87% / 98.97%; coverage passes at the top (`ci-dry-10`, `signoff-top-9`); before the change slice 99.6% / 99.2%, top 99.4% / 98.6% | RTL shared | `signoff-sched-8`, `ci-dry-10`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); before the change slice 80% (24 of 30, listed) and 90% | RTL shared | `ci-dry-10`, `signoff-sched-8`, `make-signoff-3`, [record](runs/mutants.rst) |
+| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler and the slice | the scheduler's revision 14 of 14 and 22 of 22 | `ci-dry-10`, `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, `eco-sched-whole-2` |
+| coverage (bench) | at least 90% of lines and branches | top 99.42% / 98.64%, slice 99.56% / 99.16%, scheduler 98.87% / 98.97% | RTL shared | `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); slice 80% (24 of 30, listed) and 90% (18 of 20) | RTL shared | `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, [record](runs/mutants.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
 | slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-11`, `eco-slice-signoff-7` |
 | scheduler setup / hold, routed | at least 0 | sign-off +35.6 ps at SS / +9.4 ps at FF, both modes | +25.5 / +9.4 ps | `signoff-sched-8`, `eco-sched-signoff-12` |
 | top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
 | flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); DRC passes at the scheduler; DRC of `route-top-19` had not ended in `signoff-top-9`; the slice's DRC passed on the same layout before the change | before the change DRC and LVS passed at the top and the slice | `ci-dry-10`, `signoff-sched-8`, `signoff-top-9`, `make-signoff-3`, `eco-top-drc-2`, `eco-slice-phys-1` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | the scheduler's DRC passes (`eco-sched-whole-2`); before the change DRC and LVS passed at the top and the slice | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-drc-2`, `eco-slice-phys-1` |
 | static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | scheduler 0.31% / 0.38% (`signoff-sched-8`); the top's and the sum not measured on these layouts; before the change top 0.892% / 0.893% (own check; sign-off's own check 10.02% / 10.23%, a `tool:` row), sum at most 1.53% a rail, slice 0.64% / 0.64% | before the change slice 0.659% / 0.651%; the top's and the sum not measured | `make-signoff-3`, `signoff-top-8`, `top-ir-11`, `eco-slice-phys-1` |
 | power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.33 mW; the top's power check passes, its own cells 21.4 mW with the partitions not counted (`signoff-top-9`); before the change slice 187.5 mW, top 778.6 mW with every partition (the top's own cells 21.3 mW) | scheduler 7.61 mW; top not measured | `signoff-sched-8`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8`, `eco-sched-signoff-12` |
 | SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.07% | `eco-slice-8`, `eco-sched-8`, `eco-top-12` |
 | cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0%, top 1.89% (sign-off 1.87%) | `eco-slice-8`, `eco-sched-8`, `eco-top-12`, `eco-top-signoff-12` |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (959), top 5 (1,246); every chain flushed on the routed netlists | every chain of every level flushed | `ci-dry-10`, `scan-flush-eco-5` |
-| equivalence | proved | final netlist of every level proved equal to its RTL, and the bad case refused; sign-off's equiv passes at every level, rtl at the scheduler and the top | sign-off's equiv passes at every level | `ci-dry-10`, `signoff-sched-8`, `signoff-top-9`, ECO sign-off runs |
+| equivalence | proved | final netlist of every level proved equal to its RTL, and the bad case refused; sign-off's equiv and rtl pass at every level | sign-off's equiv passes at every level | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, ECO sign-off runs |
 
 What is open is listed in `signoff/pending`, with figures, and in the
 closing sections of `runs/signoff.rst` and `runs/eco.rst`.
