@@ -27,10 +27,9 @@ There are two revisions of the same layout:
    * - frozen
      - 934.5 ps (1.07 GHz)
      - route-top-19, fix-sched-2 and route-slice-15
-     - the scheduler SIGNOFF PASS (signoff-sched-8); the top's whole run
-       signoff-top-9 with every check that had ended passed (25) but
-       no verdict when these figures were taken; the slice SIGNOFF OPEN
-       on its listed mutant figure alone (signoff-slice-11); flat timing, clock entry, the core's views and
+     - the scheduler SIGNOFF PASS (signoff-sched-8); the slice SIGNOFF
+       OPEN on its listed mutant figure alone (signoff-slice-11); the top
+       SIGNOFF OPEN on its listed levels alone (signoff-top-10); flat timing, clock entry, the core's views and
        port slack measured (flat-9, clock-entry-4, top-views-3,
        port-slack-3)
    * - ECO
@@ -201,7 +200,7 @@ chip's own grid down to the bumps is outside this budget.
      - 0.892% / 0.893% (the project's check, partitions' current spread over
        their pins), where sign-off's own check reads 10.02% / 10.23% (Open
        items)
-     - top-ir-11, signoff-top-8
+     - top-ir-12, top-power-1
    * - each slice
      - 0.8%
      - 0.643% / 0.636%
@@ -213,12 +212,11 @@ chip's own grid down to the bumps is outside this budget.
    * - sum per rail
      - 2%
      - at most 1.53% a rail
-     - top-ir-11
+     - top-ir-12
 
-The slice's and the scheduler's rows are of the layouts of this note.
-The top's and the sum's are of the layouts before the scheduler's
-link-reset change (route-top-18), and were not made again on
-route-top-19. No IR check was run on the ECO revision.
+Every row is of the frozen layouts of this note (route-top-19 with each
+partition's power from its whole run). On the ECO revision only the
+slice's drop was measured: 0.659% / 0.651% (eco-slice-power-1).
 
 Clocks
 ------
@@ -412,18 +410,15 @@ frozen layouts (ci-dry-10) and of every level's ECO revision
 Power
 -----
 
-Measured before the scheduler's link-reset change, on the layouts of
-make-signoff-3 (the slice's is the same), on the top's workload at TT the
-whole core takes 778.6 mW (signoff-top-8),
-of which 187.5 mW for each slice (signoff-slice-9), 7.2 mW for
-the scheduler (signoff-sched-7) and 21.3 mW for the top's own cells. It
-rests on the SRAM macros' typical-only models and is an estimate. On the
-ECO revision of that time only the top's own cells (22.0 mW,
-eco-top-signoff-11) and the scheduler (7.5 mW, eco-sched-signoff-11) were
-measured. On the layouts of this note the scheduler takes 7.33 mW
-(signoff-sched-8) and 7.61 mW on its ECO revision (eco-sched-whole-2),
-and the top's own cells 21.4 mW (signoff-top-9, with the partitions not
-counted). The core's total was not measured again.
+On the frozen layouts of this note, on the top's workload at TT, the
+whole core takes 778.77 mW (top-power-1, with each partition's figure
+from its whole run), of which 187.52 mW for each slice
+(signoff-slice-11), 7.33 mW for the scheduler (signoff-sched-8) and
+21.4 mW for the top's own cells. It rests on the SRAM macros' typical-only
+models and is an estimate. On the ECO revision, on the workload at
+900.9 ps, the slice takes 190.97 mW (eco-slice-power-1) and the scheduler
+7.61 mW (eco-sched-whole-2); the top's own cells and the core's total were
+not measured on it.
 
 Partition budgets
 -----------------
@@ -631,22 +626,19 @@ Open items
 - The frozen scheduler is signed off (SIGNOFF PASS, signoff-sched-8). The
   design is not signed off at every level: the slice ends SIGNOFF OPEN on
   its mutant figure alone (24 of 30 mutants caught by the top's bench, 85%
-  wanted; signoff-slice-11), the top's ``levels`` check stays open with
-  it, and the top's whole run has no verdict (runs, Whole sign-off runs,
-  After the link-reset change). No level of the 900.9 ps revision is signed
-  off.
+  wanted; signoff-slice-11), and the top ends SIGNOFF OPEN on its
+  ``levels`` check alone, which the slice's open verdict keeps open
+  (signoff-top-10; runs, Whole sign-off runs, After the link-reset
+  change). No level of the 900.9 ps revision is signed off.
 - The top's drop by sign-off's own IR check reads about 10% on each rail,
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
-  over the pins stands in (0.892% / 0.893% on route-top-18, top-ir-11).
-- The power of the layouts of this note, the top's drop and the IR sum
-  were not measured on them, so the Power and Supply sections give the
-  figures of the layouts before the change.
+  over the pins stands in (0.892% / 0.893% on route-top-19, top-ir-12).
 - The slice's and the top's 900.9 ps revisions have no whole sign-off
   run, and the scheduler's (eco-sched-whole-2) is open on its two
   ``tool:`` rows. On these layouts the revisions' layout, timing and logic
-  checks pass, but DRC, LVS, IR and power were not run at the slice and
-  the top (runs, Timing ECO at 1.11 GHz).
+  checks pass. DRC and LVS were not run at the slice's revision, and IR
+  and power not at the top's (runs, Timing ECO at 1.11 GHz).
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it

@@ -817,10 +817,16 @@ and 98.97% of branches, mutants 27 of 30 and 15 of 20 in control logic
 (VSS), and power 7.605 mW at TT on the workload at 900.9 ps (an
 estimate). It wrote the revision's figures to ``runs/signoff.csv``.
 
+Run eco-slice-power-1 was ``signoff run signoff/xbar_slice.eco.toml
+--only power,ir`` (-j 4, its own output folder) on eco-slice-8 in the same
+clone: power 190.97 mW at TT on the workload at 900.9 ps (an estimate),
+and the drop 0.659% (VDD) and 0.651% (VSS) against 0.8%. It is a partial
+run, not a sign-off.
+
 Flat timing (flat-eco-3, runs, Flat timing) and the clock entry
 (clock-entry-eco-3, on eco-top-signoff-12) were measured on these
 revisions. Not run on them: a whole sign-off run of the slice's and the
-top's revisions, DRC, LVS and IR at the slice and the top, the top's power
+top's revisions, DRC and LVS at the slice, IR at the top, the top's power
 and the IR sum. The figures of those in the sections above are of the
 layouts before the change.
 

@@ -690,7 +690,20 @@ ran as partial runs (eco-sched-signoff-12, eco-slice-signoff-7,
 eco-top-signoff-12, runs, Timing ECO at 1.11 GHz), and flat timing
 (flat-9, flat-eco-3), the clock entry (clock-entry-4, clock-entry-eco-3),
 the core's views (top-views-3) and the port slack (port-slack-3,
-port-slack-eco-2) were measured on these layouts. The top's drop by the
-project's check and the IR sum need the slice's power from a whole run,
-which signoff-slice-10 did not reach, so they were not measured on these
-layouts.
+port-slack-eco-2) were measured on these layouts.
+
+Power and drop with the partitions (runs top-power-1, top-ir-12). Once the
+slice's run had ended, ``signoff run signoff/xbar_top.toml --only
+power,ir`` (-j 4, its own output folder) read every partition's power
+from its whole run: 778.77 mW at TT for the core (187.52 mW for each
+slice, 7.33 mW for the scheduler, 21.4 mW for the top's own cells, an
+estimate). Its ir check read 10.018% (VDD) and 10.232% (VSS), as on
+route-top-18, and stays open on the listed ``tool:`` rows. The project's
+check (``scripts/top_ir.py``, the partitions' current over pin pieces of
+5.4 um) reads 0.892% and 0.893% against 1.2%, and the IR sum
+(``scripts/ir_sum.py``) passes at 1.53% a rail at most against 2%::
+
+    pass VDD: 0.892 % (6.24 mV, at most 1.2 %) at u_slice3 (489.1770, 302.1560)
+    pass VSS: 0.893 % (6.25 mV, at most 1.2 %) at u_slice1 (489.1770, 98.9720)
+    PASS ir_sum xbar_slice VDD: top 6.244 mV + xbar_slice 4.500 mV = 10.744 mV (1.53%), at most 14.00 mV (2.0%)
+    PASS ir_sum xbar_slice VSS: top 6.249 mV + xbar_slice 4.450 mV = 10.699 mV (1.53%), at most 14.00 mV (2.0%)

@@ -50,7 +50,9 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 | xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
 | xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
 
-The project's own checks on these layouts pass: flat timing in both
+The project's own checks on these layouts pass: the top's drop with the
+partitions' current spread over their pins and the IR sum (run
+`top-ir-12`), flat timing in both
 modes (func +15.1 ps setup at SS, +9.0 ps hold at FF, shift +9.0 ps hold
 at FF, run `flat-9`), the flat clock report, and in CI (`ci-dry-10`) the
 scan flush of every chain, the floorplan and layout rules with their bad
@@ -59,8 +61,7 @@ revision flat timing (`flat-eco-3`: func +13.4 ps setup at SS, +8.5 ps
 hold at FF) and the scan flush of every level (`scan-flush-eco-5`) pass.
 The integration notes (`doc/integration.rst`) give the clock entry, the
 core's views and the port slack by group of both revisions of these
-layouts. Their power and IR figures, like the table's, are of the layouts
-before the change where no run on these is named.
+layouts.
 
 Open, each listed in `signoff/pending`:
 
@@ -69,10 +70,12 @@ Open, each listed in `signoff/pending`:
   directed and random runs and a search with monitors inside the slice;
   one of them is proved unreachable on one port and one bounded, and
   sign-off proves none equivalent ([record](runs/mutants.rst)).
-- The top's drop by sign-off's own IR check read about 10% a rail on the
-  layouts before the change, because that check loads each partition's whole current onto the middle
-  of its supply pin shapes (`tool:` rows). `scripts/top_ir.py`, which
-  spreads the current over the pins, stands in.
+- The top's drop by sign-off's own IR check reads about 10% a rail
+  (10.018% / 10.232%, run `top-power-1`), because that check loads each
+  partition's whole current onto the middle of its supply pin shapes
+  (`tool:` rows). `scripts/top_ir.py`, which spreads the current over the
+  pins, stands in (0.892% / 0.893%, run `top-ir-12`), and the IR sum
+  passes.
 - Two ports in link reset together, one sending a frame to the other, end
   that frame with no R_RDY request, which the interface's bound does not
   cover (design review L3 and I8).
@@ -81,10 +84,6 @@ Open, each listed in `signoff/pending`:
   `frozen` and `goals` alone, which cannot judge a revision equal to its
   start (`tool:` rows). DRC, LVS, power and IR were not run on the slice's
   and the top's revisions of these layouts ([record](runs/eco.rst)).
-- The top's drop by the project's check, the IR sum and the core's power
-  were not measured on these layouts, because they take the slice's power
-  from a whole run. The table gives the figures of the layouts before the
-  change.
 
 The four-state reset check passes on the RTL, on Yosys's generic netlist
 of it and on the final netlists of these layouts, in three reset orders
@@ -100,9 +99,8 @@ CI from a clean clone with an empty home folder passed in 89 min at commit
 runs beside it.
 
 Figures come from the runs named in each row. Figures that rest on the
-SRAM macros' typical-only models are estimates, and a run of
-`make-signoff-3` or `signoff-top-8` is of the layouts before the change
-(`route-top-18`, the same slice, the scheduler before its change).
+SRAM macros' typical-only models are estimates. `eco-slice-phys-1` ran
+on `eco-slice-7`, which equals `eco-slice-8`.
 
 | target | goal | frozen, 934.5 ps | 1.11 GHz revision, 900.9 ps | runs |
 |---|---|---|---|---|
@@ -122,8 +120,8 @@ SRAM macros' typical-only models are estimates, and a run of
 | top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
 | flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
 | router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | the scheduler's DRC passes (`eco-sched-whole-2`); before the change DRC and LVS passed at the top and the slice | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-drc-2`, `eco-slice-phys-1` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | scheduler 0.31% / 0.38% (`signoff-sched-8`); the top's and the sum not measured on these layouts; before the change top 0.892% / 0.893% (own check; sign-off's own check 10.02% / 10.23%, a `tool:` row), sum at most 1.53% a rail, slice 0.64% / 0.64% | before the change slice 0.659% / 0.651%; the top's and the sum not measured | `make-signoff-3`, `signoff-top-8`, `top-ir-11`, `eco-slice-phys-1` |
-| power, workload at TT | (estimate, typical-only SRAM models) | scheduler 7.33 mW; the top's power check passes, its own cells 21.4 mW with the partitions not counted (`signoff-top-9`); before the change slice 187.5 mW, top 778.6 mW with every partition (the top's own cells 21.3 mW) | scheduler 7.61 mW; top not measured | `signoff-sched-8`, `signoff-top-9`, `make-signoff-3`, `signoff-top-8`, `eco-sched-signoff-12` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% by the project's check (sign-off's own check 10.018% / 10.232%, a `tool:` row), slice 0.643% / 0.636%, scheduler 0.31% / 0.38%, sum at most 1.53% a rail | slice 0.659% / 0.651%, scheduler 0.323% / 0.397%; the top's and the sum not measured | `top-ir-12`, `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
+| power, workload at TT | (estimate, typical-only SRAM models) | core 778.77 mW with each partition's figure from its whole run: slice 187.52 mW each, scheduler 7.33 mW, the top's own cells 21.4 mW | slice 190.97 mW, scheduler 7.61 mW; the top not measured | `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
 | SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.07% | `eco-slice-8`, `eco-sched-8`, `eco-top-12` |
 | cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0%, top 1.89% (sign-off 1.87%) | `eco-slice-8`, `eco-sched-8`, `eco-top-12`, `eco-top-signoff-12` |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (959), top 5 (1,246); every chain flushed on the routed netlists | every chain of every level flushed | `ci-dry-10`, `scan-flush-eco-5` |

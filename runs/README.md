@@ -192,5 +192,8 @@ estimates.
 | signoff-slice-10 | xbar_slice | a9961d9 (release clone) | whole sign-off run, -j 6, --record | +10.6 | 0 | +9.0 | | | | route-slice-15 rebuilt unchanged: 14 checks passed (bench 14 of 14, LVS 7 of 7, slack 36 of 36), none failed; stopped for memory after about 1 h 50 min, before mutants, coverage, gate-level simulation, power, IR, DRC and clocks |
 | signoff-slice-11 | xbar_slice | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run, -j 6, --record | +10.6 | 0 | +9.0 | | pass | | route-slice-15 unchanged: SIGNOFF OPEN on the listed mutant figure alone (24 of 30, 18 of 20 in control logic, the six survivors of signoff-slice-9), 26 checks passed; bench 14 of 14, gatesim 22 of 22, coverage 99.56% / 99.16%, drop 0.643% / 0.636%, 187.52 mW; 2 h 28 min, 9.3 GB largest process |
 | eco-sched-whole-2 | xbar_sched | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 4, --record | +25.5 | 0 | +9.4 | | pass | | eco-sched-8: SIGNOFF OPEN on the frozen and goals tool: rows alone, 25 checks passed; bench 14 of 14, gatesim 22 of 22, coverage 98.87% / 98.97%, mutants 27 of 30 and 15 of 20, drop 0.323% / 0.397%, 7.605 mW; 3 h 52 min, 5.4 GB largest process |
+| eco-slice-power-1 | xbar_slice | 3c4541b (release clone, the layouts of a9961d9) | sign-off's power and ir checks of the ECO revision, -j 4 | | | | | | | eco-slice-8: 190.97 mW at TT on the workload at 900.9 ps, drop 0.659% / 0.651%; partial run |
+| top-power-1 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | sign-off's power and ir checks, -j 4, after the partitions' whole runs | | | | | | | route-top-19: 778.77 mW at TT with every partition from its whole run; sign-off's drop 10.018% / 10.232% (tool: rows); partial run |
+| top-ir-12 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | own IR check and IR sum | | | | | | | route-top-19 with top-power-1's power: 0.892% / 0.893%, sum at most 1.53% a rail |
 | signoff-top-9 | xbar_top | a9961d9 (release clone) | whole sign-off run, -j 8, --record | +18.2 | 0 | +7.6 | | | | route-top-19: 25 checks passed, none failed (LVS 7 of 7, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage, mutants 28 of 30 and 19 of 20); power and ir passed with the partitions counted at nothing (top's own cells 21.4 mW); DRC, goals and levels unfinished when the work landed |
 | signoff-top-10 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run, -j 12, --record | +18.2 | 0 | +7.6 | | pass | | route-top-19: SIGNOFF OPEN on the listed levels alone, 27 checks passed (DRC on 501 windows, LVS, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20); started before the slice's run ended, so power (28.7 mW) and drop count the slices at nothing; 1 h 45 min, 21.5 GB largest process; a first start at -j 6 was stopped after 2 h with DRC at 22 of 501 windows |
