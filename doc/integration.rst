@@ -610,7 +610,8 @@ the M7 shapes exactly, fails if one of them lies on a chip track
 
 The SPEF and the per-corner constraints come from a sign-off run under
 ``build/signoff/`` whose recorded layouts, views and constraints equal the
-handed-off files byte for byte, such as the CI layout run
+handed-off files byte for byte, and that read the revision's own
+constraints of every mode, such as the CI layout run
 (``build/signoff/LEVEL.layout``) or a whole run. The committed constraints
 of each mode are copied too, with the files they source, and they need the
 sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``). The per-corner

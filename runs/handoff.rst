@@ -172,6 +172,42 @@ its GDS there is a second build of the same layout, whose time stamps
 differ from those that the release clone's sign-off run recorded
 (``recorded inputs changed since``).
 
+Layouts after the link-reset change
+-----------------------------------
+
+``make handoff`` ran in the release clone (commit 3c4541b, the layouts of
+a9961d9), where both revisions' sign-off runs lie in one build folder:
+signoff-slice-11, signoff-sched-8, signoff-top-10, eco-slice-signoff-7,
+eco-sched-whole-2 and eco-top-signoff-12, with the core's views
+top-views-3 and top-views-eco-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - result
+   * - handoff-7
+     - ``make handoff``, both revisions
+     - ``HANDOFF DONE``, but the frozen scheduler's SPEF and per-corner
+       constraints came from eco-sched-whole-2: its SDC has clk_core at
+       0.9009 ns. The scheduler's ECO run records the frozen DEF as its
+       start, and its own DEF equals it byte for byte, so the newest run
+       that listed the DEF won
+   * - handoff-8
+     - the same, after the fix: a run counts only if it read the
+       revision's own constraints of every mode
+     - ``HANDOFF DONE``: 23, 22 and 22 files (frozen), 24, 23 and 23 (ECO);
+       the frozen scheduler's files from signoff-sched-8 (clk_core
+       0.9345 ns), the ECO's from eco-sched-whole-2 (0.9009 ns);
+       ``sha256sum -c SHA256SUMS`` passes in both revisions
+   * - handoff-9
+     - frozen only, with signoff-sched-8 moved out of ``build/signoff``
+     - fails, writing nothing: ``no sign-off run under build/signoff
+       matches build/xbar_sched/6_final.def``, with the reason
+       ``build/signoff/xbar_sched.eco: did not read
+       constraints/xbar_sched.func.sdc``
+
 Not run, and open
 -----------------
 

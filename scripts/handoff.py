@@ -122,9 +122,12 @@ def signoff_runs(base):
 
 def matching_run(runs, def_file, modes, checksums):
     # A run counts only if the layouts, views and constraints it recorded
-    # are unchanged, the DEF among them, and it wrote parasitics and
-    # constraints at every corner. Its other inputs (RTL, design file) feed
-    # checks whose results are not handed off.
+    # are unchanged, the DEF among them, it read this revision's own
+    # constraints of every mode, and it wrote parasitics and constraints at
+    # every corner. Its other inputs (RTL, design file) feed checks whose
+    # results are not handed off. The constraints are named because a
+    # revision's run also records the layout it started from: the
+    # scheduler's ECO run lists the frozen DEF, which its own equals.
     best = None
     reasons = []
     want = checksums.of(def_file)
@@ -136,6 +139,10 @@ def matching_run(runs, def_file, modes, checksums):
                 reasons.append(f"{run}: report.json does not parse")
                 continue
         if inputs.get(def_file) != want:
+            continue
+        unread = [sdc for sdc_files in modes.values() for sdc in sdc_files if sdc not in inputs]
+        if unread:
+            reasons.append(f"{run}: did not read {', '.join(unread[:3])}{' ...' if len(unread) > 3 else ''}")
             continue
         stale = [path for path, digest in inputs.items() if path.startswith(("build/", "constraints/"))
                  and (not os.path.isfile(path) or checksums.of(path) != digest)]
@@ -225,7 +232,7 @@ def plan_level(revision, level, runs, checksums, problems):
         problems.append(f"{revision} {level}: no SPEF or per-corner SDC, since no sign-off run can match a DEF "
                         f"that is not built")
     else:
-        run, reasons = matching_run(runs, files["def"], list(modes), checksums)
+        run, reasons = matching_run(runs, files["def"], modes, checksums)
         if run is None:
             problems.append(f"{revision} {level}: no sign-off run under build/signoff matches {files['def']} and its "
                             f"recorded inputs, so there is no SPEF or per-corner SDC for it (run signoff run "

@@ -195,5 +195,8 @@ estimates.
 | eco-slice-power-1 | xbar_slice | 3c4541b (release clone, the layouts of a9961d9) | sign-off's power and ir checks of the ECO revision, -j 4 | | | | | | | eco-slice-8: 190.97 mW at TT on the workload at 900.9 ps, drop 0.659% / 0.651%; partial run |
 | top-power-1 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | sign-off's power and ir checks, -j 4, after the partitions' whole runs | | | | | | | route-top-19: 778.77 mW at TT with every partition from its whole run; sign-off's drop 10.018% / 10.232% (tool: rows); partial run |
 | top-ir-12 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | own IR check and IR sum | | | | | | | route-top-19 with top-power-1's power: 0.892% / 0.893%, sum at most 1.53% a rail |
+| handoff-7 | every level | 3c4541b (release clone, the layouts of a9961d9) | make handoff, both revisions in one build folder | | | | | | | HANDOFF DONE, but the frozen scheduler's SPEF and SDC came from its ECO run (clk_core 0.9009 ns): fault in the run matching |
+| handoff-8 | every level | the fix of the run matching | make handoff, both revisions | | | | | | | HANDOFF DONE; the frozen scheduler's files from signoff-sched-8, checksums pass |
+| handoff-9 | xbar_sched | the fix of the run matching | make handoff of the frozen revision, signoff-sched-8 moved away | | | | | | | fails: the ECO run did not read constraints/xbar_sched.func.sdc |
 | signoff-top-9 | xbar_top | a9961d9 (release clone) | whole sign-off run, -j 8, --record | +18.2 | 0 | +7.6 | | | | route-top-19: 25 checks passed, none failed (LVS 7 of 7, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage, mutants 28 of 30 and 19 of 20); power and ir passed with the partitions counted at nothing (top's own cells 21.4 mW); DRC, goals and levels unfinished when the work landed |
 | signoff-top-10 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run, -j 12, --record | +18.2 | 0 | +7.6 | | pass | | route-top-19: SIGNOFF OPEN on the listed levels alone, 27 checks passed (DRC on 501 windows, LVS, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20); started before the slice's run ended, so power (28.7 mW) and drop count the slices at nothing; 1 h 45 min, 21.5 GB largest process; a first start at -j 6 was stopped after 2 h with DRC at 22 of 501 windows |
