@@ -638,8 +638,8 @@ Open items
 - The slice's and the top's 900.9 ps revisions have no whole sign-off
   run, and the scheduler's (eco-sched-whole-2) is open on its two
   ``tool:`` rows. On these layouts the revisions' layout, timing and logic
-  checks pass. DRC and LVS were not run at the slice's revision, and IR
-  and power not at the top's (runs, Timing ECO at 1.11 GHz).
+  checks, DRC and LVS pass at every level, but IR and power were not run
+  at the top's revision (runs, Timing ECO at 1.11 GHz).
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it

@@ -823,11 +823,17 @@ clone: power 190.97 mW at TT on the workload at 900.9 ps (an estimate),
 and the drop 0.659% (VDD) and 0.651% (VSS) against 0.8%. It is a partial
 run, not a sign-off.
 
+Runs eco-top-phys-1 and eco-slice-phys-2 were ``signoff run
+signoff/LEVEL.eco.toml --only drc,lvs`` (-j 10 and -j 4, each with its own
+output folder) on eco-top-12 and eco-slice-8 in the same clone. Both pass
+LVS (7 of 7) and DRC, the deck on 501 of the top's 2,501 windows and on 84
+of the slice's 418, with markers only in the 15 and 12 rules that stock
+blocks break too. They are partial runs, not sign-offs.
+
 Flat timing (flat-eco-3, runs, Flat timing) and the clock entry
 (clock-entry-eco-3, on eco-top-signoff-12) were measured on these
 revisions. Not run on them: a whole sign-off run of the slice's and the
-top's revisions, DRC and LVS at the slice, IR at the top, the top's power
-and the IR sum. The figures of those in the sections above are of the
+top's revisions, IR and power at the top, and the IR sum. The figures of those in the sections above are of the
 layouts before the change.
 
 Earlier pass

@@ -47,8 +47,8 @@ this commit's, unless a row names another run ([record](runs/signoff.rst)).
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
 | xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: SIGNOFF OPEN on `frozen` and `goals` alone, which cannot judge a revision equal to its start (`tool:` rows), 25 checks passed (`eco-sched-whole-2`) |
-| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`); DRC, LVS and IR were passed by the equal layout (`eco-slice-phys-1`); no whole run |
-| xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`); DRC, LVS, power and IR not run on it; no whole run |
+| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`), DRC and LVS (`eco-slice-phys-2`), power and IR (`eco-slice-power-1`); no whole run |
+| xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`), and DRC and LVS (`eco-top-phys-1`); power and IR not run on it; no whole run |
 
 The project's own checks on these layouts pass: the top's drop with the
 partitions' current spread over their pins and the IR sum (run
@@ -82,8 +82,8 @@ Open, each listed in `signoff/pending`:
 - The slice's and the top's 1.11 GHz revisions have no whole sign-off
   run. The scheduler's whole run (`eco-sched-whole-2`) ends open on
   `frozen` and `goals` alone, which cannot judge a revision equal to its
-  start (`tool:` rows). DRC, LVS, power and IR were not run on the slice's
-  and the top's revisions of these layouts ([record](runs/eco.rst)).
+  start (`tool:` rows). The top's revision has no power or IR figure, and
+  so no IR sum ([record](runs/eco.rst)).
 
 The four-state reset check passes on the RTL, on Yosys's generic netlist
 of it and on the final netlists of these layouts, in three reset orders
@@ -99,8 +99,7 @@ CI from a clean clone with an empty home folder passed in 89 min at commit
 runs beside it.
 
 Figures come from the runs named in each row. Figures that rest on the
-SRAM macros' typical-only models are estimates. `eco-slice-phys-1` ran
-on `eco-slice-7`, which equals `eco-slice-8`.
+SRAM macros' typical-only models are estimates.
 
 | target | goal | frozen, 934.5 ps | 1.11 GHz revision, 900.9 ps | runs |
 |---|---|---|---|---|
@@ -119,7 +118,7 @@ on `eco-slice-7`, which equals `eco-slice-8`.
 | scheduler setup / hold, routed | at least 0 | sign-off +35.6 ps at SS / +9.4 ps at FF, both modes | +25.5 / +9.4 ps | `signoff-sched-8`, `eco-sched-signoff-12` |
 | top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
 | flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | the scheduler's DRC passes (`eco-sched-whole-2`); before the change DRC and LVS passed at the top and the slice | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-drc-2`, `eco-slice-phys-1` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | sign-off's DRC and LVS pass at every level | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-phys-1`, `eco-slice-phys-2`, `eco-sched-whole-2` |
 | static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% by the project's check (sign-off's own check 10.018% / 10.232%, a `tool:` row), slice 0.643% / 0.636%, scheduler 0.31% / 0.38%, sum at most 1.53% a rail | slice 0.659% / 0.651%, scheduler 0.323% / 0.397%; the top's and the sum not measured | `top-ir-12`, `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
 | power, workload at TT | (estimate, typical-only SRAM models) | core 778.77 mW with each partition's figure from its whole run: slice 187.52 mW each, scheduler 7.33 mW, the top's own cells 21.4 mW | slice 190.97 mW, scheduler 7.61 mW; the top not measured | `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
 | SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.07% | `eco-slice-8`, `eco-sched-8`, `eco-top-12` |

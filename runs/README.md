@@ -198,5 +198,7 @@ estimates.
 | handoff-7 | every level | 3c4541b (release clone, the layouts of a9961d9) | make handoff, both revisions in one build folder | | | | | | | HANDOFF DONE, but the frozen scheduler's SPEF and SDC came from its ECO run (clk_core 0.9009 ns): fault in the run matching |
 | handoff-8 | every level | the fix of the run matching | make handoff, both revisions | | | | | | | HANDOFF DONE; the frozen scheduler's files from signoff-sched-8, checksums pass |
 | handoff-9 | xbar_sched | the fix of the run matching | make handoff of the frozen revision, signoff-sched-8 moved away | | | | | | | fails: the ECO run did not read constraints/xbar_sched.func.sdc |
+| eco-top-phys-1 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | sign-off's drc and lvs checks of the ECO revision, -j 10 | | | | | pass | | eco-top-12: DRC on 501 of 2,501 windows and LVS 7 of 7 pass; partial run |
+| eco-slice-phys-2 | xbar_slice | 3c4541b (release clone, the layouts of a9961d9) | sign-off's drc and lvs checks of the ECO revision, -j 4 | | | | | pass | | eco-slice-8: DRC on 84 of 418 windows and LVS 7 of 7 pass; partial run |
 | signoff-top-9 | xbar_top | a9961d9 (release clone) | whole sign-off run, -j 8, --record | +18.2 | 0 | +7.6 | | | | route-top-19: 25 checks passed, none failed (LVS 7 of 7, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage, mutants 28 of 30 and 19 of 20); power and ir passed with the partitions counted at nothing (top's own cells 21.4 mW); DRC, goals and levels unfinished when the work landed |
 | signoff-top-10 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run, -j 12, --record | +18.2 | 0 | +7.6 | | pass | | route-top-19: SIGNOFF OPEN on the listed levels alone, 27 checks passed (DRC on 501 windows, LVS, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20); started before the slice's run ended, so power (28.7 mW) and drop count the slices at nothing; 1 h 45 min, 21.5 GB largest process; a first start at -j 6 was stopped after 2 h with DRC at 22 of 501 windows |
