@@ -40,9 +40,13 @@ unchanged, and its layout equals `route-slice-15` byte for byte. The ECO
 revisions were made again from these layouts by the unchanged ECO scripts
 (`eco-sched-8`, `eco-slice-8`, `eco-top-12`); no ECO script or patch was
 dropped, and the ECO settings that the layouts before the change took are
-at commit 44c50f7. Every figure below comes from a clean clone of commit
-a9961d9 (the release clone), whose RTL, constraints and scripts equal
-this commit's, unless a row names another run ([record](runs/signoff.rst)).
+at commit 44c50f7. Every figure below comes from the layouts built in a
+clean clone of commit a9961d9 (the release clone), whose RTL, constraints
+and flow scripts equal this commit's, unless a row names another run. The
+runs named `signoff-slice-11`, `signoff-top-10`, `eco-sched-whole-2`,
+`top-power-1`, `top-ir-12` and the `-phys-`, `-power-` and `handoff-`
+runs ran in that clone at commit 3c4541b, which changed only documents,
+records and pending rows ([record](runs/signoff.rst)).
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
