@@ -44,9 +44,10 @@ at commit 44c50f7. Every figure below comes from the layouts built in a
 clean clone of commit a9961d9 (the release clone), whose RTL, constraints
 and flow scripts equal this commit's, unless a row names another run. The
 runs named `signoff-slice-11`, `signoff-top-10`, `eco-sched-whole-2`,
-`top-power-1`, `top-ir-12` and the `-phys-`, `-power-` and `handoff-`
-runs ran in that clone at commit 3c4541b, which changed only documents,
-records and pending rows ([record](runs/signoff.rst)).
+`top-power-1`, `top-ir-12` and the `-phys-` and `-power-` runs ran in
+that clone at commit 3c4541b, which changed only documents, records and
+pending rows, and `handoff-8` with this commit's handoff script
+([record](runs/signoff.rst)).
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
