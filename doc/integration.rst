@@ -36,12 +36,12 @@ There are two revisions of the same layout:
      - 900.9 ps (1.11 GHz)
      - eco-top-12, eco-slice-8, eco-sched-8: timing ECO of the frozen
        layouts (``make eco``)
-     - sign-off's layout, timing and logic checks (eco-sched-signoff-12,
-       eco-slice-signoff-7, eco-top-signoff-12), flat timing, clock entry,
-       the core's views and port slack measured (flat-eco-3,
-       clock-entry-eco-3, top-views-eco-3, port-slack-eco-2); the
-       scheduler's whole run eco-sched-whole-2 SIGNOFF OPEN on its two
-       ``tool:`` rows alone; no whole run of the slice's and the top's
+     - the scheduler SIGNOFF OPEN on its two ``tool:`` rows alone
+       (eco-sched-whole-2); the slice SIGNOFF OPEN on its listed mutant
+       figure alone (eco-slice-whole-2); the top SIGNOFF OPEN on its
+       listed IR ``tool:`` rows and levels alone (eco-top-whole-2); flat
+       timing, clock entry, the core's views and port slack measured
+       (flat-eco-3, clock-entry-eco-3, top-views-eco-3, port-slack-eco-2)
 
 The scheduler's revision eco-sched-8 is its frozen layout unchanged,
 because the frozen scheduler already meets 900.9 ps.
@@ -215,8 +215,12 @@ chip's own grid down to the bumps is outside this budget.
      - top-ir-12
 
 Every row is of the frozen layouts of this note (route-top-19 with each
-partition's power from its whole run). On the ECO revision only the
-slice's drop was measured: 0.659% / 0.651% (eco-slice-power-1).
+partition's power from its whole run). On the ECO revision, with each
+partition's power from its revision's whole run, the top grid reads
+0.908% / 0.909% by the project's check (top-ir-eco-1; sign-off's own
+check 10.203% / 10.42%, eco-top-whole-2), each slice 0.659% / 0.651%
+(eco-slice-whole-2), the scheduler 0.323% / 0.397% (eco-sched-whole-2),
+and the sum at most 1.57% a rail (top-ir-eco-1).
 
 Clocks
 ------
@@ -416,9 +420,11 @@ from its whole run), of which 187.52 mW for each slice
 (signoff-slice-11), 7.33 mW for the scheduler (signoff-sched-8) and
 21.4 mW for the top's own cells. It rests on the SRAM macros' typical-only
 models and is an estimate. On the ECO revision, on the workload at
-900.9 ps, the slice takes 190.97 mW (eco-slice-power-1) and the scheduler
-7.61 mW (eco-sched-whole-2); the top's own cells and the core's total were
-not measured on it.
+900.9 ps, the whole core takes 793.61 mW (eco-top-whole-2, with each
+partition's figure from its revision's whole run), of which 190.97 mW for
+each slice (eco-slice-whole-2), 7.61 mW for the scheduler
+(eco-sched-whole-2) and 22.1 mW for the top's own cells; an estimate
+too.
 
 Partition budgets
 -----------------
@@ -634,12 +640,15 @@ Open items
 - The top's drop by sign-off's own IR check reads about 10% on each rail,
   because that check loads each partition's whole current onto the middle
   of its supply pin shapes. The project's check with the current spread
-  over the pins stands in (0.892% / 0.893% on route-top-19, top-ir-12).
-- The slice's and the top's 900.9 ps revisions have no whole sign-off
-  run, and the scheduler's (eco-sched-whole-2) is open on its two
-  ``tool:`` rows. On these layouts the revisions' layout, timing and logic
-  checks, DRC and LVS pass at every level, but IR and power were not run
-  at the top's revision (runs, Timing ECO at 1.11 GHz).
+  over the pins stands in (0.892% / 0.893% on route-top-19, top-ir-12;
+  0.908% / 0.909% on eco-top-12, top-ir-eco-1).
+- Each level of the 900.9 ps revision has a whole sign-off run, and each
+  ends SIGNOFF OPEN on listed items alone: the scheduler on its two
+  ``tool:`` rows for a revision equal to its start (eco-sched-whole-2),
+  the slice on the frozen slice's mutant figure (eco-slice-whole-2), and
+  the top on its IR ``tool:`` rows and on levels, which the partitions'
+  open verdicts keep open (eco-top-whole-2; runs, Timing ECO at 1.11 GHz,
+  Whole runs after the link-reset change).
 - Two ports in link reset together, one sending a frame to the other, end
   that frame as a discard with no R_RDY request, which the interface
   note's link-reset bound does not cover, and no testbench run makes it

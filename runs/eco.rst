@@ -619,10 +619,10 @@ judged the revision named beside them.
      - 6.2 GB a session
      - meets both modes at both corners
 
-What is open
-------------
+Open at eco-top-7
+-----------------
 
-- No level has a whole sign-off run of its revision. The top's revision
+- No level had a whole sign-off run of its revision yet. The top's revision
   (eco-top-7) has passed every check that was run on it: every layout,
   timing and logic check (eco-top-signoff-7) and LVS, power and DRC
   (eco-top-signoff-8). Not yet run on any revision: bench, coverage,
@@ -832,9 +832,65 @@ blocks break too. They are partial runs, not sign-offs.
 
 Flat timing (flat-eco-3, runs, Flat timing) and the clock entry
 (clock-entry-eco-3, on eco-top-signoff-12) were measured on these
-revisions. Not run on them: a whole sign-off run of the slice's and the
-top's revisions, IR and power at the top, and the IR sum. The figures of those in the sections above are of the
-layouts before the change.
+revisions.
+
+Whole runs after the link-reset change
+--------------------------------------
+
+The slice's and the top's revisions had their whole runs in the same
+release clone, one after the other, so that the top's run read the
+slice's finished run when it started. The slice's first whole run,
+eco-slice-whole-1 (-j 12, at commit 32cc558), ended SIGNOFF FAIL on its
+mutant figure alone, because the pending list had no row for the
+revision's mutants yet. That row was added at commit 1fa2130, and the
+same run made again gave eco-slice-whole-2 (-j 15, 1 h 3 min, at most
+14.6 GB in one process)::
+
+    PASS  placement, grid, size, structure, design, crossings, parasitics,
+          electrical, slack (36 of 36), corners, macros, frozen, lvs, equiv,
+          coverage, routing, rtl, bench (14 of 14), drc, power, constrained,
+          exceptions, clocks, sdc, ir, gatesim (22 of 22), goals
+    OPEN  mutants  fail all: 80 % (at least 85), 24 of 30 caught [open: ...]
+    SIGNOFF OPEN xbar_slice.eco (not signed off): 27 passed; open: mutants
+
+Setup is +14.3 ps at SS and hold +8.5 ps at FF, 0.25% of cells changed,
+coverage 99.56% of lines and 99.16% of branches, mutants 24 of 30 and 18
+of 20 in control logic with the frozen slice's six survivors, DRC on 84
+of 418 windows, the drop 0.659% (VDD) and 0.651% (VSS), and power 190.97
+mW at TT on the workload at 900.9 ps (an estimate).
+
+The top's revision then had eco-top-whole-2 (-j 14, 1 h 23 min, at most
+22.8 GB in one process), with every partition's revision read from its
+whole run (eco-slice-whole-2, eco-sched-whole-2)::
+
+    PASS  size, placement, structure, equiv, design, crossings, parasitics,
+          electrical, slack (42 of 42), corners, rtl, frozen, grid, clocks,
+          constrained, exceptions, sdc, lvs, bench (16 of 16), macros,
+          coverage, routing, gatesim (24 of 24), power, drc, mutants, goals
+    OPEN  ir       fail drop/VDD: 10.203 % (at most 1.2) [open: tool: ...]
+                   fail drop/VSS: 10.42 % (at most 1.2) [open: tool: ...]
+    OPEN  levels   fail xbar_slice: .../xbar_slice.eco/report.json says OPEN [open: ...]
+                   fail xbar_sched: .../xbar_sched.eco/report.json says OPEN [open: ...]
+    SIGNOFF OPEN xbar_top.eco (not signed off): 27 passed; open: ir, levels
+
+Setup is +15.5 ps at SS (fab_tx_ready[2] into slice 3) and hold +5.7 ps
+at FF, 1.87% of cells changed by sign-off's count, coverage 99.42% of
+lines and 98.64% of branches, mutants 28 of 30 and 19 of 20 in control
+logic, DRC on 501 of 2,501 windows, and the core's power 793.61 mW at TT
+on the workload at 900.9 ps, of which 771.49 mW in the partitions and
+macros (an estimate). Sign-off's drop of 10.2% and 10.4% is that of its
+IR check, which loads each partition's whole current onto the middle of
+its supply pin shapes (the listed ``tool:`` rows). The project's check,
+run top-ir-eco-1 (``scripts/top_ir.py`` with eco-top-whole-2's power and
+the partitions' revisions from their whole runs), reads 0.908% (VDD) and
+0.909% (VSS) against 1.2%, and the IR sum is at most 1.57% a rail
+against 2% (slice: 6.36 + 4.61 mV on VDD).
+
+So each level of the revision has a whole run, and each ends SIGNOFF OPEN
+on listed items alone: the scheduler on its ``tool:`` rows for frozen and
+goals, the slice on its mutant figure, the top on its IR ``tool:`` rows
+and on levels, which the partitions' open verdicts keep open. The
+revision is not signed off at every level.
 
 Earlier pass
 ------------

@@ -41,6 +41,21 @@ xbar_slice,setup_slack_ns,0.010591
 xbar_slice,synth_cells,63878
 xbar_slice,timed_endpoints,60774
 xbar_slice,wire_length_um,897974
+xbar_slice.eco,bench_credit_loop_cycles,32
+xbar_slice.eco,bench_payload_gbps,53.53
+xbar_slice.eco,cell_area_um2,11082.4
+xbar_slice.eco,changed_share_pct,0.252383
+xbar_slice.eco,core_area_um2,40200
+xbar_slice.eco,die_area_um2,40595.6
+xbar_slice.eco,excepted_endpoints,0
+xbar_slice.eco,exceptions,4
+xbar_slice.eco,hold_slack_ns,0.00851
+xbar_slice.eco,period_ns,0.9009
+xbar_slice.eco,power_mw,190.972
+xbar_slice.eco,setup_slack_ns,0.014282
+xbar_slice.eco,synth_cells,63878
+xbar_slice.eco,timed_endpoints,60774
+xbar_slice.eco,wire_length_um,897674
 xbar_top,bench_credit_loop_cycles,32
 xbar_top,bench_payload_gbps,53.53
 xbar_top,cell_area_um2,4512.31
@@ -56,3 +71,19 @@ xbar_top,setup_slack_ns,0.018219
 xbar_top,synth_cells,19071
 xbar_top,timed_endpoints,31602
 xbar_top,wire_length_um,992452
+xbar_top.eco,bench_credit_loop_cycles,32
+xbar_top.eco,bench_payload_gbps,53.53
+xbar_top.eco,cell_area_um2,4556.05
+xbar_top.eco,changed_share_pct,1.86589
+xbar_top.eco,core_area_um2,239703
+xbar_top.eco,die_area_um2,241000
+xbar_top.eco,excepted_endpoints,634
+xbar_top.eco,exceptions,18
+xbar_top.eco,hold_slack_ns,0.005742
+xbar_top.eco,max_delays_ns,14.9009
+xbar_top.eco,period_ns,0.9009
+xbar_top.eco,power_mw,793.611
+xbar_top.eco,setup_slack_ns,0.01549
+xbar_top.eco,synth_cells,19071
+xbar_top.eco,timed_endpoints,31602
+xbar_top.eco,wire_length_um,992607

@@ -22,7 +22,10 @@ and scheduler are in `runs/pictures/`.
 At this commit the scheduler's frozen layout is signed off (SIGNOFF
 PASS). The slice's and the top's whole runs end SIGNOFF OPEN on listed
 items alone: the slice on its mutant figure, the top on `levels`, which
-the slice's open verdict keeps open. No 1.11 GHz revision is signed off,
+the slice's open verdict keeps open. Every level of the 1.11 GHz revision
+has a whole run that ends SIGNOFF OPEN on listed items alone: the
+scheduler on two `tool:` rows, the slice on its mutant figure, the top on
+its IR `tool:` rows and `levels`. No level of the revision is signed off,
 and release 1.0 is not declared.
 
 Two revisions of one layout are built: the frozen design at 934.5 ps
@@ -45,15 +48,16 @@ clean clone of commit a9961d9 (the release clone), whose RTL, constraints
 and flow scripts equal this commit's, unless a row names another run. The
 runs named `signoff-slice-11`, `signoff-top-10`, `eco-sched-whole-2`,
 `top-power-1`, `top-ir-12` and the `-phys-` and `-power-` runs ran in
-that clone at commit 3c4541b, which changed only documents, records and
-pending rows, and `handoff-8` with this commit's handoff script
-([record](runs/signoff.rst)).
+that clone at commit 3c4541b, `eco-slice-whole-2`, `eco-top-whole-2` and
+`top-ir-eco-1` at commit 1fa2130, which changed only documents, records,
+pending rows and the handoff script, and `handoff-8` with this commit's
+handoff script ([record](runs/signoff.rst)).
 
 | level | frozen, 934.5 ps | open | 1.11 GHz revision, 900.9 ps |
 |---|---|---|---|
 | xbar_sched | `fix-sched-2`: SIGNOFF PASS (`signoff-sched-8`, 26 checks), with the lock compared apart because the release clone finds none | none | `eco-sched-8`, the frozen layout unchanged: SIGNOFF OPEN on `frozen` and `goals` alone, which cannot judge a revision equal to its start (`tool:` rows), 25 checks passed (`eco-sched-whole-2`) |
-| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: layout, timing and logic checks pass (`eco-slice-signoff-7`), DRC and LVS (`eco-slice-phys-2`), power and IR (`eco-slice-power-1`); no whole run |
-| xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: 16 layout, timing and logic checks pass, `frozen` among them (`eco-top-signoff-12`), and DRC and LVS (`eco-top-phys-1`); power and IR not run on it; no whole run |
+| xbar_slice | `route-slice-15` unchanged: SIGNOFF OPEN on its listed mutant figure alone (`signoff-slice-11`, 26 checks passed: bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack among them) | mutants: 24 of 30 by the top's bench (listed) | `eco-slice-8`, equal to `eco-slice-7`: SIGNOFF OPEN on its listed mutant figure alone, the frozen slice's (`eco-slice-whole-2`, 27 checks passed: frozen, bench 14 of 14, LVS, DRC, IR, power, gate-level simulation, coverage and slack +14.3 / +8.5 ps among them) |
+| xbar_top | `route-top-19`: SIGNOFF OPEN on `levels` alone (`signoff-top-10`, 27 checks passed: DRC, LVS, slack +18.2 / +7.6 ps in both modes, bench 16 of 16, gate-level simulation, coverage and mutants 28 of 30 among them); its power and IR count the slices at nothing, because it started before the slice's run ended | levels (the slice's run ends open); IR (`tool:` rows) | `eco-top-12`: SIGNOFF OPEN on its IR `tool:` rows and `levels` alone (`eco-top-whole-2`, 27 checks passed: frozen, DRC, LVS, slack +15.5 / +5.7 ps in both modes, bench 16 of 16, gate-level simulation, coverage, power and mutants 28 of 30 among them) |
 
 The project's own checks on these layouts pass: the top's drop with the
 partitions' current spread over their pins and the IR sum (run
@@ -84,11 +88,14 @@ Open, each listed in `signoff/pending`:
 - Two ports in link reset together, one sending a frame to the other, end
   that frame with no R_RDY request, which the interface's bound does not
   cover (design review L3 and I8).
-- The slice's and the top's 1.11 GHz revisions have no whole sign-off
-  run. The scheduler's whole run (`eco-sched-whole-2`) ends open on
-  `frozen` and `goals` alone, which cannot judge a revision equal to its
-  start (`tool:` rows). The top's revision has no power or IR figure, and
-  so no IR sum ([record](runs/eco.rst)).
+- The 1.11 GHz revision is not signed off at any level. The scheduler's
+  whole run (`eco-sched-whole-2`) ends open on `frozen` and `goals` alone,
+  which cannot judge a revision equal to its start (`tool:` rows); the
+  slice's (`eco-slice-whole-2`) on the mutant figure, the frozen slice's;
+  the top's (`eco-top-whole-2`) on `levels`, which these keep open, and on
+  sign-off's IR check, 10.203% / 10.42% for the reason above (`tool:`
+  rows), where the project's check reads 0.908% / 0.909% and the IR sum
+  passes (run `top-ir-eco-1`, [record](runs/eco.rst)).
 
 The four-state reset check passes on the RTL, on Yosys's generic netlist
 of it and on the final netlists of these layouts, in three reset orders
@@ -115,17 +122,17 @@ SRAM macros' typical-only models are estimates.
 | payload rate, lowest output (bench: every input at the 64GFC line rate, four frames in five of the largest size, every output offered the same load) | at least 51.2 Gb/s | 53.53 Gb/s | RTL shared | `ci-dry-10` (top's bench, `test=workload`) |
 | credit loop (bench) | at most 32 cycles | 32 cycles at all 8 slot phases | RTL shared | `ci-dry-10` |
 | link-reset bound (bench) | at most 300 cycles | an idle input's link reset last seen in progress at most 240 cycles after the write | RTL shared | `lr-idle-2` |
-| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler and the slice | the scheduler's revision 14 of 14 and 22 of 22 | `ci-dry-10`, `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, `eco-sched-whole-2` |
-| coverage (bench) | at least 90% of lines and branches | top 99.42% / 98.64%, slice 99.56% / 99.16%, scheduler 98.87% / 98.97% | RTL shared | `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8` |
-| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); slice 80% (24 of 30, listed) and 90% (18 of 20) | RTL shared | `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, [record](runs/mutants.rst) |
+| bench runs passing | every sign-off run | 16 of 16 items at the top, 14 of 14 at the scheduler and the slice; gate-level runs 24 of 24 at the top and 22 of 22 at the scheduler and the slice | the same at every level | `ci-dry-10`, `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, `eco-top-whole-2`, `eco-sched-whole-2`, `eco-slice-whole-2` |
+| coverage (bench) | at least 90% of lines and branches | top 99.42% / 98.64%, slice 99.56% / 99.16%, scheduler 98.87% / 98.97% | RTL shared; the revisions' whole runs read the same | `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-whole-2`, `eco-slice-whole-2`, `eco-sched-whole-2` |
+| mutants (top's bench) | 85% over all modules, 70% in control logic | top 93.3% (28 of 30) and 95% (19 of 20); scheduler 90% (27 of 30) and 75% (15 of 20); slice 80% (24 of 30, listed) and 90% (18 of 20) | RTL shared; the revisions' whole runs count the same | `signoff-top-10`, `signoff-sched-8`, `signoff-slice-11`, `eco-top-whole-2`, `eco-sched-whole-2`, `eco-slice-whole-2`, [record](runs/mutants.rst) |
 | macros | 100 | 25 in each of the 4 slice copies | the same | `route-slice-15` |
-| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-11`, `eco-slice-signoff-7` |
+| slice setup / hold, routed | at least 0 | sign-off +10.6 ps at SS / +9.0 ps at FF, both modes | +14.3 / +8.5 ps | `signoff-slice-11`, `eco-slice-signoff-7`, `eco-slice-whole-2` |
 | scheduler setup / hold, routed | at least 0 | sign-off +35.6 ps at SS / +9.4 ps at FF, both modes | +25.5 / +9.4 ps | `signoff-sched-8`, `eco-sched-signoff-12` |
-| top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12` |
+| top setup / hold, routed | at least 0 | sign-off +18.2 ps at SS / +7.6 ps at FF, both modes | +15.5 / +5.7 ps | `signoff-top-9`, `eco-top-signoff-12`, `eco-top-whole-2` |
 | flat timing, routed | at least 0 | func +15.1 ps setup at SS, +9.0 ps hold at FF; shift +9.0 ps hold at FF | func +13.4 ps setup at SS, +8.5 ps hold at FF; shift +8.5 ps hold at FF | `flat-9`, `flat-eco-3` |
-| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | sign-off's DRC and LVS pass at every level | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-phys-1`, `eco-slice-phys-2`, `eco-sched-whole-2` |
-| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% by the project's check (sign-off's own check 10.018% / 10.232%, a `tool:` row), slice 0.643% / 0.636%, scheduler 0.31% / 0.38%, sum at most 1.53% a rail | slice 0.659% / 0.651%, scheduler 0.323% / 0.397%; the top's and the sum not measured | `top-ir-12`, `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
-| power, workload at TT | (estimate, typical-only SRAM models) | core 778.77 mW with each partition's figure from its whole run: slice 187.52 mW each, scheduler 7.33 mW, the top's own cells 21.4 mW | slice 190.97 mW, scheduler 7.61 mW; the top not measured | `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-slice-power-1`, `eco-sched-whole-2` |
+| router violations and DRC | 0, no class beyond a stock block's | 0 router violations at every level (`ci-dry-10`); sign-off's DRC passes at every level, its markers only in rules that stock blocks break too | sign-off's DRC and LVS pass at every level | `ci-dry-10`, `signoff-top-10`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-whole-2`, `eco-slice-whole-2`, `eco-sched-whole-2` |
+| static IR drop | top 1.2%, each partition 0.8%, sum 2% a rail | top 0.892% / 0.893% by the project's check (sign-off's own check 10.018% / 10.232%, a `tool:` row), slice 0.643% / 0.636%, scheduler 0.31% / 0.38%, sum at most 1.53% a rail | top 0.908% / 0.909% by the project's check (sign-off's own check 10.203% / 10.42%, a `tool:` row), slice 0.659% / 0.651%, scheduler 0.323% / 0.397%, sum at most 1.57% a rail | `top-ir-12`, `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `top-ir-eco-1`, `eco-top-whole-2`, `eco-slice-whole-2`, `eco-sched-whole-2` |
+| power, workload at TT | (estimate, typical-only SRAM models) | core 778.77 mW with each partition's figure from its whole run: slice 187.52 mW each, scheduler 7.33 mW, the top's own cells 21.4 mW | core 793.61 mW with each partition's figure from its revision's whole run: slice 190.97 mW each, scheduler 7.61 mW, the top's own cells 22.1 mW | `top-power-1`, `signoff-slice-11`, `signoff-sched-8`, `eco-top-whole-2`, `eco-slice-whole-2`, `eco-sched-whole-2` |
 | SLVT share | at most 25% | 0% at every level | slice 0.18%, scheduler 0%, top 0.07% | `eco-slice-8`, `eco-sched-8`, `eco-top-12` |
 | cells changed by the ECO | at most 3% | | slice 0.25%, scheduler 0%, top 1.89% (sign-off 1.87%) | `eco-slice-8`, `eco-sched-8`, `eco-top-12`, `eco-top-signoff-12` |
 | scan chains | at most 2,000 flops | slice 10 (1,334 flops at most), scheduler 4 (959), top 5 (1,246); every chain flushed on the routed netlists | every chain of every level flushed | `ci-dry-10`, `scan-flush-eco-5` |

@@ -202,3 +202,7 @@ estimates.
 | eco-slice-phys-2 | xbar_slice | 3c4541b (release clone, the layouts of a9961d9) | sign-off's drc and lvs checks of the ECO revision, -j 4 | | | | | pass | | eco-slice-8: DRC on 84 of 418 windows and LVS 7 of 7 pass; partial run |
 | signoff-top-9 | xbar_top | a9961d9 (release clone) | whole sign-off run, -j 8, --record | +18.2 | 0 | +7.6 | | | | route-top-19: 25 checks passed, none failed (LVS 7 of 7, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage, mutants 28 of 30 and 19 of 20); power and ir passed with the partitions counted at nothing (top's own cells 21.4 mW); DRC, goals and levels unfinished when the work landed |
 | signoff-top-10 | xbar_top | 3c4541b (release clone, the layouts of a9961d9) | whole sign-off run, -j 12, --record | +18.2 | 0 | +7.6 | | pass | | route-top-19: SIGNOFF OPEN on the listed levels alone, 27 checks passed (DRC on 501 windows, LVS, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20); started before the slice's run ended, so power (28.7 mW) and drop count the slices at nothing; 1 h 45 min, 21.5 GB largest process; a first start at -j 6 was stopped after 2 h with DRC at 22 of 501 windows |
+| eco-slice-whole-1 | xbar_slice | 32cc558 (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 12, --record | +14.3 | 0 | +8.5 | | pass | | eco-slice-8: SIGNOFF FAIL on mutants alone (24 of 30, the frozen slice's six survivors), because the pending list had no row for the revision's mutant figure; 27 checks passed; 1 h 18 min, 12.5 GB largest process |
+| eco-slice-whole-2 | xbar_slice | 1fa2130 (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 15, --record | +14.3 | 0 | +8.5 | | pass | | eco-slice-8: SIGNOFF OPEN on the listed mutant figure alone (24 of 30, 18 of 20 in control logic, the frozen slice's six survivors), 27 checks passed; frozen (0.25% changed), bench 14 of 14, gatesim 22 of 22, coverage 99.56% / 99.16%, DRC on 84 windows, LVS, drop 0.659% / 0.651%, 190.97 mW; 1 h 3 min, 14.6 GB largest process |
+| eco-top-whole-2 | xbar_top | 1fa2130 (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 14, --record, after eco-slice-whole-2 | +15.5 | 0 | +5.7 | | pass | | eco-top-12: SIGNOFF OPEN on its listed ir tool: rows (10.203% / 10.42%) and levels alone, 27 checks passed (frozen, DRC on 501 windows, LVS, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20, goals with 1.87% changed); core 793.61 mW at TT with every partition from its revision's whole run; 1 h 23 min, 22.8 GB largest process |
+| top-ir-eco-1 | xbar_top | 1fa2130 (release clone, the layouts of a9961d9) | own IR check and IR sum of the ECO revision | | | | | | | eco-top-12 with eco-top-whole-2's power and the partitions' revisions from their whole runs: 0.908% / 0.909%, sum at most 1.57% a rail |
