@@ -206,3 +206,4 @@ estimates.
 | eco-slice-whole-2 | xbar_slice | 1fa2130 (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 15, --record | +14.3 | 0 | +8.5 | | pass | | eco-slice-8: SIGNOFF OPEN on the listed mutant figure alone (24 of 30, 18 of 20 in control logic, the frozen slice's six survivors), 27 checks passed; frozen (0.25% changed), bench 14 of 14, gatesim 22 of 22, coverage 99.56% / 99.16%, DRC on 84 windows, LVS, drop 0.659% / 0.651%, 190.97 mW; 1 h 3 min, 14.6 GB largest process |
 | eco-top-whole-2 | xbar_top | 1fa2130 (release clone, the layouts of a9961d9) | whole sign-off run of the ECO revision, -j 14, --record, after eco-slice-whole-2 | +15.5 | 0 | +5.7 | | pass | | eco-top-12: SIGNOFF OPEN on its listed ir tool: rows (10.203% / 10.42%) and levels alone, 27 checks passed (frozen, DRC on 501 windows, LVS, slack 42 of 42, bench 16 of 16, gatesim 24 of 24, coverage 99.42% / 98.64%, mutants 28 of 30 and 19 of 20, goals with 1.87% changed); core 793.61 mW at TT with every partition from its revision's whole run; 1 h 23 min, 22.8 GB largest process |
 | top-ir-eco-1 | xbar_top | 1fa2130 (release clone, the layouts of a9961d9) | own IR check and IR sum of the ECO revision | | | | | | | eco-top-12 with eco-top-whole-2's power and the partitions' revisions from their whole runs: 0.908% / 0.909%, sum at most 1.57% a rail |
+| handoff-10 | every level | 1fa2130 (release clone, the layouts of a9961d9) | make handoff, both revisions, after the revisions' whole runs | | | | | | | HANDOFF DONE; every ECO level's files from its whole run, checksums pass |
