@@ -207,6 +207,14 @@ top-views-3 and top-views-eco-3.
        matches build/xbar_sched/6_final.def``, with the reason
        ``build/signoff/xbar_sched.eco: did not read
        constraints/xbar_sched.func.sdc``
+   * - handoff-10
+     - both revisions at commit 1fa2130 in the release clone, after the
+       whole runs eco-slice-whole-2 and eco-top-whole-2 (its PROVENANCE
+       says "with uncommitted changes": those runs' lines in
+       ``runs/signoff.csv``)
+     - ``HANDOFF DONE``: 23, 22 and 22 files (frozen), 24, 23 and 23 (ECO);
+       every ECO level's parasitics and per-corner constraints from its
+       whole run; ``sha256sum -c SHA256SUMS`` passes in both revisions
 
 Not run, and open
 -----------------
