@@ -48,8 +48,8 @@ clean clone of commit a9961d9 (the release clone), whose RTL, constraints
 and flow scripts equal this commit's, unless a row names another run. The
 runs named `signoff-slice-11`, `signoff-top-10`, `eco-sched-whole-2`,
 `top-power-1`, `top-ir-12` and the `-phys-` and `-power-` runs ran in
-that clone at commit 3c4541b, `eco-slice-whole-2`, `eco-top-whole-2` and
-`top-ir-eco-1` at commit 1fa2130, which changed only documents, records,
+that clone at commit 3c4541b, `eco-slice-whole-2`, `eco-top-whole-2`,
+`top-ir-eco-1` and `handoff-10` at commit 1fa2130, which changed only documents, records,
 pending rows and the handoff script, and `handoff-8` with this commit's
 handoff script ([record](runs/signoff.rst)).
 
